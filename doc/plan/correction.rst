@@ -98,7 +98,7 @@ Differentiator length
 The parameter ``DIFFERENTIATOR_TAPS`` sets the length of the antisymmetric
 differentiator. It is odd, from 5 to 11, and 7 by default. The filter has
 K = (``DIFFERENTIATOR_TAPS`` - 1) / 2 coefficients h_1 to h_K. The centre tap
-is 0 and h_-k = -h_k, so each coefficient multiplies the difference of one
+is 0 and ``h_-k = -h_k``, so each coefficient multiplies the difference of one
 pair of samples.
 
 The tap count sets how far ahead the differentiator must look. Channel 3 of
