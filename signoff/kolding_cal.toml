@@ -1,0 +1,68 @@
+# Kolding-CAL top level
+include = "signoff/kolding_cal.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kolding_cal/synth.v"
+def = "build/kolding_cal/final.def"
+gds = "build/kolding_cal/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kolding_cal.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kolding_cal.shift.sdc"]
+
+# SRAM macros, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+# hardened lane partition, placed four times
+[[macro]]
+name = "lane_receiver"
+lef = "views/lane_receiver.lef"
+gds = "build/lane_receiver/final.gds"
+lib = { slow = "views/lane_receiver_ss.lib", typical = "views/lane_receiver_tt.lib", fast = "views/lane_receiver_ff.lib" }
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released by the two-stage reset synchronizer in the top"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the pin drives the core reset directly while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+modes = ["func"]
+reason = "asynchronous lane resets, each released by the synchronizer inside its lane partition"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+modes = ["shift"]
+reason = "test_mode bypasses the lane partitions' reset synchronizers while the chains shift"
+
+# scan is stitched into the placed database
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after the first placement"
