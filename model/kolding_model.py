@@ -127,3 +127,28 @@ def pack_word(values):
 
 def unpack_word(word):
     return [int(to_signed((word >> (16 * channel)) & 0xFFFF, 16)) for channel in range(CHANNELS)]
+
+
+def lane_entries(samples, marker_period=16):
+    """Split core-cycle samples into lane entries {marker, later, earlier}.
+
+    Entry e of lane i holds channel i of core cycles 2e (earlier) and
+    2e + 1 (later), and carries the marker when e is a multiple of the period.
+    """
+    samples = np.asarray(samples, dtype=np.int64)
+    earlier = samples[0::2] & 0xFFF
+    later = samples[1::2] & 0xFFF
+    marker = (np.arange(earlier.shape[0]) % marker_period == 0).astype(np.int64)
+    words = (marker[:, None] << 24) | (later << 12) | earlier
+    return [words[:, lane] for lane in range(CHANNELS)]
+
+
+def lane_samples(lanes):
+    """Rebuild core-cycle samples and markers from the four lane entry lists."""
+    words = np.stack([np.asarray(lane, dtype=np.int64) for lane in lanes], axis=1)
+    earlier = to_signed(words & 0xFFF, 12)
+    later = to_signed((words >> 12) & 0xFFF, 12)
+    samples = np.empty((2 * words.shape[0], CHANNELS), dtype=np.int64)
+    samples[0::2] = earlier
+    samples[1::2] = later
+    return samples, (words >> 24) & 1

@@ -142,6 +142,16 @@ coefficients[km.coefficient_index(1, km.C2_LAG)] = 32767
 out, ref, y = km.correct([[1024, 1024, 0, 0], [7, 7, 7, 7]], [False, True], coefficients, taps7)
 check("lag-1 term sees zero after an invalid cycle", out[1, 1], 112)
 
+# Pack lane entries and unpack them again
+print("lane entries")
+samples = np.array([[1, 2, 3, 4], [-1, -2, -3, -4], [2047, -2048, 0, 5], [6, 7, 8, 9]])
+lanes = km.lane_entries(samples, marker_period=2)
+check("lane 0 entry 0", lanes[0][0], (1 << 24) | (0xFFF << 12) | 1)
+check("lane 1 entry 1", lanes[1][1], (0x007 << 12) | 0x800)
+unpacked, markers = km.lane_samples(lanes)
+check("round trip of samples", unpacked, samples)
+check("markers", markers[:, 2], [1, 0])
+
 # Compare with the sample-by-sample form on random streams
 print("random streams against the sample-by-sample form")
 rng = np.random.default_rng(1)
