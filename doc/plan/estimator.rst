@@ -1,0 +1,436 @@
+Estimator
+---------
+
+The estimator updates the 28 coefficient accumulators from the block's own
+output. It captures 256 consecutive valid output cycles, together with the
+differentiator reference of the same samples, into one pair of 256x64 SRAMs.
+It then reads the block twice, one sample per cycle with the channels in turn.
+The first pass measures offset and power and writes a high-pass filtered error
+to the 256x32 SRAM. The second pass filters that error again and correlates it
+with the regressors of the skew and polynomial terms. At the end of the block
+every accumulator adds its step in one cycle.
+
+This section is exact at bit level. The reference model and the testbench
+follow it, and where they disagree with the RTL, this section decides.
+
+Notation follows the correction pipeline. ``>>>`` is an arithmetic shift right
+(floor). ``satN(v)`` saturates ``v`` to a signed N-bit value. ``bitlength(v)``
+of a value ``v`` that is not negative is the number of bits up to its highest
+set bit, so ``bitlength(0) = 0`` and ``bitlength(1) = 1``. The rounding shift
+``rhaz(v, k)`` rounds half away from zero:
+
+.. code-block:: text
+
+   rhaz(v, 0) = v
+   rhaz(v, k) = (v + 2^(k-1) - (v < 0 ? 1 : 0)) >>> k      for k >= 1
+
+For example ``rhaz(3, 1) = 2``, ``rhaz(-3, 1) = -2``, ``rhaz(-5, 2) = -1``
+and ``rhaz(-1, 1) = -1``.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low (the synchronized core reset)
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``capture_out``
+     - in
+     - 64
+     - output word, channel 0 in ``[15:0]``
+   * - ``capture_ref``
+     - in
+     - 64
+     - reference word of the same samples, channel 0 in ``[15:0]``
+   * - ``capture_valid``
+     - in
+     - 1
+     - both words are valid in this cycle
+   * - ``aligned``
+     - in
+     - 1
+     - the lanes are aligned
+   * - ``step_shift``
+     - in
+     - 20
+     - shifts ``k_o`` in ``[4:0]``, ``k_g`` in ``[9:5]``, ``k_t`` in
+       ``[14:10]`` and ``k_p`` in ``[19:15]``
+   * - ``freeze``
+     - in
+     - 1
+     - host freeze, level
+   * - ``coef_write``
+     - in
+     - 1
+     - host write strobe
+   * - ``coef_write_index``
+     - in
+     - 5
+     - accumulator index of the write, 0 to 27
+   * - ``coef_write_value``
+     - in
+     - 16
+     - new upper 16 bits of the accumulator
+   * - ``taps_changed``
+     - in
+     - 1
+     - pulse, a write to the active differentiator taps
+   * - ``swap_hold``
+     - in
+     - 1
+     - level, a swap of the coefficient set is in progress
+   * - ``acc_load``
+     - in
+     - 1
+     - pulse, load every accumulator from ``acc_load_value``
+   * - ``acc_load_value``
+     - in
+     - 672
+     - accumulator ``k`` in ``[24k+23:24k]``
+   * - ``acc_value``
+     - out
+     - 672
+     - live accumulators, accumulator ``k`` in ``[24k+23:24k]``
+   * - ``coef_live``
+     - out
+     - 448
+     - ``acc[k][23:8]`` in ``[16k+15:16k]``, one register after the
+       accumulator
+   * - ``status_blocks``
+     - out
+     - 16
+     - count of finished blocks, wraps
+   * - ``status_power``
+     - out
+     - 6
+     - ``B`` of the last finished block
+   * - ``status_shift``
+     - out
+     - 6
+     - skew shift ``s_t`` of the last finished block
+   * - ``status_low_power``
+     - out
+     - 1
+     - the last finished block was below the minimum power
+   * - ``status_busy``
+     - out
+     - 1
+     - a capture or a pass is in progress
+
+Accumulator ``k = 7*i + j`` belongs to channel ``i``, with ``j`` = 0 offset,
+1 gain, 2 skew, 3 ``c2``, 4 ``c3``, 5 ``c2'`` and 6 ``c3'``. Every accumulator is
+24 bits, signed, and the correction reads ``acc[23:8]``. After a core reset
+the gain accumulators hold ``0x400000`` (1.0) and all others 0.
+
+Capture
+~~~~~~~
+
+There are two pairs of capture SRAMs. Each pair has an output bank and a
+reference bank. A capture writes 256 consecutive valid cycles to words 0 to
+255 of both banks of one pair: ``capture_out`` to the output bank and
+``capture_ref`` to the reference bank, in the same cycle and at the same
+address. Word ``w`` of both banks therefore holds the same four samples. In
+the block, sample ``m = 4w + i`` is channel ``i`` of word ``w``, so
+``z[m]`` is the output sample and ``r[m]`` the reference sample.
+
+A cycle qualifies when ``capture_valid`` and ``aligned`` are both 1 and none
+of these events occurs in it: ``swap_hold`` is 1, ``taps_changed``,
+``coef_write`` or ``acc_load`` is asserted, or the steps of a block are
+applied. A capture starts with a qualifying cycle that follows at least 32
+consecutive qualifying cycles, while a pair is free. That cycle is word 0, and
+the next 255 cycles must qualify too. The count of 32 covers the correction
+pipeline, the coefficient copy register and the differentiator history, so a
+block never contains a sample that was corrected by an older coefficient set
+or that saw the zeros of invalid cycles.
+
+A capture in progress is abandoned in the first cycle that does not qualify,
+and nothing of that cycle is written. The next capture goes to the same pair
+and starts at word 0 under the rule above.
+
+A pair is free when it holds no finished capture and no block of it is being
+processed. Captures alternate between the pairs, starting with pair 0, and
+blocks are processed in the order they were captured. Processing of a block
+starts in the cycle after the later of its last captured word and the last
+cycle of the block before it. The pair is free again in the cycle after its
+last processing cycle. Because a block takes longer to process than to
+capture, the next block is normally captured while the current one is
+processed, and its update is based on samples taken before the previous
+update was applied. The loop therefore has a delay of one block.
+
+During a capture the estimator also forms the block's amplitude width
+
+.. code-block:: text
+
+   A   = bitlength(OR over the 1024 samples of (z[m] XOR (z[m] >>> 15)))
+   s_e = max(A - 2, 0)
+
+The XOR gives the magnitude of a negative sample minus one, so ``A`` is 0 to
+15 and ``s_e`` 0 to 13.
+
+Input-free-band filter
+~~~~~~~~~~~~~~~~~~~~~~
+
+The filter ``F`` is the cube of a 16-tap boxcar modulated to the Nyquist
+frequency. It has 46 taps, a gain of 4096 at the Nyquist frequency, and triple
+zeros at every multiple of π/8 below it, DC and the offset tone at 0.5π
+among them:
+
+.. code-block:: text
+
+   F(z) = B(z)^3          B(z) = sum_{k=0..15} (-1)^k z^-k
+   f_l  = (-1)^l b_l      l = 0 .. 45
+   b    = 1 3 6 10 15 21 28 36 45 55 66 78 91 105 120 136 150 162 172 180
+          186 190 192 192 190 186 180 172 162 150 136 120 105 91 78 66 55
+          45 36 28 21 15 10 6 3 1
+
+``b`` is the triple convolution of 16 ones and is symmetric. The first zero
+next to the passband is at 0.875π, and at 0.85π, the edge of the signal band
+of the differentiator fit, the response is 48 dB below the passband peak.
+
+The filter is computed as three recursive stages, each
+``v[n] = x[n] - x[n-16] - v[n-1]`` with zero history, which equals the direct
+form exactly in integer arithmetic.
+
+Pass 1
+~~~~~~
+
+Pass 1 reads the output bank of the block in falling order, ``m`` = 1023 down
+to 0, and applies the filter in that order, which makes it the transposed
+filter ``F^T``. Samples beyond the block are 0:
+
+.. code-block:: text
+
+   e1[m] = sat8( (sum_{l=0..45} f_l * z[m+l]) >>> s_e )       z[m] = 0 for m > 1023
+   S_i   = sum over the 256 samples m = i (mod 4) of z[m]        24 bits, signed
+   P_i   = sum over the 256 samples m = i (mod 4) of z[m]^2      39 bits, unsigned
+   P     = P_0 + P_1 + P_2 + P_3                                 41 bits
+   B     = bitlength(P)                                          0 to 41
+
+``e1[m]`` is exact only for ``m`` up to 978, because the filter starts without
+history at the end of the block. Word ``w`` of the 256x32 SRAM holds
+``e1[4w+i]`` in bits ``[8i+7:8i]``. ``B`` equals 41 minus the leading zeros of
+``P`` in a 41-bit field.
+
+Pass 2
+~~~~~~
+
+Pass 2 reads the error SRAM and both capture banks in rising order,
+``m`` = 0 to 1023, and applies the filter again, causally:
+
+.. code-block:: text
+
+   e2[m]  = sum_{l=0..45} f_l * e1[m-l]          e1[m] = 0 for m < 0, 21 bits
+   q2[m]  = (z[m] * z[m]) >>> 15                  0 to 32768
+   q3[m]  = (q2[m] * z[m]) >>> 15                 16 bits, signed
+
+``e2`` is then the gradient direction of the filtered error power
+``sum e1^2`` for every coefficient whose effect on ``z`` is a regressor
+times a constant. The correlations are summed over the valid range
+``m`` = 48 to 975 (words 12 to 243, 232 samples a channel), with
+``i = m mod 4``. The first valid index is 48 because ``e2[m]`` needs
+``e1[m-45]`` to ``e1[m]``, and the last is 975 because ``e1`` is exact only
+up to 978. Both bounds are rounded inward to whole words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Terms
+     - Width
+   * - ``g_i``
+     - ``r[m] * e2[m]``
+     - 44 bits, signed
+   * - ``h2_i``
+     - ``q2[m] * e2[m]``
+     - 44 bits, signed
+   * - ``h3_i``
+     - ``q3[m] * e2[m]``
+     - 44 bits, signed
+   * - ``h2'_i``
+     - ``q2[m-4] * e2[m]``
+     - 44 bits, signed
+   * - ``h3'_i``
+     - ``q3[m-4] * e2[m]``
+     - 44 bits, signed
+
+Every sum is exact. None of them can overflow at these widths.
+
+Block updates
+~~~~~~~~~~~~~
+
+After pass 2 the estimator computes one step for each accumulator and then
+adds all 28 steps in one cycle, ``acc <= sat24(acc + step)``. The shifts
+``k_o``, ``k_g``, ``k_t`` and ``k_p`` are the four fields of ``step_shift``,
+sampled at ``t = 2136`` (see the block timing below). Offset and gain are
+not scaled by the block's power. Skew and polynomial steps are normalized by it:
+
+.. code-block:: text
+
+   s_t = clamp(k_t +     B - s_e -  7, 0, 47)
+   s_2 = clamp(k_p + 2 * B - s_e - 42, 0, 47)
+   s_3 = clamp(k_p + 3 * B - s_e - 82, 0, 47)
+
+The clamp at 0 caps the normalization, so a weak block never amplifies its
+correlation. The constants give a loop gain of about ``2^-k`` for band-limited
+noise in the signal band. For a tone the loop gain of the skew term is far
+lower, because few of its images fall in the filter's passband.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``j``
+     - Term
+     - Step of channel ``i``
+   * - 0
+     - offset
+     - ``rhaz(S_i, k_o)``
+   * - 1
+     - gain
+     - ``sat24(rhaz(Q_i, k_g) - c_g)``
+   * - 2
+     - skew
+     - ``sat24(rhaz(U_i, s_t) - c_t)``
+   * - 3
+     - ``c2``
+     - ``sat24(rhaz(h2_i, s_2))``
+   * - 4
+     - ``c3``
+     - ``sat24(rhaz(h3_i, s_3))``
+   * - 5
+     - ``c2'``
+     - ``sat24(rhaz(h2'_i, s_2))``
+   * - 6
+     - ``c3'``
+     - ``sat24(rhaz(h3'_i, s_3))``
+
+The offset step is the channel mean in accumulator units, since the
+accumulator's LSB is 1/256 of an output LSB and ``S_i`` sums 256 samples. At
+``k_o = 0`` one block would remove the whole measured offset.
+
+The gain step uses the power ratio against the four-channel mean. ``Q_i`` is
+the quotient, truncated toward zero, of
+
+.. code-block:: text
+
+   Q_i = trunc( 2^21 * (P - 4 * P_i) / P )          Q_i = 0 when P = 0
+
+which is ``2^22 * (mean power - P_i) / (2 * mean power)``, the first-order
+gain correction in accumulator units. ``|Q_i|`` is below ``3 * 2^21 + 1``.
+
+The skew step uses rows 1 to 3 of the 4x4 Hadamard matrix ``H`` (rows
+``+ + + +``, ``+ - + -``, ``+ + - -``, ``+ - - +``), so the common mode, which
+is not observable, is never updated:
+
+.. code-block:: text
+
+   U_i = sum_{k=1..3} H[k][i] * sum_{j=0..3} H[k][j] * g_j  =  4 * g_i - (g_0 + g_1 + g_2 + g_3)
+
+``U_i`` needs 47 bits.
+
+Minimum power
+~~~~~~~~~~~~~
+
+A block with ``B < 26`` is below the minimum power, which is about 41 dB
+below a full-scale sine. Its skew step is ``sat24(-c_t)`` and its polynomial
+steps are 0, while offset and gain update as usual. Without this rule a weak
+block would make the loop unstable or stall it in rounding noise, because the
+normalized step grows with the inverse of the power for skew and with its
+third power for the cubic terms.
+
+Mean return
+~~~~~~~~~~~
+
+An equal change of all four gains, or of all four skews, gives no error
+signal, so nothing in the loop holds their mean. The rounding of each step
+would let it walk. Each block therefore returns the means to gain 1.0 and
+skew 0, in full:
+
+.. code-block:: text
+
+   c_g = rhaz(sum_i acc[7i+1] - 4 * 0x400000, 2)
+   c_t = rhaz(sum_i acc[7i+2], 2)
+
+The sums are taken from the accumulators at ``t = 2136``, 26 bits signed.
+Note that this also returns a common gain or skew that you write from the
+host to 1.0 and 0 at the next applied block.
+
+Applying the steps
+~~~~~~~~~~~~~~~~~~
+
+The steps are applied in one cycle, after the last one is computed, unless
+``freeze`` or ``swap_hold`` is 1 in that cycle. A frozen block is still
+processed and counted, and its status is shown, but no accumulator changes.
+In the same cycle as the steps, the priority of the accumulator inputs is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Input
+     - Effect on ``acc[k]``
+   * - 1
+     - ``acc_load``
+     - every accumulator loads its field of ``acc_load_value``
+   * - 2
+     - ``coef_write`` with index ``k``
+     - ``{coef_write_value, 8'h00}``, the step of ``k`` is lost
+   * - 3
+     - steps applied
+     - ``sat24(acc[k] + step_k)``
+
+A write with an index above 27 changes nothing.
+
+Swap hold, freeze and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``swap_hold`` is 1 nothing is captured, processed or applied. Its first
+cycle abandons the capture and the pass in progress and discards every
+finished capture, so no block captured under one coefficient set updates
+another. When it falls, the settle counter starts from 0 and the next capture
+is into pair 0. ``freeze`` only stops the steps from being applied. Ending a
+swap does not end a freeze.
+
+A core reset returns every accumulator to its reset value, discards every
+capture and pass, and sets the status outputs to 0. The SRAM contents are not
+reset and are never read before they are written.
+
+Block timing
+~~~~~~~~~~~~
+
+Processing runs on a cycle count ``t`` that is 0 in the first cycle of the
+block and ends at 2175, so a block takes exactly 2,176 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``t``
+     - Work
+   * - 0 to about 1040
+     - pass 1
+   * - 1088 to about 2125
+     - pass 2, with the gain divisions
+   * - 2136
+     - accumulators for the mean return and ``step_shift`` are sampled
+   * - 2137 to 2174
+     - step computation
+   * - 2175
+     - steps applied, status updated, last cycle of the block
+
+The status outputs change in the cycle after ``t = 2175``. A capture of the
+next block, 256 cycles after at least 32 qualifying ones, fits well inside a
+block.
