@@ -1,0 +1,115 @@
+# Kolding-CAL build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+THREADS ?= 6
+DIFFERENTIATOR_TAPS ?= 7
+BUILD := build
+TOP := kolding_cal
+LANE := lane_receiver
+TOP_DIR := $(BUILD)/$(TOP)
+LANE_DIR := $(BUILD)/$(LANE)
+
+export THREADS
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PROJECT_DIR := $(CURDIR)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+TOP_SDC := constraints/$(TOP).func.sdc
+LANE_SDC := constraints/$(LANE).func.sdc
+LANE_VIEWS := views/$(LANE).lef views/$(LANE)_ss.lib views/$(LANE)_tt.lib views/$(LANE)_ff.lib
+
+# Standard cells at the slow corner, LVT and RVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS := $(foreach vt,LVT RVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SRAM_LIBS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(LIB_DIR)/$(m).lib)
+
+# Flip-flops map to DFFHQNx1 only, because its scan twin SDFHx1 replaces it after the floorplan
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: all synth floorplan power place cts lane views picture ci-place clean FORCE
+all: place
+
+# Content stamps
+# A stage reruns only when the sum of its inputs and settings changes, not when a date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) | cut -c1-32; echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Synthesis of the top, lane partitions as black boxes
+$(TOP_DIR)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl views/$(LANE)_ss.lib $(SRAM_LIBS),$(DIFFERENTIATOR_TAPS) $(SS_LIBS) $(DONT_USE_CELLS))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
+	DESIGN=$(TOP) BLOCK_DIR=$(TOP_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(TOP_SDC) \
+	SYNTH_LIBS="$(SS_LIBS) $(SRAM_LIBS) views/$(LANE)_ss.lib" \
+	SYNTH_PARAMETERS="DIFFERENTIATOR_TAPS $(DIFFERENTIATOR_TAPS)" SYNTH_BLACKBOXES="$(LANE)" SYNTH_KEEP_MODULES="" \
+	$(SYNTHESIZE) > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
+	@grep -A3 "FLOW-040" $(TOP_DIR)/synth.log || true
+
+# Synthesis of the lane partition
+$(LANE_DIR)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(LANE_SDC) tools/synth.tcl,$(SS_LIBS) $(DONT_USE_CELLS))
+
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sum
+	DESIGN=$(LANE) BLOCK_DIR=$(LANE_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(LANE_SDC) \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="" SYNTH_KEEP_MODULES="" \
+	$(SYNTHESIZE) > $(LANE_DIR)/synth.log 2>&1 || { tail -30 $(LANE_DIR)/synth.log; exit 1; }
+	@grep -A3 "FLOW-040" $(LANE_DIR)/synth.log || true
+
+synth: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
+
+# Layout stages of one level
+# Each stage reads the database of the one before and saves its own. Arguments: level, build folder,
+# constraints, and the further inputs of every stage (the partition's views at the top).
+run_stage = DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) \
+	$(LAYOUT) flow/common/$(4).tcl > $(2)/$(4).log 2>&1 || { tail -40 $(2)/$(4).log; exit 1; }
+
+define layout_stages
+$(2)/2_floorplan.sum: $(2)/synth.v FORCE
+	$$(call stamp,$(2)/synth.v $(3) $(4) flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,)
+$(2)/2_floorplan.odb: $(2)/2_floorplan.sum
+	$$(call run_stage,$(1),$(2),$(3),floorplan)
+
+$(2)/3_power.sum: FORCE
+	$$(call stamp,flow/common/power.tcl flow/$(1)/setup.tcl,)
+$(2)/3_power.odb: $(2)/2_floorplan.odb $(2)/3_power.sum
+	$$(call run_stage,$(1),$(2),$(3),power)
+
+$(2)/4_place.sum: FORCE
+	$$(call stamp,flow/common/place.tcl flow/common/scan.tcl flow/$(1)/setup.tcl $(3),)
+$(2)/4_place.odb: $(2)/3_power.odb $(2)/4_place.sum
+	$$(call run_stage,$(1),$(2),$(3),place)
+
+$(2)/5_cts.sum: FORCE
+	$$(call stamp,flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(3),)
+$(2)/5_cts.odb: $(2)/4_place.odb $(2)/5_cts.sum
+	$$(call run_stage,$(1),$(2),$(3),cts)
+
+$(2)/6_route.sum: FORCE
+	$$(call stamp,flow/common/route.tcl flow/$(1)/setup.tcl $(3),)
+$(2)/6_route.odb: $(2)/5_cts.odb $(2)/6_route.sum
+	$$(call run_stage,$(1),$(2),$(3),route)
+endef
+
+$(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib))
+$(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),))
+
+floorplan: $(TOP_DIR)/2_floorplan.odb
+power: $(TOP_DIR)/3_power.odb
+place: $(TOP_DIR)/4_place.odb
+cts: $(TOP_DIR)/5_cts.odb
+lane: $(LANE_DIR)/6_route.odb
+
+clean:
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow

@@ -1,0 +1,51 @@
+# Libraries of one level
+
+set design $::env(DESIGN)
+set block_dir $::env(BLOCK_DIR)
+set platform $::env(PLATFORM_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set lib_dir $platform/lib/NLDM
+
+# Name the technology and cell views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set cell_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
+}
+
+# Take the level's own settings
+set macro_lefs {}
+set macro_libs {}
+source $::env(PROJECT_DIR)/flow/$design/setup.tcl
+
+# Read the corner
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Keep SLVT for timing repair, and keep flip-flops to those with a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Read the design or the last stage
+proc load_design {stage} {
+  global block_dir design tech_lef cell_lefs macro_lefs sdc_file
+  if {$stage eq "synth"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    read_verilog $block_dir/synth.v
+    link_design $design
+  } else {
+    read_db $block_dir/$stage.odb
+  }
+  read_sdc $sdc_file
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::dont_use_cells
+}

@@ -1,0 +1,31 @@
+# Lane partition outline and pins
+
+# Size the outline from the netlist with scan flops in place
+set row_height 0.27
+set site_width 0.054
+set flop_growth [expr {1.35 - 1.08}]
+set cell_area 0.0
+set flop_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flop_count
+  }
+}
+set scan_area [expr {$cell_area + $flop_count * $flop_growth * $row_height}]
+
+# Keep the height that the top's west edge plans for
+set utilization 0.50
+set rows 76
+set height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($scan_area / $utilization / $height / $site_width))}]
+set width [expr {$sites * $site_width}]
+puts [format "lane outline %.3f x %.3f um, cells %.1f um2 with scan flops, %d flops" $width $height $scan_area $flop_count]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+
+# Place lane pins west and core-side pins east
+set lane_side [get_ports {lane_clk lane_rst_n lane_data* lane_marker scan_in_lane scan_out_lane}]
+set core_side [get_ports {core_clk core_rst_n align_* aligned lane_hold read_* overflow underflow lane_in_reset scan_en test_mode scan_in_core scan_out_core}]
+set_io_pin_constraint -pin_names $lane_side -region left:*
+set_io_pin_constraint -pin_names $core_side -region right:*

@@ -1,0 +1,20 @@
+# Lane partition settings
+
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/lane_receiver.func.sdc"}]
+
+# Route signals below the top's straps
+set signal_layers M2-M5
+set clock_layers M4-M5
+set place_density 0.62
+
+# Power grid: rails and M5 straps, which are the partition's supply pins
+set power_pin_layers M5
+set power_mesh 0
+set m5_pitch 4.32
+
+# Scan: one chain for each clock domain
+set scan_domains {
+  lane_clk {{scan_in_lane {} scan_out_lane}}
+  core_clk {{scan_in_core {} scan_out_core}}
+}
+set scan_passes {}
