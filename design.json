@@ -28,7 +28,7 @@
   "model": "model/kolding_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "lane_receiver"],
   "platform": "asap7",
-  "flow": {"config": "flow/kolding_cal/setup.tcl", "sdc": ["constraints/kolding_cal.func.sdc", "constraints/kolding_cal.shift.sdc"]},
+  "flow": {"config": "flow/kolding_cal/setup.tcl", "sdc": ["constraints/kolding_cal.func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -23,7 +23,7 @@
   "model": "model/kolding_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lane_receiver/setup.tcl", "sdc": ["constraints/lane_receiver.func.sdc", "constraints/lane_receiver.shift.sdc"]},
+  "flow": {"config": "flow/lane_receiver/setup.tcl", "sdc": ["constraints/lane_receiver.func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
