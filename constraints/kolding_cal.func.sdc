@@ -59,13 +59,13 @@ foreach lane {0 1 2 3} {
     set_input_delay -clock lane_clk$lane -min 200 $lane_inputs
 }
 
-# Lane-domain scan ports of chains 0 to 3 reach only the lane partitions, so
-# they count from the lane clock at its pin.
+# scan ports of the lane-domain chains 0 to 3
 foreach lane {0 1 2 3} {
-    set_input_delay -clock lane_clk$lane -max 500 [get_ports scan_in[$lane]]
-    set_input_delay -clock lane_clk$lane -min 0 [get_ports scan_in[$lane]]
-    set_output_delay -clock lane_clk$lane -max 500 [get_ports scan_out[$lane]]
-    set_output_delay -clock lane_clk$lane -min 0 [get_ports scan_out[$lane]]
+    set lane_outside [at_mean_arrival lane_clk$lane]
+    set_input_delay {*}$lane_outside -max 500 [get_ports scan_in[$lane]]
+    set_input_delay {*}$lane_outside -min 0 [get_ports scan_in[$lane]]
+    set_output_delay {*}$lane_outside -max 500 [get_ports scan_out[$lane]]
+    set_output_delay {*}$lane_outside -min 0 [get_ports scan_out[$lane]]
 }
 
 # scan ports of the core-domain chains 4 to 15

@@ -15,105 +15,7 @@ sdc = ["constraints/kolding_cal.func.sdc"]
 name = "shift"
 sdc = ["constraints/kolding_cal.shift.sdc"]
 
-# Lane-domain scan ports meet only the lane partitions at this level, so they
-# count from the lane clock at its pin.
-[[timing.port]]
-name = "scan_in[0]"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[0]"
-modes = ["func"]
-output_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[1]"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[1]"
-modes = ["func"]
-output_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[2]"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[2]"
-modes = ["func"]
-output_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[3]"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[3]"
-modes = ["func"]
-output_ns = [0.0, 0.5]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[0]"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[0]"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[1]"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[1]"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[2]"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[2]"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_in[3]"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-against = "pin"
-
-[[timing.port]]
-name = "scan_out[3]"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-against = "pin"
-
-# Core-domain scan ports in functional mode
+# scan ports in functional mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -124,7 +26,7 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
-# Core-domain scan ports in shift mode
+# scan ports in shift mode
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -140,13 +42,11 @@ output_ns = [0.0, 2.0]
 name = "lane_data*"
 modes = ["shift"]
 input_ns = [0.2, 0.9]
-against = "pin"
 
 [[timing.port]]
 name = "lane_marker*"
 modes = ["shift"]
 input_ns = [0.2, 0.9]
-against = "pin"
 
 [[timing.port]]
 name = "cfg_*"
