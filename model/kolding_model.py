@@ -152,3 +152,123 @@ def lane_samples(lanes):
     samples[0::2] = earlier
     samples[1::2] = later
     return samples, (words >> 24) & 1
+
+
+# Estimator
+
+BLOCK_WORDS = 256
+BLOCK_SAMPLES = 4 * BLOCK_WORDS
+BLOCK_CYCLES = 2176
+SETTLE_CYCLES = 32
+FIRST_VALID = 48
+LAST_VALID = 975
+MINIMUM_POWER_BITS = 26
+HADAMARD = np.array([[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]])
+
+
+def bitlength(value):
+    return int(value).bit_length()
+
+
+def rhaz(value, shift):
+    value = int(value)
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - (1 if value < 0 else 0)) >> shift
+
+
+def saturate_int(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, int(value)))
+
+
+def boxcar_filter():
+    # Cube of a 16-tap boxcar, modulated to the Nyquist frequency
+    box = np.ones(16, dtype=np.int64)
+    cube = np.convolve(np.convolve(box, box), box)
+    return cube * np.where(np.arange(cube.size) % 2, -1, 1)
+
+
+ERROR_FILTER = boxcar_filter()
+
+
+def process_block(z, r, accumulators, step_shift):
+    """Compute the 28 steps of one captured block.
+
+    z, r: 1024 output and reference samples, sample m = 4w + i;
+    accumulators: the 28 accumulators at t = 2136;
+    step_shift: (k_o, k_g, k_t, k_p).
+    Returns (steps, status).
+    """
+    z = np.asarray(z, dtype=np.int64).reshape(-1)
+    r = np.asarray(r, dtype=np.int64).reshape(-1)
+    acc = [int(value) for value in accumulators]
+    k_o, k_g, k_t, k_p = (int(value) for value in step_shift)
+    taps = ERROR_FILTER.size
+
+    # Amplitude width during capture
+    width = bitlength(np.bitwise_or.reduce(z ^ (z >> 15)))
+    s_e = max(width - 2, 0)
+
+    # Pass 1: transposed filter, sums and power
+    padded = np.concatenate([z, np.zeros(taps - 1, np.int64)])
+    e1 = saturate(np.correlate(padded, ERROR_FILTER, "valid") >> s_e, 8)
+    channel_sum = [int(z[i::4].sum()) for i in range(4)]
+    channel_power = [int((z[i::4] * z[i::4]).sum()) for i in range(4)]
+    power = sum(channel_power)
+    b = bitlength(power)
+
+    # Pass 2: causal filter and correlations over the valid range
+    e2 = np.convolve(e1, ERROR_FILTER)[:z.size]
+    q2 = (z * z) >> 15
+    q3 = (q2 * z) >> 15
+    span = np.arange(FIRST_VALID, LAST_VALID + 1)
+    correlation = {}
+    for name, regressor in (("g", r), ("h2", q2), ("h3", q3)):
+        correlation[name] = [int((regressor[span[span % 4 == i]] * e2[span[span % 4 == i]]).sum()) for i in range(4)]
+    for name, regressor in (("h2_lag", q2), ("h3_lag", q3)):
+        correlation[name] = [int((regressor[span[span % 4 == i] - 4] * e2[span[span % 4 == i]]).sum()) for i in range(4)]
+
+    # Step shifts normalized by the block power
+    s_t = min(max(k_t + b - s_e - 7, 0), 47)
+    s_2 = min(max(k_p + 2 * b - s_e - 42, 0), 47)
+    s_3 = min(max(k_p + 3 * b - s_e - 82, 0), 47)
+    low_power = b < MINIMUM_POWER_BITS
+
+    # Mean return of the common gain and skew
+    c_g = rhaz(sum(acc[7 * i + GAIN] for i in range(4)) - 4 * (GAIN_ONE << 8), 2)
+    c_t = rhaz(sum(acc[7 * i + SKEW] for i in range(4)), 2)
+
+    # Hadamard weighting of the skew correlations, rows 1 to 3
+    g = correlation["g"]
+    weighted = [sum(int(HADAMARD[k][i]) * sum(int(HADAMARD[k][j]) * g[j] for j in range(4)) for k in range(1, 4))
+                for i in range(4)]
+
+    steps = [0] * COEFFICIENT_COUNT
+    for i in range(4):
+        if power:
+            numerator = (1 << 21) * (power - 4 * channel_power[i])
+            quotient = abs(numerator) // power
+            quotient = quotient if numerator >= 0 else -quotient
+        else:
+            quotient = 0
+        steps[7 * i + OFFSET] = rhaz(channel_sum[i], k_o)
+        steps[7 * i + GAIN] = saturate_int(rhaz(quotient, k_g) - c_g, 24)
+        if low_power:
+            steps[7 * i + SKEW] = saturate_int(-c_t, 24)
+            continue
+        steps[7 * i + SKEW] = saturate_int(rhaz(weighted[i], s_t) - c_t, 24)
+        steps[7 * i + C2] = saturate_int(rhaz(correlation["h2"][i], s_2), 24)
+        steps[7 * i + C3] = saturate_int(rhaz(correlation["h3"][i], s_3), 24)
+        steps[7 * i + C2_LAG] = saturate_int(rhaz(correlation["h2_lag"][i], s_2), 24)
+        steps[7 * i + C3_LAG] = saturate_int(rhaz(correlation["h3_lag"][i], s_3), 24)
+
+    status = {"width": width, "s_e": s_e, "power_bits": b, "s_t": s_t, "s_2": s_2, "s_3": s_3,
+              "low_power": low_power, "c_g": c_g, "c_t": c_t, "e1": e1, "e2": e2,
+              "sums": channel_sum, "powers": channel_power, "correlation": correlation}
+    return steps, status
+
+
+def apply_steps(accumulators, steps):
+    return np.array([saturate_int(int(a) + int(s), ACCUMULATOR_BITS) for a, s in zip(accumulators, steps)],
+                    dtype=np.int64)

@@ -32,9 +32,20 @@ def multitone(level_dbfs, seed, low=0.15, high=0.7, tones=16):
     rng = np.random.default_rng(seed)
     first = int(np.ceil(low * PERIOD / 2)) | 1
     last = int(np.floor(high * PERIOD / 2))
+    # Keep every pair of tones apart at the channel rate, so that the
+    # channels of one period see equal power and equal correlations
     candidates = np.arange(first, last + 1, 2)
-    picks = np.linspace(0, candidates.size - 1, tones).round().astype(int)
-    bins = candidates[picks]
+    used = set()
+    allowed = []
+    for candidate in candidates:
+        alias = candidate % (PERIOD // CHANNELS)
+        if alias not in used:
+            allowed.append(candidate)
+            used.update({alias, (PERIOD // CHANNELS - alias) % (PERIOD // CHANNELS)})
+    allowed = np.array(allowed)
+    picks = np.linspace(0, allowed.size - 1, min(tones, allowed.size)).round().astype(int)
+    bins = allowed[picks]
+    tones = bins.size
     amplitude = np.sqrt(10 ** (level_dbfs / 10) / tones)
 
     # Keep the phase draw with the lowest peak to stay clear of clipping

@@ -2,6 +2,7 @@
 # Reference model self-test
 
 import sys
+from fractions import Fraction
 
 import numpy as np
 
@@ -167,6 +168,120 @@ for trial in range(12):
     expected_out, expected_ref = scalar_correct(samples, valid, coefficients, taps)
     check(f"trial {trial}, {2 * len(taps) + 1} taps, outputs", out[valid], expected_out[valid])
     check(f"trial {trial}, {2 * len(taps) + 1} taps, references", ref[valid], expected_ref[valid])
+
+
+def recursive_filter(values):
+    # Three stages of v[n] = x[n] - x[n-16] - v[n-1], zero history
+    for stage in range(3):
+        output = []
+        for n, value in enumerate(values):
+            older = values[n - 16] if n >= 16 else 0
+            output.append(value - older - (output[n - 1] if n else 0))
+        values = output
+    return values
+
+
+def scalar_block(z, r, acc, shifts):
+    # Sample-by-sample form of both passes, with the recursive filter
+    z = [int(v) for v in z]
+    r = [int(v) for v in r]
+    k_o, k_g, k_t, k_p = shifts
+    magnitude = 0
+    for value in z:
+        magnitude |= value if value >= 0 else -value - 1
+    s_e = max(magnitude.bit_length() - 2, 0)
+    reverse = recursive_filter(z[::-1])[::-1]
+    e1 = [max(-128, min(127, value >> s_e)) for value in reverse]
+    sums = [sum(z[i::4]) for i in range(4)]
+    powers = [sum(v * v for v in z[i::4]) for i in range(4)]
+    power = sum(powers)
+    b = power.bit_length()
+    e2 = recursive_filter(e1)
+    q2 = [(v * v) >> 15 for v in z]
+    q3 = [(q * v) >> 15 for q, v in zip(q2, z)]
+    g = [0] * 4
+    h = {name: [0] * 4 for name in ("h2", "h3", "h2l", "h3l")}
+    for m in range(48, 976):
+        i = m % 4
+        g[i] += r[m] * e2[m]
+        h["h2"][i] += q2[m] * e2[m]
+        h["h3"][i] += q3[m] * e2[m]
+        h["h2l"][i] += q2[m - 4] * e2[m]
+        h["h3l"][i] += q3[m - 4] * e2[m]
+    s_t = min(max(k_t + b - s_e - 7, 0), 47)
+    s_2 = min(max(k_p + 2 * b - s_e - 42, 0), 47)
+    s_3 = min(max(k_p + 3 * b - s_e - 82, 0), 47)
+    c_g = km.rhaz(sum(acc[7 * i + 1] for i in range(4)) - 4 * 0x400000, 2)
+    c_t = km.rhaz(sum(acc[7 * i + 2] for i in range(4)), 2)
+    steps = []
+    for i in range(4):
+        numerator = (1 << 21) * (power - 4 * powers[i])
+        quotient = int(Fraction(numerator, power))
+        u = 4 * g[i] - sum(g)
+        sat = lambda v: max(-(1 << 23), min((1 << 23) - 1, v))
+        row = [km.rhaz(sums[i], k_o), sat(km.rhaz(quotient, k_g) - c_g)]
+        if b < 26:
+            row += [sat(-c_t), 0, 0, 0, 0]
+        else:
+            row += [sat(km.rhaz(u, s_t) - c_t), sat(km.rhaz(h["h2"][i], s_2)), sat(km.rhaz(h["h3"][i], s_3)),
+                    sat(km.rhaz(h["h2l"][i], s_2)), sat(km.rhaz(h["h3l"][i], s_3))]
+        steps += row
+    return steps, e1
+
+
+# Check the rounding shift and the error filter
+print("estimator arithmetic")
+check("rhaz(3, 1)", km.rhaz(3, 1), 2)
+check("rhaz(-3, 1)", km.rhaz(-3, 1), -2)
+check("rhaz(-5, 2)", km.rhaz(-5, 2), -1)
+check("rhaz(-1, 1)", km.rhaz(-1, 1), -1)
+check("rhaz(7, 0)", km.rhaz(7, 0), 7)
+check("filter magnitudes", np.abs(km.ERROR_FILTER),
+      [1, 3, 6, 10, 15, 21, 28, 36, 45, 55, 66, 78, 91, 105, 120, 136, 150, 162, 172, 180,
+       186, 190, 192, 192, 190, 186, 180, 172, 162, 150, 136, 120, 105, 91, 78, 66, 55,
+       45, 36, 28, 21, 15, 10, 6, 3, 1])
+check("filter gain at the Nyquist frequency", np.abs(km.ERROR_FILTER).sum(), 4096)
+check("filter zero at DC", km.ERROR_FILTER.sum(), 0)
+impulse = [0] * 60
+impulse[0] = 1
+check("recursive form equals the direct form", recursive_filter(impulse)[:46], km.ERROR_FILTER)
+check("accumulator saturation", km.apply_steps([0x7FFFF0, -0x7FFFF0, 5], [100, -100, -10]),
+      [0x7FFFFF, -0x800000, -5])
+
+# Hand-worked block: offset only on channel 0
+print("estimator hand-worked block")
+z = np.zeros(1024, dtype=np.int64)
+z[0::4] = 5
+acc = km.reset_accumulators()
+steps, status = km.process_block(z, np.zeros(1024), acc, (2, 8, 8, 8))
+# S_0 = 1280, rhaz(1280, 2) = 320; P = 6400, B = 13 is below the minimum power
+check("offset step of channel 0", steps[0], 320)
+check("offset step of channel 1", steps[7], 0)
+check("block power bits", status["power_bits"], 13)
+check("low power flag", status["low_power"], True)
+# Q_0 = trunc(2^21 * (6400 - 25600) / 6400) = -6291456, rhaz by 8 = -24576
+check("gain step of channel 0", steps[1], -24576)
+check("gain step of channel 1", steps[8], 8192)
+acc[2] = 4000
+acc[1] = 0x400000 + 1000
+steps, status = km.process_block(z, np.zeros(1024), acc, (2, 8, 8, 8))
+# c_t = rhaz(4000, 2) = 1000; c_g = rhaz(1000, 2) = 250
+check("skew mean return below the minimum power", [steps[2], steps[9]], [-1000, -1000])
+check("gain mean return", steps[8], 8192 - 250)
+check("polynomial steps below the minimum power", steps[3:7], [0, 0, 0, 0])
+
+# Compare both passes with the sample-by-sample form
+print("estimator blocks against the sample-by-sample form")
+for trial in range(6):
+    amplitude = [30000, 3000, 300, 20000, 1000, 32767][trial]
+    z = rng.integers(-amplitude, amplitude + 1, size=1024)
+    r = rng.integers(-32768, 32768, size=1024)
+    acc = rng.integers(-(1 << 23), 1 << 23, size=km.COEFFICIENT_COUNT)
+    shifts = tuple(int(v) for v in rng.integers(0, 32, size=4))
+    steps, status = km.process_block(z, r, acc, shifts)
+    expected_steps, expected_e1 = scalar_block(z, r, [int(v) for v in acc], shifts)
+    check(f"block {trial}, amplitude {amplitude}, B {status['power_bits']}, steps", steps, expected_steps)
+    check(f"block {trial}, filtered error", status["e1"], expected_e1)
 
 if failures:
     print(f"FAIL: {failures} checks failed")
