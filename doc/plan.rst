@@ -1,0 +1,108 @@
+Kolding-CAL specification
+=========================
+
+Kolding-CAL is the digital back end of one receive converter in a direct-RF
+sampling receiver. Four sub-ADC lanes sample the input in turn, each at
+1 GS/s, so that together they form a 4 GS/s converter. Every lane delivers two
+12-bit samples and a frame-marker bit per cycle of its own 500 MHz clock. The
+block moves the samples into the 1.0 GHz core domain, aligns the lanes on the
+marker, and corrects offset, gain, timing skew and a memory nonlinearity per
+channel while the receiver carries traffic. A blind estimator derives the
+corrections from the block's own output, in a band that carries no input
+signal. The corrected stream leaves on the east edge as four 16-bit samples per
+core cycle, without back-pressure.
+
+You configure the block over a 32-bit packet interface on the core clock. The
+commands and registers are specified in :doc:`interface`.
+
+The algorithms follow the reference documents: offset by averaging, gain by
+power ratio, and timing skew by a band-pass differentiator with LMS and
+Hadamard weighting across the channels, as in *Background digital calibration
+of channel mismatches in time-interleaved ADCs* (chapters 2 and 3, section 3.2),
+and the memory polynomial estimated by filtered, down-sampled LMS in the
+input-free band, as in *Adaptive Nonlinear Mismatch Calibration Technique for
+TIADC Based on Memory Polynomial Model* (sections 2 and 3).
+
+Levels
+------
+
+The block is built in two levels. The lane partition is hardened once and
+placed four times on the west edge. The top holds everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+   * - Top
+     - ``kolding_cal``
+     - 1
+     - ``core_clk``, ``lane_clk0`` to ``lane_clk3`` (passed to the lanes)
+   * - Lane partition
+     - ``lane_receiver``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - ``lane_clk``, ``core_clk``
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 2.0 ns
+     - 10 ns
+     - 60 ps
+     - 8 ps
+
+The lane clocks share a source in the converter, but their phase is unknown and
+drifts. Every clock is therefore asynchronous to every other, and every signal
+that passes between them goes through a synchronizer or is qualified by one. No
+clock is divided or generated inside the block.
+
+In ``func`` the block runs its function. In ``shift`` every clock pin is driven
+at 100 MHz, ``test_mode`` and ``scan_en`` are 1, and every flip-flop of both
+levels is on one of 16 scan chains. Timing is signed off at the ASAP7 SS corner
+(0.63 V, 100 C) for setup and hold with 5% on-chip variation, at FF for hold,
+and power at TT.
+
+Resets
+------
+
+Each clock domain has its own active-low reset input, asserted asynchronously
+and released through its own synchronizer (``reset_sync``). Inside the domain
+every flip-flop is reset synchronously from the synchronizer's output, because
+the ASAP7 scan flip-flop has no reset pin. In ``test_mode`` the asynchronous
+path of each synchronizer is bypassed.
+
+A reset of one domain alone never relies on the other domain's state. What each
+reset does is stated in :doc:`interface` and, for the lanes, in the section on
+the elastic buffer below.
+
+.. include:: plan/lanes.rst
+
+.. include:: plan/correction.rst
+
+.. include:: plan/estimator.rst
+
+.. include:: plan/configuration.rst
+
+.. include:: plan/model.rst
+
+.. include:: plan/physical.rst
+
+.. include:: plan/constraints.rst
+
+.. include:: plan/verification.rst
