@@ -12,7 +12,7 @@ STEP_SHIFT_RESET = (8, 8, 8, 8)
 KIND_NAMES = ("offset", "gain", "skew", "c2", "c3", "c2'", "c3'")
 
 
-def block_schedule(blocks, first_valid=0):
+def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES):
     """Capture start and step cycle of each of the first blocks.
 
     Time counts core cycles from the first cycle with capture_valid at 1,
@@ -28,8 +28,8 @@ def block_schedule(blocks, first_valid=0):
     processing = None
     time = 0
     while len(applied) < blocks:
-        steps_now = processing is not None and time == processing[1] + km.BLOCK_CYCLES - 1
-        qualifies = time >= first_valid and not steps_now
+        steps_now = processing is not None and time == processing[1] + block_cycles - 1
+        qualifies = not steps_now
 
         # Capture into the next pair once it is free and the output has settled
         if capture_start is not None:
@@ -40,7 +40,7 @@ def block_schedule(blocks, first_valid=0):
                 captures.append(capture_start)
                 capture_start = None
                 capture_pair ^= 1
-        elif qualifies and run_length >= km.SETTLE_CYCLES and not pair_busy[capture_pair]:
+        elif qualifies and run_length >= settle and not pair_busy[capture_pair]:
             capture_start = time
             pair_busy[capture_pair] = True
         run_length = run_length + 1 if qualifies else 0
@@ -54,19 +54,19 @@ def block_schedule(blocks, first_valid=0):
             pair, _ = finished.pop(0)
             processing = (pair, time)
         time += 1
-    return [(captures[block] - first_valid, applied[block] - first_valid) for block in range(blocks)]
+    return list(zip(captures[:blocks], applied))
 
 
-def capture_block(period, start, live, taps):
+def capture_block(period, start, live, taps, phase=0):
     """Output and reference samples of the block captured from output word start.
 
-    Output word j carries core cycle j of a stream that repeats every
-    period.shape[0] cycles.  The block is corrected by one set throughout.
+    Output word j carries core cycle j + phase of a stream that repeats
+    every period.shape[0] cycles.  The block is corrected by one set throughout.
     """
     history = 8
     first = max(start - history, 0)
     cycles = np.arange(first, start + km.BLOCK_WORDS + history)
-    samples = period[cycles % period.shape[0]]
+    samples = period[(cycles + phase) % period.shape[0]]
     out, ref, _ = km.correct(samples, np.ones(cycles.size, bool), live, taps)
     window = slice(start - first, start - first + km.BLOCK_WORDS)
     return out[window].reshape(-1), ref[window].reshape(-1)
@@ -82,18 +82,20 @@ def spur_level(period, live, taps, tone_bins):
     return 20 * np.log10(spectrum.max() + 1e-12)
 
 
-def run(period, blocks, taps, step_shift=STEP_SHIFT_RESET, first_valid=0, accumulators=None, report=None):
+def run(period, blocks, taps, step_shift=STEP_SHIFT_RESET, accumulators=None, report=None,
+        schedule=None, phase=0):
     """Run the loop and return the accumulators after each block."""
     initial = km.reset_accumulators() if accumulators is None else np.array(accumulators, dtype=np.int64)
     acc = initial.copy()
     history = []
-    schedule = block_schedule(blocks, first_valid)
+    if schedule is None:
+        schedule = block_schedule(blocks)
     for block, (start, steps_cycle) in enumerate(schedule):
         # Correct the block with the set of the last steps applied before it
         earlier = [cycle for _, cycle in schedule[:block] if cycle < start]
-        assert all(cycle < start - km.SETTLE_CYCLES for cycle in earlier)
+        assert all(cycle < start - 16 for cycle in earlier)
         live = km.live_coefficients(history[len(earlier) - 1] if earlier else initial)
-        z, r = capture_block(period, start, live, taps)
+        z, r = capture_block(period, start, live, taps, phase)
         steps, status = km.process_block(z, r, acc, step_shift)
         acc = km.apply_steps(acc, steps)
         history.append(acc.copy())
@@ -114,7 +116,7 @@ def main():
     parser.add_argument("--shift", type=int, nargs=4, default=[2, 2, 3, 4], metavar=("KO", "KG", "KT", "KP"))
     parser.add_argument("--taps", type=int, default=7, choices=sorted(km.DEFAULT_TAPS))
     parser.add_argument("--tones", type=int, default=16)
-    parser.add_argument("--first-valid", type=int, default=0)
+    parser.add_argument("--phase", type=int, default=0, help="stream cycle at the release")
     arguments = parser.parse_args()
 
     taps = km.DEFAULT_TAPS[arguments.taps][0]
@@ -137,7 +139,7 @@ def main():
               f"spur {spur_level(period, live.reshape(-1), taps, tones[0]):6.1f} dBFS  {fields}  "
               f"skew rows 1-3 {rows[1]:6.1f} {rows[2]:6.1f} {rows[3]:6.1f}")
 
-    run(period, arguments.blocks, taps, tuple(arguments.shift), arguments.first_valid, initial, report)
+    run(period, arguments.blocks, taps, tuple(arguments.shift), initial, report, phase=arguments.phase)
 
 
 if __name__ == "__main__":
