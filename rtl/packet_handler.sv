@@ -22,7 +22,11 @@ module packet_handler #(
   output logic        coef_write,
   output logic [4:0]  coef_write_index,
   output logic [15:0] coef_write_value,
-  input  logic [7:0]  block_count,
+  input  logic [7:0]  status_blocks,
+  input  logic [5:0]  status_power,
+  input  logic [5:0]  status_shift,
+  input  logic        status_low_power,
+  input  logic        status_busy,
 
   // Deskew status
   input  logic        aligned,
@@ -58,6 +62,7 @@ module packet_handler #(
   localparam logic [3:0] READ_SAVED   = 4'h9;
   localparam logic [3:0] WRITE_TAP    = 4'hA;
   localparam logic [3:0] READ_TAP     = 4'hB;
+  localparam logic [3:0] READ_BLOCK   = 4'hC;
 
   localparam logic [19:0] STEP_SHIFT_RESET = {5'd8, 5'd8, 5'd8, 5'd8};
 
@@ -85,6 +90,7 @@ module packet_handler #(
   logic        same_slot;
   logic [23:0] state_word;
   logic [23:0] status_word;
+  logic [23:0] block_word;
 
   // Gate the handshake outputs with the asynchronous reset
   output_gate u_ready_gate (
@@ -110,12 +116,13 @@ module packet_handler #(
                        && index >= 5'd28;
   assign tap_error   = (opcode == WRITE_TAP || opcode == READ_TAP)
                        && (index[3:0] == 4'd0 || index[3:0] > 4'(K));
-  assign refused     = opcode == 4'h0 || opcode > READ_TAP || index_error || tap_error;
+  assign refused     = opcode == 4'h0 || opcode > READ_BLOCK || index_error || tap_error;
   assign same_slot   = slot == active_slot;
 
   assign state_word  = {8'h00, saved_valid, 4'h0, freeze, active_slot};
-  assign status_word = {block_count, 2'b00, align_retry_sticky, lane_in_reset, underflow_sticky,
+  assign status_word = {status_blocks, 2'b00, align_retry_sticky, lane_in_reset, underflow_sticky,
                         overflow_sticky, aligned};
+  assign block_word  = {10'h000, status_busy, status_low_power, status_shift, status_power};
 
   // Strobe the coefficient store in the execute cycle
   assign swap_request = state == EXECUTE && !refused && opcode == SET_STATE && !same_slot;
@@ -240,6 +247,9 @@ module packet_handler #(
               end
               WRITE_TAP: begin
                 response_data <= {8'h00, value};
+              end
+              READ_BLOCK: begin
+                response_data <= block_word;
               end
               default: begin
               end
