@@ -18,7 +18,7 @@ sdc = ["constraints/lane_receiver.shift.sdc"]
 # lane-side inputs, timed from the lane clock at its pin
 [[timing.port]]
 name = "lane_data*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 0.9]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
@@ -26,31 +26,96 @@ load_ff = 10
 
 [[timing.port]]
 name = "lane_marker"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.2, 0.9]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# core-side ports, budgeted against the top's registers
+# core-side inputs, from registers of the top
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "align_*"
-modes = ["func"]
-input_ns = [0.0, 0.6]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "aligned"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# core-side outputs, from registers of the partition
+[[timing.port]]
+name = "lane_hold"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "read_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "overflow"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "underflow"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lane_in_reset"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports
+[[timing.port]]
+name = "scan_in_*"
 modes = ["func"]
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "read_*"
+name = "scan_out_*"
 modes = ["func"]
 output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -60,6 +125,38 @@ name = "*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# pointers and status into two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["write_gray*"]
+reason = "Gray write pointer to the core, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["read_gray*"]
+reason = "Gray read pointer to the lane side, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["overtaken*"]
+reason = "overtake flag, a level, to the core as overflow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_reset.stage2*"]
+reason = "lane reset state, a level, to the core as lane_in_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["aligned"]
+reason = "alignment state of the core, a level, which enables the overtake check"
+
+# buffer entries
+[[crossing]]
+scheme = "qualified"
+from = ["buffer_entry*"]
+reason = "an entry is read only once the synchronized write pointer shows it written"
 
 # lane reset
 [[crossing]]
