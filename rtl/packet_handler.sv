@@ -22,11 +22,11 @@ module packet_handler #(
   output logic        coef_write,
   output logic [4:0]  coef_write_index,
   output logic [15:0] coef_write_value,
-  input  logic [7:0]  status_blocks,
-  input  logic [5:0]  status_power,
-  input  logic [5:0]  status_shift,
-  input  logic        status_low_power,
-  input  logic        status_busy,
+  input  logic [7:0]  block_count,
+  input  logic [5:0]  block_power,
+  input  logic [5:0]  block_shift,
+  input  logic        block_low_power,
+  input  logic        block_busy,
 
   // Deskew status
   input  logic        aligned,
@@ -120,9 +120,9 @@ module packet_handler #(
   assign same_slot   = slot == active_slot;
 
   assign state_word  = {8'h00, saved_valid, 4'h0, freeze, active_slot};
-  assign status_word = {status_blocks, 2'b00, align_retry_sticky, lane_in_reset, underflow_sticky,
+  assign status_word = {block_count, 2'b00, align_retry_sticky, lane_in_reset, underflow_sticky,
                         overflow_sticky, aligned};
-  assign block_word  = {10'h000, status_busy, status_low_power, status_shift, status_power};
+  assign block_word  = {10'h000, block_busy, block_low_power, block_shift, block_power};
 
   // Strobe the coefficient store in the execute cycle
   assign swap_request = state == EXECUTE && !refused && opcode == SET_STATE && !same_slot;
