@@ -1,0 +1,28 @@
+// Filtered-error SRAM
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_data;
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write_enable),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+  // Register the read data beside the macro pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
