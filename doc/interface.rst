@@ -172,8 +172,11 @@ write them as 0.
    * - 0xB
      - read tap
      - ``[25:24]`` zone, ``[19:16]`` tap number k
+   * - 0xC
+     - read estimator status
+     - none
 
-Opcodes 0x0 and 0xC to 0xF are not assigned.
+Opcodes 0x0 and 0xD to 0xF are not assigned.
 
 Response word
 ~~~~~~~~~~~~~
@@ -229,6 +232,55 @@ The data field of each command is:
      - ``{8'h00, value}``
    * - read tap
      - ``{8'h00, value}`` of the tap register
+   * - read estimator status
+     - the estimator word
+
+Response timing
+~~~~~~~~~~~~~~~
+
+Let edge A be the rising edge of ``core_clk`` at which a command is accepted.
+Its response is on ``cfg_out`` from edge A + N on, with N given in the table.
+Values that a command reads are sampled at the edge listed, and values that it
+writes take effect at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Command
+     - N
+     - Sampled or written at
+   * - refused command, write or read step shifts, set freeze, read state,
+       write live coefficient, read estimator status, set zone and gain state
+       to the active slot
+     - 1
+     - A + 1, except a coefficient write, which reaches the accumulator at
+       A + 2
+   * - read status
+     - 2
+     - A + 2
+   * - read tap, write tap to a zone that is not active, read saved
+       coefficient of an invalid slot
+     - 2
+     - A + 1
+   * - read live coefficient
+     - 3
+     - A + 1
+   * - read saved coefficient of a valid slot
+     - 5
+     -
+   * - write tap to the active zone
+     - 18 (20 at 11 taps)
+     - A + 1
+   * - change of slot to an invalid slot
+     - 36 (38 at 11 taps)
+     -
+   * - change of slot to a valid slot
+     - 52 (54 at 11 taps)
+     -
+
+A command is therefore answered at the earliest three edges after the previous
+one was accepted, when ``cfg_out_ready`` is held at 1.
 
 Registers
 ---------
@@ -324,13 +376,36 @@ Status word
      - live
 
 The meaning of each deskew bit is given with the deskew in the plan. The block
-count is the number of estimator passes completed since the core reset.
+count is the number of estimator blocks finished since the core reset, modulo
+256.
 
 A read status command clears every sticky bit that it returns as 1. The status
 is sampled at one clock edge, and the sticky bits are cleared at that same
 edge. An event that sets a sticky bit at that edge takes precedence over the
 clear, so the bit stays set and the next read status returns it. No event is
 lost between two reads.
+
+Estimator word
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[5:0]``
+     - power B of the last finished block
+   * - ``[11:6]``
+     - skew shift of the last finished block
+   * - ``[12]``
+     - the last finished block was below the minimum power
+   * - ``[13]``
+     - a capture or an estimator pass is in progress
+   * - ``[23:14]``
+     - 0
+
+Every field is live and 0 after a core reset. The fields are defined with the
+estimator in the plan.
 
 Coefficients
 ~~~~~~~~~~~~
@@ -510,7 +585,9 @@ the same way.
 A core reset alone returns every register of this document to its reset value,
 invalidates every saved set, returns the accumulators and taps to their reset
 values and drops a response that has not been taken. A command that was being
-executed is lost without a response, including a change of slot. Alignment
+executed is lost without a response, including a change of slot.
+``cfg_out_data`` is 0 from the first edge of the reset until the first
+response. Alignment
 starts again by itself after the reset. The lanes keep writing their buffers.
 
 After ``core_rst_n`` rises, ``cfg_in_ready`` rises in the cycle in which every
