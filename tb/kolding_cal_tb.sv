@@ -1,0 +1,1426 @@
+// Kolding-CAL top-level testbench
+
+module kolding_cal_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MARKER_PERIOD = 16;
+  localparam int COEFFICIENTS = 28;
+  localparam int MAX_HALF_TAPS = 5;
+  localparam int HISTORY = 64;
+  localparam int EDGE_SLOTS = 4096;
+  localparam int FRAME_SLOTS = 64;
+  localparam int MAX_ENTRIES = 8192;
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_ERRORS_SHOWN = 20;
+  localparam int DRIVE_PS = 100;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  localparam logic [3:0] OP_WRITE_STEPS = 4'h1;
+  localparam logic [3:0] OP_READ_STEPS = 4'h2;
+  localparam logic [3:0] OP_FREEZE = 4'h3;
+  localparam logic [3:0] OP_SET_STATE = 4'h4;
+  localparam logic [3:0] OP_READ_STATE = 4'h5;
+  localparam logic [3:0] OP_READ_STATUS = 4'h6;
+  localparam logic [3:0] OP_READ_COEF = 4'h7;
+  localparam logic [3:0] OP_WRITE_COEF = 4'h8;
+  localparam logic [3:0] OP_READ_SAVED = 4'h9;
+  localparam logic [3:0] OP_WRITE_TAP = 4'hA;
+  localparam logic [3:0] OP_READ_TAP = 4'hB;
+
+  // Status word fields
+  localparam int STATUS_ALIGNED = 0;
+  localparam int STATUS_OVERFLOW = 1;
+  localparam int STATUS_UNDERFLOW = 5;
+  localparam int STATUS_LANE_RESET = 9;
+  localparam int STATUS_RETRY = 13;
+
+  // Run selection
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    core_half_ps;
+  int    lane_period_ps;
+
+  // Ports of the design
+  logic        core_clk;
+  logic        core_rst_n;
+  logic [3:0]  lane_rst_n;
+  logic [3:0]  lane_clk;
+  logic [23:0] lane_data [4];
+  logic [3:0]  lane_marker;
+  logic        cfg_in_valid;
+  logic [31:0] cfg_in_data;
+  logic        cfg_in_ready;
+  logic        cfg_out_valid;
+  logic [31:0] cfg_out_data;
+  logic        cfg_out_ready;
+  logic [63:0] out_data;
+  logic        out_valid;
+  logic [15:0] scan_out;
+
+  // Lane source controls
+  int      lane_half_ps [4];
+  int      lane_stretch_ps [4];
+  int      lane_stretch_request [4];
+  int      lane_mode [4];
+  int      lane_skew [4];
+  int      lane_launch_ps [4];
+  int      lane_entries [4];
+  realtime lane_first_edge [4];
+  int      marker_period;
+
+  // Bench state
+  int          errors;
+  int          random_state;
+  int          pressure_state;
+  int          half_taps;
+  int          stream_mode;
+  int          case_entries;
+  logic [24:0] case_stream [4][0:MAX_ENTRIES-1];
+  logic [25:0] lane_file [0:MAX_ENTRIES-1];
+  logic [63:0] case_words [0:MAX_WORDS-1];
+  logic [64:0] word_file [0:MAX_WORDS-1];
+  int          case_word_count;
+  bit          reset_applied;
+
+  // Command port state
+  int          edges_out_of_reset;
+  int          accept_reset_edge;
+  int          accepted_commands;
+  bit          response_owed;
+  logic [3:0]  owed_opcode;
+  logic [31:0] response_queue [$];
+  logic [31:0] held_response;
+  bit          response_held;
+  longint      accept_edge;
+  longint      response_edge;
+
+  initial begin
+    core_clk = 1'b0;
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    errors = 0;
+    random_state = 1;
+    pressure_state = 7;
+    half_taps = 3;
+    stream_mode = 0;
+    case_entries = 0;
+    case_word_count = 0;
+    reset_applied = 1'b0;
+    marker_period = MARKER_PERIOD;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_half_ps[lane] = 1000;
+      lane_stretch_ps[lane] = 0;
+      lane_stretch_request[lane] = 0;
+      lane_mode[lane] = 0;
+      lane_skew[lane] = 0;
+      lane_launch_ps[lane] = 500;
+    end
+  end
+
+  // Core clock
+  initial begin
+    #1ps;
+    forever begin
+      #(core_half_ps * 1ps);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // Lane clocks and streams
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_gen
+    lane_source #(.LANE(lane)) source (
+      .half_ps(lane_half_ps[lane]),
+      .stretch_ps(lane_stretch_ps[lane]),
+      .stretch_request(lane_stretch_request[lane]),
+      .mode(lane_mode[lane]),
+      .skew_entries(lane_skew[lane]),
+      .launch_ps(lane_launch_ps[lane]),
+      .marker_period(marker_period),
+      .lane_clk(lane_clk[lane]),
+      .lane_data(lane_data[lane]),
+      .lane_marker(lane_marker[lane]),
+      .entry_count(lane_entries[lane]),
+      .first_edge(lane_first_edge[lane])
+    );
+  end
+
+  kolding_cal dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lane_clk0(lane_clk[0]),
+    .lane_clk1(lane_clk[1]),
+    .lane_clk2(lane_clk[2]),
+    .lane_clk3(lane_clk[3]),
+    .lane_rst_n0(lane_rst_n[0]),
+    .lane_rst_n1(lane_rst_n[1]),
+    .lane_rst_n2(lane_rst_n[2]),
+    .lane_rst_n3(lane_rst_n[3]),
+    .lane_data0(lane_data[0]),
+    .lane_data1(lane_data[1]),
+    .lane_data2(lane_data[2]),
+    .lane_data3(lane_data[3]),
+    .lane_marker0(lane_marker[0]),
+    .lane_marker1(lane_marker[1]),
+    .lane_marker2(lane_marker[2]),
+    .lane_marker3(lane_marker[3]),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_ready(cfg_out_ready),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // Utilities
+
+  function automatic int step_random(input int value);
+    value = value ^ (value << 13);
+    value = value ^ int'(unsigned'(value) >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int next_random();
+    random_state = step_random(random_state);
+    return random_state;
+  endfunction
+
+  // Draw an integer from low to high, both included
+  function automatic int random_range(input int low, input int high);
+    longint span;
+
+    span = longint'(high) - longint'(low) + 1;
+    return low + int'(longint'(unsigned'(next_random())) % span);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS_SHOWN)
+      $display("BENCH FAIL %0t: %s", $realtime, message);
+  endfunction
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Move to just after the next core edge, where the bench drives its inputs
+  task automatic next_drive_point();
+    @(posedge core_clk);
+    #(DRIVE_PS * 1ps);
+  endtask
+
+  function automatic int sign16(input logic [15:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  function automatic int sign12(input logic [11:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Correction reference, bit exact
+  // ---------------------------------------------------------------------
+
+  int     ref_coef [COEFFICIENTS];
+  int     ref_taps [MAX_HALF_TAPS];
+  longint ref_window [20];
+
+  function automatic longint sat16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  function automatic longint gain_corrected(input int x, input int channel);
+    longint a;
+
+    a = longint'(x) * 16 - ref_coef[7 * channel];
+    return sat16((a * ref_coef[7 * channel + 1]) >>> 14);
+  endfunction
+
+  function automatic longint polynomial(input longint y, input int c2, input int c3);
+    longint s;
+    longint r;
+
+    s = (y * y) >>> 15;
+    r = ((longint'(c3) * y) >>> 15) + c2;
+    return (s * r) >>> 11;
+  endfunction
+
+  // Expected output of window position j (cycle m is positions 8 to 11)
+  function automatic longint corrected(input int position, input int channel);
+    longint sum;
+    longint d;
+    longint ts;
+    longint p;
+
+    sum = 0;
+    for (int k = 1; k <= half_taps; k++)
+      sum += longint'(ref_taps[k - 1]) * (ref_window[position + k] - ref_window[position - k]);
+    d = sat16(sum >>> 15);
+    ts = (longint'(ref_coef[7 * channel + 2]) * d) >>> 8;
+    p = polynomial(ref_window[position], ref_coef[7 * channel + 3], ref_coef[7 * channel + 4])
+      + polynomial(ref_window[position - 4], ref_coef[7 * channel + 5], ref_coef[7 * channel + 6]);
+    return sat16(((ref_window[position] <<< 4) - ts - p + 8) >>> 4);
+  endfunction
+
+  function automatic void reference_defaults();
+    for (int index = 0; index < COEFFICIENTS; index++)
+      ref_coef[index] = (index % 7 == 1) ? 16384 : 0;
+  endfunction
+
+  // Reset taps of one zone
+  function automatic int default_tap(input int taps, input int zone, input int k);
+    int table5 [4][2] = '{'{3814, -1612}, '{-11442, -1612}, '{19070, -1612}, '{-26698, -1612}};
+    int table7 [4][3] = '{'{3908, -1612, 860}, '{-11724, -1612, -2581}, '{19539, -1612, 4302},
+                          '{-27355, -1612, -6023}};
+    int table9 [4][4] = '{'{3908, -1742, 860, -499}, '{-11724, -1742, -2581, -499},
+                          '{19539, -1742, 4302, -499}, '{-27355, -1742, -6023, -499}};
+    int table11 [4][5] = '{'{3959, -1742, 992, -499, 303}, '{-11878, -1742, -2975, -499, -908},
+                           '{19796, -1742, 4959, -499, 1513}, '{-27715, -1742, -6942, -499, -2118}};
+
+    case (taps)
+      5: return table5[zone][k - 1];
+      7: return table7[zone][k - 1];
+      9: return table9[zone][k - 1];
+      default: return table11[zone][k - 1];
+    endcase
+  endfunction
+
+  // Input sample of channel i in stream cycle s
+  function automatic int stream_sample(input longint s, input int channel);
+    logic [24:0] word;
+
+    if (stream_mode == 1)
+      return sign12(12'(4 * s + channel));
+    if (case_entries == 0)
+      return 0;
+    word = case_stream[channel][int'((s / 2) % case_entries)];
+    return (s % 2 == 0) ? sign12(word[11:0]) : sign12(word[23:12]);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Output monitor and scoreboard
+  // ---------------------------------------------------------------------
+
+  longint      edge_count;
+  realtime     edge_time [EDGE_SLOTS];
+  longint      seen_count;
+  logic        seen_valid [HISTORY];
+  logic [63:0] seen_data [HISTORY];
+  longint      seen_stream [HISTORY];
+  longint      seen_edge [HISTORY];
+
+  bit     check_enabled;
+  longint check_from_edge;
+  longint checked_words;
+  int     mismatches;
+  int     runs_locked;
+  int     lock_failures;
+  int     last_latency;
+  longint last_lock_frame;
+  longint valid_cycles;
+  bit     case_compare;
+  int     case_index;
+  int     case_mismatches;
+
+  initial begin
+    edge_count = 0;
+    seen_count = 0;
+    check_enabled = 1'b0;
+    check_from_edge = 0;
+    checked_words = 0;
+    mismatches = 0;
+    runs_locked = 0;
+    lock_failures = 0;
+    last_latency = -1;
+    last_lock_frame = -1;
+    valid_cycles = 0;
+    case_compare = 1'b0;
+    case_index = 0;
+    case_mismatches = 0;
+    for (int slot = 0; slot < HISTORY; slot++) begin
+      seen_valid[slot] = 1'b0;
+      seen_data[slot] = '0;
+      seen_stream[slot] = -1;
+      seen_edge[slot] = 0;
+    end
+    for (int slot = 0; slot < EDGE_SLOTS; slot++)
+      edge_time[slot] = 0.0;
+    for (int position = 0; position < 20; position++)
+      ref_window[position] = 0;
+    reference_defaults();
+    for (int k = 0; k < MAX_HALF_TAPS; k++)
+      ref_taps[k] = 0;
+  end
+
+  function automatic int slot_of(input longint cycle);
+    return int'(cycle % HISTORY);
+  endfunction
+
+  // Fill the y window of cycles m - 2 to m + 2, cycle m being stream cycle s
+  function automatic void fill_window(input longint m, input longint s);
+    for (int offset = -2; offset <= 2; offset++) begin
+      longint cycle;
+      bit valid;
+
+      cycle = m + offset;
+      valid = cycle >= 0 && cycle < seen_count && seen_valid[slot_of(cycle)];
+      for (int channel = 0; channel < 4; channel++)
+        ref_window[4 * (offset + 2) + channel] = valid ? gain_corrected(stream_sample(s + offset, channel), channel) : 0;
+    end
+  endfunction
+
+  function automatic bit stream_matches(input longint m, input longint s);
+    fill_window(m, s);
+    for (int channel = 0; channel < 4; channel++)
+      if (16'(corrected(8 + channel, channel)) != seen_data[slot_of(m)][16 * channel +: 16])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Index of the first core edge at or after a time (edges count from 1)
+  function automatic longint edge_at_or_after(input realtime moment);
+    longint candidate;
+
+    candidate = edge_count + 1;
+    while (candidate > 1 && candidate > edge_count - EDGE_SLOTS + 2
+           && edge_time[int'((candidate - 2) % EDGE_SLOTS)] >= moment)
+      candidate--;
+    return candidate;
+  endfunction
+
+  function automatic realtime marker_launch(input int lane, input longint frame);
+    int slot;
+
+    slot = int'(frame % FRAME_SLOTS);
+    case (lane)
+      0: return lane_gen[0].source.marker_edge[slot];
+      1: return lane_gen[1].source.marker_edge[slot];
+      2: return lane_gen[2].source.marker_edge[slot];
+      default: return lane_gen[3].source.marker_edge[slot];
+    endcase
+  endfunction
+
+  // Lock a run start onto the marker entry of a recent frame
+  function automatic void lock_run(input longint m);
+    longint newest;
+    realtime last_marker;
+    longint first_edge;
+
+    newest = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      longint launched;
+
+      launched = (longint'(lane_entries[lane]) - 1 - lane_skew[lane]) / marker_period;
+      if (lane == 0 || launched < newest)
+        newest = launched;
+    end
+    for (longint frame = newest; frame >= 0 && frame > newest - 48; frame--) begin
+      longint s;
+
+      s = frame * 2 * marker_period;
+      if (stream_matches(m, s)) begin
+        for (longint cycle = m; cycle < seen_count; cycle++)
+          if (seen_valid[slot_of(cycle)])
+            seen_stream[slot_of(cycle)] = s + (cycle - m);
+        last_marker = 0.0;
+        for (int lane = 0; lane < 4; lane++)
+          if (marker_launch(lane, frame) > last_marker)
+            last_marker = marker_launch(lane, frame);
+        first_edge = edge_at_or_after(last_marker);
+        runs_locked++;
+        last_latency = int'(seen_edge[slot_of(m)] - 1 - first_edge);
+        last_lock_frame = frame;
+        $display("%0t: output aligned on frame %0d, pin-to-pin latency %0d cycles", $realtime, frame, last_latency);
+        return;
+      end
+    end
+    lock_failures++;
+    fail($sformatf("output run from edge %0d matches no marker entry of frames %0d to %0d (lanes misaligned)",
+                   seen_edge[slot_of(m)], newest > 47 ? newest - 47 : 0, newest));
+  endfunction
+
+  // Check cycle m once the cycles up to m + 2 are seen
+  function automatic void check_cycle(input longint m);
+    int slot;
+
+    slot = slot_of(m);
+    if (!seen_valid[slot] || !check_enabled || seen_edge[slot] < check_from_edge)
+      return;
+    if (seen_stream[slot] < 0) begin
+      if (m > 0 && seen_valid[slot_of(m - 1)])
+        return;
+      lock_run(m);
+      if (seen_stream[slot] < 0)
+        return;
+    end
+    fill_window(m, seen_stream[slot]);
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [15:0] expected;
+      logic [15:0] actual;
+
+      expected = 16'(corrected(8 + channel, channel));
+      actual = seen_data[slot][16 * channel +: 16];
+      if (expected !== actual) begin
+        mismatches++;
+        fail($sformatf("out_data channel %0d at edge %0d (stream cycle %0d): expected %h, got %h",
+                       channel, seen_edge[slot], seen_stream[slot], expected, actual));
+      end
+    end
+    checked_words++;
+  endfunction
+
+  // Sample the outputs as they were before each core edge
+  always @(posedge core_clk) begin
+    int slot;
+    int previous;
+
+    edge_time[int'(edge_count % EDGE_SLOTS)] = $realtime;
+    edge_count++;
+
+    slot = slot_of(seen_count);
+    previous = slot_of(seen_count + HISTORY - 1);
+    seen_valid[slot] = out_valid === 1'b1;
+    seen_data[slot] = out_data;
+    seen_edge[slot] = edge_count;
+    seen_stream[slot] = -1;
+    if (seen_valid[slot] && seen_count > 0 && seen_valid[previous] && seen_stream[previous] >= 0)
+      seen_stream[slot] = seen_stream[previous] + 1;
+    seen_count++;
+
+    if (out_valid === 1'b1)
+      valid_cycles++;
+    if (edges_out_of_reset > 20 && out_valid === 1'b0 && out_data !== 64'd0)
+      fail($sformatf("out_data is %h while out_valid is 0", out_data));
+
+    if (case_compare && out_valid === 1'b1 && case_index < case_word_count) begin
+      if (out_data !== case_words[case_index]) begin
+        case_mismatches++;
+        fail($sformatf("case word %0d: expected %h, got %h", case_index, case_words[case_index], out_data));
+      end
+      case_index++;
+    end
+
+    if (seen_count >= 3)
+      check_cycle(seen_count - 3);
+  end
+
+  // ---------------------------------------------------------------------
+  // Port rules
+  // ---------------------------------------------------------------------
+
+  initial begin
+    edges_out_of_reset = 0;
+    accept_reset_edge = 0;
+    accepted_commands = 0;
+    response_owed = 1'b0;
+    owed_opcode = '0;
+    held_response = '0;
+    response_held = 1'b0;
+    accept_edge = 0;
+    response_edge = 0;
+  end
+
+  // Check the gated outputs as soon as the core reset is asserted
+  always @(negedge core_rst_n) begin
+    reset_applied = 1'b1;
+    #1ps;
+    if (core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("core reset asserted but cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                     cfg_in_ready, cfg_out_valid, out_valid));
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_applied) begin
+      edges_out_of_reset = 0;
+    end else if (core_rst_n !== 1'b1) begin
+      if (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("in core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                       cfg_in_ready, cfg_out_valid, out_valid));
+      edges_out_of_reset = 0;
+      response_owed = 1'b0;
+      response_held = 1'b0;
+      response_queue.delete();
+    end else begin
+      edges_out_of_reset++;
+
+      // Ready rises in the cycle after the third edge that samples the reset high
+      if (edges_out_of_reset <= 3 && cfg_in_ready !== 1'b0)
+        fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset", edges_out_of_reset));
+      if (edges_out_of_reset == 4 && cfg_in_ready !== 1'b1)
+        fail("cfg_in_ready is not 1 in the cycle after the third edge after the core reset");
+      if ($isunknown({cfg_in_ready, cfg_out_valid, out_valid}))
+        fail($sformatf("control output unknown after reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                       cfg_in_ready, cfg_out_valid, out_valid));
+
+      // Hold a response under back-pressure
+      if (response_held && (cfg_out_valid !== 1'b1 || cfg_out_data !== held_response))
+        fail($sformatf("response %h not held under back-pressure (valid %b data %h)",
+                       held_response, cfg_out_valid, cfg_out_data));
+      response_held = cfg_out_valid === 1'b1 && cfg_out_ready === 1'b0;
+      held_response = cfg_out_data;
+
+      // One command at a time, one response each
+      if (response_owed && cfg_in_ready !== 1'b0)
+        fail("cfg_in_ready is 1 while a response is owed");
+      if (cfg_out_valid === 1'b1 && !response_owed)
+        fail($sformatf("response %h without a command", cfg_out_data));
+      if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1 && response_owed) begin
+        if (cfg_out_data[31:28] !== owed_opcode)
+          fail($sformatf("response %h answers opcode %h, expected %h", cfg_out_data, cfg_out_data[31:28], owed_opcode));
+        if (cfg_out_data[26:24] !== 3'b000)
+          fail($sformatf("response %h has bits 26:24 set", cfg_out_data));
+        if (cfg_out_data[27] === 1'b1 && cfg_out_data[23:0] !== 24'd0)
+          fail($sformatf("error response %h carries data", cfg_out_data));
+        response_queue.push_back(cfg_out_data);
+        response_owed = 1'b0;
+        response_edge = edge_count;
+      end
+      if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1) begin
+        response_owed = 1'b1;
+        owed_opcode = cfg_in_data[31:28];
+        accept_edge = edge_count;
+        accept_reset_edge = edges_out_of_reset;
+        accepted_commands++;
+      end
+    end
+  end
+
+  // Back-pressure on responses, from its own random sequence
+  bit back_pressure;
+  bit hold_ready_low;
+
+  initial begin
+    back_pressure = 1'b0;
+    hold_ready_low = 1'b0;
+    cfg_out_ready = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    pressure_state = step_random(pressure_state);
+    if (hold_ready_low)
+      cfg_out_ready <= 1'b0;
+    else
+      cfg_out_ready <= back_pressure ? (unsigned'(pressure_state) % 3) != 0 : 1'b1;
+  end
+
+  // ---------------------------------------------------------------------
+  // Command host
+  // ---------------------------------------------------------------------
+
+  function automatic logic [31:0] plain_command(input logic [3:0] opcode, input logic [27:0] fields = '0);
+    return {opcode, fields};
+  endfunction
+
+  function automatic logic [31:0] coef_command(input logic [3:0] opcode, input int index, input int value = 0);
+    return {opcode, 7'd0, 5'(index), 16'(value)};
+  endfunction
+
+  function automatic logic [31:0] tap_command(input logic [3:0] opcode, input int zone, input int k, input int value = 0);
+    return {opcode, 2'd0, 2'(zone), 4'd0, 4'(k), 16'(value)};
+  endfunction
+
+  function automatic logic [31:0] state_command(input int slot);
+    return {OP_SET_STATE, 1'b0, 3'(slot), 24'd0};
+  endfunction
+
+  function automatic logic [31:0] saved_command(input int slot, input int index);
+    return {OP_READ_SAVED, 1'b0, 3'(slot), 3'd0, 5'(index), 16'd0};
+  endfunction
+
+  // Offer a command until it is accepted
+  task automatic send(input logic [31:0] word, input int timeout = 20000);
+    int waited;
+
+    waited = 0;
+    next_drive_point();
+    cfg_in_data = word;
+    cfg_in_valid = 1'b1;
+    @(posedge core_clk);
+    while (cfg_in_ready !== 1'b1 || core_rst_n !== 1'b1) begin
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("command %h not accepted within %0d cycles", word, timeout));
+        break;
+      end
+      @(posedge core_clk);
+    end
+    #(DRIVE_PS * 1ps);
+    cfg_in_valid = 1'b0;
+    cfg_in_data = 32'(next_random());
+  endtask
+
+  task automatic receive(output logic [31:0] response, input int timeout = 20000);
+    int waited;
+
+    waited = 0;
+    response = '0;
+    while (response_queue.size() == 0) begin
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("no response within %0d cycles", timeout));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    response = response_queue.pop_front();
+  endtask
+
+  task automatic execute(input logic [31:0] word, output logic [31:0] response);
+    send(word);
+    receive(response);
+  endtask
+
+  // Execute and compare the response with its data, or with an error
+  task automatic expect_response(input logic [31:0] word, input logic [23:0] data, input bit refused,
+                                 input string what);
+    logic [31:0] response;
+    logic [31:0] expected;
+
+    execute(word, response);
+    expected = {word[31:28], refused, 3'd0, refused ? 24'd0 : data};
+    if (response !== expected)
+      fail($sformatf("%s: command %h answered %h, expected %h", what, word, response, expected));
+  endtask
+
+  task automatic read_word(input logic [31:0] word, output logic [23:0] data);
+    logic [31:0] response;
+
+    execute(word, response);
+    if (response[31:28] !== word[31:28] || response[27] !== 1'b0)
+      fail($sformatf("command %h answered %h", word, response));
+    data = response[23:0];
+  endtask
+
+  task automatic read_status(output logic [23:0] status);
+    read_word(plain_command(OP_READ_STATUS), status);
+  endtask
+
+  task automatic read_state(output logic [23:0] state);
+    read_word(plain_command(OP_READ_STATE), state);
+  endtask
+
+  task automatic set_freeze(input bit value);
+    logic [23:0] state;
+
+    read_word(plain_command(OP_FREEZE, 28'(value)), state);
+    if (state[3] !== value)
+      fail($sformatf("freeze command left state %h", state));
+  endtask
+
+  task automatic write_coefficient(input int index, input int value);
+    expect_response(coef_command(OP_WRITE_COEF, index, value), {16'(value), 8'h00}, 1'b0, "write coefficient");
+  endtask
+
+  task automatic write_tap(input int zone, input int k, input int value);
+    expect_response(tap_command(OP_WRITE_TAP, zone, k, value), {8'h00, 16'(value)}, 1'b0, "write tap");
+  endtask
+
+  task automatic read_coefficient(input int index, output logic [23:0] value);
+    read_word(coef_command(OP_READ_COEF, index), value);
+  endtask
+
+  // Compare every live coefficient with a set of upper halves
+  task automatic expect_live_set(input int values [COEFFICIENTS], input string what);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expect_response(coef_command(OP_READ_COEF, index), {16'(values[index]), 8'h00}, 1'b0,
+                      $sformatf("%s, live coefficient %0d", what, index));
+  endtask
+
+  task automatic expect_saved_set(input int slot, input int values [COEFFICIENTS], input string what);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expect_response(saved_command(slot, index), {16'(values[index]), 8'h00}, 1'b0,
+                      $sformatf("%s, slot %0d coefficient %0d", what, slot, index));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------------
+
+  // Phase of each lane: its stream's entry 0 left this long after the stream start
+  int lane_phase_ps [4];
+
+  // Move a lane clock's phase in steps that keep every low phase above 300 ps
+  task automatic shift_lane_phase(input int lane, input int delta_ps);
+    int remaining;
+
+    remaining = delta_ps;
+    while (remaining != 0) begin
+      int step;
+
+      step = remaining;
+      if (step > 700)
+        step = 700;
+      if (step < -700)
+        step = -700;
+      lane_stretch_ps[lane] = step;
+      lane_stretch_request[lane]++;
+      remaining -= step;
+      repeat (2) @(posedge lane_clk[lane]);
+    end
+    lane_phase_ps[lane] += delta_ps;
+  endtask
+
+  task automatic shift_lanes(input int delta_ps [4]);
+    fork
+      shift_lane_phase(0, delta_ps[0]);
+      shift_lane_phase(1, delta_ps[1]);
+      shift_lane_phase(2, delta_ps[2]);
+      shift_lane_phase(3, delta_ps[3]);
+    join
+  endtask
+
+  // Draw new lane phases inside one lane period, optionally with one lane last and on a core edge
+  task automatic draw_lane_phases(input int edge_lane = -1);
+    int delta [4];
+    int limit_ps;
+
+    limit_ps = lane_period_ps;
+    if (edge_lane >= 0) begin
+      put_lane_on_core_edge(edge_lane);
+      limit_ps = lane_phase_ps[edge_lane];
+    end
+    for (int lane = 0; lane < 4; lane++)
+      delta[lane] = (lane == edge_lane) ? 0 : random_range(1, limit_ps - 1) - lane_phase_ps[lane];
+    shift_lanes(delta);
+  endtask
+
+  // Put a lane's rising edges on core rising edges, in the later half of the lane period
+  task automatic put_lane_on_core_edge(input int lane);
+    realtime lane_edge;
+    realtime core_edge;
+    int offset_ps;
+    int target_ps;
+
+    @(posedge lane_clk[lane]);
+    lane_edge = $realtime;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    offset_ps = int'((core_edge - lane_edge) * 1000.0) % (2 * core_half_ps);
+    target_ps = lane_phase_ps[lane] + offset_ps;
+    while (target_ps <= lane_period_ps / 2)
+      target_ps += 2 * core_half_ps;
+    while (target_ps > lane_period_ps)
+      target_ps -= 2 * core_half_ps;
+    shift_lane_phase(lane, target_ps - lane_phase_ps[lane]);
+  endtask
+
+  // Apply both resets and release the lanes before the core
+  task automatic power_up();
+    for (int lane = 0; lane < 4; lane++)
+      lane_launch_ps[lane] = random_range(200, 900);
+    #2ns;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    cycles(16);
+    for (int lane = 0; lane < 4; lane++) begin
+      #(random_range(10, 1990) * 1ps);
+      lane_rst_n[lane] = 1'b1;
+    end
+    cycles(4);
+    #(random_range(10, 990) * 1ps);
+    core_rst_n = 1'b1;
+    wait_command_ready();
+  endtask
+
+  task automatic wait_command_ready(input int timeout = 100);
+    int waited;
+
+    waited = 0;
+    while (cfg_in_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail("cfg_in_ready does not rise after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  // Start every lane's stream at one instant and note each lane's phase
+  task automatic start_streams(input int mode);
+    realtime start;
+
+    #(random_range(1, 999) * 1ps);
+    start = $realtime;
+    stream_mode = mode;
+    for (int lane = 0; lane < 4; lane++)
+      lane_mode[lane] = mode;
+    repeat (2) @(posedge lane_clk[0]);
+    repeat (2) @(posedge lane_clk[1]);
+    repeat (2) @(posedge lane_clk[2]);
+    repeat (2) @(posedge lane_clk[3]);
+    for (int lane = 0; lane < 4; lane++)
+      lane_phase_ps[lane] = int'((lane_first_edge[lane] - start) * 1000.0);
+  endtask
+
+  task automatic wait_locked(input int previous_runs, input int timeout, input string what);
+    int waited;
+
+    waited = 0;
+    while (runs_locked == previous_runs) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: output not aligned within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the launch of a marker entry on a lane and return its edge
+  task automatic wait_marker(input int lane, output realtime launch);
+    @(posedge lane_marker[lane]);
+    launch = $realtime - lane_launch_ps[lane] * 1ps;
+  endtask
+
+  // Find K from the read tap command, which refuses tap numbers 0 and above K
+  task automatic find_half_taps();
+    logic [31:0] response;
+
+    half_taps = 0;
+    for (int k = 1; k <= MAX_HALF_TAPS + 1; k++) begin
+      execute(tap_command(OP_READ_TAP, 0, k), response);
+      if (response[27] === 1'b0 && half_taps == k - 1)
+        half_taps = k;
+    end
+    if (half_taps < 2 || half_taps > MAX_HALF_TAPS) begin
+      fail($sformatf("differentiator length not found (K = %0d)", half_taps));
+      half_taps = 3;
+    end
+    for (int k = 1; k <= half_taps; k++)
+      ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
+    $display("%0t: differentiator has %0d taps", $realtime, 2 * half_taps + 1);
+  endtask
+
+  // Expected latency from the marker launch to out_valid, per the pipeline table
+  function automatic int expected_latency();
+    return (half_taps == 5) ? 23 : 22;
+  endfunction
+
+  // Load a frozen correction case into the lanes and the bench
+  // The file arrays carry one bit above the word, set before each load, so that
+  // the words that the file did not fill can be counted in both simulators.
+  task automatic load_case(input string name);
+    string folder;
+
+    folder = {"tests/cases/", name};
+    case_entries = MAX_ENTRIES;
+    for (int lane = 0; lane < 4; lane++) begin
+      int count;
+
+      for (int index = 0; index < MAX_ENTRIES; index++)
+        lane_file[index] = {1'b1, 25'd0};
+      $readmemh($sformatf("%s/lane%0d.hex", folder, lane), lane_file);
+      count = 0;
+      while (count < MAX_ENTRIES && lane_file[count][25] === 1'b0)
+        count++;
+      if (count < case_entries)
+        case_entries = count;
+      for (int index = 0; index < MAX_ENTRIES; index++)
+        case_stream[lane][index] = lane_file[index][24:0];
+    end
+    for (int index = 0; index < MAX_WORDS; index++)
+      word_file[index] = {1'b1, 64'd0};
+    $readmemh($sformatf("%s/out%0d.hex", folder, 2 * half_taps + 1), word_file);
+    case_word_count = 0;
+    while (case_word_count < MAX_WORDS && word_file[case_word_count][64] === 1'b0)
+      case_word_count++;
+    for (int index = 0; index < MAX_WORDS; index++)
+      case_words[index] = word_file[index][63:0];
+    if (case_entries == 0 || case_word_count == 0)
+      fail($sformatf("case %s has no data", name));
+    lane_gen[0].source.load({folder, "/lane0.hex"}, case_entries);
+    lane_gen[1].source.load({folder, "/lane1.hex"}, case_entries);
+    lane_gen[2].source.load({folder, "/lane2.hex"}, case_entries);
+    lane_gen[3].source.load({folder, "/lane3.hex"}, case_entries);
+    $display("%0t: case %s, %0d entries a lane, %0d expected words", $realtime, name, case_entries, case_word_count);
+  endtask
+
+  // Write a case's coefficients and zone-0 taps
+  task automatic apply_case_settings(input string name);
+    logic [15:0] values [0:COEFFICIENTS-1];
+    logic [15:0] taps [0:MAX_HALF_TAPS-1];
+
+    $readmemh({"tests/cases/", name, "/coef.hex"}, values);
+    $readmemh($sformatf("tests/cases/%s/taps%0d.hex", name, 2 * half_taps + 1), taps);
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      write_coefficient(index, int'(values[index]));
+      ref_coef[index] = sign16(values[index]);
+    end
+    for (int k = 1; k <= half_taps; k++) begin
+      write_tap(0, k, int'(taps[k - 1]));
+      ref_taps[k - 1] = sign16(taps[k - 1]);
+    end
+  endtask
+
+  // A coefficient set that keeps most samples out of saturation
+  task automatic draw_coefficients(output int values [COEFFICIENTS]);
+    for (int channel = 0; channel < 4; channel++) begin
+      values[7 * channel] = random_range(-600, 600);
+      values[7 * channel + 1] = random_range(13000, 19000);
+      values[7 * channel + 2] = random_range(-3000, 3000);
+      for (int k = 3; k < 7; k++)
+        values[7 * channel + k] = random_range(-2500, 2500);
+    end
+  endtask
+
+  // Write a whole live set with the output check paused, and resume it once the set applies
+  task automatic write_live_set(input int values [COEFFICIENTS]);
+    check_from_edge = NEVER;
+    for (int index = 0; index < COEFFICIENTS; index++)
+      write_coefficient(index, values[index]);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      ref_coef[index] = sign16(16'(values[index]));
+    check_from_edge = edge_count + 24;
+  endtask
+
+  // Count the valid output cycles over a window
+  task automatic expect_steady_output(input int window, input string what);
+    longint start_valid;
+
+    start_valid = valid_cycles;
+    cycles(window);
+    if (valid_cycles - start_valid != window)
+      fail($sformatf("%s: out_valid 1 in %0d of %0d cycles", what, valid_cycles - start_valid, window));
+  endtask
+
+  // Read the status and compare the deskew flags
+  task automatic expect_flags(input bit aligned, input logic [3:0] in_reset, input bit flags_clear, input string what);
+    logic [23:0] status;
+
+    read_status(status);
+    if (status[STATUS_ALIGNED] !== aligned)
+      fail($sformatf("%s: status %h, aligned should be %b", what, status, aligned));
+    if (status[STATUS_LANE_RESET +: 4] !== in_reset)
+      fail($sformatf("%s: status %h, lane in reset should be %b", what, status, in_reset));
+    if (flags_clear && status[STATUS_OVERFLOW +: 8] !== 8'h00)
+      fail($sformatf("%s: status %h shows overflow or underflow", what, status));
+    if (status[15:14] !== 2'b00)
+      fail($sformatf("%s: status %h has bits 15:14 set", what, status));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+
+  // Sustained frozen-case traffic
+  task automatic run_workload();
+    longint start_edge;
+    longint start_valid;
+    real samples_per_cycle;
+
+    power_up();
+    find_half_taps();
+    set_freeze(1'b1);
+    draw_lane_phases();
+    load_case("frozen_tone");
+    apply_case_settings("frozen_tone");
+    check_enabled = 1'b1;
+    check_from_edge = 0;
+    case_compare = 1'b1;
+    start_streams(2);
+    wait_locked(0, 400, "workload");
+    if (last_lock_frame != 0)
+      fail($sformatf("workload aligned on frame %0d, not on the first marker", last_lock_frame));
+
+    // Measure the output rate after alignment
+    start_edge = edge_count;
+    start_valid = valid_cycles;
+    cycles(8192);
+    samples_per_cycle = 4.0 * real'(valid_cycles - start_valid) / real'(edge_count - start_edge);
+    $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
+    if (case_index < case_word_count)
+      fail($sformatf("only %0d of %0d case words seen", case_index, case_word_count));
+    $display("%0t: %0d case words compared, %0d differ", $realtime, case_index, case_mismatches);
+    expect_flags(1'b1, 4'h0, 1'b1, "workload end");
+  endtask
+
+  // Restarts with random lane phases, swept across the marker spread
+  task automatic run_restarts();
+    int values [COEFFICIENTS];
+    int latency [16];
+    int lowest;
+    int highest;
+
+    power_up();
+    find_half_taps();
+    set_freeze(1'b1);
+    draw_coefficients(values);
+    write_live_set(values);
+    draw_lane_phases();
+    check_enabled = 1'b1;
+    start_streams(1);
+    wait_locked(0, 400, "first alignment");
+
+    for (int restart = 0; restart < 16; restart++) begin
+      bit core;
+      int edge_lane;
+      int runs;
+      realtime marker;
+      int offset_ps;
+
+      core = restart >= 8;
+      edge_lane = (restart % 4 == 3) ? random_range(0, 3) : -1;
+      cycles(random_range(50, 150));
+      #(random_range(1, 999) * 1ps);
+      if (core) begin
+        core_rst_n = 1'b0;
+        reference_defaults();
+        for (int k = 1; k <= half_taps; k++)
+          ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
+      end else begin
+        lane_rst_n = 4'h0;
+      end
+      draw_lane_phases(edge_lane);
+
+      // Release at a point swept over 16 ns around the next marker of lane 0
+      wait_marker(0, marker);
+      offset_ps = 2 * lane_period_ps * MARKER_PERIOD / 2 - 14 * 1000 + restart * 1000 + random_range(0, 999);
+      #((marker + offset_ps * 1ps) - $realtime);
+      runs = runs_locked;
+      if (core) begin
+        core_rst_n = 1'b1;
+        wait_command_ready();
+        set_freeze(1'b1);
+      end else begin
+        lane_rst_n = 4'hf;
+      end
+      wait_locked(runs, 600, $sformatf("restart %0d", restart));
+      latency[restart] = last_latency;
+      $display("%0t: restart %0d (%s reset, lane on core edge %0d, phases %0d %0d %0d %0d ps): latency %0d",
+               $realtime, restart, core ? "core" : "lane", edge_lane, lane_phase_ps[0], lane_phase_ps[1],
+               lane_phase_ps[2], lane_phase_ps[3], last_latency);
+      expect_steady_output(200, $sformatf("restart %0d", restart));
+    end
+
+    lowest = latency[0];
+    highest = latency[0];
+    for (int restart = 1; restart < 16; restart++) begin
+      if (latency[restart] < lowest)
+        lowest = latency[restart];
+      if (latency[restart] > highest)
+        highest = latency[restart];
+    end
+    $display("FIGURE latency_spread %0d", highest - lowest);
+    $display("%0t: pin-to-pin latency %0d to %0d cycles over 16 restarts", $realtime, lowest, highest);
+    if (highest - lowest > 1)
+      fail($sformatf("pin-to-pin latency varies from %0d to %0d cycles", lowest, highest));
+    if (lowest < expected_latency() || highest > expected_latency() + 1)
+      fail($sformatf("pin-to-pin latency %0d to %0d, the pipeline gives %0d or %0d", lowest, highest,
+                     expected_latency(), expected_latency() + 1));
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    int values [COEFFICIENTS];
+    int defaults [COEFFICIENTS];
+    logic [23:0] state;
+
+    power_up();
+    find_half_taps();
+    set_freeze(1'b1);
+    draw_coefficients(values);
+    write_live_set(values);
+    draw_lane_phases();
+    check_enabled = 1'b1;
+    start_streams(1);
+    wait_locked(0, 400, "first alignment");
+    for (int index = 0; index < COEFFICIENTS; index++)
+      defaults[index] = (index % 7 == 1) ? 16384 : 0;
+
+    // Core reset alone, at random phases, with a command held and a response waiting
+    for (int round = 0; round < 4; round++) begin
+      int runs;
+      int accepted;
+      logic [31:0] response;
+
+      cycles(random_range(200, 900));
+      if (round % 2 == 1) begin
+        // Leave a response waiting under back-pressure
+        back_pressure = 1'b1;
+        force_ready_low();
+        send(coef_command(OP_READ_COEF, 1));
+      end
+      next_drive_point();
+      cfg_in_data = coef_command(OP_READ_COEF, 7 * round + 1);
+      cfg_in_valid = 1'b1;
+      #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
+      core_rst_n = 1'b0;
+      reference_defaults();
+      for (int k = 1; k <= half_taps; k++)
+        ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
+      cycles(random_range(2, 20));
+      release_ready();
+      back_pressure = 1'b0;
+      #(random_range(1, 999) * 1ps);
+      runs = runs_locked;
+      accepted = accepted_commands;
+      core_rst_n = 1'b1;
+
+      // The held command goes in the first cycle of ready
+      while (accepted_commands == accepted && edges_out_of_reset < 50)
+        @(posedge core_clk);
+      if (accept_reset_edge != 4)
+        fail($sformatf("command held over the core reset accepted at edge %0d after it, not 4", accept_reset_edge));
+      #(DRIVE_PS * 1ps);
+      cfg_in_valid = 1'b0;
+      receive(response);
+      if (response !== {OP_READ_COEF, 4'h0, 24'h400000})
+        fail($sformatf("read of gain %0d after the core reset answered %h", round, response));
+      set_freeze(1'b1);
+      wait_locked(runs, 600, $sformatf("core reset %0d", round));
+      expect_steady_output(1000, $sformatf("after core reset %0d", round));
+      expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after core reset %0d", round));
+    end
+
+    // Each lane reset alone
+    write_live_set(values);
+    for (int lane = 0; lane < 4; lane++) begin
+      int runs;
+      longint fall_edge;
+
+      cycles(random_range(300, 900));
+      #(random_range(1, 999) * 1ps);
+      runs = runs_locked;
+      lane_rst_n[lane] = 1'b0;
+      fall_edge = edge_count;
+
+      // Alignment ends once lane_in_reset reaches the state machine
+      repeat (15) @(posedge core_clk);
+      #(DRIVE_PS * 1ps);
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid still 1 fifteen edges after lane %0d reset", lane));
+      expect_flags(1'b0, 4'(1 << lane), 1'b0, $sformatf("lane %0d in reset", lane));
+      expect_live_set(values, $sformatf("lane %0d in reset", lane));
+      read_state(state);
+      if (state !== 24'h000008)
+        fail($sformatf("state %h during lane %0d reset", state, lane));
+      #(random_range(1, 1999) * 1ps);
+      lane_rst_n[lane] = 1'b1;
+      wait_locked(runs, 600, $sformatf("lane %0d reset", lane));
+      expect_steady_output(600, $sformatf("after lane %0d reset", lane));
+      expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after lane %0d reset", lane));
+    end
+    expect_live_set(values, "after the lane resets");
+  endtask
+
+  task automatic force_ready_low();
+    hold_ready_low = 1'b1;
+  endtask
+
+  task automatic release_ready();
+    hold_ready_low = 1'b0;
+  endtask
+
+  // Every command, readback and error response, under back-pressure
+  task automatic run_config();
+    logic [23:0] value;
+    int values [COEFFICIENTS];
+    int taps [4][MAX_HALF_TAPS];
+    logic [19:0] steps;
+
+    power_up();
+    back_pressure = 1'b1;
+    find_half_taps();
+
+    // Step shifts
+    expect_response(plain_command(OP_READ_STEPS), 24'h042108, 1'b0, "step shifts after reset");
+    steps = 20'(next_random());
+    expect_response(plain_command(OP_WRITE_STEPS, 28'(steps)), {4'h0, steps}, 1'b0, "write step shifts");
+    expect_response(plain_command(OP_READ_STEPS), {4'h0, steps}, 1'b0, "read step shifts");
+
+    // State and freeze
+    expect_response(plain_command(OP_READ_STATE), 24'h000000, 1'b0, "state after reset");
+    expect_response(plain_command(OP_FREEZE, 28'h1), 24'h000008, 1'b0, "set freeze");
+    expect_response(plain_command(OP_FREEZE, 28'h0), 24'h000000, 1'b0, "clear freeze");
+    expect_response(state_command(0), 24'h000000, 1'b0, "change to the active slot");
+    expect_response(plain_command(OP_READ_STATE), 24'h000000, 1'b0, "state after a change to the active slot");
+
+    // Status without lanes
+    read_status(value);
+    if (value[STATUS_ALIGNED] !== 1'b0 || value[STATUS_LANE_RESET +: 4] !== 4'h0 || value[23:14] !== 10'd0)
+      fail($sformatf("status %h after reset", value));
+
+    // Live coefficients
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expect_response(coef_command(OP_READ_COEF, index), (index % 7 == 1) ? 24'h400000 : 24'h000000, 1'b0,
+                      $sformatf("live coefficient %0d after reset", index));
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      values[index] = int'(16'(next_random()));
+      write_coefficient(index, values[index]);
+    end
+    expect_live_set(values, "after writes");
+    for (int index = COEFFICIENTS; index < 32; index++) begin
+      expect_response(coef_command(OP_WRITE_COEF, index, next_random()), 24'd0, 1'b1, "write above 27");
+      expect_response(coef_command(OP_READ_COEF, index), 24'd0, 1'b1, "read above 27");
+      expect_response(saved_command(random_range(0, 7), index), 24'd0, 1'b1, "saved read above 27");
+    end
+    expect_live_set(values, "after refused writes");
+
+    // Saved sets, all invalid after reset
+    for (int slot = 0; slot < 8; slot++)
+      for (int index = 0; index < COEFFICIENTS; index++)
+        expect_response(saved_command(slot, index), (index % 7 == 1) ? 24'h400000 : 24'h000000, 1'b0,
+                        $sformatf("saved slot %0d coefficient %0d after reset", slot, index));
+
+    // Taps of every zone
+    for (int zone = 0; zone < 4; zone++)
+      for (int k = 1; k <= half_taps; k++)
+        expect_response(tap_command(OP_READ_TAP, zone, k), {8'h00, 16'(default_tap(2 * half_taps + 1, zone, k))},
+                        1'b0, $sformatf("tap %0d of zone %0d after reset", k, zone));
+    for (int zone = 0; zone < 4; zone++)
+      for (int k = 1; k <= half_taps; k++) begin
+        taps[zone][k - 1] = int'(16'(next_random()));
+        write_tap(zone, k, taps[zone][k - 1]);
+      end
+    for (int zone = 0; zone < 4; zone++) begin
+      expect_response(tap_command(OP_WRITE_TAP, zone, 0, next_random()), 24'd0, 1'b1, "write tap 0");
+      expect_response(tap_command(OP_WRITE_TAP, zone, half_taps + 1 + random_range(0, 14 - half_taps), next_random()),
+                      24'd0, 1'b1, "write tap above K");
+      expect_response(tap_command(OP_READ_TAP, zone, 0), 24'd0, 1'b1, "read tap 0");
+    end
+    for (int zone = 0; zone < 4; zone++)
+      for (int k = 1; k <= half_taps; k++)
+        expect_response(tap_command(OP_READ_TAP, zone, k), {8'h00, 16'(taps[zone][k - 1])}, 1'b0,
+                        $sformatf("tap %0d of zone %0d after writes", k, zone));
+
+    // Unassigned opcodes
+    expect_response(plain_command(4'h0, 28'(next_random())), 24'd0, 1'b1, "opcode 0");
+    expect_response(plain_command(4'hC, 28'(next_random())), 24'd0, 1'b1, "opcode C");
+    expect_response(plain_command(4'hD, 28'(next_random())), 24'd0, 1'b1, "opcode D");
+    expect_response(plain_command(4'hE, 28'(next_random())), 24'd0, 1'b1, "opcode E");
+    expect_response(plain_command(4'hF, 28'(next_random())), 24'd0, 1'b1, "opcode F");
+    expect_live_set(values, "after unassigned opcodes");
+    expect_response(plain_command(OP_READ_STEPS), {4'h0, steps}, 1'b0, "step shifts at the end");
+    back_pressure = 1'b0;
+  endtask
+
+  // Marker skew at the tolerance and one entry beyond, and a phase ramp after alignment
+  task automatic run_skew();
+    int delta [4];
+    logic [23:0] status;
+    longint start_valid;
+    int runs;
+    int earliest;
+
+    power_up();
+    find_half_taps();
+    set_freeze(1'b1);
+    check_enabled = 1'b1;
+
+    // One entry beyond the tolerance: lane 3 two entries late, in phase with lane 0
+    lane_skew[3] = 2;
+    draw_lane_phases();
+    start_streams(1);
+    shift_lane_phase(3, lane_phase_ps[0] - lane_phase_ps[3]);
+    start_valid = valid_cycles;
+    cycles(1500);
+    read_status(status);
+    if (valid_cycles != start_valid)
+      fail($sformatf("skew of 4 ns gave %0d valid output cycles", valid_cycles - start_valid));
+    if (status[STATUS_RETRY] !== 1'b1 || status[STATUS_ALIGNED] !== 1'b0)
+      fail($sformatf("skew of 4 ns: status %h shows no alignment retry", status));
+    cycles(200);
+    read_status(status);
+    if (status[STATUS_RETRY] !== 1'b1)
+      fail($sformatf("skew of 4 ns: retry not set again after the readback (status %h)", status));
+    $display("%0t: skew of 4 ns refused with alignment retry", $realtime);
+
+    // At the tolerance: lane 3 one entry late, in phase with lane 0
+    runs = runs_locked;
+    #(random_range(1, 999) * 1ps);
+    core_rst_n = 1'b0;
+    lane_skew[3] = 1;
+    earliest = lane_phase_ps[1] < lane_phase_ps[2] ? lane_phase_ps[1] : lane_phase_ps[2];
+    if (lane_phase_ps[0] < earliest)
+      earliest = lane_phase_ps[0];
+    delta = '{earliest - lane_phase_ps[0], 0, 0, earliest - lane_phase_ps[3]};
+    shift_lanes(delta);
+    cycles(4);
+    #(random_range(1, 999) * 1ps);
+    core_rst_n = 1'b1;
+    wait_command_ready();
+    set_freeze(1'b1);
+    wait_locked(runs, 600, "skew of 2 ns");
+    expect_steady_output(500, "skew of 2 ns");
+    expect_flags(1'b1, 4'h0, 1'b1, "skew of 2 ns");
+
+    // Drift the last lane later by 2.5 ns and back, then the first lane earlier
+    for (int step = 0; step < 250; step++)
+      shift_lane_phase(3, 10);
+    for (int step = 0; step < 250; step++)
+      shift_lane_phase(3, -10);
+    for (int step = 0; step < 250; step++)
+      shift_lane_phase(0, -10);
+    for (int step = 0; step < 250; step++)
+      shift_lane_phase(0, 10);
+    expect_flags(1'b1, 4'h0, 1'b1, "after the phase ramps");
+    if (runs_locked != runs + 1)
+      fail("alignment was lost during the phase ramps");
+    expect_steady_output(100, "after the phase ramps");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_half_ps = int'(period_ns * 500.0);
+    lane_period_ps = 4 * core_half_ps;
+    random_state = seed * 7919 + 12345;
+    for (int lane = 0; lane < 4; lane++)
+      lane_half_ps[lane] = 2 * core_half_ps;
+    $display("%0t: run %s, seed %0d, core_clk period %0.3f ns", $realtime, test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "restarts": run_restarts();
+      "resets": run_resets();
+      "config": run_config();
+      "skew": run_skew();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    cycles(4);
+    if (lock_failures != 0 || mismatches != 0)
+      fail($sformatf("%0d alignment failures and %0d output mismatches", lock_failures, mismatches));
+    $display("%0t: %0d output words checked, %0d alignments, %0d errors", $realtime, checked_words, runs_locked, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    int limit_us;
+
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 300;
+    #(limit_us * 1us);
+    $display("BENCH FAIL watchdog expired at %0d us", limit_us);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
