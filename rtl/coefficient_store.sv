@@ -138,7 +138,7 @@ module coefficient_store #(
       acc_load    <= 1'b0;
       step        <= step + 1'b1;
 
-      unique case (state)
+      case (state)
         IDLE: begin
           step <= '0;
           if (swap_request) begin
@@ -221,7 +221,8 @@ module coefficient_store #(
           active_slot <= request_slot;
         end
 
-        SETTLE: begin
+        // Settle
+        default: begin
           if (step == SETTLE_CYCLES - 1) begin
             state      <= IDLE;
             store_busy <= 1'b0;

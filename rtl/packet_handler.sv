@@ -137,7 +137,7 @@ module packet_handler #(
   // Choose the next state
   always_comb begin
     state_next = state;
-    unique case (state)
+    case (state)
       IDLE: begin
         if (cfg_in_valid && ready) begin
           state_next = EXECUTE;
@@ -166,7 +166,8 @@ module packet_handler #(
         end
       end
 
-      RESPOND: begin
+      // Respond
+      default: begin
         if (cfg_out_ready) begin
           state_next = IDLE;
         end
