@@ -34,8 +34,6 @@ module offset_gain (
     logic signed [15:0] channel_offset;
     logic signed [15:0] channel_gain;
     logic signed [16:0] shifted;
-    logic signed [24:0] product_high;
-    logic signed [24:0] product_low;
     logic signed [32:0] product;
     logic signed [18:0] scaled;
     logic signed [15:0] corrected;
@@ -49,14 +47,19 @@ module offset_gain (
       shifted <= 17'(signed'({x, 4'b0000})) - 17'(channel_offset);
     end
 
-    // Form the gain partial products, one per half of the gain
-    always_ff @(posedge core_clk) begin
-      product_high <= shifted * signed'(channel_gain[15:8]);
-      product_low  <= shifted * signed'({1'b0, channel_gain[7:0]});
-    end
+    // Multiply by the gain
+    split_multiplier #(
+      .A_WIDTH (17),
+      .B_WIDTH (16)
+    ) u_gain (
+      .core_clk (core_clk),
+      .a        (shifted),
+      .b        (channel_gain),
+      .addend   (33'sd0),
+      .product  (product)
+    );
 
-    // Add the halves, scale by 2^-14 and saturate
-    assign product = (33'(product_high) <<< 8) + 33'(product_low);
+    // Scale by 2^-14 and saturate
     assign scaled = 19'(product >>> 14);
 
     always_comb begin

@@ -6,12 +6,12 @@ module skew_differentiator #(
   localparam int LOOKAHEAD = (TAP_COUNT + 3) / 4,
   localparam int WINDOW_CYCLES = 2 * LOOKAHEAD + 1
 ) (
-  input  logic                      core_clk,
+  input  logic                        core_clk,
   input  logic [WINDOW_CYCLES*64-1:0] y_window,
-  input  logic [TAP_COUNT*16-1:0]   taps,
-  input  logic [63:0]               skew,
-  output logic [63:0]               skew_reference,
-  output logic [95:0]               skew_term
+  input  logic [TAP_COUNT*16-1:0]     taps,
+  input  logic [63:0]                 skew,
+  output logic [63:0]                 skew_reference,
+  output logic [95:0]                 skew_term
 );
 
   localparam int CHANNELS = 4;
@@ -25,35 +25,34 @@ module skew_differentiator #(
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
-    logic signed [24:0] tap_high [TAP_COUNT];
-    logic signed [24:0] tap_low [TAP_COUNT];
     logic signed [32:0] tap_product [TAP_COUNT];
     logic signed [35:0] tap_sum;
     logic signed [20:0] sum_scaled;
     logic signed [15:0] derivative;
     logic signed [15:0] channel_skew;
-    logic signed [23:0] scale_high;
-    logic signed [23:0] scale_low;
     logic signed [31:0] scale_product;
 
     for (genvar k = 1; k <= TAP_COUNT; k++) begin : g_tap
-      logic signed [15:0] tap;
       logic signed [16:0] difference;
-
-      assign tap = taps[16*(k-1) +: 16];
+      logic signed [32:0] product;
 
       // Take the pair difference as a pre-adder
       assign difference = 17'(window[CENTRE+channel+k]) - 17'(window[CENTRE+channel-k]);
 
-      // Form the tap partial products, one per half of the tap
-      always_ff @(posedge core_clk) begin
-        tap_high[k-1] <= difference * signed'(tap[15:8]);
-        tap_low[k-1]  <= difference * signed'({1'b0, tap[7:0]});
-      end
+      // Multiply by the tap
+      split_multiplier #(
+        .A_WIDTH (17),
+        .B_WIDTH (16)
+      ) u_tap (
+        .core_clk (core_clk),
+        .a        (difference),
+        .b        (taps[16*(k-1) +: 16]),
+        .addend   (33'sd0),
+        .product  (product)
+      );
 
-      // Add the halves
       always_ff @(posedge core_clk) begin
-        tap_product[k-1] <= (33'(tap_high[k-1]) <<< 8) + 33'(tap_low[k-1]);
+        tap_product[k-1] <= product;
       end
     end
 
@@ -81,15 +80,19 @@ module skew_differentiator #(
     assign skew_reference[16*channel +: 16] = derivative;
     assign channel_skew = skew[16*channel +: 16];
 
-    // Form the skew partial products, one per half of d
-    always_ff @(posedge core_clk) begin
-      scale_high <= channel_skew * signed'(derivative[15:8]);
-      scale_low  <= channel_skew * signed'({1'b0, derivative[7:0]});
-    end
+    // Multiply d by the channel skew
+    split_multiplier #(
+      .A_WIDTH (16),
+      .B_WIDTH (16)
+    ) u_scale (
+      .core_clk (core_clk),
+      .a        (channel_skew),
+      .b        (derivative),
+      .addend   (32'sd0),
+      .product  (scale_product)
+    );
 
-    // Add the halves and scale by 2^-8
-    assign scale_product = (32'(scale_high) <<< 8) + 32'(scale_low);
-
+    // Scale by 2^-8
     always_ff @(posedge core_clk) begin
       skew_term[24*channel +: 24] <= 24'(scale_product >>> 8);
     end

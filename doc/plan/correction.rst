@@ -112,10 +112,11 @@ m + L.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-Every stage ends in a plain register. The 16-bit products are split over two
-stages: the first registers two partial products, one for each half of one
-operand, and the second adds them. The tap products take the pair difference
-as a pre-adder in their first stage. The polynomial is evaluated in Horner
+Every stage ends in a plain register. Each product is split over two stages
+(``split_multiplier``). The first stage cuts one operand into 4-bit slices and
+registers one partial product per slice, and the second adds the partial
+products at their weights, together with any constant term such as c2. The
+tap products take the pair difference as a pre-adder in their first stage. The polynomial is evaluated in Horner
 form, as s times (c3 y + c2). Only the valid bits are reset. The data
 registers have no reset.
 
@@ -192,17 +193,17 @@ each register of the pipeline is loaded with a sample.
      - 12
      - 12
      - 13
-   * - Polynomial: y², c3 y partial products
+   * - Polynomial: y², c3 y, c3' y[n-4] partial products
      - 6
      - 7
      - 6
      - 7
-   * - Polynomial: s and r
+   * - Polynomial: s, r and r1
      - 7
      - 8
      - 7
      - 8
-   * - Polynomial: s r partial products
+   * - Polynomial: s r and s1 r1 partial products
      - 8
      - 9
      - 8
