@@ -1,0 +1,59 @@
+# Testbench runs in the simulator and in Verilator
+
+BUILD ?= build
+SIM_DIR := $(BUILD)/bench
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+
+# The kit-cell and SRAM models join the RTL in every simulation
+SIM_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+SIM_TB := tb/lane_source.sv tb/kolding_cal_tb.sv
+SIM_TOP := kolding_cal_tb
+
+# The sign-off bench runs, one plusargs entry each
+BENCH_RUNS := workload restarts resets config swaps skew convergence_high convergence_low
+RUN ?= $(BENCH_RUNS)
+bench_args = $(if $(findstring convergence_,$(1)),+test=convergence +level=$(subst convergence_,,$(1)),+test=$(1)) +period_ns=1
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique -j $(SIM_THREADS)
+POPPY_FLAGS := --threads 1 --build-threads $(SIM_THREADS)
+
+# Check a run's log: it passes on a last line of BENCH PASS before the simulator's own closing lines
+bench_verdict = grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: bench bench-sim bench-build latency restart
+
+$(SIM_DIR)/bench.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_RTL) $(SIM_TB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DIR)/bench.f $(SIM_RTL) $(SIM_TB)
+	@echo "bench: building the testbench in Verilator"
+	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -f $(SIM_DIR)/bench.f \
+	  --Mdir $(SIM_DIR)/verilator -o $(SIM_TOP) > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
+
+bench-build: $(SIM_DIR)/verilator/$(SIM_TOP)
+
+# Every run in Verilator, as the sign-off runs them
+bench: $(SIM_DIR)/verilator/$(SIM_TOP)
+	@status=0; for run in $(RUN); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_DIR)/verilator/$(SIM_TOP) $(call bench_args,$$run) +verilator+seed+$(SIM_SEED) > $(SIM_DIR)/$$run.log 2>&1; \
+	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call bench_verdict,$(SIM_DIR)/$$run.log); then echo "bench: $$run passed in $${took} s"; \
+	  else echo "bench: $$run FAILED in $${took} s, log $(SIM_DIR)/$$run.log"; grep -m5 'BENCH FAIL\|Error' $(SIM_DIR)/$$run.log; status=1; fi; \
+	done; exit $$status
+
+# Every run in the four-state simulator
+bench-sim: $(SIM_DIR)/bench.f
+	@status=0; for run in $(RUN); do \
+	  start=$$(date +%s.%N); \
+	  poppy sim $(POPPY_FLAGS) -f $(SIM_DIR)/bench.f --top $(SIM_TOP) --seed $(SIM_SEED) $(call bench_args,$$run) \
+	    > $(SIM_DIR)/$$run.sim.log 2>&1; \
+	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if $(call bench_verdict,$(SIM_DIR)/$$run.sim.log); then echo "bench-sim: $$run passed in $${took} s"; \
+	  else echo "bench-sim: $$run FAILED in $${took} s, log $(SIM_DIR)/$$run.sim.log"; grep -m5 'BENCH FAIL\|Error\|FATAL' $(SIM_DIR)/$$run.sim.log; status=1; fi; \
+	done; exit $$status
+
+FORCE:
