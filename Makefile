@@ -105,6 +105,27 @@ endef
 $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib))
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),))
 
+# Lane partition views, one session for each corner
+views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+	CORNER=SS $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+views/$(LANE)_tt.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+	CORNER=TT $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+views/$(LANE)_ff.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+	CORNER=FF $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+
+views: $(LANE_VIEWS)
+
+# Placement picture of the top
+runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	PICTURE_LEFS="$(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) views/$(LANE).lef" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+picture: runs/$(TOP)_place.png
+
+# Continuous integration: the top through placement from the committed lane views
+ci-place: $(TOP_DIR)/4_place.odb
+
 floorplan: $(TOP_DIR)/2_floorplan.odb
 power: $(TOP_DIR)/3_power.odb
 place: $(TOP_DIR)/4_place.odb

@@ -6,7 +6,6 @@ load_design synth
 
 # Draw the level's outline, macros and pin sides
 source $::env(PROJECT_DIR)/flow/$design/floorplan.tcl
-source $platform/openRoad/make_tracks.tcl
 
 # Place pins on the sides that the level asks for
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

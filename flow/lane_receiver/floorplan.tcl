@@ -23,9 +23,10 @@ set sites [expr {int(ceil($scan_area / $utilization / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
 puts [format "lane outline %.3f x %.3f um, cells %.1f um2 with scan flops, %d flops" $width $height $scan_area $flop_count]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place lane pins west and core-side pins east
-set lane_side [get_ports {lane_clk lane_rst_n lane_data* lane_marker scan_in_lane scan_out_lane}]
-set core_side [get_ports {core_clk core_rst_n align_* aligned lane_hold read_* overflow underflow lane_in_reset scan_en test_mode scan_in_core scan_out_core}]
+# Place the converter's pins west and all others east, towards the core
+set lane_side [get_ports {lane_clk lane_rst_n lane_data* lane_marker}]
+set core_side [get_ports {core_clk core_rst_n align_* aligned lane_hold read_* overflow underflow lane_in_reset scan_* test_mode}]
 set_io_pin_constraint -pin_names $lane_side -region left:*
 set_io_pin_constraint -pin_names $core_side -region right:*

@@ -1,0 +1,35 @@
+# Top settings
+
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/kolding_cal.func.sdc"}]
+
+# SRAMs and the lane partition
+foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+  lappend macro_lefs $platform/lef/$sram.lef
+  lappend macro_libs $lib_dir/$sram.lib
+}
+lappend macro_lefs $::env(PROJECT_DIR)/views/lane_receiver.lef
+lappend macro_libs $::env(PROJECT_DIR)/views/lane_receiver_[string tolower $corner].lib
+
+# Signals route up to M7; M8 and M9 carry power
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+
+# Power grid: rails, M5 and M6 straps, M8 and M9 mesh with the supply pins on M9
+set power_pin_layers M9
+set power_mesh 1
+set m5_pitch 2.16
+
+# Scan: chains 0 to 3 pass through the lanes' own domains, chains 4 to 7 start in the lanes' core side
+set scan_passes {}
+set core_chains {}
+foreach lane {0 1 2 3} {
+  set chain [expr {$lane + 4}]
+  lappend scan_passes scan_in\[$lane\] u_lane$lane/scan_in_lane u_lane$lane/scan_out_lane scan_out\[$lane\]
+  lappend scan_passes scan_in\[$chain\] u_lane$lane/scan_in_core
+  lappend core_chains [list scan_in\[$chain\] u_lane$lane/scan_out_core scan_out\[$chain\]]
+}
+for {set chain 8} {$chain < 16} {incr chain} {
+  lappend core_chains [list scan_in\[$chain\] {} scan_out\[$chain\]]
+}
+set scan_domains [list core_clk $core_chains]
