@@ -1,8 +1,8 @@
 Each lane partition (``lane_receiver``, instances ``u_lane0`` to ``u_lane3``)
 has the ports below. Lane N's partition takes ``lane_clkN``, ``lane_rst_nN``,
 ``lane_dataN`` and ``lane_markerN`` of the top. Every other input comes from a
-register of the top, and every output except the scan outputs leaves from a
-register of the partition. The behaviour is specified in the plan's section on
+register of the top. Every output except the scan outputs leaves from a
+register of the partition, ``lane_in_reset`` through an inverter. The behaviour is specified in the plan's section on
 the lanes and the deskew.
 
 .. list-table::
