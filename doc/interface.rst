@@ -279,8 +279,8 @@ writes take effect at that edge.
      - 52 (54 at 11 taps)
      -
 
-A command is therefore answered at the earliest three edges after the previous
-one was accepted, when ``cfg_out_ready`` is held at 1.
+With ``cfg_out_ready`` held at 1, the response is taken at edge A + N + 1 and
+the next command can be accepted at edge A + N + 2.
 
 Registers
 ---------
