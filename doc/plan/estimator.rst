@@ -162,15 +162,23 @@ A capture in progress is abandoned in the first cycle that does not qualify,
 and nothing of that cycle is written. The next capture goes to the same pair
 and starts at word 0 under the rule above.
 
-A pair is free when it holds no finished capture and no block of it is being
-processed. Captures alternate between the pairs, starting with pair 0, and
-blocks are processed in the order they were captured. Processing of a block
-starts in the cycle after the later of its last captured word and the last
-cycle of the block before it. The pair is free again in the cycle after its
-last processing cycle. Because a block takes longer to process than to
-capture, the next block is normally captured while the current one is
-processed, and its update is based on samples taken before the previous
-update was applied. The loop therefore has a delay of one block.
+Captures alternate between the pairs, starting with pair 0, and blocks are
+processed in the order they were captured. A pair is free when it holds no
+finished capture and no block of it is being processed. Cycles are counted at
+the estimator's ports, and ``t`` is the processing count defined under block
+timing below:
+
+* Processing of a block starts (``t = 0``) three cycles after the last word of
+  its capture, or two cycles after ``t = 2175`` of the block before, whichever
+  is later.
+* The pair of a block is free again for a capture whose word 0 is the cycle of
+  the block's ``t = 2175`` or later. That cycle qualifies only if the steps are
+  not applied in it.
+
+Because a block takes longer to process than to capture, the next block is
+normally captured while the current one is processed, and its update is based
+on samples taken before the previous update was applied. The loop therefore
+has a delay of one block.
 
 During a capture the estimator also forms the block's amplitude width
 
@@ -230,7 +238,7 @@ Pass 2
 ~~~~~~
 
 Pass 2 reads the error SRAM and both capture banks in rising order,
-``m`` = 0 to 1023, and applies the filter again, causally:
+``m`` = 0 to 975, and applies the filter again, causally:
 
 .. code-block:: text
 
@@ -420,17 +428,18 @@ block and ends at 2175, so a block takes exactly 2,176 cycles:
 
    * - ``t``
      - Work
-   * - 0 to about 1040
+   * - 0 to 1033
      - pass 1
-   * - 1088 to about 2125
+   * - 1088 to 2073
      - pass 2, with the gain divisions
    * - 2136
      - accumulators for the mean return and ``step_shift`` are sampled
-   * - 2137 to 2174
+   * - 2137 to 2167
      - step computation
    * - 2175
      - steps applied, status updated, last cycle of the block
 
-The status outputs change in the cycle after ``t = 2175``. A capture of the
-next block, 256 cycles after at least 32 qualifying ones, fits well inside a
-block.
+``freeze`` and ``swap_hold`` are sampled at ``t = 2175``. The status outputs
+change in the cycle after it. With ``capture_valid`` held at 1 from the first
+cycle after a reset, the first block captures the port cycles 32 to 287, its
+``t = 0`` falls on cycle 290, and its steps are applied in cycle 2465.
