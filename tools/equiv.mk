@@ -1,6 +1,6 @@
 # Equivalence of the placed top against the RTL
 
-EQUIV_NETLIST ?= $(TOP_DIR)/place.v
+EQUIV_NETLIST ?= $(TOP_DIR)/4_place.v
 EQUIV_STAGES ?= $(TOP_DIR)/stages
 EQUIV_CLOCKS := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 EQUIV_WALL_S ?= 1200
