@@ -298,6 +298,15 @@ correlation. The constants give a loop gain of about ``2^-k`` for band-limited
 noise in the signal band. For a tone the loop gain of the skew term is far
 lower, because few of its images fall in the filter's passband.
 
+The skew pattern of row 1 of ``H`` (channels 0 and 2 against 1 and 3) moves
+the signal at ``ω`` to ``π - ω``, which stays inside a signal band that is
+symmetric about ``π/2``. Its image never reaches the filter's passband for an
+input that fills 0.15π to 0.85π, so that component keeps its value and only
+rows 2 and 3 converge. Note also that a channel's 256 samples alias the signal
+band onto DC, so one block's offset estimate has a spread of about 1/16 of the
+signal's rms, and the gain estimate a similar relative spread. Choose ``k_o``
+and ``k_g`` large enough to average that over many blocks.
+
 .. list-table::
    :header-rows: 1
 
