@@ -25,12 +25,16 @@ module correction_pipeline #(
   localparam int REFERENCE_DELAY = 4;
 
   logic [28*16-1:0] coefficient;
-  logic [TAP_COUNT*16-1:0] taps;
+  logic [CHANNELS*TAP_COUNT*16-1:0] taps;
 
-  // Register the coefficients and taps at the entry
+  // Register the coefficients at the entry
   always_ff @(posedge core_clk) begin
     coefficient <= coef_live;
-    taps        <= taps_live;
+  end
+
+  // Register one copy of the taps per channel to limit their fan-out
+  always_ff @(posedge core_clk) begin
+    taps <= {CHANNELS{taps_live}};
   end
 
   logic [63:0] offset;

@@ -8,7 +8,7 @@ module skew_differentiator #(
 ) (
   input  logic                        core_clk,
   input  logic [WINDOW_CYCLES*64-1:0] y_window,
-  input  logic [TAP_COUNT*16-1:0]     taps,
+  input  logic [4*TAP_COUNT*16-1:0]   taps,
   input  logic [63:0]                 skew,
   output logic [63:0]                 skew_reference,
   output logic [95:0]                 skew_term
@@ -46,7 +46,7 @@ module skew_differentiator #(
       ) u_tap (
         .core_clk (core_clk),
         .a        (difference),
-        .b        (taps[16*(k-1) +: 16]),
+        .b        (taps[16*(TAP_COUNT*channel+k-1) +: 16]),
         .addend   (33'sd0),
         .product  (product)
       );
