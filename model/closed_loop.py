@@ -12,11 +12,15 @@ STEP_SHIFT_RESET = (8, 8, 8, 8)
 KIND_NAMES = ("offset", "gain", "skew", "c2", "c3", "c2'", "c3'")
 
 
-def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES):
+def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES, write_delay=km.WRITE_DELAY,
+                   gap=0):
     """Capture start and step cycle of each of the first blocks.
 
     Time counts core cycles from the first cycle with capture_valid at 1,
     which stays 1 from then on, so only the step cycles break qualification.
+    A word reaches its bank write_delay cycles after it is on capture_out,
+    and processing waits for the write of the last word and for gap idle
+    cycles after the block before.
     """
     captures = []
     finished = []
@@ -26,6 +30,7 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
     pair_busy = [False, False]
     run_length = 0
     processing = None
+    idle_until = -1
     time = 0
     while len(applied) < blocks:
         steps_now = processing is not None and time == processing[1] + block_cycles - 1
@@ -36,7 +41,7 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
             if not qualifies:
                 capture_start = None
             elif time == capture_start + km.BLOCK_WORDS - 1:
-                finished.append((capture_pair, time))
+                finished.append((capture_pair, time + write_delay))
                 captures.append(capture_start)
                 capture_start = None
                 capture_pair ^= 1
@@ -50,7 +55,8 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
             applied.append(time)
             pair_busy[processing[0]] = False
             processing = None
-        elif processing is None and finished and finished[0][1] < time:
+            idle_until = time + gap
+        elif processing is None and finished and finished[0][1] < time and time > idle_until:
             pair, _ = finished.pop(0)
             processing = (pair, time)
         time += 1

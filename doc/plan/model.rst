@@ -134,7 +134,9 @@ The closed-loop model counts output cycles from the first cycle with
 ``capture_valid`` at 1 and assumes that it stays 1. It applies the capture and
 block timing rules of the estimator: the first capture starts at cycle 32, the
 second at cycle 288 into the other pair, and every later capture starts 33
-cycles after the steps of the block two before it. Each block is corrected by
+cycles after the steps of the block two before it. The model reads "the cycle
+after its last captured word" as the cycle after that word is written to its
+bank, which is two cycles after it is on ``capture_out``. Each block is corrected by
 the set that was in force when it was captured, so every update rests on
 samples taken before the previous update, as the estimator section states.
 
@@ -156,29 +158,29 @@ are the skew errors projected on rows 1 to 3 of the Hadamard matrix.
      - c3 error
    * - -10 dBFS
      - -45.7 dBFS
-     - -67.9 dBFS
+     - -68.1 dBFS
      - 7
-     - 8.2, -0.8
-     - -104.2
+     - 8.0, -1.5
+     - -102.0
      - 446
      - 431
    * - -30 dBFS
      - -46.0 dBFS
-     - -84.0 dBFS
+     - -83.9 dBFS
      - 17
-     - 27.2, -21.2
-     - -149.8
-     - 5721
-     - 30534
+     - 28.2, -22.2
+     - -142.8
+     - 5729
+     - 30619
 
 The model shows three limits of the estimator as specified. They are results
 of the model runs above and are not corrected by the model:
 
 * Row 1 of the skew (channels weighted + - + -) is not observable. Its images
   lie at π - ω, which for a signal above 0.15 π is below 0.85 π, where the
-  error filter is at least 48 dB down. Its error stays at the initial 106 LSB
+  error filter is at least 48 dB down. Its error stays near the initial 106 LSB
   at -10 dBFS, and it limits the spur there (with row 1 removed from the final
-  set, the largest spur falls from -67.9 dBFS to -70.8 dBFS).
+  set, the largest spur falls from -68.1 dBFS to -70.8 dBFS).
 * The offset pattern + - + - is a tone at π, the peak of the error filter, and
   the polynomial regressors z² and z³ carry the channel's mean. Until the
   offset loop settles, the first blocks move the polynomial coefficients in

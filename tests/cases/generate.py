@@ -98,8 +98,10 @@ def schedule_variants():
     # Release phases and block timings a few cycles away from the specification's
     variants = [{"phase": phase} for phase in (1, 2, 3, 5, 8, 13, 32)]
     variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, settle)} for settle in (31, 33, 40)]
-    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, km.SETTLE_CYCLES, cycles)}
+    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, block_cycles=cycles)}
                  for cycles in (2170, 2177, 2200)]
+    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, write_delay=delay)} for delay in (0, 1, 3)]
+    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, gap=gap)} for gap in (1, 2)]
     return variants
 
 
