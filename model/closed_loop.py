@@ -12,15 +12,14 @@ STEP_SHIFT_RESET = (8, 8, 8, 8)
 KIND_NAMES = ("offset", "gain", "skew", "c2", "c3", "c2'", "c3'")
 
 
-def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES, write_delay=km.WRITE_DELAY,
-                   gap=0):
+def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES,
+                   start_delay=km.START_DELAY, next_delay=km.NEXT_BLOCK_DELAY):
     """Capture start and step cycle of each of the first blocks.
 
-    Time counts core cycles from the first cycle with capture_valid at 1,
-    which stays 1 from then on, so only the step cycles break qualification.
-    A word reaches its bank write_delay cycles after it is on capture_out,
-    and processing waits for the write of the last word and for gap idle
-    cycles after the block before.
+    Time counts cycles at the estimator's ports from the first cycle with
+    capture_valid at 1, which stays 1 from then on, so only the step cycles
+    break qualification.  A block starts start_delay cycles after its last
+    word, and next_delay cycles after the last cycle of the block before.
     """
     captures = []
     finished = []
@@ -30,7 +29,7 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
     pair_busy = [False, False]
     run_length = 0
     processing = None
-    idle_until = -1
+    next_start = 0
     time = 0
     while len(applied) < blocks:
         steps_now = processing is not None and time == processing[1] + block_cycles - 1
@@ -41,7 +40,7 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
             if not qualifies:
                 capture_start = None
             elif time == capture_start + km.BLOCK_WORDS - 1:
-                finished.append((capture_pair, time + write_delay))
+                finished.append((capture_pair, time + start_delay))
                 captures.append(capture_start)
                 capture_start = None
                 capture_pair ^= 1
@@ -55,8 +54,8 @@ def block_schedule(blocks, settle=km.SETTLE_CYCLES, block_cycles=km.BLOCK_CYCLES
             applied.append(time)
             pair_busy[processing[0]] = False
             processing = None
-            idle_until = time + gap
-        elif processing is None and finished and finished[0][1] < time and time > idle_until:
+            next_start = time + next_delay
+        elif processing is None and finished and time >= max(finished[0][1], next_start):
             pair, _ = finished.pop(0)
             processing = (pair, time)
         time += 1

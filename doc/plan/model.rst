@@ -130,13 +130,13 @@ excludes such pairs, which limits it to 0.5 π.
 Closed loop
 ~~~~~~~~~~~
 
-The closed-loop model counts output cycles from the first cycle with
-``capture_valid`` at 1 and assumes that it stays 1. It applies the capture and
-block timing rules of the estimator: the first capture starts at cycle 32, the
-second at cycle 288 into the other pair, and every later capture starts 33
-cycles after the steps of the block two before it. The model reads "the cycle
-after its last captured word" as the cycle after that word is written to its
-bank, which is two cycles after it is on ``capture_out``. Each block is corrected by
+The closed-loop model counts cycles at the estimator's ports from the first
+cycle with ``capture_valid`` at 1 and assumes that it stays 1. It applies the
+capture and block timing rules of the estimator. The first capture starts at
+cycle 32 and the second at cycle 288 into the other pair. A block starts three
+cycles after the last word of its capture, or two cycles after the last cycle
+of the block before, whichever is later, and every capture after the second
+starts 33 cycles after the steps of the block two before it. Each block is corrected by
 the set that was in force when it was captured, so every update rests on
 samples taken before the previous update, as the estimator section states.
 
@@ -160,18 +160,18 @@ are the skew errors projected on rows 1 to 3 of the Hadamard matrix.
      - -45.7 dBFS
      - -68.1 dBFS
      - 7
-     - 8.0, -1.5
+     - 8.0, -1.0
      - -102.0
      - 446
-     - 431
+     - 432
    * - -30 dBFS
      - -46.0 dBFS
      - -83.9 dBFS
      - 17
      - 28.2, -22.2
-     - -142.8
-     - 5729
-     - 30619
+     - -138.8
+     - 5714
+     - 31228
 
 The model shows three limits of the estimator as specified. They are results
 of the model runs above and are not corrected by the model:

@@ -100,8 +100,8 @@ def schedule_variants():
     variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, settle)} for settle in (31, 33, 40)]
     variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, block_cycles=cycles)}
                  for cycles in (2170, 2177, 2200)]
-    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, write_delay=delay)} for delay in (0, 1, 3)]
-    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, gap=gap)} for gap in (1, 2)]
+    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, start_delay=delay)} for delay in (1, 2, 4)]
+    variants += [{"schedule": cl.block_schedule(CONVERGENCE_BLOCKS, next_delay=delay)} for delay in (1, 3)]
     return variants
 
 
