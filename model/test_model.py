@@ -6,6 +6,7 @@ from fractions import Fraction
 
 import numpy as np
 
+import closed_loop
 import kolding_model as km
 
 failures = 0
@@ -282,6 +283,23 @@ for trial in range(6):
     expected_steps, expected_e1 = scalar_block(z, r, [int(v) for v in acc], shifts)
     check(f"block {trial}, amplitude {amplitude}, B {status['power_bits']}, steps", steps, expected_steps)
     check(f"block {trial}, filtered error", status["e1"], expected_e1)
+
+# Place the blocks as the estimator's timing rules state
+print("block schedule")
+schedule = closed_loop.block_schedule(4)
+# Block 0: words 32 to 287, t = 0 at 290, steps at 290 + 2175
+check("first block capture and steps", schedule[0], (32, 2465))
+# Block 1: words 288 to 543, t = 0 two cycles after the steps of block 0
+check("second block capture and steps", schedule[1], (288, 2467 + 2175))
+# Block 2: pair 0 free after the steps of block 0, then 32 settle cycles
+check("third block capture", schedule[2][0], 2465 + 33)
+check("fourth block capture", schedule[3][0], 4642 + 33)
+period = rng.integers(-2048, 2048, size=(256, 4))
+live = km.live_coefficients(km.reset_accumulators())
+z, r = closed_loop.capture_block(period, 300, live, taps7)
+out, ref, _ = km.correct(np.vstack([period, period, period]), np.ones(768, bool), live, taps7)
+check("captured block equals the looped stream", z, out[300:556])
+check("captured reference equals the looped stream", r, ref[300:556])
 
 if failures:
     print(f"FAIL: {failures} checks failed")
