@@ -37,10 +37,10 @@ most::
    python3 tests/cases/generate.py
 
 The self-test prints one line per check and exits with 1 if any check fails.
-It compares hand-worked values of every equation (floor shifts, gain below
+It compares hand-worked values of the equations (floor shifts, gain below
 1.0, both saturations, the lag-1 term, invalid cycles, the rounding shift
 ``rhaz``, the error filter, the offset, gain, mean-return and minimum-power
-rules of a block), and then compares the vector form of the model with a
+rules of a block, and the cycles of the first four blocks), and then compares the vector form of the model with a
 sample-by-sample form of the same equations on 12 random streams and 6 random
 blocks. The sample-by-sample form of the estimator uses the recursive filter
 stages, so it also checks that they equal the direct form.
