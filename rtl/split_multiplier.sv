@@ -3,7 +3,7 @@
 module split_multiplier #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
-  parameter int SLICE_WIDTH = 4,
+  parameter int SLICE_WIDTH = 6,
   localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic                            core_clk,

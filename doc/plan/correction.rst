@@ -113,7 +113,7 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 Every stage ends in a plain register. Each product is split over two stages
-(``split_multiplier``). The first stage cuts one operand into 4-bit slices and
+(``split_multiplier``). The first stage cuts one operand into 6-bit slices and
 registers one partial product per slice, and the second adds the partial
 products at their weights, together with any constant term such as c2. The
 tap products take the pair difference as a pre-adder in their first stage. The polynomial is evaluated in Horner
