@@ -27,6 +27,7 @@ module kolding_cal_tb;
   localparam logic [3:0] OP_READ_SAVED = 4'h9;
   localparam logic [3:0] OP_WRITE_TAP = 4'hA;
   localparam logic [3:0] OP_READ_TAP = 4'hB;
+  localparam logic [3:0] OP_READ_ESTIMATOR = 4'hC;
 
   // Status word fields
   localparam int STATUS_ALIGNED = 0;
@@ -37,6 +38,7 @@ module kolding_cal_tb;
 
   // Run selection
   string test_name;
+  string level;
   int    seed;
   real   period_ns;
   int    core_half_ps;
@@ -95,6 +97,15 @@ module kolding_cal_tb;
   bit          response_held;
   longint      accept_edge;
   longint      response_edge;
+  int          delay_next;
+  int          owed_delay;
+  bit          owed_seen;
+  bit          response_since_reset;
+  int          edges_in_reset;
+  bit          timing_checks;
+  bit          frozen;
+  int          active_slot;
+  bit [7:0]    slot_valid;
 
   initial begin
     core_clk = 1'b0;
@@ -532,11 +543,25 @@ module kolding_cal_tb;
     response_held = 1'b0;
     accept_edge = 0;
     response_edge = 0;
+    delay_next = -1;
+    owed_delay = -1;
+    owed_seen = 1'b0;
+    response_since_reset = 1'b0;
+    edges_in_reset = 0;
+    timing_checks = 1'b0;
+    frozen = 1'b0;
+    active_slot = 0;
+    slot_valid = '0;
   end
 
   // Check the gated outputs as soon as the core reset is asserted
   always @(negedge core_rst_n) begin
     reset_applied = 1'b1;
+    frozen = 1'b0;
+    active_slot = 0;
+    slot_valid = '0;
+    response_since_reset = 1'b0;
+    check_from_edge = edge_count + 1;
     #1ps;
     if (core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("core reset asserted but cfg_in_ready %b cfg_out_valid %b out_valid %b",
@@ -551,11 +576,17 @@ module kolding_cal_tb;
         fail($sformatf("in core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        cfg_in_ready, cfg_out_valid, out_valid));
       edges_out_of_reset = 0;
+      edges_in_reset++;
+      if (edges_in_reset >= 2 && cfg_out_data !== 32'd0)
+        fail($sformatf("cfg_out_data is %h in core reset", cfg_out_data));
       response_owed = 1'b0;
       response_held = 1'b0;
       response_queue.delete();
     end else begin
       edges_out_of_reset++;
+      edges_in_reset = 0;
+      if (!response_since_reset && !response_owed && cfg_out_data !== 32'd0)
+        fail($sformatf("cfg_out_data is %h after the core reset, before the first command", cfg_out_data));
 
       // Ready rises in the cycle after the third edge that samples the reset high
       if (edges_out_of_reset <= 3 && cfg_in_ready !== 1'b0)
@@ -578,6 +609,16 @@ module kolding_cal_tb;
         fail("cfg_in_ready is 1 while a response is owed");
       if (cfg_out_valid === 1'b1 && !response_owed)
         fail($sformatf("response %h without a command", cfg_out_data));
+      if (cfg_out_valid === 1'b1)
+        response_since_reset = 1'b1;
+
+      // Response timing from the acceptance edge
+      if (response_owed && !owed_seen && cfg_out_valid === 1'b1) begin
+        owed_seen = 1'b1;
+        if (owed_delay >= 0 && edge_count - accept_edge != owed_delay + 1)
+          fail($sformatf("response %h to opcode %h came %0d edges after acceptance, expected %0d",
+                         cfg_out_data, owed_opcode, edge_count - accept_edge - 1, owed_delay));
+      end
       if (cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1 && response_owed) begin
         if (cfg_out_data[31:28] !== owed_opcode)
           fail($sformatf("response %h answers opcode %h, expected %h", cfg_out_data, cfg_out_data[31:28], owed_opcode));
@@ -595,6 +636,8 @@ module kolding_cal_tb;
         accept_edge = edge_count;
         accept_reset_edge = edges_out_of_reset;
         accepted_commands++;
+        owed_delay = delay_next;
+        owed_seen = 1'b0;
       end
     end
   end
@@ -641,12 +684,47 @@ module kolding_cal_tb;
     return {OP_READ_SAVED, 1'b0, 3'(slot), 3'd0, 5'(index), 16'd0};
   endfunction
 
+  // Edges from acceptance to the response, per the interface's response timing
+  function automatic int response_delay(input logic [31:0] word);
+    logic [3:0] opcode;
+    int index;
+    int k;
+    int zone;
+    int slot;
+    int wide;
+
+    opcode = word[31:28];
+    index = int'(word[20:16]);
+    k = int'(word[19:16]);
+    zone = int'(word[25:24]);
+    slot = int'(word[26:24]);
+    wide = half_taps == 5 ? 2 : 0;
+    if (!timing_checks)
+      return -1;
+    if (opcode == 4'h0 || opcode > 4'hC)
+      return 1;
+    if ((opcode == OP_READ_COEF || opcode == OP_WRITE_COEF || opcode == OP_READ_SAVED) && index >= COEFFICIENTS)
+      return 1;
+    if ((opcode == OP_WRITE_TAP || opcode == OP_READ_TAP) && (k == 0 || k > half_taps))
+      return 1;
+    case (opcode)
+      OP_READ_STATUS: return 2;
+      OP_READ_TAP: return 2;
+      OP_WRITE_TAP: return (zone == active_slot % 4) ? 18 + wide : 2;
+      OP_READ_COEF: return 3;
+      OP_READ_SAVED: return slot_valid[slot] ? 5 : 2;
+      OP_SET_STATE: return (slot == active_slot) ? 1 : slot_valid[slot] ? 52 + wide : 36 + wide;
+      default: return 1;
+    endcase
+  endfunction
+
   // Offer a command until it is accepted
   task automatic send(input logic [31:0] word, input int timeout = 20000);
     int waited;
 
     waited = 0;
     next_drive_point();
+    delay_next = response_delay(word);
     cfg_in_data = word;
     cfg_in_valid = 1'b1;
     @(posedge core_clk);
@@ -719,6 +797,7 @@ module kolding_cal_tb;
     read_word(plain_command(OP_FREEZE, 28'(value)), state);
     if (state[3] !== value)
       fail($sformatf("freeze command left state %h", state));
+    frozen = value;
   endtask
 
   task automatic write_coefficient(input int index, input int value);
@@ -903,6 +982,7 @@ module kolding_cal_tb;
     end
     for (int k = 1; k <= half_taps; k++)
       ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
+    timing_checks = 1'b1;
     $display("%0t: differentiator has %0d taps", $realtime, 2 * half_taps + 1);
   endtask
 
@@ -914,7 +994,7 @@ module kolding_cal_tb;
   // Load a frozen correction case into the lanes and the bench
   // The file arrays carry one bit above the word, set before each load, so that
   // the words that the file did not fill can be counted in both simulators.
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit with_words = 1'b1);
     string folder;
 
     folder = {"tests/cases/", name};
@@ -935,13 +1015,14 @@ module kolding_cal_tb;
     end
     for (int index = 0; index < MAX_WORDS; index++)
       word_file[index] = {1'b1, 64'd0};
-    $readmemh($sformatf("%s/out%0d.hex", folder, 2 * half_taps + 1), word_file);
+    if (with_words)
+      $readmemh($sformatf("%s/out%0d.hex", folder, 2 * half_taps + 1), word_file);
     case_word_count = 0;
     while (case_word_count < MAX_WORDS && word_file[case_word_count][64] === 1'b0)
       case_word_count++;
     for (int index = 0; index < MAX_WORDS; index++)
       case_words[index] = word_file[index][63:0];
-    if (case_entries == 0 || case_word_count == 0)
+    if (case_entries == 0 || (with_words && case_word_count == 0))
       fail($sformatf("case %s has no data", name));
     lane_gen[0].source.load({folder, "/lane0.hex"}, case_entries);
     lane_gen[1].source.load({folder, "/lane1.hex"}, case_entries);
@@ -1157,6 +1238,7 @@ module kolding_cal_tb;
       end
       next_drive_point();
       cfg_in_data = coef_command(OP_READ_COEF, 7 * round + 1);
+      delay_next = 3;
       cfg_in_valid = 1'b1;
       #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
       core_rst_n = 1'b0;
@@ -1251,6 +1333,7 @@ module kolding_cal_tb;
     expect_response(plain_command(OP_READ_STATE), 24'h000000, 1'b0, "state after a change to the active slot");
 
     // Status without lanes
+    expect_response(plain_command(OP_READ_ESTIMATOR), 24'd0, 1'b0, "estimator status after reset");
     read_status(value);
     if (value[STATUS_ALIGNED] !== 1'b0 || value[STATUS_LANE_RESET +: 4] !== 4'h0 || value[23:14] !== 10'd0)
       fail($sformatf("status %h after reset", value));
@@ -1300,7 +1383,6 @@ module kolding_cal_tb;
 
     // Unassigned opcodes
     expect_response(plain_command(4'h0, 28'(next_random())), 24'd0, 1'b1, "opcode 0");
-    expect_response(plain_command(4'hC, 28'(next_random())), 24'd0, 1'b1, "opcode C");
     expect_response(plain_command(4'hD, 28'(next_random())), 24'd0, 1'b1, "opcode D");
     expect_response(plain_command(4'hE, 28'(next_random())), 24'd0, 1'b1, "opcode E");
     expect_response(plain_command(4'hF, 28'(next_random())), 24'd0, 1'b1, "opcode F");
@@ -1308,6 +1390,270 @@ module kolding_cal_tb;
     expect_response(plain_command(OP_READ_STEPS), {4'h0, steps}, 1'b0, "step shifts at the end");
     back_pressure = 1'b0;
   endtask
+
+  // Zone and gain-state swaps
+
+  int zone_taps [4][MAX_HALF_TAPS];
+  int saved_sets [8][COEFFICIENTS];
+  int live_set [COEFFICIENTS];
+
+  function automatic void default_set(output int values [COEFFICIENTS]);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      values[index] = (index % 7 == 1) ? 16384 : 0;
+  endfunction
+
+  function automatic void reference_from(input int values [COEFFICIENTS], input int zone);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      ref_coef[index] = sign16(16'(values[index]));
+    for (int k = 0; k < half_taps; k++)
+      ref_taps[k] = sign16(16'(zone_taps[zone][k]));
+  endfunction
+
+  // Change the active slot and expect the saved and loaded sets of the interface
+  task automatic change_slot(input int slot, input string what);
+    logic [23:0] state;
+    logic [23:0] expected;
+    int old;
+
+    old = active_slot;
+    check_from_edge = NEVER;
+    expected = {8'h00, slot_valid | 8'(1 << old), 4'h0, frozen, 3'(slot)};
+    read_word(state_command(slot), state);
+    if (state !== expected)
+      fail($sformatf("%s: change to slot %0d answered state %h, expected %h", what, slot, state, expected));
+    saved_sets[old] = live_set;
+    if (slot_valid[slot])
+      live_set = saved_sets[slot];
+    else
+      default_set(live_set);
+    slot_valid[old] = 1'b1;
+    active_slot = slot;
+    reference_from(live_set, slot % 4);
+
+    // The response means that the output is corrected by the new set and taps
+    check_from_edge = response_edge;
+  endtask
+
+  task automatic write_live(input int values [COEFFICIENTS]);
+    write_live_set(values);
+    live_set = values;
+  endtask
+
+  function automatic int block_count(input logic [23:0] status);
+    return int'(status[23:16]);
+  endfunction
+
+  task automatic run_swaps();
+    int values [COEFFICIENTS];
+    logic [23:0] status;
+    int blocks;
+    int delays [6] = '{40, 160, 285, 300, 1300, 2440};
+    longint released;
+
+    power_up();
+    find_half_taps();
+    set_freeze(1'b1);
+    for (int zone = 0; zone < 4; zone++)
+      for (int k = 1; k <= half_taps; k++)
+        zone_taps[zone][k - 1] = default_tap(2 * half_taps + 1, zone, k);
+    draw_coefficients(values);
+    write_live(values);
+    draw_lane_phases();
+    check_enabled = 1'b1;
+    start_streams(1);
+    wait_locked(0, 400, "first alignment");
+
+    // Taps of an inactive zone change nothing at the output
+    for (int k = 1; k <= half_taps; k++) begin
+      zone_taps[1][k - 1] = random_range(-12000, 12000);
+      write_tap(1, k, zone_taps[1][k - 1]);
+    end
+    cycles(100);
+
+    // Swaps while frozen, each checked at the output from its response on
+    change_slot(1, "to zone 1");
+    draw_coefficients(values);
+    write_live(values);
+    cycles(100);
+    zone_taps[1][0] = random_range(-12000, 12000);
+    check_from_edge = NEVER;
+    write_tap(1, 1, zone_taps[1][0]);
+    ref_taps[0] = sign16(16'(zone_taps[1][0]));
+    check_from_edge = response_edge;
+    cycles(100);
+    change_slot(0, "back to zone 0");
+    cycles(100);
+    expect_saved_set(1, saved_sets[1], "slot 1 after leaving it");
+    change_slot(1, "to zone 1 again");
+    cycles(100);
+    change_slot(5, "to gain state 1");
+    draw_coefficients(values);
+    write_live(values);
+    cycles(100);
+    change_slot(1, "to gain state 0");
+    cycles(100);
+    expect_live_set(live_set, "after the frozen swaps");
+
+    // Swaps in a running estimator at the start, middle and end of a capture and of a pass
+    check_enabled = 1'b0;
+    read_status(status);
+    blocks = block_count(status);
+    change_slot(5, "first swap of the running sequence");
+    released = response_edge;
+    set_freeze(1'b0);
+    for (int swap = 0; swap < 6; swap++) begin
+      while (edge_count < released + delays[swap])
+        @(posedge core_clk);
+      change_slot(swap % 2 == 0 ? 1 : 5, $sformatf("running swap %0d", swap));
+      released = response_edge;
+    end
+    read_status(status);
+    if (block_count(status) != blocks)
+      fail($sformatf("blocks finished during the swap sequence: %0d before, %0d after", blocks, block_count(status)));
+    while (edge_count < released + 2300)
+      @(posedge core_clk);
+    read_status(status);
+    if (block_count(status) != blocks)
+      fail($sformatf("a block finished %0d cycles after a swap, sooner than a settle, capture and pass allow",
+                     edge_count - released));
+    set_freeze(1'b1);
+    expect_live_set(live_set, "after the running swaps");
+    expect_saved_set(1, saved_sets[1], "slot 1 after the running swaps");
+    expect_saved_set(5, saved_sets[5], "slot 5 after the running swaps");
+    $display("%0t: no update reached a set during the running swaps", $realtime);
+
+    // Freeze across a swap: the swap's end leaves freeze set
+    change_slot(4, "swap while frozen");
+    released = response_edge;
+    check_enabled = 1'b1;
+    while (edge_count < released + 2800)
+      @(posedge core_clk);
+    read_status(status);
+    if (block_count(status) == blocks)
+      fail("no block finished after the swap while frozen");
+    read_state(status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("freeze cleared by the end of a swap (state %h)", status));
+    expect_live_set(live_set, "frozen blocks after a swap");
+  endtask
+
+  // Closed-loop convergence against the model
+
+  int      expected_acc [COEFFICIENTS];
+  int      tolerance [COEFFICIENTS];
+
+  task automatic load_expected(input string folder);
+    logic [23:0] words [0:COEFFICIENTS-1];
+
+    $readmemh($sformatf("%s/acc%0d.hex", folder, 2 * half_taps + 1), words);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expected_acc[index] = int'(signed'(words[index]));
+    $readmemh($sformatf("%s/tol%0d.hex", folder, 2 * half_taps + 1), words);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      tolerance[index] = words[index] == 24'hffffff ? -1 : int'(words[index]);
+  endtask
+
+  // Wait for a block count, then freeze before the next block applies its steps
+  task automatic freeze_at_block(input int target, input int timeout);
+    logic [23:0] status;
+    longint start;
+
+    start = edge_count;
+    read_status(status);
+    while (block_count(status) < target) begin
+      if (edge_count - start > timeout) begin
+        fail($sformatf("block count %0d after %0d cycles, waiting for %0d", block_count(status), timeout, target));
+        return;
+      end
+      cycles(200);
+      read_status(status);
+    end
+    set_freeze(1'b1);
+  endtask
+
+  // Compare the accumulators with the model, with a factor on the tolerance
+  task automatic compare_accumulators(input int scale, input string what);
+    int worst;
+    int worst_index;
+    int checked;
+
+    worst = 0;
+    worst_index = 0;
+    checked = 0;
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      logic [23:0] value;
+      int difference;
+
+      read_coefficient(index, value);
+      difference = int'(signed'(value)) - expected_acc[index];
+      if (difference < 0)
+        difference = -difference;
+      if (tolerance[index] < 0)
+        continue;
+      checked++;
+      if (difference > worst) begin
+        worst = difference;
+        worst_index = index;
+      end
+      if (difference > scale * tolerance[index])
+        fail($sformatf("%s: accumulator %0d is %h, the model gives %h within %0d", what, index, value,
+                       24'(expected_acc[index]), scale * tolerance[index]));
+    end
+    $display("%0t: %s: %0d accumulators compared, largest difference %0d LSB (accumulator %0d)", $realtime, what,
+             checked, worst, worst_index);
+  endtask
+
+  task automatic run_convergence(input string level);
+    string folder;
+    int blocks;
+    int steps;
+    longint start;
+
+    folder = {"tests/cases/converge_", level};
+    blocks = 16;
+    steps = 134210;
+    power_up();
+    find_half_taps();
+    expect_response(plain_command(OP_WRITE_STEPS, 28'(steps)), 24'(steps), 1'b0, "convergence step shifts");
+    load_case({"converge_", level}, 1'b0);
+    load_expected(folder);
+    draw_lane_phases();
+    start_streams(2);
+    wait_for_valid(400);
+    freeze_at_block(blocks, 60000);
+    compare_accumulators(1, $sformatf("%s level after %0d blocks", level, blocks));
+
+    // A lane reset in mid-run must not teach the estimator from invalid samples
+    if (level == "high") begin
+      int lane;
+
+      set_freeze(1'b0);
+      cycles(random_range(100, 1000));
+      lane = random_range(0, 3);
+      #(random_range(1, 999) * 1ps);
+      lane_rst_n[lane] = 1'b0;
+      cycles(random_range(20, 60));
+      #(random_range(1, 999) * 1ps);
+      lane_rst_n[lane] = 1'b1;
+      freeze_at_block(blocks + 3, 20000);
+      compare_accumulators(2, $sformatf("three blocks after a reset of lane %0d", lane));
+    end
+  endtask
+
+  task automatic wait_for_valid(input int timeout);
+    int waited;
+
+    waited = 0;
+    while (out_valid !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("out_valid does not rise within %0d cycles", timeout));
+        return;
+      end
+    end
+  endtask
+
 
   // Marker skew at the tolerance and one entry beyond, and a phase ramp after alignment
   task automatic run_skew();
@@ -1383,6 +1729,8 @@ module kolding_cal_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("level=%s", level))
+      level = "high";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     core_half_ps = int'(period_ns * 500.0);
@@ -1398,6 +1746,8 @@ module kolding_cal_tb;
       "resets": run_resets();
       "config": run_config();
       "skew": run_skew();
+      "swaps": run_swaps();
+      "convergence": run_convergence(level);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
