@@ -13,7 +13,8 @@ SIM_TOP := kolding_cal_tb
 # The sign-off bench runs, one plusargs entry each
 BENCH_RUNS := workload restarts resets config swaps skew convergence_high convergence_low
 RUN ?= $(BENCH_RUNS)
-bench_args = $(if $(findstring convergence_,$(1)),+test=convergence +level=$(subst convergence_,,$(1)),+test=$(1)) +period_ns=1
+bench_args = case $$run in convergence_*) args="+test=convergence +level=$${run\#convergence_}";; *) args="+test=$$run";; esac; \
+  args="$$args +period_ns=1"
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique -j $(SIM_THREADS)
 POPPY_FLAGS := --threads 1 --build-threads $(SIM_THREADS)
@@ -38,8 +39,8 @@ bench-build: $(SIM_DIR)/verilator/$(SIM_TOP)
 # Every run in Verilator, as the sign-off runs them
 bench: $(SIM_DIR)/verilator/$(SIM_TOP)
 	@status=0; for run in $(RUN); do \
-	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/verilator/$(SIM_TOP) $(call bench_args,$$run) +verilator+seed+$(SIM_SEED) > $(SIM_DIR)/$$run.log 2>&1; \
+	  start=$$(date +%s.%N); $(bench_args); \
+	  $(SIM_DIR)/verilator/$(SIM_TOP) $$args +verilator+seed+$(SIM_SEED) > $(SIM_DIR)/$$run.log 2>&1; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if $(call bench_verdict,$(SIM_DIR)/$$run.log); then echo "bench: $$run passed in $${took} s"; \
 	  else echo "bench: $$run FAILED in $${took} s, log $(SIM_DIR)/$$run.log"; grep -m5 'BENCH FAIL\|Error' $(SIM_DIR)/$$run.log; status=1; fi; \
@@ -48,8 +49,8 @@ bench: $(SIM_DIR)/verilator/$(SIM_TOP)
 # Every run in the four-state simulator
 bench-sim: $(SIM_DIR)/bench.f
 	@status=0; for run in $(RUN); do \
-	  start=$$(date +%s.%N); \
-	  poppy sim $(POPPY_FLAGS) -f $(SIM_DIR)/bench.f --top $(SIM_TOP) --seed $(SIM_SEED) $(call bench_args,$$run) \
+	  start=$$(date +%s.%N); $(bench_args); \
+	  poppy sim $(POPPY_FLAGS) -f $(SIM_DIR)/bench.f --top $(SIM_TOP) --seed $(SIM_SEED) $$args \
 	    > $(SIM_DIR)/$$run.sim.log 2>&1; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if $(call bench_verdict,$(SIM_DIR)/$$run.sim.log); then echo "bench-sim: $$run passed in $${took} s"; \
