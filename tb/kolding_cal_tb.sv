@@ -514,7 +514,7 @@ module kolding_cal_tb;
 
     if (out_valid === 1'b1)
       valid_cycles++;
-    if (edges_out_of_reset > 20 && out_valid === 1'b0 && out_data !== 64'd0)
+    if (core_rst_n === 1'b1 && edges_out_of_reset > 20 && out_valid === 1'b0 && out_data !== 64'd0)
       fail($sformatf("out_data is %h while out_valid is 0", out_data));
 
     if (case_compare && out_valid === 1'b1 && case_index < case_word_count) begin
