@@ -1136,6 +1136,13 @@ module kolding_cal_tb;
     int latency [16];
     int lowest;
     int highest;
+    int spread_limit;
+    int edge_lanes;
+
+    if (!$value$plusargs("spread_limit=%d", spread_limit))
+      spread_limit = 1;
+    if (!$value$plusargs("edge_lanes=%d", edge_lanes))
+      edge_lanes = 1;
 
     power_up();
     find_half_taps();
@@ -1155,7 +1162,7 @@ module kolding_cal_tb;
       int offset_ps;
 
       core = restart >= 8;
-      edge_lane = (restart % 4 == 3) ? random_range(0, 3) : -1;
+      edge_lane = (edge_lanes != 0 && restart % 4 == 3) ? random_range(0, 3) : -1;
       cycles(random_range(50, 150));
       #(random_range(1, 999) * 1ps);
       if (core) begin
@@ -1198,8 +1205,8 @@ module kolding_cal_tb;
     end
     $display("FIGURE latency_spread %0d", highest - lowest);
     $display("%0t: pin-to-pin latency %0d to %0d cycles over 16 restarts", $realtime, lowest, highest);
-    if (highest - lowest > 1)
-      fail($sformatf("pin-to-pin latency varies from %0d to %0d cycles", lowest, highest));
+    if (highest - lowest > spread_limit)
+      fail($sformatf("pin-to-pin latency varies from %0d to %0d cycles, more than %0d", lowest, highest, spread_limit));
     if (lowest < expected_latency() || highest > expected_latency() + 1)
       fail($sformatf("pin-to-pin latency %0d to %0d, the pipeline gives %0d or %0d", lowest, highest,
                      expected_latency(), expected_latency() + 1));

@@ -1,0 +1,260 @@
+// Read-to-output latency probe
+
+module latency_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ALIGNMENTS = 4;
+  localparam int ENTRIES_PER_ALIGNMENT = 300;
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic [3:0]  lane_rst_n;
+  logic [3:0]  lane_clk;
+  logic [23:0] lane_data [4];
+  logic [3:0]  lane_marker;
+  logic        cfg_in_valid;
+  logic [31:0] cfg_in_data;
+  logic        cfg_in_ready;
+  logic        cfg_out_valid;
+  logic [31:0] cfg_out_data;
+  logic [63:0] out_data;
+  logic        out_valid;
+  logic [15:0] scan_out;
+
+  int lane_stretch_ps [4];
+  int lane_stretch_request [4];
+  int lane_mode [4];
+  int lane_entries [4];
+  realtime lane_first_edge [4];
+  int limit;
+  int errors;
+  int worst_later;
+  int worst_earlier;
+  int measured;
+
+  initial begin
+    core_clk = 1'b0;
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hf;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    errors = 0;
+    worst_later = 0;
+    worst_earlier = 0;
+    measured = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_stretch_ps[lane] = 0;
+      lane_stretch_request[lane] = 0;
+      lane_mode[lane] = 0;
+    end
+    if (!$value$plusargs("limit=%d", limit))
+      limit = 16;
+  end
+
+  always #500ps core_clk = ~core_clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_gen
+    lane_source #(.LANE(lane)) source (
+      .half_ps(1000),
+      .stretch_ps(lane_stretch_ps[lane]),
+      .stretch_request(lane_stretch_request[lane]),
+      .mode(lane_mode[lane]),
+      .skew_entries(0),
+      .launch_ps(300 + 150 * lane),
+      .marker_period(16),
+      .lane_clk(lane_clk[lane]),
+      .lane_data(lane_data[lane]),
+      .lane_marker(lane_marker[lane]),
+      .entry_count(lane_entries[lane]),
+      .first_edge(lane_first_edge[lane])
+    );
+  end
+
+  kolding_cal dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lane_clk0(lane_clk[0]),
+    .lane_clk1(lane_clk[1]),
+    .lane_clk2(lane_clk[2]),
+    .lane_clk3(lane_clk[3]),
+    .lane_rst_n0(lane_rst_n[0]),
+    .lane_rst_n1(lane_rst_n[1]),
+    .lane_rst_n2(lane_rst_n[2]),
+    .lane_rst_n3(lane_rst_n[3]),
+    .lane_data0(lane_data[0]),
+    .lane_data1(lane_data[1]),
+    .lane_data2(lane_data[2]),
+    .lane_data3(lane_data[3]),
+    .lane_marker0(lane_marker[0]),
+    .lane_marker1(lane_marker[1]),
+    .lane_marker2(lane_marker[2]),
+    .lane_marker3(lane_marker[3]),
+    .cfg_in_valid(cfg_in_valid),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_ready(cfg_in_ready),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_ready(1'b1),
+    .out_data(out_data),
+    .out_valid(out_valid),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out)
+  );
+
+  // Probe of the four read registers
+  logic [3:0]  probe_valid;
+  logic [23:0] probe_entry [4];
+
+  assign probe_valid = {dut.u_lane3.read_valid, dut.u_lane2.read_valid, dut.u_lane1.read_valid,
+                        dut.u_lane0.read_valid};
+  assign probe_entry[0] = dut.u_lane0.read_entry;
+  assign probe_entry[1] = dut.u_lane1.read_entry;
+  assign probe_entry[2] = dut.u_lane2.read_entry;
+  assign probe_entry[3] = dut.u_lane3.read_entry;
+
+  longint edge_count;
+  longint load_edge [$];
+  logic [95:0] load_entry [$];
+  int pending_later;
+
+  initial begin
+    edge_count = 0;
+    pending_later = 0;
+  end
+
+  function automatic logic [63:0] samples(input logic [95:0] entries, input bit later);
+    logic [63:0] word;
+
+    for (int lane = 0; lane < 4; lane++)
+      word[16 * lane +: 16] = {later ? entries[24 * lane + 12 +: 12] : entries[24 * lane +: 12], 4'h0};
+    return word;
+  endfunction
+
+  // Pair each read register load with the output words of its two samples
+  always @(posedge core_clk) begin
+    edge_count++;
+    if (core_rst_n === 1'b0) begin
+      load_edge.delete();
+      load_entry.delete();
+      pending_later = 0;
+    end else begin
+      if (probe_valid !== 4'h0 && probe_valid !== 4'hf) begin
+        errors++;
+        $display("FAIL %0t: read registers loaded apart (%b)", $realtime, probe_valid);
+      end
+      if (probe_valid === 4'hf) begin
+        load_edge.push_back(edge_count - 1);
+        load_entry.push_back({probe_entry[3], probe_entry[2], probe_entry[1], probe_entry[0]});
+      end
+      // Forget loads that a loss of alignment kept from the output
+      while (load_edge.size() > 0 && out_valid === 1'b1 && pending_later == 0 && edge_count - load_edge[0] > 40) begin
+        load_edge.pop_front();
+        load_entry.pop_front();
+      end
+      if (out_valid === 1'b1) begin
+        int latency;
+
+        if (load_edge.size() == 0) begin
+          errors++;
+          $display("FAIL %0t: output word %h without a read register load", $realtime, out_data);
+        end else begin
+          latency = int'(edge_count - 1 - load_edge[0]);
+          if (out_data !== samples(load_entry[0], pending_later == 1)) begin
+            errors++;
+            $display("FAIL %0t: output word %h does not carry the %s samples of entry %h", $realtime, out_data,
+                     pending_later == 1 ? "later" : "earlier", load_entry[0]);
+          end
+          if (pending_later == 1) begin
+            if (latency > worst_later)
+              worst_later = latency;
+            measured++;
+            load_edge.pop_front();
+            load_entry.pop_front();
+            pending_later = 0;
+          end else begin
+            if (latency > worst_earlier)
+              worst_earlier = latency;
+            pending_later = 1;
+          end
+        end
+      end else if (pending_later == 1) begin
+        pending_later = 0;
+        load_edge.pop_front();
+        load_entry.pop_front();
+      end
+    end
+  end
+
+  // Set freeze so that the coefficients stay at their reset values and the output is x times 16
+  task automatic freeze();
+    @(posedge core_clk);
+    while (cfg_in_ready !== 1'b1)
+      @(posedge core_clk);
+    #100ps;
+    cfg_in_data = 32'h3000_0001;
+    cfg_in_valid = 1'b1;
+    @(posedge core_clk);
+    while (cfg_in_ready !== 1'b1)
+      @(posedge core_clk);
+    #100ps;
+    cfg_in_valid = 1'b0;
+  endtask
+
+  initial begin
+    $display("latency: elastic-buffer read to out_data, limit %0d cycles", limit);
+    #2ns;
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'h0;
+    repeat (8) @(posedge core_clk);
+    lane_rst_n = 4'hf;
+    repeat (4) @(posedge core_clk);
+    #337ps;
+    core_rst_n = 1'b1;
+    freeze();
+    for (int lane = 0; lane < 4; lane++)
+      lane_mode[lane] = 1;
+
+    for (int alignment = 0; alignment < ALIGNMENTS; alignment++) begin
+      int start;
+
+      start = measured;
+      while (measured < start + ENTRIES_PER_ALIGNMENT)
+        @(posedge core_clk);
+      $display("latency: alignment %0d, %0d entries, largest %0d cycles on the later sample, %0d on the earlier",
+               alignment, measured - start, worst_later, worst_earlier);
+
+      // Realign with new lane phases through a reset of every lane
+      #173ps;
+      lane_rst_n = 4'h0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_stretch_ps[lane] = 137 * (alignment + 1) * (lane + 1) % 700;
+        lane_stretch_request[lane]++;
+      end
+      repeat (20) @(posedge core_clk);
+      lane_rst_n = 4'hf;
+    end
+
+    $display("FIGURE read_to_output_cycles %0d", worst_later);
+    if (measured == 0)
+      errors++;
+    if (worst_later > limit) begin
+      errors++;
+      $display("FAIL: the later sample took %0d cycles, above the limit of %0d", worst_later, limit);
+    end
+    if (errors == 0)
+      $display("latency: PASS, %0d entries measured", measured);
+    else
+      $display("latency: FAIL, %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200us;
+    $display("latency: FAIL, watchdog");
+    $finish;
+  end
+
+endmodule
