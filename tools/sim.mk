@@ -58,3 +58,35 @@ bench-sim: $(SIM_DIR)/bench.f
 	done; exit $$status
 
 FORCE:
+
+# Elastic-buffer read to output latency, probed at the lane partitions' read registers
+LATENCY_TB := tb/lane_source.sv tests/latency/latency_tb.sv
+LATENCY_ARGS ?=
+
+$(SIM_DIR)/latency/latency_tb: $(SIM_RTL) $(LATENCY_TB)
+	@mkdir -p $(SIM_DIR)/latency
+	verilator $(VERILATOR_FLAGS) --top-module latency_tb $(SIM_RTL) $(LATENCY_TB) \
+	  --Mdir $(SIM_DIR)/latency -o latency_tb > $(SIM_DIR)/latency/build.log 2>&1 || { tail -30 $(SIM_DIR)/latency/build.log; exit 1; }
+
+latency: $(SIM_DIR)/latency/latency_tb
+	$(SIM_DIR)/latency/latency_tb $(LATENCY_ARGS) | tee $(SIM_DIR)/latency/run.log | grep -v '^- '
+	@grep -q '^latency: PASS' $(SIM_DIR)/latency/run.log
+
+# Restarts with synchronizers that resolve a random extra cycle late
+RESTART_RTL := $(filter-out rtl/sync_cell.sv,$(SIM_RTL)) tests/restart/sync_cell.sv
+RESTART_SEEDS ?= 1 2 3 4
+RESTART_ARGS ?=
+
+$(SIM_DIR)/restart/$(SIM_TOP): $(RESTART_RTL) $(SIM_TB)
+	@mkdir -p $(SIM_DIR)/restart
+	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) $(RESTART_RTL) $(SIM_TB) \
+	  --Mdir $(SIM_DIR)/restart -o $(SIM_TOP) > $(SIM_DIR)/restart/build.log 2>&1 || { tail -30 $(SIM_DIR)/restart/build.log; exit 1; }
+
+restart: $(SIM_DIR)/restart/$(SIM_TOP)
+	@status=0; for seed in $(RESTART_SEEDS); do \
+	  $(SIM_DIR)/restart/$(SIM_TOP) +test=restarts +seed=$$seed +edge_lanes=0 +period_ns=1 +verilator+seed+$$seed $(RESTART_ARGS) \
+	    > $(SIM_DIR)/restart/seed$$seed.log 2>&1; \
+	  grep -h 'FIGURE\|latency .* over' $(SIM_DIR)/restart/seed$$seed.log | sed "s/^/restart seed $$seed: /"; \
+	  if $(call bench_verdict,$(SIM_DIR)/restart/seed$$seed.log); then echo "restart: seed $$seed PASS"; \
+	  else echo "restart: seed $$seed FAIL, log $(SIM_DIR)/restart/seed$$seed.log"; grep -m5 'BENCH FAIL' $(SIM_DIR)/restart/seed$$seed.log; status=1; fi; \
+	done; exit $$status
