@@ -1404,14 +1404,15 @@ module kolding_cal_tb;
   int saved_sets [8][COEFFICIENTS];
   int live_set [COEFFICIENTS];
 
+  // Sets of the swaps run hold whole 24-bit accumulators
   function automatic void default_set(output int values [COEFFICIENTS]);
     for (int index = 0; index < COEFFICIENTS; index++)
-      values[index] = (index % 7 == 1) ? 16384 : 0;
+      values[index] = (index % 7 == 1) ? 32'h400000 : 0;
   endfunction
 
   function automatic void reference_from(input int values [COEFFICIENTS], input int zone);
     for (int index = 0; index < COEFFICIENTS; index++)
-      ref_coef[index] = sign16(16'(values[index]));
+      ref_coef[index] = sign16(values[index][23:8]);
     for (int k = 0; k < half_taps; k++)
       ref_taps[k] = sign16(16'(zone_taps[zone][k]));
   endfunction
@@ -1443,7 +1444,20 @@ module kolding_cal_tb;
 
   task automatic write_live(input int values [COEFFICIENTS]);
     write_live_set(values);
-    live_set = values;
+    for (int index = 0; index < COEFFICIENTS; index++)
+      live_set[index] = int'({16'(values[index]), 8'h00});
+  endtask
+
+  task automatic expect_accumulators(input int values [COEFFICIENTS], input string what);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expect_response(coef_command(OP_READ_COEF, index), 24'(values[index]), 1'b0,
+                      $sformatf("%s, live coefficient %0d", what, index));
+  endtask
+
+  task automatic expect_saved_accumulators(input int slot, input int values [COEFFICIENTS], input string what);
+    for (int index = 0; index < COEFFICIENTS; index++)
+      expect_response(saved_command(slot, index), 24'(values[index]), 1'b0,
+                      $sformatf("%s, slot %0d coefficient %0d", what, slot, index));
   endtask
 
   function automatic int block_count(input logic [23:0] status);
@@ -1456,6 +1470,7 @@ module kolding_cal_tb;
     int blocks;
     int delays [6] = '{40, 160, 285, 300, 1300, 2440};
     longint released;
+    int changed;
 
     power_up();
     find_half_taps();
@@ -1490,7 +1505,7 @@ module kolding_cal_tb;
     cycles(100);
     change_slot(0, "back to zone 0");
     cycles(100);
-    expect_saved_set(1, saved_sets[1], "slot 1 after leaving it");
+    expect_saved_accumulators(1, saved_sets[1], "slot 1 after leaving it");
     change_slot(1, "to zone 1 again");
     cycles(100);
     change_slot(5, "to gain state 1");
@@ -1499,7 +1514,7 @@ module kolding_cal_tb;
     cycles(100);
     change_slot(1, "to gain state 0");
     cycles(100);
-    expect_live_set(live_set, "after the frozen swaps");
+    expect_accumulators(live_set, "after the frozen swaps");
 
     // Swaps in a running estimator at the start, middle and end of a capture and of a pass
     check_enabled = 1'b0;
@@ -1524,10 +1539,31 @@ module kolding_cal_tb;
       fail($sformatf("a block finished %0d cycles after a swap, sooner than a settle, capture and pass allow",
                      edge_count - released));
     set_freeze(1'b1);
-    expect_live_set(live_set, "after the running swaps");
-    expect_saved_set(1, saved_sets[1], "slot 1 after the running swaps");
-    expect_saved_set(5, saved_sets[5], "slot 5 after the running swaps");
+    expect_accumulators(live_set, "after the running swaps");
+    expect_saved_accumulators(1, saved_sets[1], "slot 1 after the running swaps");
+    expect_saved_accumulators(5, saved_sets[5], "slot 5 after the running swaps");
     $display("%0t: no update reached a set during the running swaps", $realtime);
+
+    // Show that a block of this stimulus does change the set, so the checks above can see a leak
+    read_status(status);
+    blocks = block_count(status);
+    set_freeze(1'b0);
+    freeze_at_block(blocks + 1, 3000);
+    changed = 0;
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      logic [23:0] value;
+
+      read_coefficient(index, value);
+      if (value !== 24'(live_set[index]))
+        changed++;
+      live_set[index] = int'(value);
+    end
+    if (changed == 0)
+      fail("a block after the running swaps changed no coefficient, so the swap checks could not see an update");
+    $display("%0t: the next block changed %0d coefficients", $realtime, changed);
+    reference_from(live_set, active_slot % 4);
+    read_status(status);
+    blocks = block_count(status);
 
     // Freeze across a swap: the swap's end leaves freeze set
     change_slot(4, "swap while frozen");
@@ -1541,7 +1577,7 @@ module kolding_cal_tb;
     read_state(status);
     if (status[3] !== 1'b1)
       fail($sformatf("freeze cleared by the end of a swap (state %h)", status));
-    expect_live_set(live_set, "frozen blocks after a swap");
+    expect_accumulators(live_set, "frozen blocks after a swap");
   endtask
 
   // Closed-loop convergence against the model
