@@ -117,9 +117,10 @@ views: $(LANE_VIEWS)
 
 # Placement picture of the top
 runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$(TOP_DIR)/place_large.png \
 	PICTURE_LEFS="$(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) views/$(LANE).lef" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+	convert $(TOP_DIR)/place_large.png -resize 600x600 -colors 64 $@
 
 picture: runs/$(TOP)_place.png
 

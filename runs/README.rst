@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
-A run that decided something has a record of its own.
+A run that decided something has a record of its own. The picture
+``kolding_cal_place.png`` shows the placement of r02.
 
 .. list-table::
    :header-rows: 1
@@ -28,3 +29,13 @@ A run that decided something has a record of its own.
      - 
      - 
      - :doc:`r01_tap_count`
+   * - r02
+     - top
+     - trial clock tree
+     - -43.4 (placement), 18.9 (tree)
+     - -728.8 (placement), 0 (tree)
+     - 9.7 (tree)
+     - 
+     - 
+     - 12,242
+     - :doc:`r02_first_placement`

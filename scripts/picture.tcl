@@ -10,11 +10,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins; leave the supply grid and wires out
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Shape Types/Pins/*" visible true
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+# Draw cells, macros, blockages and pins without the supply grid
+# Cells are drawn only where they span a few pixels, so the picture is drawn large and scaled down after.
+save_image -width 2400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $::env(PICTURE_FILE)

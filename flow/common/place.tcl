@@ -11,9 +11,16 @@ global_placement -timing_driven -density $place_density
 # Stitch the scan chains by location
 stitch_scan_chains $scan_domains $scan_passes
 
-# Buffer for slew, load and fanout, scan_en included
+# Put a buffer at every port that switches
+buffer_ports
+
+# Buffer for slew, load and fanout
+# scan_en is held at 0 in the functional constraints, and only -case_ports gives it a buffer tree.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+
+# Size the late paths without SLVT, then legalize
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -33,6 +40,12 @@ foreach clock [all_clocks] {
   if {$path ne ""} {
     puts "place: clock $name worst setup slack [format %.1f [get_property $path slack]] ps"
   }
+}
+
+# Report utilization by region
+if {$design eq "kolding_cal"} {
+  source $::env(PROJECT_DIR)/scripts/region_utilization.tcl
+  report_region_utilization
 }
 
 write_db $block_dir/4_place.odb

@@ -31,6 +31,44 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "scan: $swapped flip-flops swapped for SDFHx1"
+
+  # Put a scan mux before each flop with an asynchronous clear
+  # No scan flop has a clear pin. These are the reset synchronizers' flops, whose clear test_mode holds off.
+  set muxed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFASRHQNx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      continue
+    }
+    set name [$inst getName]
+    set data [$inst findITerm D]
+    set data_net [$data getNet]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_scan_enable_n]
+    set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_$vt] ${name}_scan_mux]
+    set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
+    set mux_out [odb::dbNet_create $block ${name}_scan_d]
+    [$inverter findITerm A] connect $scan_enable
+    [$inverter findITerm Y] connect $enable_n
+    [$mux findITerm A1] connect $scan_enable
+    [$mux findITerm B1] connect $enable_n
+    [$mux findITerm B2] connect $data_net
+    [$mux findITerm Y] connect $mux_out
+    $data disconnect
+    $data connect $mux_out
+    incr muxed
+  }
+  puts "scan: $muxed flip-flops with a clear get a scan mux"
+}
+
+# The pin that takes a flop's scan data
+proc scan_input_of {flop} {
+  if {[$flop findITerm SI] ne "NULL"} {
+    return [$flop getName]/SI
+  }
+  set mux [[ord::get_db_block] findInst [$flop getName]_scan_mux]
+  if {$mux ne "NULL"} {
+    return [$mux getName]/A2
+  }
+  return ""
 }
 
 # Find the net on a pin or port, making one if it has none
@@ -164,7 +202,7 @@ proc stitch_scan_chains {domains passes} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {[$inst findITerm SI] ne "NULL"} {
+      if {[scan_input_of $inst] ne ""} {
         lappend flops $inst
       }
     }
@@ -210,11 +248,11 @@ proc stitch_scan_chains {domains passes} {
       lassign $chain scan_in head scan_out
       set previous [scan_net_of [expr {$head eq "" ? $scan_in : $head}]]
       foreach flop $chain_flops {
-        scan_connect $previous [$flop getName]/SI
+        scan_connect $previous [scan_input_of $flop]
         set previous [scan_net_of [$flop getName]/QN]
       }
       scan_drive_port $previous $scan_out
-      puts "scan: chain $scan_out, [llength $chain_flops] flops from [expr {$head eq "" ? $scan_in : $head}]"
+      puts "scan: chain $scan_out, [llength $chain_flops] flops from [expr {$head eq "" ? $scan_in : $head}] to [[lindex $chain_flops end] getName]"
     }
   }
 }

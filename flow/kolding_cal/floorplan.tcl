@@ -171,3 +171,13 @@ set store_east [expr {$store_x + $store_width}]
 set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region top:[expr {$store_east + 2}]-[expr {$corner - 2}]
 set_io_pin_constraint -pin_names [get_ports {out_*}] -region right:[expr {$low + 2}]-[expr {$corner - 2}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region bottom:[expr {$lanes_east + 2}]-[expr {$captures_west - 2}]
+
+# Save the regions of the plan for the utilization reports
+source $::env(PROJECT_DIR)/scripts/region_utilization.tcl
+odb::dbStringProperty_create $block core_area $core_area
+save_region west_column [list $low $low $lanes_east $high]
+save_region south_west [list $lanes_east $low $captures_west $corner]
+save_region south_captures [list $captures_west $low $captures_east $corner]
+save_region south_east [list $captures_east $low $high $corner]
+save_region northwest [list $lanes_east $corner $inner $high]
+report_region_utilization
