@@ -10,7 +10,7 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^assign\s+(\S+)\s*=\s*(\S+)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "tri", "reg"}
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 CHAINS = 16
 DEPTH = 8
