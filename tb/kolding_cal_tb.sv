@@ -1516,6 +1516,19 @@ module kolding_cal_tb;
     cycles(100);
     expect_accumulators(live_set, "after the frozen swaps");
 
+    // Save and load a random set and its complement, so every stored bit is seen at 0 and at 1
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < COEFFICIENTS; index++)
+        values[index] = pass == 0 ? int'(16'(next_random())) : int'(~16'(values[index]));
+      write_live(values);
+      cycles(50);
+      change_slot(5, $sformatf("saving pattern %0d", pass));
+      expect_saved_accumulators(1, saved_sets[1], $sformatf("pattern %0d saved", pass));
+      change_slot(1, $sformatf("loading pattern %0d", pass));
+      expect_accumulators(live_set, $sformatf("pattern %0d loaded", pass));
+      cycles(50);
+    end
+
     // Swaps in a running estimator at the start, middle and end of a capture and of a pass
     check_enabled = 1'b0;
     read_status(status);
@@ -1584,6 +1597,7 @@ module kolding_cal_tb;
 
   int      expected_acc [COEFFICIENTS];
   int      tolerance [COEFFICIENTS];
+  logic [23:0] trajectory [0:16*COEFFICIENTS-1];
 
   task automatic load_expected(input string folder);
     logic [23:0] words [0:COEFFICIENTS-1];
@@ -1591,9 +1605,27 @@ module kolding_cal_tb;
     $readmemh($sformatf("%s/acc%0d.hex", folder, 2 * half_taps + 1), words);
     for (int index = 0; index < COEFFICIENTS; index++)
       expected_acc[index] = int'(signed'(words[index]));
+    $readmemh($sformatf("%s/trajectory%0d.hex", folder, 2 * half_taps + 1), trajectory);
     $readmemh($sformatf("%s/tol%0d.hex", folder, 2 * half_taps + 1), words);
     for (int index = 0; index < COEFFICIENTS; index++)
       tolerance[index] = words[index] == 24'hffffff ? -1 : int'(words[index]);
+  endtask
+
+  // Wait for a block count, reading the status every 50 cycles
+  task automatic wait_block(input int target, input int timeout);
+    logic [23:0] status;
+    longint start;
+
+    start = edge_count;
+    read_status(status);
+    while (block_count(status) < target) begin
+      if (edge_count - start > timeout) begin
+        fail($sformatf("block count %0d after %0d cycles, waiting for %0d", block_count(status), timeout, target));
+        return;
+      end
+      cycles(50);
+      read_status(status);
+    end
   endtask
 
   // Wait for a block count, then freeze before the next block applies its steps
@@ -1663,7 +1695,29 @@ module kolding_cal_tb;
     draw_lane_phases();
     start_streams(2);
     wait_for_valid(400);
-    freeze_at_block(blocks, 60000);
+
+    // The capture instants follow from the release, so every block must match the model exactly
+    for (int block = 1; block <= blocks; block++) begin
+      int differ;
+
+      if (block < blocks)
+        wait_block(block, 4000);
+      else
+        freeze_at_block(blocks, 4000);
+      differ = 0;
+      for (int index = 0; index < COEFFICIENTS; index++) begin
+        logic [23:0] value;
+
+        read_coefficient(index, value);
+        if (value !== trajectory[(block - 1) * COEFFICIENTS + index]) begin
+          differ++;
+          if (differ == 1)
+            fail($sformatf("block %0d: accumulator %0d is %h, the model gives %h", block, index, value,
+                           trajectory[(block - 1) * COEFFICIENTS + index]));
+        end
+      end
+      $display("%0t: block %0d, %0d of 28 accumulators differ from the model", $realtime, block, differ);
+    end
     compare_accumulators(1, $sformatf("%s level after %0d blocks", level, blocks));
 
     // A lane reset in mid-run must not teach the estimator from invalid samples
