@@ -19,8 +19,32 @@ proc through_sram {path} {
   return 0
 }
 
-# Judge setup, then hold
+# Count inner endpoints without a constraint
+# Ports are judged by the sign-off command at the top; a pin inside the flat design
+# that no constraint reaches would hide a path from this check. An endpoint reached only
+# from an unclocked port under a max delay is listed by the report, but is timed.
 set failures 0
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set inner {}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name] || [string first / $name] < 0} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
+  if {$path eq "" || ![string is double -strict [get_property $path slack]]} {
+    lappend inner $name
+  }
+}
+puts [format "FIGURE flat_unconstrained_pins_%s %d" $tag [llength $inner]]
+if {[llength $inner] > 0} {
+  puts "flat_timing: MISS [llength $inner] inner endpoints without a constraint, for example [lrange $inner 0 4]"
+  incr failures
+}
+
+# Judge setup, then hold
 foreach {check side} {setup max hold min} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1]
   if {[llength $paths] == 0} {

@@ -155,8 +155,12 @@ share their launch and capture trees up to the last buffers.
 Flat setup and hold
 ~~~~~~~~~~~~~~~~~~~
 
-``scripts/flat_timing.tcl`` reports the worst slack and the total negative
-slack of setup and hold for one mode and corner. It writes the ten worst paths
+``scripts/flat_timing.tcl`` first counts the pins inside the flat design that
+no constraint reaches, and misses on any. An endpoint that the timer lists as
+unconstrained but that a path reaches under a maximum delay from an unclocked
+port (the lane reset in ``shift``) is timed, so it is not counted. Ports are
+left to the sign-off command. The script then reports the worst slack and the
+total negative slack of setup and hold for one mode and corner. It writes the ten worst paths
 of each to ``build/checks/reports/``. When the worst path passes an SRAM, the
 check notes that its slack is an estimate, because the SRAMs have a typical
 view only. Setup is judged at FF too, as the sign-off command does.
@@ -255,6 +259,11 @@ estimates, because the top is not routed.
      - 64.5 ps
      - 800 ps
      - met
+   * - Inner pins without a constraint, both modes
+     - 0
+     - 0
+     - 0
+     - met
    * - Flat setup WNS, ``func``
      - 18.9 ps
      - 248.0 ps
@@ -328,6 +337,9 @@ Each check was run once on an input that must fail, and failed:
    * - ``check-flat``
      - none needed: the FF corner
      - ``MISS hold slack -7.7 ps below 0.0 ps``, exit 2
+   * - ``check-flat``
+     - the top's ``func`` constraints without the lane input delays
+     - ``MISS 100 inner endpoints without a constraint``, exit 1
    * - flat design, for every flat check
      - the partition's parasitics with one net removed
      - ``FAIL 4 loaded nets have no parasitics``, exit 1
