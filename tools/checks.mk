@@ -4,8 +4,10 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_CORNERS ?= SS FF
 CHECK_MODES ?= func shift
-CHECK_LAYOUT = laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
-CHECK_SIM = poppy sim --threads 1 --build-threads $(CHECK_THREADS) --seed 1
+# A run past the time limit ends with status 124, which fails its check
+CHECK_TIMEOUT ?= 1800
+CHECK_LAYOUT = timeout $(CHECK_TIMEOUT) laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
+CHECK_SIM = timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --build-threads $(CHECK_THREADS) --seed 1
 
 # Latest database of each level
 CHECK_STAGES ?= 6_route 5_cts 4_place
