@@ -86,6 +86,9 @@ Every limit can be overridden for a trial run:
    * - ``CHECK_CORNERS``, ``CHECK_MODES``, ``XPROP_RUNS``
      - ``SS FF``, ``func shift``, ``rtl synth layout``
      - all
+   * - ``CHECK_TIMEOUT``
+     - 1800 s for each run, after which the check fails
+     - all
 
 The flat design
 ~~~~~~~~~~~~~~~
