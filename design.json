@@ -22,7 +22,16 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=restarts",
+      "+test=resets",
+      "+test=config",
+      "+test=swaps",
+      "+test=skew",
+      "+test=convergence +level=high",
+      "+test=convergence +level=low"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/kolding_model.py",

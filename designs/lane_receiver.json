@@ -69,7 +69,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restarts",
+      "+test=resets",
+      "+test=config",
+      "+test=swaps",
+      "+test=skew",
+      "+test=convergence +level=high",
+      "+test=convergence +level=low"
     ]
   },
   "spec": "doc/plan.rst",
