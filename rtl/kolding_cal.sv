@@ -1,7 +1,7 @@
 // Kolding-CAL top level
 
 module kolding_cal #(
-  parameter int DIFFERENTIATOR_TAPS = 7,
+  parameter int DIFFERENTIATOR_TAPS = 5,
   localparam int TAP_COUNT = (DIFFERENTIATOR_TAPS - 1) / 2
 ) (
   input  logic        core_clk,
