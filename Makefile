@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 THREADS ?= 6
-DIFFERENTIATOR_TAPS ?= 7
+DIFFERENTIATOR_TAPS ?= 5
 BUILD := build
 TOP := kolding_cal
 LANE := lane_receiver
