@@ -238,9 +238,7 @@ module kolding_cal_tb;
     return int'(signed'(value));
   endfunction
 
-  // ---------------------------------------------------------------------
   // Correction reference, bit exact
-  // ---------------------------------------------------------------------
 
   int     ref_coef [COEFFICIENTS];
   int     ref_taps [MAX_HALF_TAPS];
@@ -322,9 +320,7 @@ module kolding_cal_tb;
     return (s % 2 == 0) ? sign12(word[11:0]) : sign12(word[23:12]);
   endfunction
 
-  // ---------------------------------------------------------------------
   // Output monitor and scoreboard
-  // ---------------------------------------------------------------------
 
   longint      edge_count;
   realtime     edge_time [EDGE_SLOTS];
@@ -529,9 +525,7 @@ module kolding_cal_tb;
       check_cycle(seen_count - 3);
   end
 
-  // ---------------------------------------------------------------------
   // Port rules
-  // ---------------------------------------------------------------------
 
   initial begin
     edges_out_of_reset = 0;
@@ -660,9 +654,7 @@ module kolding_cal_tb;
       cfg_out_ready <= back_pressure ? (unsigned'(pressure_state) % 3) != 0 : 1'b1;
   end
 
-  // ---------------------------------------------------------------------
   // Command host
-  // ---------------------------------------------------------------------
 
   function automatic logic [31:0] plain_command(input logic [3:0] opcode, input logic [27:0] fields = '0);
     return {opcode, fields};
@@ -825,9 +817,7 @@ module kolding_cal_tb;
                       $sformatf("%s, slot %0d coefficient %0d", what, slot, index));
   endtask
 
-  // ---------------------------------------------------------------------
   // Common sequences
-  // ---------------------------------------------------------------------
 
   // Phase of each lane: its stream's entry 0 left this long after the stream start
   int lane_phase_ps [4];
@@ -1094,9 +1084,7 @@ module kolding_cal_tb;
       fail($sformatf("%s: status %h has bits 15:14 set", what, status));
   endtask
 
-  // ---------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------
 
   // Sustained frozen-case traffic
   task automatic run_workload();
@@ -1817,9 +1805,7 @@ module kolding_cal_tb;
     expect_steady_output(100, "after the phase ramps");
   endtask
 
-  // ---------------------------------------------------------------------
   // Main
-  // ---------------------------------------------------------------------
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
