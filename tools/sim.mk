@@ -31,6 +31,7 @@ $(SIM_DIR)/bench.f: FORCE
 
 $(SIM_DIR)/verilator/$(SIM_TOP): $(SIM_DIR)/bench.f $(SIM_RTL) $(SIM_TB)
 	@echo "bench: building the testbench in Verilator"
+	@rm -rf $(SIM_DIR)/verilator
 	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -f $(SIM_DIR)/bench.f \
 	  --Mdir $(SIM_DIR)/verilator -o $(SIM_TOP) > $(SIM_DIR)/verilator.log 2>&1 || { tail -30 $(SIM_DIR)/verilator.log; exit 1; }
 
@@ -64,7 +65,7 @@ LATENCY_TB := tb/lane_source.sv tests/latency/latency_tb.sv
 LATENCY_ARGS ?=
 
 $(SIM_DIR)/latency/latency_tb: $(SIM_RTL) $(LATENCY_TB)
-	@mkdir -p $(SIM_DIR)/latency
+	@rm -rf $(SIM_DIR)/latency && mkdir -p $(SIM_DIR)/latency
 	verilator $(VERILATOR_FLAGS) --top-module latency_tb $(SIM_RTL) $(LATENCY_TB) \
 	  --Mdir $(SIM_DIR)/latency -o latency_tb > $(SIM_DIR)/latency/build.log 2>&1 || { tail -30 $(SIM_DIR)/latency/build.log; exit 1; }
 
@@ -78,7 +79,7 @@ RESTART_SEEDS ?= 1 2 3 4
 RESTART_ARGS ?=
 
 $(SIM_DIR)/restart/$(SIM_TOP): $(RESTART_RTL) $(SIM_TB)
-	@mkdir -p $(SIM_DIR)/restart
+	@rm -rf $(SIM_DIR)/restart && mkdir -p $(SIM_DIR)/restart
 	verilator $(VERILATOR_FLAGS) --top-module $(SIM_TOP) $(RESTART_RTL) $(SIM_TB) \
 	  --Mdir $(SIM_DIR)/restart -o $(SIM_TOP) > $(SIM_DIR)/restart/build.log 2>&1 || { tail -30 $(SIM_DIR)/restart/build.log; exit 1; }
 
