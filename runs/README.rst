@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_place.png`` shows the placement of r02.
+``kolding_cal_place.png`` shows the placement of r03.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +39,13 @@ A run that decided something has a record of its own. The picture
      - 
      - 12,242
      - :doc:`r02_first_placement`
+   * - r03
+     - top
+     - trial clock tree
+     - -15.8 (placement), 17.7 (tree)
+     - -15.8 (placement), 0 (tree)
+     - 9.3 (tree)
+     - 
+     - 
+     - 11,404
+     - :doc:`r03_clock_trunk`

@@ -3,9 +3,8 @@ Physical design
 
 The top is an L: a square die with its northeast quarter cut away for the
 first down-converter's mixer. The four lane partitions stand on the west edge
-beside their pins, the capture SRAMs on the south edge under the correction
-pipeline, and the configuration logic with its two SRAMs in the northwest
-quadrant. The corrected output leaves on the east edge below the notch. The
+beside their pins, the capture SRAMs on the south edge, and the
+configuration logic with its two SRAMs in the northwest quadrant. The corrected output leaves on the east edge below the notch. The
 floorplan script, ``flow/kolding_cal/floorplan.tcl``, finds every macro and
 port by query and draws the outline from the synthesized netlist, so you can
 read each size below from its log.
@@ -33,23 +32,23 @@ up to two rows (0.54 um), so that the notch edge stays on the row grid.
    :header-rows: 1
 
    * - Quantity
-     - Value in run r02
+     - Value in run r03
    * - Standard cells with scan flip-flops
-     - 12,190 um2 (13,204 flip-flops)
+     - 11,018 um2 (12,650 flip-flops)
    * - SRAM macros
      - 3,521 um2
    * - Lane partitions, 4 x 16.25 x 20.52 um
      - 1,334 um2
    * - Die
-     - 212.22 um square, less a 106.11 um notch
+     - 204.66 um square, less a 102.33 um notch
    * - Core L
-     - 32,024 um2
+     - 30,535 um2
    * - Utilization at the floorplan, and placed
-     - 51.9%, 53.4%
+     - 52.0%, 53.2%
 
 The first estimate of the plan, a box of 165 um with an 82 um notch, held
-about 46,000 cells. The synthesized top has 76,408 cells, so the box grew to
-212 um. The outline is fixed at RTL freeze, when these figures become the
+about 46,000 cells. The synthesized top has 70,470 cells, so the box grew to
+205 um. The outline is fixed at RTL freeze, when these figures become the
 script's constants.
 
 The notch carries a placement blockage and a routing obstruction on every
@@ -67,38 +66,39 @@ placer keeps each unit by its connections and its timing.
    :header-rows: 1
 
    * - Region
-     - Contents in run r02
-     - Placed utilization (r02)
+     - Contents in run r03
+     - Placed utilization (r03)
    * - West column
-     - the four lane partitions, the ``core_clk`` gap, the filtered-error SRAM
-     - 60.6%
+     - the four lane partitions, the ``core_clk`` gap, the filtered-error SRAM,
+       the deskew beside the lanes' east edge
+     - 56.3%
    * - South band, west of the captures
-     - estimator filter, correlator and divider, beside the lanes and the
-       first capture pair
-     - 52.1%
+     - estimator filter, offset and gain, the lower part of the memory
+       polynomial
+     - 50.6%
    * - South band, capture SRAMs
-     - the four capture SRAMs with their read registers, and the correlator's
-       east half
-     - 60.1%
+     - the four capture SRAMs with their read registers, the capture control
+     - 59.2%
    * - South band, east of the captures
-     - skew differentiator, final sums and the output register row on the
-       east edge
-     - 42.0%
+     - estimator correlator and divider, output register row on the east edge
+     - 43.4%
    * - Northwest quadrant
-     - packet handler, coefficient store, accumulators, step logic, offset
-       and gain, memory polynomial
-     - 49.4%
+     - packet handler, coefficient store, accumulators, step logic, skew
+       differentiator
+     - 51.1%
 
 The plan placed the whole correction pipeline in the south band, west to
-east. The first placement (r02) revised that. The coefficients reach the
-correction as 28 words of 16 bits and the taps as a further bus, while the
-samples arrive as 4 words of 12 bits, so the placer keeps offset and gain and
-the memory polynomial beside the accumulators in the northwest quadrant and
-brings the samples to them. The skew differentiator, whose products read all
-four channels and two cycles of history, stays in the south band under the
-notch with the output stage, so its cross-channel buses stay short. Fencing
+east, and the estimator between the capture SRAMs and the northwest quadrant.
+The first placements (runs r02 and r03) revised that. The coefficients reach
+the correction as 28 words of 16 bits and the taps as a further bus, while the
+samples arrive as four words of 12 bits, so the placer keeps the correction
+units around the accumulators, at the inner corner of the L, and brings the
+samples to them from the deskew. The estimator's filter and correlator, which
+read the capture SRAMs every cycle, take the south band beside them. Fencing
 the correction into the south band closed that band to every other cell and
-left the rest of the L over 100% full, so the free placement stands.
+left the rest of the L over 100% full, so the free placement stands. Where
+each unit lands moves from run to run with the netlist, while every region
+stays between 43% and 60%.
 
 Macros
 ~~~~~~
@@ -200,9 +200,9 @@ partition and join its M5 supply pins.
 
 The static drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
 inside the lane partition, because their drops add. An estimate for the top
-at TT, from the placed netlist with an input activity of 0.2, gives 273 mW, of
-which the SRAMs take 17 mW. Over the 32,000 um2 of the L that is about
-8.4 uW/um2. A VDD strap on M5 serves a band 2.16 um wide between M8 straps
+at TT, from the placed netlist of run r02 with an input activity of 0.2,
+gives 273 mW, of which the SRAMs take 17 mW. Over the 32,000 um2 of that L it
+is about 8.4 uW/um2. A VDD strap on M5 serves a band 2.16 um wide between M8 straps
 21.6 um apart and is fed from both ends, so it drops about 6 mV at its middle.
 An M8 strap between M9 straps adds about 3 mV, and the M9 straps are fed along
 their length through the supply pins. The sum, with the vias, is 10 to 12 mV,
@@ -212,16 +212,20 @@ sign-off on the workload's activity, with each SRAM at 1.5 mW.
 Clock
 ~~~~~
 
-``core_clk`` enters at the west edge at the height of the L's centroid, so a
-straight trunk runs east to the centroid, from where a balanced tree reaches
-every register, clock gate, SRAM and lane partition. The sinks of the L lie
-up to about 230 um from its west pin, which leaves the tree little of the
-350 ps insertion budget. Clock wires are priced on M5, whose resistance is
-19 ohm/um, in place of the kit's estimate of 51 ohm/um.
+``core_clk`` enters at the west edge at the height of the L's centroid,
+between lanes 1 and 2. The sinks of the L lie up to about 230 um from the pin,
+which leaves the tree little of the 350 ps insertion budget. The tree builder
+makes one tree for every register, clock gate, SRAM and lane partition from
+the pin, with a BUFx24 root and LVT buffers, and a skew bound of 30 ps. Its
+trunk then runs straight east to the centroid and the gated branches are
+balanced against the rest. A trunk of placed buffers with separate trees
+behind the centroid and the clock gates was tried in run r03 and lost to it
+(see ``runs/r03_clock_trunk.rst``). Clock wires are priced on M5, whose
+resistance is 19 ohm/um, in place of the kit's estimate of 51 ohm/um.
 
-The trial tree of run r02 reached 13,214 sinks with an insertion delay of
-178 to 263 ps at the slow corner, and the lane partitions add their own tree
-of 40 to 50 ps behind their clock pins.
+The trial tree of run r03 has an insertion delay of 167 to 255 ps at the slow
+corner, and the lane partitions add their own tree of 40 to 50 ps behind
+their clock pins.
 
 Scan
 ~~~~
