@@ -85,3 +85,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # partition releases it through its own synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports lane_rst_n*] 1000
 set_false_path -hold -from [get_ports lane_rst_n*]
+
+# Bound the alignment state into each lane partition at 800 ps and drop its hold
+# check. The partition's view checks it against lane_clkN, since it enters that
+# domain through a two-flop synchronizer, and the bound includes the partition's
+# own path to the first stage.
+set aligned_pins [get_pins u_lane*/aligned]
+set_max_delay -ignore_clock_latency -to $aligned_pins 800
+set_false_path -hold -to $aligned_pins
