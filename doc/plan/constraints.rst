@@ -218,7 +218,8 @@ final netlist.
      - ``core_clk``
      - ``u_aligned_sync`` first stage
      - synchronizer
-     - 800 ps, input delay included
+     - 800 ps, input delay included (at the top, to each partition's
+       ``aligned`` pin, with the partition's own path in its view's setup)
    * - buffer entries (``buffer_entry``)
      - ``lane_clk``
      - every ``core_clk`` register
@@ -272,7 +273,7 @@ Exceptions
      - all
      - selects the mode: 0 in ``func``, 1 in ``shift``
    * - ``set_max_delay`` and ``set_false_path -hold`` on each crossing
-     - partition
+     - partition, and ``aligned`` at the top
      - bounds each crossing as the table above gives, and drops the hold check
        that two unrelated clocks cannot have
    * - ``set_max_delay`` and ``set_false_path -hold`` from each reset port
@@ -293,7 +294,7 @@ matches a path, and the budgets are no easier than the limits. The whole
 sign-off run checks slack, the budgets against the real clock arrival, and the
 crossings' structure. The spread of the Gray buses is not checked by either.
 
-The first early runs were made on stand-in netlists. The top's SDC passed
-``sdc``, ``constrained`` and ``exceptions`` on a port-level stand-in of the top
-with the SRAMs and four partition boxes, and the partition's SDC passed them on
-a synthesized partition (653 timed endpoints, 606 of them under exceptions).
+The early run on the placed top passed ``sdc``, ``constrained``,
+``exceptions`` and the tap rule, with 54,189 timed endpoints, 4,876 of them
+under exceptions. The early run on the synthesized partition passed the same
+checks, with 653 timed endpoints, 606 of them under exceptions.
