@@ -218,11 +218,11 @@ after the release. At least one response must come back. The plusarg
 Results
 ~~~~~~~
 
-The figures below come from ``make checks`` at commit ``89cf152``, on the top's
-clock-tree database (``build/kolding_cal/5_cts.odb``, parasitics estimated
-from the placement) and the partition's routed database
-(``build/lane_receiver/6_route.odb``, parasitics extracted). They are all
-estimates, because the top is not routed.
+The figures below come from ``make checks`` at commit ``e72b50d``, at 5
+differentiator taps, on the top's clock-tree database
+(``build/kolding_cal/5_cts.odb``, parasitics estimated from the placement) and
+the partition's routed database (``build/lane_receiver/6_route.odb``,
+parasitics extracted). They are all estimates, because the top is not routed.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +233,13 @@ estimates, because the top is not routed.
      - Limit
      - Result
    * - ``core_clk`` skew
-     - 33.6 ps
-     - 21.3 ps
+     - 32.9 ps
+     - 22.7 ps
      - 80 ps
      - met
    * - ``core_clk`` insertion
-     - 250.5 ps
-     - 150.2 ps
+     - 242.6 ps
+     - 145.7 ps
      - 350 ps
      - met
    * - ``lane_clk0`` to ``lane_clk3`` skew, worst
@@ -248,8 +248,8 @@ estimates, because the top is not routed.
      - 80 ps
      - met
    * - ``lane_clk0`` to ``lane_clk3`` insertion, worst
-     - 132.9 ps
-     - 72.9 ps
+     - 133.6 ps
+     - 73.3 ps
      - 350 ps
      - met
    * - Gray spread, worst of eight buses
@@ -268,29 +268,29 @@ estimates, because the top is not routed.
      - 0
      - met
    * - Flat setup WNS, ``func``
-     - 18.9 ps
-     - 248.0 ps
+     - 17.7 ps
+     - 263.7 ps
      - 0 ps
      - met
    * - Flat hold WNS, ``func``
-     - 9.7 ps
-     - -7.7 ps (TNS -137.1 ps)
+     - 9.3 ps
+     - -9.0 ps (TNS -36.0 ps)
      - 0 ps
      - missed at FF
    * - Flat setup WNS, ``shift``
-     - 513.2 ps
-     - 664.4 ps
+     - 517.1 ps
+     - 698.8 ps
      - 0 ps
      - met
    * - Flat hold WNS, ``shift``
-     - 9.7 ps
-     - -7.7 ps (TNS -137.1 ps)
+     - 9.3 ps
+     - -9.0 ps (TNS -36.0 ps)
      - 0 ps
      - missed at FF
 
-The worst hold path at FF runs from ``u_estimator.u_capture.write_ref[31]`` to
-the write data of the reference capture SRAM ``u_estimator.g_pair[1].u_ref``,
-so it rests on the SRAM's typical view.
+The worst hold path at FF runs from ``u_coefficient_store.pair[4]`` to the
+write data of the coefficient store's SRAM, so it rests on the SRAM's typical
+view.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ so it rests on the SRAM's typical view.
      - Limit
      - Result
    * - SLVT share, top
-     - 18.49% (14,754 of 79,816 cells)
+     - 17.15% (12,588 of 73,416 cells)
      - 28%
      - met
    * - SLVT share, lane partition
@@ -308,10 +308,10 @@ so it rests on the SRAM's typical view.
      - 28%
      - met
    * - SLVT share, block
-     - 17.69% (14,754 of 83,420 cells)
+     - 16.34% (12,588 of 77,020 cells)
      - 28%
      - met
-   * - Scan shift, 16 chains of 247 (lanes) and 1,100 to 1,150 flops
+   * - Scan shift, 16 chains of 247 (lanes) and 1,054 to 1,104 flops
      - every bit matched
      - no error
      - passed
@@ -319,6 +319,9 @@ so it rests on the SRAM's typical view.
      - none
      - none
      - passed
+
+The failures below were shown on the databases of the run before, at 7
+differentiator taps, so their figures differ from the table above.
 
 Failures on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~
