@@ -312,11 +312,44 @@ foreach inst $lanes {
   report lane_pins/$lane [expr {[llength $away] == 0}] "ports of lane $lane beside [$inst getName] ([llength $away] away [lrange $away 0 3])"
 }
 
+# Collect the nets of the scan enable's buffer tree
+proc enable_nets {net depth} {
+  set found [list [$net getName]]
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[enable_nets [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set scan_enable_bterm [$block findBTerm scan_en]
+set scan_enable_nets [expr {$scan_enable_bterm eq "NULL" ? {} : [enable_nets [$scan_enable_bterm getNet] 12]}]
+
+# Tell whether a mux input is its scan side, the one paired with the scan enable
+proc scan_data_pin {inst pin} {
+  global scan_enable_nets
+  set partner [string map {1 2 2 1} $pin]
+  if {$partner eq $pin} {
+    return 0
+  }
+  set iterm [$inst findITerm $partner]
+  return [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $scan_enable_nets}]
+}
+
 # Follow a scan net through buffers to the next scan pin
+# A flip-flop with an asynchronous clear has no scan twin, so its chain passes through a mux into D.
 proc scan_targets {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend found [list port [$bterm getName]]
     }
   }
@@ -331,7 +364,16 @@ proc scan_targets {net depth} {
       lappend found [list flop $inst]
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in_* $pin]} {
       lappend found [list pass $inst [string map {scan_in_ scan_out_} $pin]]
-    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[string match *scan_mux* [$inst getName]] && [scan_data_pin $inst $pin]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach sink [[$output getNet] getITerms] {
+          if {[string match DFFASR* [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "D"} {
+            lappend found [list flop [$sink getInst]]
+          }
+        }
+      }
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_targets [$output getNet] [expr {$depth - 1}]]
@@ -379,6 +421,7 @@ foreach inst [$block getInsts] {
   if {[string match SDF* $master]} {
     dict set flops [$inst getName] ""
   } elseif {[string match DFFASR* $master]} {
+    dict set flops [$inst getName] ""
     lappend async [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend unscanned [$inst getName]
@@ -387,10 +430,11 @@ foreach inst [$block getInsts] {
 report scan_flops [expr {[llength $unscanned] == 0}] \
   "[dict size $flops] scan flops, [llength $unscanned] flops without scan [lrange $unscanned 0 3]"
 if {[llength $async]} {
-  puts "NOTE scan_flops: [llength $async] flops with an asynchronous clear stay off the chains, since no scan flop of the kit has one: [lrange $async 0 7]"
+  puts "NOTE scan_flops: [llength $async] flops with an asynchronous clear must reach their chain through a scan mux, since no scan flop of the kit has one: [lrange $async 0 7]"
 }
 set stitched 0
 dict for {name chain} $flops {
+  if {$name in $async} continue
   set si [output_net [$block findInst $name] SI]
   if {$si ne "NULL" && [llength [$si getITerms]] > 1 && ![string match *tie* [string tolower [$si getName]]]} {
     set stitched 1
