@@ -1269,6 +1269,11 @@ module kolding_cal_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int runs;
       longint fall_edge;
+      int delta [4];
+      realtime marker;
+      realtime release_at;
+      longint frame;
+      bit kept;
 
       cycles(random_range(300, 900));
       #(random_range(1, 999) * 1ps);
@@ -1286,9 +1291,29 @@ module kolding_cal_tb;
       read_state(state);
       if (state !== 24'h000008)
         fail($sformatf("state %h during lane %0d reset", state, lane));
-      #(random_range(1, 1999) * 1ps);
+
+      // Put the other lanes up to 1.5 ns after this one, so that the flush at the end of the
+      // reset keeps their next marker entries
+      for (int other = 0; other < 4; other++)
+        delta[other] = (other == lane) ? 0 : lane_phase_ps[lane] + random_range(100, 1500) - lane_phase_ps[other];
+      shift_lanes(delta);
+
+      // Release so that the next marker entry leaves at the second lane edge after the release
+      // (lanes 0 and 1), whose sample is the first one kept, or at the first edge (lanes 2 and 3),
+      // whose sample is dropped
+      wait_marker(lane, marker);
+      frame = (lane_entries[lane] - 1 - lane_skew[lane]) / MARKER_PERIOD + 1;
+      kept = lane < 2;
+      release_at = marker + (MARKER_PERIOD * lane_period_ps - (kept ? lane_period_ps : 0) - 300) * 1ps;
+      #(release_at - $realtime);
       lane_rst_n[lane] = 1'b1;
       wait_locked(runs, 600, $sformatf("lane %0d reset", lane));
+      if (kept && last_lock_frame != frame)
+        fail($sformatf("after lane %0d reset the lanes aligned on frame %0d, not on frame %0d, whose marker entry was the first one kept",
+                       lane, last_lock_frame, frame));
+      if (!kept && last_lock_frame == frame)
+        fail($sformatf("after lane %0d reset the lanes aligned on frame %0d, whose marker entry arrived before the first kept sample",
+                       lane, frame));
       expect_steady_output(600, $sformatf("after lane %0d reset", lane));
       expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after lane %0d reset", lane));
     end
