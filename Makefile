@@ -92,12 +92,12 @@ $(2)/4_place.odb: $(2)/3_power.odb $(2)/4_place.sum
 	$$(call run_stage,$(1),$(2),$(3),place)
 
 $(2)/5_cts.sum: FORCE
-	$$(call stamp,flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(3),)
+	$$(call stamp,flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(3) $(3:.func.sdc=.shift.sdc),)
 $(2)/5_cts.odb: $(2)/4_place.odb $(2)/5_cts.sum
 	$$(call run_stage,$(1),$(2),$(3),cts)
 
 $(2)/6_route.sum: FORCE
-	$$(call stamp,flow/common/route.tcl flow/$(1)/setup.tcl $(3),)
+	$$(call stamp,flow/common/route.tcl flow/$(1)/setup.tcl $(3) $(3:.func.sdc=.shift.sdc),)
 $(2)/6_route.odb: $(2)/5_cts.odb $(2)/6_route.sum
 	$$(call run_stage,$(1),$(2),$(3),route)
 endef

@@ -49,3 +49,13 @@ A run that decided something has a record of its own. The picture
      - 
      - 11,404
      - :doc:`r03_clock_trunk`
+   * - r04
+     - top
+     - detailed route
+     - 23.2
+     - 0
+     - 13.9
+     - 0
+     - 0
+     - 11,403 (placed)
+     - :doc:`r04_first_route`

@@ -11,9 +11,10 @@ set_wire_rc -clock -layer M5
 # Build the level's tree
 source $::env(PROJECT_DIR)/flow/$design/clock.tcl
 
-# Time port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
+# Time port budgets against the built tree, in both modes
+# Shift paths run from a scan flop's output to its neighbour's scan input with little wire between,
+# so hold is repaired in the shift mode as well.
+load_modes
 estimate_parasitics -placement
 
 # Repair setup, then hold; SLVT is free from here on

@@ -1,8 +1,8 @@
 # Routing stage
 
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-set ::clock_tree_built 1
 load_design 5_cts
+load_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 unset_dont_use *_SL
 

@@ -49,3 +49,14 @@ proc load_design {stage} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::dont_use_cells
 }
+
+# Time the functional and scan shift modes together, once the tree is built
+proc load_modes {} {
+  global sdc_file sdc_shift_file cell_libs macro_libs
+  set ::clock_tree_built 1
+  read_sdc -mode func $sdc_file
+  read_sdc -mode shift $sdc_shift_file
+  set libs [concat $cell_libs $macro_libs]
+  define_scene func_ss -mode func -liberty $libs
+  define_scene shift_ss -mode shift -liberty $libs
+}

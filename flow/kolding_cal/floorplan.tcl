@@ -14,6 +14,14 @@ proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
+# Put a macro's lower edge on the M4 track grid, so that its pins lie on tracks
+# Every macro pin here is on M4, whose tracks repeat every 48 nm from the die's origin.
+proc on_track {y direction} {
+  set track 0.048
+  set steps [expr {$direction eq "up" ? ceil($y / $track - 1e-6) : floor($y / $track + 1e-6)}]
+  return [format %.3f [expr {$steps * $track}]]
+}
+
 # Find macros by their master, in name order
 proc macros_of {master} {
   set found {}
@@ -81,19 +89,18 @@ set centroid [expr {($box_area * ($low + $core_side / 2) - $notch_area * ($high 
 puts [format "outline: centroid of the L at (%.2f, %.2f)" $centroid $centroid]
 
 # Place the lane partitions on the west edge in lane order, with a gap for core_clk between lanes 1 and 2
-# The gap sits at the centroid's height, so the clock trunk runs straight east to it. Lanes start on
-# even rows, so their rails keep the top's supply order.
+# The gap sits at the centroid's height, so the clock trunk runs straight east to it.
 set lanes [macros_of lane_receiver]
 set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
 set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
-set clock_gap [expr {4 * $row_height}]
-set stack_bottom [expr {$centroid - $clock_gap / 2 - 2 * $lane_height}]
-set stack_bottom [expr {$low + round(($stack_bottom - $low) / (2 * $row_height)) * 2 * $row_height}]
-set y $stack_bottom
+# The partition's abstract reaches 23 nm past its outline, so lanes keep a gap of at least two tracks.
+set lane_pitch [on_track [expr {$lane_height + 0.1}] up]
+set clock_gap [on_track [expr {4 * $row_height}] up]
+set y [on_track [expr {$centroid - $clock_gap / 2 - 2 * $lane_pitch}] up]
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -location [list $low $y] -orientation R0 -exact
   $lane setPlacementStatus FIRM
-  set y [expr {$y + $lane_height}]
+  set y [expr {$y + $lane_pitch}]
   if {$lane eq [lindex $lanes 1]} {
     set gap_bottom $y
     set y [expr {$y + $clock_gap}]
@@ -113,12 +120,13 @@ set south_middle [expr {($lanes_east + $high) / 2}]
 set x [expr {$south_middle - $pair_width}]
 set x [expr {$low + round(($x - $low) / $site_width) * $site_width}]
 set captures_west $x
+set captures_y [on_track $low up]
 set channels {}
 foreach {first second} $captures {
-  place_macro -macro_name [$first getName] -location [list $x $low] -orientation MY -exact
+  place_macro -macro_name [$first getName] -location [list $x $captures_y] -orientation MY -exact
   lappend channels [list [expr {$x + $sram_width}] $low [expr {$x + $sram_width + $channel}] [expr {$low + $sram_height}]]
   set x [expr {$x + $sram_width + $channel}]
-  place_macro -macro_name [$second getName] -location [list $x $low] -orientation R0 -exact
+  place_macro -macro_name [$second getName] -location [list $x $captures_y] -orientation R0 -exact
   set x [expr {$x + $sram_width}]
 }
 set captures_east $x
@@ -127,12 +135,12 @@ set captures_east $x
 set error_sram [lindex [macros_of fakeram7_256x32] 0]
 set error_width [microns [[$error_sram getMaster] getWidth]]
 set error_height [microns [[$error_sram getMaster] getHeight]]
-place_macro -macro_name [$error_sram getName] -location [list $low [expr {$high - $error_height}]] -orientation MY -exact
+place_macro -macro_name [$error_sram getName] -location [list $low [on_track [expr {$high - $error_height}] down]] -orientation MY -exact
 set store_sram [lindex [macros_of fakeram7_128x64] 0]
 set store_width [microns [[$store_sram getMaster] getWidth]]
 set store_height [microns [[$store_sram getMaster] getHeight]]
 set store_x [expr {$low + $error_width + $channel}]
-place_macro -macro_name [$store_sram getName] -location [list $store_x [expr {$high - $store_height}]] -orientation R0 -exact
+place_macro -macro_name [$store_sram getName] -location [list $store_x [on_track [expr {$high - $store_height}] down]] -orientation R0 -exact
 lappend channels [list [expr {$low + $error_width}] [expr {$high - $error_height}] $store_x $high]
 foreach sram [concat $captures [list $error_sram $store_sram]] {
   $sram setPlacementStatus FIRM

@@ -1,6 +1,7 @@
 # Top settings
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/kolding_cal.func.sdc"}]
+set sdc_shift_file $::env(PROJECT_DIR)/constraints/kolding_cal.shift.sdc
 
 # SRAMs and the lane partition
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {

@@ -1,6 +1,7 @@
 # Lane partition settings
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/lane_receiver.func.sdc"}]
+set sdc_shift_file $::env(PROJECT_DIR)/constraints/lane_receiver.shift.sdc
 
 # Route signals below the top's straps
 set signal_layers M2-M5
