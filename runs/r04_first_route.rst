@@ -2,7 +2,7 @@ r04: first route of the top
 ===========================
 
 The top was routed at 5 taps from the RTL and constraints at commit
-``5f3cbbe``, with the lane views of the same commit. The clock tree and every
+``c026974``, with the lane views of that commit. The clock tree and every
 repair from here on time the functional and the scan shift modes together, at
 the slow corner, so that the short scan paths between neighbouring flops get
 their hold repair.
