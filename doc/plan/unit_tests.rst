@@ -239,10 +239,10 @@ Known misses
 ~~~~~~~~~~~~
 
 The estimator cases never reach an amplitude width ``A`` below 6. ``s_e``
-ranges from 4 to 13 over the nine blocks, so its clamp at 0 is never used,
-and no block has ``P = 0``, where ``Q_i`` must be 0. A probe on a copy of the
-RTL that computed ``s_e`` as 0 for ``A = 3`` as well as below passed the
-estimator simulation in Verilator. A block of very small samples and an all-zero block in the cases would
-catch it. ``s_t`` is never clamped either. It ranges from 15 to 47 and
-reaches 47 exactly in block 8 without exceeding it. ``s_2`` and ``s_3`` have
-no port, and their clamps were not examined.
+ranges from 4 to 13 over the nine blocks, so its clamp at 0 is never used, and
+no block has ``P = 0``, where ``Q_i`` must be 0. A probe on a copy of the RTL
+that computed ``s_e`` as 0 for ``A = 3`` as well as below passed the estimator
+simulation in Verilator. A block of very small samples and an all-zero block
+in the cases would catch it. ``s_t`` is never clamped either. It ranges from
+15 to 47 and reaches 47 exactly in block 8 without exceeding it. ``s_2`` and
+``s_3`` have no port, and their clamps were not examined.
