@@ -218,11 +218,11 @@ after the release. At least one response must come back. The plusarg
 Results
 ~~~~~~~
 
-The figures below come from ``make checks`` at commit ``e72b50d``, at 5
-differentiator taps, on the top's clock-tree database
-(``build/kolding_cal/5_cts.odb``, parasitics estimated from the placement) and
-the partition's routed database (``build/lane_receiver/6_route.odb``,
-parasitics extracted). They are all estimates, because the top is not routed.
+The figures below come from ``make checks`` at commit ``f950899``, at 5
+differentiator taps, on the routed databases of both levels
+(``build/kolding_cal/6_route.odb`` and ``build/lane_receiver/6_route.odb``),
+with extracted parasitics. Slacks on paths through an SRAM rest on its typical
+view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +233,13 @@ parasitics extracted). They are all estimates, because the top is not routed.
      - Limit
      - Result
    * - ``core_clk`` skew
-     - 32.9 ps
-     - 22.7 ps
+     - 33.0 ps
+     - 22.9 ps
      - 80 ps
      - met
    * - ``core_clk`` insertion
-     - 242.6 ps
-     - 145.7 ps
+     - 227.3 ps
+     - 137.5 ps
      - 350 ps
      - met
    * - ``lane_clk0`` to ``lane_clk3`` skew, worst
@@ -248,8 +248,8 @@ parasitics extracted). They are all estimates, because the top is not routed.
      - 80 ps
      - met
    * - ``lane_clk0`` to ``lane_clk3`` insertion, worst
-     - 133.6 ps
-     - 73.3 ps
+     - 130.1 ps
+     - 71.3 ps
      - 350 ps
      - met
    * - Gray spread, worst of eight buses
@@ -268,29 +268,30 @@ parasitics extracted). They are all estimates, because the top is not routed.
      - 0
      - met
    * - Flat setup WNS, ``func``
-     - 17.7 ps
-     - 263.7 ps
+     - 23.2 ps
+     - 288.0 ps
      - 0 ps
      - met
    * - Flat hold WNS, ``func``
-     - 9.3 ps
-     - -9.0 ps (TNS -36.0 ps)
+     - 13.9 ps
+     - -10.3 ps (TNS -546.5 ps)
      - 0 ps
-     - missed at FF
+     - missed at FF (estimate)
    * - Flat setup WNS, ``shift``
      - 517.1 ps
-     - 698.8 ps
+     - 705.1 ps
      - 0 ps
      - met
    * - Flat hold WNS, ``shift``
-     - 9.3 ps
-     - -9.0 ps (TNS -36.0 ps)
+     - 13.9 ps
+     - -10.3 ps (TNS -546.5 ps)
      - 0 ps
-     - missed at FF
+     - missed at FF (estimate)
 
-The worst hold path at FF runs from ``u_coefficient_store.pair[4]`` to the
-write data of the coefficient store's SRAM, so it rests on the SRAM's typical
-view.
+The hold misses at FF run from the capture registers
+(``u_estimator.u_capture.write_ref`` and ``write_out``) to the write data of
+the four capture SRAMs, so they rest on the SRAMs' typical views. They lie in
+the top alone and do not depend on the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +301,7 @@ view.
      - Limit
      - Result
    * - SLVT share, top
-     - 17.15% (12,588 of 73,416 cells)
+     - 17.83% (13,101 of 73,479 cells)
      - 28%
      - met
    * - SLVT share, lane partition
@@ -308,7 +309,7 @@ view.
      - 28%
      - met
    * - SLVT share, block
-     - 16.34% (12,588 of 77,020 cells)
+     - 17.00% (13,101 of 77,083 cells)
      - 28%
      - met
    * - Scan shift, 16 chains of 247 (lanes) and 1,054 to 1,104 flops
@@ -368,8 +369,9 @@ Each check was run once on an input that must fail, and failed:
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
 
-* The top is not routed yet, so no figure above rests on extracted wires at
-  the top. The partition's wires are extracted.
+* The figures rest on the flow's routed databases and the layout tool's own
+  extraction, not on the final layout and parasitics that the sign-off command
+  writes.
 * One set of RC values serves both corners, as the kit has only one.
 * Skew is measured in ``func`` only and without derates. The Gray spread does
   not mix early and late arrivals.
