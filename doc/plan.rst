@@ -106,3 +106,7 @@ the elastic buffer below.
 .. include:: plan/constraints.rst
 
 .. include:: plan/verification.rst
+
+.. include:: plan/unit_tests.rst
+
+.. include:: plan/checks.rst

@@ -1,0 +1,239 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had only the
+requirements and the plan. Each finding below has its failing case, the fix
+that the plan and this specification now carry, and the test or run that
+covers it. The test names are the testbench runs (``make bench RUN=NAME``), the
+project simulations (``make latency``, ``make restart``) and the checks of
+``scripts/`` and the sign-off configuration. Where a row says that a check is
+open, the miss is listed in ``signoff/pending`` or in the README.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP1
+     - The reference left the skew branch about 4 cycles before the same
+       samples reached the output, so word w of the two capture banks held
+       different samples and the skew loop diverged.
+     - serious
+     - The reference is delayed to the output register's stage and written
+       in the same cycle and at the same address as the output word.
+     - ``convergence`` runs at both levels against the model's accumulators,
+       and ``make unit-estimator`` (the model's ``estimator_block`` case),
+       whose capture words pair the output with its own reference
+   * - OP2
+     - With fixed steps the loop diverged at -13 dBFS and stalled at
+       -33 dBFS.
+     - serious
+     - The skew and polynomial shifts follow the block's measured power. The
+       offset and gain steps stay fixed, see RV1.
+     - ``convergence +level=high`` (-10 dBFS) and ``+level=low`` (-30 dBFS)
+   * - OP3
+     - The latency table counted the branches wrongly and ignored that the
+       later sample leaves one cycle after the earlier one.
+     - serious
+     - The table is stated register by register for both samples and each
+       tap count. The later sample takes 14 cycles at 5 taps.
+     - ``make latency`` (limit 16, later sample)
+   * - OP4
+     - Released at the last marker, the last lane's next entry became
+       readable in the cycle it was read, so a small drift underflowed.
+     - serious
+     - The lanes hold before the read register, and the release comes three
+       core edges after the last lane holds, which leaves at least 3 ns
+       before underflow.
+     - ``skew`` (ramps of 2.5 ns after alignment) and ``restarts`` (last lane
+       on the core edge in every fourth restart)
+   * - OP5
+     - The input-free-band filter starts each block without history, and
+       early error samples biased the skew estimate.
+     - minor
+     - The first valid index of the filtered error is stated, and the error
+       format fits one block in the 256x32 SRAM.
+     - ``make unit-estimator`` (the model's ``estimator_block`` case), bit for bit against the RTL, and
+       the ``convergence`` runs
+   * - OP6
+     - ``set_max_delay 0.8`` bounded the Gray pointers to 0.8 ps, because the
+       kit's SDC unit is ps.
+     - minor
+     - The bound is 800 in the SDC, in ps.
+     - ``signoff run --early`` at the lane level, and
+       ``scripts/gray_buses.tcl``
+   * - OP7
+     - The entry words and status bits were timed as ordinary paths with a
+       1 ns setup and 0 ns hold relation.
+     - minor
+     - Every crossing has a ``set_max_delay -ignore_clock_latency`` with a
+       hold false path and is listed with its scheme.
+     - the sign-off checks ``crossings``, ``constrained`` and ``exceptions``
+       at the lane level
+   * - OP8
+     - Two stacked 42 um SRAMs did not fit beside the notch, and the north
+       edge had no room for the configuration pins.
+     - minor
+     - The capture SRAMs moved to the south edge, the configuration pins and
+       the packet handler to the north edge.
+     - ``scripts/check_floorplan.py`` in CI and the placement picture
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LM1
+     - A reset of one side of the buffer alone left the other side's pointer
+       stale, so the buffer read full forever or released a lane off frame.
+     - serious
+     - No side relies on the other's pointer. Every alignment loads the read
+       pointer from the synchronized write pointer, overflow is judged only
+       while aligned, and the search restarts by itself.
+     - ``resets`` (each reset alone, after 200 to 900 cycles of traffic)
+   * - LM2
+     - Three entries of marker skew overflowed the early lane in most
+       restarts.
+     - serious
+     - The tolerance is one entry (2 ns) with a window of 3 core cycles. A
+       larger skew is refused and sets the alignment retry bit.
+     - ``skew`` (2 ns aligns, 4 ns is refused with the retry bit)
+   * - LM3
+     - Lanes that started the search inside the marker spread held on
+       different frames.
+     - serious
+     - The window after the first lane holds, a flush and new search when it
+       expires, an automatic search after any loss, and a minimum marker
+       period of 5 entries.
+     - ``restarts`` (release instants swept across the marker spread)
+   * - LM4
+     - A gain-state change in mid-capture let updates of the old state land
+       on the new set.
+     - serious
+     - A change of slot abandons the capture and the pass, and the next
+       capture starts once the output is corrected by the new set. The hold
+       of a change is separate from freeze.
+     - ``swaps`` (changes at the start, middle and end of a capture and of a
+       pass, and freeze across a change)
+   * - LM5
+     - A transfer completed after ``core_rst_n`` fell, because the ready and
+       valid flops were reset synchronously.
+     - serious
+     - ``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` pass through an
+       AND cell with the reset synchronizer's asynchronous output.
+     - ``resets`` (core reset at random phases with a command held)
+   * - LM6
+     - A marker entry held in the read register made the probe count up to
+       26 cycles.
+     - minor
+     - The lane holds before the read register, so the marker entry is read
+       at release.
+     - ``make latency``
+   * - LM7
+     - Zero-delay synchronizers never show the one-cycle spread of the
+       latency.
+     - minor
+     - A synchronizer model that resolves a random cycle late.
+     - ``make restart`` (16 restarts, four seeds)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BU1
+     - Counted register by register, the later sample took 15 cycles at
+       7 taps and 17 at 11 taps.
+     - serious
+     - Horner form for the polynomial, a pre-adder in the tap products, and
+       at most 9 taps unless 11 fits. The design uses 5 taps.
+     - ``make latency``, and the latency table of the correction section
+   * - BU2
+     - All six macros in the northwest quadrant filled it to 66% while the
+       south band sat near 40%.
+     - serious
+     - The capture SRAMs moved to the south edge as two facing pairs, and
+       the floorplan reports utilization per region.
+     - the floorplan script's region report (run ``r02``) and
+       ``scripts/check_floorplan.py``
+   * - BU3
+     - An outline sized before the scan swap and without the lane
+       partitions' footprints would read 55 to 58% when frozen.
+     - serious
+     - The outline is sized from the netlist with SDFHx1 in place of every
+       flip-flop and the partitions at their footprints.
+     - the floorplan script's utilization report on the placed top (run
+       ``r02``), checked again before the RTL freeze
+
+Second reading of the plan
+--------------------------
+
+A later reading of the plan found four more cases. Each held against the plan
+as it stood, and the specification now settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - Scaling every step by the block's power makes the offset loop gain 16
+       after a 24 dB drop, and amplifies a cubic term's correlation with noise
+       2^24 times at 48 dB down.
+     - serious
+     - Only the skew and polynomial shifts follow the power, the scaling is
+       clamped at 0, and blocks below the minimum power (about 41 dB below
+       full scale) make no skew or polynomial update. Offset and gain steps
+       are fixed.
+     - ``convergence +level=low``, and ``make unit-estimator`` (the model's ``estimator_block`` case),
+       which includes blocks down to -60 dBFS
+   * - RV2
+     - During a lane reset the estimator kept capturing constant or
+       unaligned samples and learned from them.
+     - serious
+     - A cycle that is not valid, or not aligned, abandons the capture, and
+       a new capture needs 32 qualifying cycles first.
+     - ``convergence +level=high`` (a lane reset in mid-run must leave the
+       accumulators within twice the tolerance three blocks later)
+   * - RV3
+     - A zone change switched the coefficients but left the old zone's
+       differentiator taps in use.
+     - serious
+     - Taps are held per zone and switch in the same cycle as the
+       coefficient set. A write to the active zone's taps holds updates like
+       a change of slot.
+     - ``swaps`` (outputs checked with the new zone's taps from the response
+       edge, and tap writes to the active and an inactive zone)
+   * - RV4
+     - Nothing held the common gain and the common skew, so rounding walked
+       them over seconds.
+     - serious
+     - Each block returns the mean gain to 1.0 and the mean skew to 0, and
+       steps are rounded half away from zero.
+     - ``make unit-estimator`` (the model's ``estimator_block`` case) (loaded accumulators with a
+       common part) and the ``convergence`` runs
