@@ -35,7 +35,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all synth floorplan power place cts lane views picture ci-place clean FORCE
+.PHONY: all synth floorplan power place cts route gds lane views picture ci-place clean FORCE
 all: place
 
 # Content stamps
@@ -100,10 +100,23 @@ $(2)/6_route.sum: FORCE
 	$$(call stamp,flow/common/route.tcl flow/$(1)/setup.tcl $(3) $(3:.func.sdc=.shift.sdc),)
 $(2)/6_route.odb: $(2)/5_cts.odb $(2)/6_route.sum
 	$$(call run_stage,$(1),$(2),$(3),route)
+
+$(2)/final.def: $(2)/6_route.odb
+	cp $(2)/6_route.def $$@
+
+$(2)/final.gds: $(2)/final.def flow/common/merge_gds.py $(6)
+	MERGE_LEFS="$(KIT_LEFS) $(5)" MERGE_GDS="$(KIT_GDS) $(6)" \
+	$(PYTHON) flow/common/merge_gds.py $(2)/final.def $$@ > $(2)/merge.log 2>&1 || { tail -20 $(2)/merge.log; exit 1; }
 endef
 
-$(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib))
-$(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),))
+# Views of the kit that the GDS merge reads
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
+PYTHON ?= $(PYTHON_EXE)
+
+$(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib,$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
+$(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
 # Lane partition views, one session for each corner
 views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
@@ -131,7 +144,9 @@ floorplan: $(TOP_DIR)/2_floorplan.odb
 power: $(TOP_DIR)/3_power.odb
 place: $(TOP_DIR)/4_place.odb
 cts: $(TOP_DIR)/5_cts.odb
-lane: $(LANE_DIR)/6_route.odb
+route: $(TOP_DIR)/6_route.odb
+gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
+lane: $(LANE_DIR)/final.gds
 
 clean:
 	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow

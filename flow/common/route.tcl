@@ -28,13 +28,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Save the routed design before extraction, which drops the router's patches
+write_db $block_dir/6_route.odb
+write_def $block_dir/6_route.def
+write_verilog $block_dir/6_route.v
+
 # Report timing on extracted wires
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 10 > $block_dir/reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 10 > $block_dir/reports/route_hold.rpt
 puts "route: WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
-
-write_db $block_dir/6_route.odb
-write_def $block_dir/6_route.def
-write_verilog $block_dir/6_route.v

@@ -12,19 +12,23 @@ set cell_lefs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set cell_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+proc cell_libs_of {corner} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
   }
+  return $libs
 }
 
 # Take the level's own settings
 set macro_lefs {}
-set macro_libs {}
 source $::env(PROJECT_DIR)/flow/$design/setup.tcl
 
 # Read the corner
+set cell_libs [cell_libs_of $corner]
+set macro_libs [macro_libs_of $corner]
 foreach lib [concat $cell_libs $macro_libs] {
   read_liberty $lib
 }
@@ -50,13 +54,21 @@ proc load_design {stage} {
   set_dont_use $::dont_use_cells
 }
 
-# Time the functional and scan shift modes together, once the tree is built
+# Time the functional and scan shift modes together at the slow and fast corners, once the tree is built
 proc load_modes {} {
   global sdc_file sdc_shift_file cell_libs macro_libs
   set ::clock_tree_built 1
+  set fast_libs [concat [cell_libs_of FF] [macro_libs_of FF]]
+  foreach lib $fast_libs {
+    if {$lib ni $macro_libs} {
+      read_liberty $lib
+    }
+  }
   read_sdc -mode func $sdc_file
   read_sdc -mode shift $sdc_shift_file
-  set libs [concat $cell_libs $macro_libs]
-  define_scene func_ss -mode func -liberty $libs
-  define_scene shift_ss -mode shift -liberty $libs
+  set slow_libs [concat $cell_libs $macro_libs]
+  foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+    define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+  }
 }

@@ -4,12 +4,19 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(P
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/kolding_cal.shift.sdc
 
 # SRAMs and the lane partition
+# The SRAMs have a typical view only, which serves every corner.
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   lappend macro_lefs $platform/lef/$sram.lef
-  lappend macro_libs $lib_dir/$sram.lib
 }
 lappend macro_lefs $::env(PROJECT_DIR)/views/lane_receiver.lef
-lappend macro_libs $::env(PROJECT_DIR)/views/lane_receiver_[string tolower $corner].lib
+proc macro_libs_of {corner} {
+  set libs {}
+  foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+    lappend libs $::lib_dir/$sram.lib
+  }
+  lappend libs $::env(PROJECT_DIR)/views/lane_receiver_[string tolower $corner].lib
+  return $libs
+}
 
 # Signals route up to M7; M8 and M9 carry power
 set signal_layers M2-M7

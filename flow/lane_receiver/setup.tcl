@@ -3,6 +3,11 @@
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/lane_receiver.func.sdc"}]
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/lane_receiver.shift.sdc
 
+# The partition holds no macro
+proc macro_libs_of {corner} {
+  return {}
+}
+
 # Route signals below the top's straps
 set signal_layers M2-M5
 set clock_layers M4-M5
