@@ -308,12 +308,22 @@ module kolding_cal_tb;
     endcase
   endfunction
 
+  // Quiet sample of stream index n, as the lane sources send it
+  function automatic logic [11:0] quiet(input longint n);
+    logic [31:0] mixed;
+
+    mixed = 32'(n) * 32'h9e3779b1;
+    return {{8{mixed[31]}}, mixed[31:28]};
+  endfunction
+
   // Input sample of channel i in stream cycle s
   function automatic int stream_sample(input longint s, input int channel);
     logic [24:0] word;
 
     if (stream_mode == 1)
       return sign12(12'(4 * s + channel));
+    if (stream_mode == 3)
+      return sign12(quiet(4 * s + channel));
     if (case_entries == 0)
       return 0;
     word = case_stream[channel][int'((s / 2) % case_entries)];
@@ -1061,12 +1071,16 @@ module kolding_cal_tb;
 
   // Count the valid output cycles over a window
   task automatic expect_steady_output(input int window, input string what);
-    longint start_valid;
+    int valid;
 
-    start_valid = valid_cycles;
-    cycles(window);
-    if (valid_cycles - start_valid != window)
-      fail($sformatf("%s: out_valid 1 in %0d of %0d cycles", what, valid_cycles - start_valid, window));
+    valid = 0;
+    repeat (window) begin
+      @(posedge core_clk);
+      if (out_valid === 1'b1)
+        valid++;
+    end
+    if (valid != window)
+      fail($sformatf("%s: out_valid 1 in %0d of %0d cycles", what, valid, window));
   endtask
 
   // Read the status and compare the deskew flags
@@ -1409,6 +1423,23 @@ module kolding_cal_tb;
     expect_live_set(values, "after unassigned opcodes");
     expect_response(plain_command(OP_READ_STEPS), {4'h0, steps}, 1'b0, "step shifts at the end");
     back_pressure = 1'b0;
+
+    // Random coefficients and taps that reach every saturation of the correction
+    set_freeze(1'b1);
+    load_case("frozen_random");
+    apply_case_settings("frozen_random");
+    draw_lane_phases();
+    check_enabled = 1'b1;
+    check_from_edge = 0;
+    case_compare = 1'b1;
+    start_streams(2);
+    wait_locked(0, 400, "frozen_random");
+    if (last_lock_frame != 0)
+      fail($sformatf("frozen_random aligned on frame %0d, not on the first marker", last_lock_frame));
+    cycles(case_word_count + 100);
+    if (case_index < case_word_count)
+      fail($sformatf("only %0d of %0d case words seen", case_index, case_word_count));
+    $display("%0t: %0d words of frozen_random compared, %0d differ", $realtime, case_index, case_mismatches);
   endtask
 
   // Zone and gain-state swaps
@@ -1747,7 +1778,60 @@ module kolding_cal_tb;
       lane_rst_n[lane] = 1'b1;
       freeze_at_block(blocks + 3, 20000);
       compare_accumulators(2, $sformatf("three blocks after a reset of lane %0d", lane));
+    end else begin
+      check_low_power(blocks);
     end
+  endtask
+
+  // A quiet block updates offset and gain only, and returns the mean skew
+  task automatic check_low_power(input int blocks);
+    logic [23:0] status;
+    logic [23:0] held_set [COEFFICIENTS];
+    longint skew_sum;
+    int skew_step;
+
+    // Clear the offsets, which would otherwise carry the quiet block's power, and give the
+    // skews a mean for the block to return
+    for (int channel = 0; channel < 4; channel++) begin
+      write_coefficient(7 * channel, 0);
+      write_coefficient(7 * channel + 2, random_range(200, 3000));
+    end
+    for (int index = 0; index < COEFFICIENTS; index++)
+      read_coefficient(index, held_set[index]);
+
+    // The third block to finish is the first one captured wholly from the quiet stream
+    start_streams(3);
+    freeze_at_block(blocks + 3, 9000);
+    read_word(plain_command(OP_READ_ESTIMATOR), status);
+    if (status[12] !== 1'b1 || status[5:0] >= 26)
+      fail($sformatf("quiet block: estimator status %h shows no low power", status));
+    set_freeze(1'b0);
+    freeze_at_block(blocks + 4, 3000);
+    skew_sum = 0;
+    for (int channel = 0; channel < 4; channel++)
+      skew_sum += longint'(signed'(held_set[7 * channel + 2]));
+    skew_step = -int'((skew_sum + 2 - (skew_sum < 0 ? 1 : 0)) >>> 2);
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [23:0] value;
+      longint expected;
+
+      read_coefficient(7 * channel + 2, value);
+      expected = longint'(signed'(held_set[7 * channel + 2])) + skew_step;
+      if (expected > 8388607)
+        expected = 8388607;
+      if (expected < -8388608)
+        expected = -8388608;
+      if (value !== 24'(expected))
+        fail($sformatf("quiet block: skew %0d is %h, expected %h after the mean return", channel, value, 24'(expected)));
+      for (int k = 3; k < 7; k++) begin
+        read_coefficient(7 * channel + k, value);
+        if (value !== held_set[7 * channel + k])
+          fail($sformatf("quiet block changed polynomial coefficient %0d from %h to %h", 7 * channel + k,
+                         held_set[7 * channel + k], value));
+      end
+    end
+    $display("%0t: quiet block at power %0d kept the polynomial and moved the skews by %0d", $realtime,
+             status[5:0], skew_step);
   endtask
 
   task automatic wait_for_valid(input int timeout);
@@ -1828,6 +1912,36 @@ module kolding_cal_tb;
     if (runs_locked != runs + 1)
       fail("alignment was lost during the phase ramps");
     expect_steady_output(100, "after the phase ramps");
+
+    // Drift the last lane later until it runs empty, and the first earlier until it is overtaken
+    provoke_flag(3, 20, 1'b1);
+    provoke_flag(0, -20, 1'b0);
+  endtask
+
+  // Move a lane in steps until alignment is lost, check its sticky flag, move it back and realign
+  task automatic provoke_flag(input int lane, input int step_ps, input bit underflow);
+    logic [23:0] status;
+    logic [7:0] expected;
+    int moved;
+    int runs;
+
+    moved = 0;
+    runs = runs_locked;
+    while (out_valid === 1'b1 && moved < 400) begin
+      shift_lane_phase(lane, step_ps);
+      moved++;
+    end
+    $display("%0t: lane %0d moved %0d ps before alignment ended", $realtime, lane, moved * step_ps);
+    read_status(status);
+    expected = underflow ? 8'(1 << (4 + lane)) : 8'(1 << lane);
+    if (status[STATUS_OVERFLOW +: 8] !== expected)
+      fail($sformatf("lane %0d moved %0d ps: status %h, expected the %s flag of that lane alone", lane,
+                     moved * step_ps, status, underflow ? "underflow" : "overflow"));
+    for (int step = 0; step < moved; step++)
+      shift_lane_phase(lane, -step_ps);
+    wait_locked(runs, 2000, $sformatf("after lane %0d returned", lane));
+    expect_steady_output(200, $sformatf("after lane %0d returned", lane));
+    expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after lane %0d returned, the readback cleared the flag", lane));
   endtask
 
   // Main

@@ -48,7 +48,15 @@ module lane_source #(
     stream_length = length;
   endtask
 
-  // Entry for content index c in mode 1 (ramp) or 2 (case file, repeated)
+  // Small sample of stream index n, -8 to 7, far below the estimator's minimum power
+  function automatic logic [11:0] quiet(input longint n);
+    logic [31:0] mixed;
+
+    mixed = 32'(n) * 32'h9e3779b1;
+    return {{8{mixed[31]}}, mixed[31:28]};
+  endfunction
+
+  // Entry for content index c in mode 1 (ramp), 2 (case file, repeated) or 3 (quiet)
   function automatic logic [24:0] entry(input int c);
     logic [24:0] word;
     longint base;
@@ -60,6 +68,10 @@ module lane_source #(
     if (mode == 1) begin
       word[11:0] = 12'(base + LANE);
       word[23:12] = 12'(base + 4 + LANE);
+      word[24] = (c % marker_period) == 0;
+    end else if (mode == 3) begin
+      word[11:0] = quiet(base + LANE);
+      word[23:12] = quiet(base + 4 + LANE);
       word[24] = (c % marker_period) == 0;
     end else if (mode == 2 && stream_length > 0) begin
       word = stream[c % stream_length];
