@@ -16,6 +16,8 @@ module lane_source #(
   output int          entry_count,
   output realtime     first_edge
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int STREAM_ENTRIES = 8192;
   localparam int FRAME_SLOTS = 64;
