@@ -138,8 +138,14 @@ Runs
        return the reset value, and the lanes must align again and stay
        aligned for 1,000 cycles without a status flag. Then each lane reset
        alone: ``out_valid`` must be 0 after the 15th core edge, the status
-       must show the lane in reset and no alignment, the live coefficients
-       and the state must not change, and the lanes must align again.
+       must show the lane in reset and no alignment, and the live
+       coefficients and the state must not change. The other lanes are then
+       moved to 0.1 ns to 1.5 ns after the reset lane, and the reset is
+       released 0.3 ns before a lane edge, so that a marker entry leaves at
+       the second lane edge after the release (lanes 0 and 1) or at the
+       first (lanes 2 and 3). The sample of the second edge's entry is the
+       first one kept, so the lanes must align on that frame in the first
+       case and must not in the second.
      - LM1, LM5
    * - ``config``
      - Every command with random back-pressure: step shifts, state, freeze,
@@ -147,7 +153,9 @@ Runs
        coefficients written and read, refused indices 28 to 31, every saved
        slot while invalid, the taps of every zone after reset and after
        writes, refused tap numbers, and the unassigned opcodes. A refused
-       command must leave the registers unchanged.
+       command must leave the registers unchanged. Last, the 510 words of
+       ``frozen_random``, whose coefficients and taps reach every saturation
+       of the equations, must match.
      - none
    * - ``swaps``
      - With freeze set, changes of slot checked at the output from the edge
@@ -167,16 +175,25 @@ Runs
        readback. Lane 3 one entry late and in phase with the earliest lane
        (2 ns) must align, and then survive a ramp of the last lane 2.5 ns
        later and back and of lane 0 2.5 ns earlier and back, in 10 ps steps,
-       without a flag or a gap.
-     - LM2, OP4
+       without a flag or a gap. Then lane 3 moves later in 20 ps steps until
+       alignment ends, which must show its underflow flag alone, and lane 0
+       earlier until its overflow flag alone. After each, the lane moves back,
+       the lanes must align by themselves, and the next readback must show
+       the flag cleared.
+     - LM2, OP4, overflow and underflow
    * - ``convergence``
      - From the reset values with the step shifts of the case, the looped
        ``converge_high`` or ``converge_low`` streams run until the block
        count reaches 16. The 28 accumulators must match ``accK.hex`` within
-       ``tolK.hex``. In the high run a lane reset of 20 to 60 core cycles
-       follows, and three blocks later the accumulators must still lie
-       within twice the tolerance.
-     - OP1, OP2, OP5
+       ``tolK.hex``, and every block must equal ``trajectoryK.hex`` bit for
+       bit, since the capture instants follow from the release. In the high
+       run a lane reset of 20 to 60 core cycles follows, and three blocks
+       later the accumulators must still lie within twice the tolerance. In
+       the low run the lanes then send samples of -8 to 7 LSB. The first
+       block captured from them must report low power, and the one block then
+       applied must leave the polynomial coefficients as they were and move
+       each skew by the mean return alone.
+     - OP1, OP2, OP5, minimum power
 
 Project simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -215,7 +232,7 @@ Results
 ~~~~~~~
 
 The figures below come from ``make bench``, ``make bench-sim``, ``make
-latency`` and ``make restart`` on a clean export of commit 4a8f0da, in which
+latency`` and ``make restart`` on a clean export of commit 1c49df8, in which
 the design is built with 5 differentiator taps. Durations are the run times of
 the built bench, without the build (about 30 s in Verilator).
 
@@ -227,37 +244,37 @@ the built bench, without the build (about 30 s in Verilator).
      - Four-state simulator
      - Result
    * - ``workload``
-     - 0.25 s
-     - 0.69 s
+     - 0.32 s
+     - 0.58 s
      - pass, ``samples_per_cycle`` 4.000, 1,022 case words equal
    * - ``restarts``
      - 0.22 s
-     - 0.59 s
-     - pass, latency 22 to 23 cycles (22 in the four-state simulator)
+     - 0.53 s
+     - pass, latency 22 to 23 cycles
    * - ``resets``
-     - 0.42 s
-     - 0.68 s
+     - 0.31 s
+     - 0.61 s
      - pass
    * - ``config``
-     - 0.07 s
-     - 0.46 s
-     - pass
+     - 0.10 s
+     - 0.37 s
+     - pass, 510 ``frozen_random`` words equal
    * - ``swaps``
-     - 0.54 s
-     - 0.69 s
+     - 0.34 s
+     - 0.53 s
      - pass
    * - ``skew``
-     - 0.21 s
-     - 0.60 s
-     - pass
+     - 0.33 s
+     - 0.53 s
+     - pass, underflow after 4.08 ns of drift, overflow after 3.12 ns
    * - ``convergence`` high
-     - 1.24 s
-     - 0.64 s
+     - 1.15 s
+     - 0.70 s
      - pass, all 16 blocks equal to the model
    * - ``convergence`` low
-     - 1.03 s
-     - 0.67 s
-     - pass, all 16 blocks equal to the model
+     - 1.37 s
+     - 0.63 s
+     - pass, all 16 blocks equal to the model, quiet block at power 23
    * - latency probe
      -
      -
@@ -267,16 +284,18 @@ the built bench, without the build (about 30 s in Verilator).
      -
      - pass with seeds 1 to 4, latency 22 to 23 cycles in each
 
-The restarts at which the last lane's edges fall on core edges give 23 cycles
-in Verilator and 22 in the four-state simulator, because the two order the
-coinciding edges differently. Both are within the plan's count.
+The sign-off command's bench, coverage and mutant checks, run on an export of
+commit 21c35c3 with the eight plusargs entries above, passed. Coverage
+reached 99.4% of the lines and 98.0% of the branches. All 30 mutants of the
+first draw and 19 of the 20 control mutants were caught. The survivor changes
+the condition under which the estimator writes its error memory
+(``busy && t >= 12`` held at 1). Every run, including the bit-exact
+comparison of all 16 blocks, passed with it, so its early writes appear to be
+overwritten before they are read. This was not proved.
 
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The first sample kept after a lane reset (captured at the third lane edge
-  after the release) is not checked exactly. The bench only checks that the
-  lanes align again and that the output is exact.
 * ``capture_ref`` and the ``estimator_block`` cases are not visible at the
   ports. The reference path is covered only through the convergence runs.
 * The release sweep of the ``restarts`` run steps in 1 ns over 16 ns. It is
@@ -291,3 +310,8 @@ What the bench does not check
   ``cfg_out_data`` as holding until the first command is accepted.
 * The bench finds K from the read tap command, which refuses tap numbers
   above K, and uses the case files of that tap count.
+* No run sends a block whose samples are all 0, so the estimator's rules for
+  a zero power (``Q_i = 0``) and a zero amplitude width are not reached, nor
+  is the negative saturation of a step.
+* The bench runs in ``func`` mode only. ``test_mode`` and ``scan_en`` stay
+  at 0.
