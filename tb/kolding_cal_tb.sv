@@ -32,7 +32,6 @@ module kolding_cal_tb;
   // Status word fields
   localparam int STATUS_ALIGNED = 0;
   localparam int STATUS_OVERFLOW = 1;
-  localparam int STATUS_UNDERFLOW = 5;
   localparam int STATUS_LANE_RESET = 9;
   localparam int STATUS_RETRY = 13;
 
@@ -1722,15 +1721,43 @@ module kolding_cal_tb;
              checked, worst, worst_index);
   endtask
 
+  // Read one value of a case's parameter list, which ends each line with "NAME = value;"
+  function automatic int case_value(input string folder, input string name);
+    int file;
+    string line;
+    string key;
+    int value;
+
+    file = $fopen({folder, "/case.svh"}, "r");
+    if (file == 0) begin
+      fail($sformatf("%s/case.svh cannot be read", folder));
+      return 0;
+    end
+    while ($fgets(line, file) > 0) begin
+      int position;
+
+      position = 0;
+      for (int index = 0; index + name.len() <= line.len(); index++)
+        if (line.substr(index, index + name.len() - 1) == name && line.substr(index + name.len(), index + name.len() + 2) == " = ")
+          position = index + name.len() + 3;
+      if (position > 0 && $sscanf(line.substr(position, line.len() - 1), "%d", value) == 1) begin
+        $fclose(file);
+        return value;
+      end
+    end
+    $fclose(file);
+    fail($sformatf("%s not found in %s/case.svh", name, folder));
+    return 0;
+  endfunction
+
   task automatic run_convergence(input string level);
     string folder;
     int blocks;
     int steps;
-    longint start;
 
     folder = {"tests/cases/converge_", level};
-    blocks = 16;
-    steps = 134210;
+    blocks = case_value(folder, "BLOCKS");
+    steps = case_value(folder, "STEP_SHIFT");
     power_up();
     find_half_taps();
     expect_response(plain_command(OP_WRITE_STEPS, 28'(steps)), 24'(steps), 1'b0, "convergence step shifts");
