@@ -293,6 +293,13 @@ the condition under which the estimator writes its error memory
 comparison of all 16 blocks, passed with it, so its early writes appear to be
 overwritten before they are read. This was not proved.
 
+The sign-off command's gate-level check, run on an export of commit 8b77eea
+with the synthesized netlist of the same time, passed all eight runs on that
+netlist from three random starts and from all ones, in about 70 s of
+simulation for each start. It could not build the final netlist, whose scan
+stitching gives a cell the name of an existing net, so the runs on the final
+netlist are unchecked.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
