@@ -59,3 +59,13 @@ A run that decided something has a record of its own. The picture
      - 0
      - 11,403 (placed)
      - :doc:`r04_first_route`
+   * - r05
+     - both
+     - GDS, sign-off layout and timing checks
+     - 31 (top), 75 (lane)
+     - 0
+     - 4.2 (top), 7.4 (lane)
+     - 0
+     - 0
+     - 11,467 (top), 178 (lane)
+     - :doc:`r05_first_signoff_checks`
