@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence job file
 set -euo pipefail
-folder=$1 top=$2 clocks=$3 libs=$4 wall=$5 threads=$6
+folder=$1 top=$2 clocks=$3 libs=$4 wall=$5 threads=$6 coarse=${7:-true}
 
 quote() { local out=""; for word in $1; do out+="${out:+, }'$word'"; done; echo "[$out]"; }
 
@@ -13,7 +13,9 @@ echo "verilog_design2_top: '$top'"
 echo "liberty_files: $(quote "$libs")"
 echo "mode: replace"
 echo "golden_x: free"
-echo "coarse_cells: true"
+
+# The RTL's reference holds word cells; a netlist as golden holds library cells only.
+echo "coarse_cells: $coarse"
 echo "clock: $(quote "$clocks")"
 
 # The clocks are asynchronous to each other, which the pulse rule cannot judge. The
