@@ -42,7 +42,7 @@ proc swap_scan_flops {} {
     set name [$inst getName]
     set data [$inst findITerm D]
     set data_net [$data getNet]
-    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_scan_enable_n]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_scan_inverter]
     set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_$vt] ${name}_scan_mux]
     set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
     set mux_out [odb::dbNet_create $block ${name}_scan_d]
