@@ -223,9 +223,16 @@ behind the centroid and the clock gates was tried in run r03 and lost to it
 (see ``runs/r03_clock_trunk.rst``). Clock wires are priced on M5, whose
 resistance is 19 ohm/um, in place of the kit's estimate of 51 ohm/um.
 
-The trial tree of run r03 has an insertion delay of 167 to 255 ps at the slow
-corner, and the lane partitions add their own tree of 40 to 50 ps behind
-their clock pins.
+The tree of run r05 reaches the top's registers 194 to 266 ps after the pin,
+at the slow corner. The tree builder reads the lane partitions' own clock
+tree from their timing views (up to 89 ps for ``core_clk`` at the slow corner)
+and reaches their clock pins earlier, at 106 ps, so that the partitions'
+registers fall in step with the top's.
+
+The clock tree, routing and their repairs time four scenes: the functional and
+the scan shift mode, each at SS and FF. Shift paths run from one scan flop's
+output to its neighbour's scan input with little wire between, so they need
+their own hold repair.
 
 Scan
 ~~~~
