@@ -184,7 +184,9 @@ foreach inst $macros {
 }
 
 # Keep each macro flush with a core edge or a channel away from it
+# A gap narrower than one row holds no row, so it counts as flush.
 set channel [expr {round($channel_um * 1000)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set edges [list \
   [list west x [$core_box xMin] [$core_box yMin] [$core_box yMax]] \
   [list south y [$core_box yMin] [$core_box xMin] [$core_box xMax]] \
@@ -204,7 +206,7 @@ foreach inst $macros {
       if {[$box xMax] <= $from || [$box xMin] >= $to} continue
       set gap [expr {min(abs([$box yMin] - $at), abs([$box yMax] - $at))}]
     }
-    if {$gap > 0 && $gap < $channel} {
+    if {$gap >= $row_height && $gap < $channel} {
       lappend close "$side [um $gap] um"
     }
   }
