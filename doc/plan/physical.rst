@@ -186,14 +186,19 @@ partition. M8 and M9 carry only power.
    * - M6
      - straps 0.288 um wide, a pair every 4.32 um
      - none
+   * - M7
+     - straps 0.544 um wide, a pair every 21.6 um, under the M9 straps
+     - none
    * - M8, M9
      - mesh of straps 1.6 um wide, a pair every 21.6 um; M9 straps are the
        block's supply pins
      - none
 
-M6 and M8 both run east to west, so the mesh is joined to the M5 straps,
-which cross M8. The via arrays from M5 to M8 use a cut pitch of 0.078 um and
-those from M8 to M9 one of 0.114 um, because the default arrays break the
+M6 and M8 both run east to west, so M7 straps join them. They take 5% of
+the M7 tracks. A stack of vias straight from M5 to M8, without M7 straps,
+left M6 pads taller than the kit's 640 nm limit and V7 cuts without their M7
+enclosure (run r06). The via arrays from M6 to M7 use a cut pitch of 0.078 um
+and those from M8 to M9 one of 0.114 um, because the default arrays break the
 kit's via spacing rules. Each SRAM gets M5 straps at 2.16 um over its M4
 supply bars, joined to the M6 straps. The top's M6 straps cross each lane
 partition and join its M5 supply pins.

@@ -20,15 +20,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch 
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Draw M6 straps and the M8 and M9 mesh at the top only
-# M6 and M8 both run east-west, so the mesh drops to the M5 straps, which cross M8. The via arrays
-# of that stack and of M8 to M9 get wider cut pitches, because the default arrays break the kit's
-# via spacing rules.
+# M6 and M8 both run east-west, so M7 straps under the M9 straps join them. A direct stack from M5
+# to M8 left M6 pads wider than the kit's 640 nm and V7 without its enclosure in M7. The via arrays
+# of M6 to M7 and M8 to M9 get wider cut pitches, because the default arrays break the kit's via
+# spacing rules.
 if {$power_mesh} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
   add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.32
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 }
 
