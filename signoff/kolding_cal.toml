@@ -87,22 +87,10 @@ modes = ["func"]
 reason = "asynchronous core reset, released by the two-stage reset synchronizer in the top"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, so the pin drives the core reset directly while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["lane_rst_n*"]
 modes = ["func"]
 reason = "asynchronous lane resets, each released by the synchronizer inside its lane partition"
-
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n*"]
-modes = ["shift"]
-reason = "test_mode bypasses the lane partitions' reset synchronizers while the chains shift"
 
 # scan is stitched into the placed database
 [[inserted]]

@@ -165,12 +165,6 @@ from = ["lane_rst_n"]
 modes = ["func"]
 reason = "asynchronous lane reset, released by the partition's own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["lane_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer while the chains shift"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in_*", "scan_out_*"]
