@@ -87,10 +87,27 @@ modes = ["func"]
 reason = "asynchronous core reset, released by the two-stage reset synchronizer in the top"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["lane_rst_n*"]
-modes = ["func"]
-reason = "asynchronous lane resets, each released by the synchronizer inside its lane partition"
+reason = "asynchronous lane resets, which pass straight to the lane partitions; each is released by the partition's own reset synchronizer, which the partition's crossings check verifies"
+
+# alignment state into the lane partitions
+[[crossing]]
+scheme = "other"
+from = ["u_deskew.aligned"]
+to = ["u_lane*.aligned"]
+reason = "the alignment state, a level, enters each lane partition's two-flop synchronizer, which the partition's crossings check verifies"
+
+# reserved bits of the configuration words
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_data[24]", "cfg_out_data[25]", "cfg_out_data[26]"]
+reason = "bits 26 to 24 of every response word are 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[21]", "cfg_in_data[22]", "cfg_in_data[23]", "cfg_in_data[27]"]
+reason = "no command uses bits 23 to 21 or bit 27 of the command word, which the interface specification says are ignored"
 
 # scan is stitched into the placed database
 [[inserted]]
