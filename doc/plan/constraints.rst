@@ -257,8 +257,8 @@ synchronizers. The bound of one core cycle makes ``cfg_in_ready``,
 ``cfg_out_valid`` and ``out_valid`` fall within the cycle in which
 ``core_rst_n`` falls, through the port gates. In ``shift``, ``test_mode``
 bypasses the synchronizers and the reset pins reach every register's
-synchronous reset, which the 5000 ps bound covers. The crossings check takes
-this bypass as scheme ``other`` in ``shift``.
+synchronous reset, which the 5000 ps bound covers. The crossings check does
+not search ``shift``, which only shifts the chains.
 
 Exceptions
 ~~~~~~~~~~
@@ -298,3 +298,17 @@ The early run on the placed top passed ``sdc``, ``constrained``,
 ``exceptions`` and the tap rule, with 54,189 timed endpoints, 4,876 of them
 under exceptions. The early run on the synthesized partition passed the same
 checks, with 653 timed endpoints, 606 of them under exceptions.
+
+On the routed partition, the sign-off timing group passed in both modes at
+both corners, port budgets against the mean clock arrival included, and the
+crossings check found each crossing of the table above on its listed scheme
+(sign-off runs with ``--only timing`` and ``--only crossings`` at commit
+a2c53da, with setup slack 75 ps and hold slack 7 ps). At the top, the lane
+resets and the alignment state enter the partitions as macros, so the top lists
+them with scheme ``other`` and relies on the partition's own check. The top's
+crossings check stays open on ``core_rst_n``: synthesis builds the reset
+synchronizer's ``test_mode`` bypass with a consensus term, so the raw reset
+remains in the cone of 1,119 core registers and clock-gate enables although
+the case analysis holds ``test_mode`` at 0. The row stands in
+``signoff/pending`` until the bypass is built from kit cells that the case
+analysis cuts.
