@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_place.png`` shows the placement of r03.
+``kolding_cal_place.png`` shows the placement of r06.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,13 @@ A run that decided something has a record of its own. The picture
      - 0
      - 11,467 (top), 178 (lane)
      - :doc:`r05_first_signoff_checks`
+   * - r06
+     - top
+     - GDS, sign-off layout, timing and deck checks
+     - 24
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,390
+     - :doc:`r06_grid_drc`

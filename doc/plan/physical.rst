@@ -204,15 +204,16 @@ supply bars, joined to the M6 straps. The top's M6 straps cross each lane
 partition and join its M5 supply pins.
 
 The static drop limit of 3% per rail is shared as 2.5% at the top and 0.5%
-inside the lane partition, because their drops add. An estimate for the top
-at TT, from the placed netlist of run r02 with an input activity of 0.2,
-gives 273 mW, of which the SRAMs take 17 mW. Over the 32,000 um2 of that L it
-is about 8.4 uW/um2. A VDD strap on M5 serves a band 2.16 um wide between M8 straps
-21.6 um apart and is fed from both ends, so it drops about 6 mV at its middle.
-An M8 strap between M9 straps adds about 3 mV, and the M9 straps are fed along
-their length through the supply pins. The sum, with the vias, is 10 to 12 mV,
-or about 1.6% of 0.7 V. This is an estimate: the drop is measured by the
-sign-off on the workload's activity, with each SRAM at 1.5 mW.
+inside the lane partition, because their drops add. A first estimate for the
+top at TT, from a placed netlist with an input activity of 0.2, gave 273 mW,
+or about 8.4 uW/um2 over the L. A VDD strap on M5 serves a band 2.16 um wide
+between M8 straps 21.6 um apart and is fed from both ends, so it drops about
+6 mV at its middle. An M8 strap between M9 straps adds about 3 mV, and the M9
+straps are fed along their length through the supply pins, which gives 10 to
+12 mV, or about 1.6% of 0.7 V. On the workload's activity the sign-off
+measured 64.6 mW and a worst drop of 1.19% (8.4 mV) in run r06, with each SRAM
+at 1.5 mW. Both figures rest on the SRAMs' and partitions' views, so they are
+estimates.
 
 Clock
 ~~~~~
@@ -228,10 +229,10 @@ behind the centroid and the clock gates was tried in run r03 and lost to it
 (see ``runs/r03_clock_trunk.rst``). Clock wires are priced on M5, whose
 resistance is 19 ohm/um, in place of the kit's estimate of 51 ohm/um.
 
-The tree of run r05 reaches the top's registers 194 to 266 ps after the pin,
+The tree of run r06 reaches the top's registers 194 to 259 ps after the pin,
 at the slow corner. The tree builder reads the lane partitions' own clock
 tree from their timing views (up to 89 ps for ``core_clk`` at the slow corner)
-and reaches their clock pins earlier, at 106 ps, so that the partitions'
+and reaches their clock pins earlier, at 105 ps, so that the partitions'
 registers fall in step with the top's.
 
 The clock tree, routing and their repairs time four scenes: the functional and
