@@ -32,23 +32,23 @@ up to two rows (0.54 um), so that the notch edge stays on the row grid.
    :header-rows: 1
 
    * - Quantity
-     - Value in run r03
+     - Value in run r06
    * - Standard cells with scan flip-flops
-     - 11,018 um2 (12,650 flip-flops)
+     - 11,118 um2 (12,650 flip-flops)
    * - SRAM macros
      - 3,521 um2
    * - Lane partitions, 4 x 16.25 x 20.52 um
      - 1,334 um2
    * - Die
-     - 204.66 um square, less a 102.33 um notch
+     - 205.74 um square, less a 102.87 um notch
    * - Core L
-     - 30,535 um2
+     - 30,863 um2
    * - Utilization at the floorplan, and placed
-     - 52.0%, 53.2%
+     - 51.8%, 53.1%
 
 The first estimate of the plan, a box of 165 um with an 82 um notch, held
-about 46,000 cells. The synthesized top has 70,470 cells, so the box grew to
-205 um. The outline is fixed at RTL freeze, when these figures become the
+about 46,000 cells. The synthesized top has 71,939 cells, so the box grew to
+206 um. The outline is fixed at RTL freeze, when these figures become the
 script's constants.
 
 The notch carries a placement blockage and a routing obstruction on every
@@ -66,39 +66,39 @@ placer keeps each unit by its connections and its timing.
    :header-rows: 1
 
    * - Region
-     - Contents in run r03
-     - Placed utilization (r03)
+     - Contents in run r06
+     - Placed utilization (r06)
    * - West column
      - the four lane partitions, the ``core_clk`` gap, the filtered-error SRAM,
        the deskew beside the lanes' east edge
-     - 56.3%
+     - 60.1%
    * - South band, west of the captures
-     - estimator filter, offset and gain, the lower part of the memory
-       polynomial
-     - 50.6%
+     - estimator correlator and divider
+     - 51.8%
    * - South band, capture SRAMs
      - the four capture SRAMs with their read registers, the capture control
-     - 59.2%
+     - 59.0%
    * - South band, east of the captures
-     - estimator correlator and divider, output register row on the east edge
-     - 43.4%
+     - skew differentiator, the lower part of the memory polynomial, output
+       register row on the east edge
+     - 39.3%
    * - Northwest quadrant
-     - packet handler, coefficient store, accumulators, step logic, skew
-       differentiator
-     - 51.1%
+     - packet handler, coefficient store, accumulators, step logic, offset
+       and gain, estimator filter beside the error SRAM
+     - 51.0%
 
 The plan placed the whole correction pipeline in the south band, west to
 east, and the estimator between the capture SRAMs and the northwest quadrant.
-The first placements (runs r02 and r03) revised that. The coefficients reach
+The first placements (runs r02 to r06) revised that. The coefficients reach
 the correction as 28 words of 16 bits and the taps as a further bus, while the
-samples arrive as four words of 12 bits, so the placer keeps the correction
-units around the accumulators, at the inner corner of the L, and brings the
-samples to them from the deskew. The estimator's filter and correlator, which
-read the capture SRAMs every cycle, take the south band beside them. Fencing
-the correction into the south band closed that band to every other cell and
-left the rest of the L over 100% full, so the free placement stands. Where
-each unit lands moves from run to run with the netlist, while every region
-stays between 43% and 60%.
+samples arrive as four words of 12 bits, so the placer keeps offset and gain
+beside the accumulators in the northwest quadrant and the memory polynomial
+near the inner corner of the L, and brings the samples to them from the
+deskew. The skew differentiator and the output stage stay in the south band
+under the notch. Fencing the correction into the south band closed that band
+to every other cell and left the rest of the L over 100% full, so the free
+placement stands. Where each unit lands moves from run to run with the
+netlist, while every region stays between 39% and 61%.
 
 Macros
 ~~~~~~
