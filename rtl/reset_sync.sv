@@ -27,7 +27,23 @@ module reset_sync (
     end
 
     // Drive the domain from the pin in test mode
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // The select is built from kit cells, because synthesis adds a consensus
+    // term to a plain mux that keeps the raw reset in the functional cone.
+    logic functional_mode;
+
+    INVx1_ASAP7_75t_R u_mode_inverter (
+        .A (test_mode),
+        .Y (functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_R u_reset_select (
+        .A1 (stage2),
+        .A2 (functional_mode),
+        .B1 (rst_n_in),
+        .B2 (test_mode),
+        .Y  (rst_n_out)
+    );
+
     assign rst_n_async = stage2;
 
 endmodule
