@@ -33,8 +33,8 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 # Read the functional constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
-# Build and report
-synthesize
+# Build, keeping the stages as hints for the equivalence check
+synthesize -stages $out/stages
 report_results > $out/synth.report
 report_cell_usage -flat > $out/synth.cells
 report_checks -path_count 20 > $out/synth.paths
