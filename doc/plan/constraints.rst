@@ -303,7 +303,11 @@ On the routed partition, the sign-off timing group passed in both modes at
 both corners, port budgets against the mean clock arrival included, and the
 crossings check found each crossing of the table above on its listed scheme
 (sign-off runs with ``--only timing`` and ``--only crossings`` at commit
-a2c53da, with setup slack 75 ps and hold slack 7 ps). At the top, the lane
+a2c53da, with setup slack 75 ps and hold slack 7 ps). On the routed top, with
+the clock tree built, ``sdc``, ``constrained`` and ``exceptions`` passed in both
+modes at both corners, with 51,981 timed endpoints, 4,556 of them under
+exceptions (sign-off run with ``--only sdc,constrained,exceptions`` at commit
+f41b61e). At the top, the lane
 resets and the alignment state enter the partitions as macros, so the top lists
 them with scheme ``other`` and relies on the partition's own check. The top's
 crossings check stays open on ``core_rst_n``: synthesis builds the reset
