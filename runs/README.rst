@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_place.png`` shows the placement of r06.
+``kolding_cal_place.png`` shows the placement of r07.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +79,13 @@ A run that decided something has a record of its own. The picture
      - 0
      - 11,390
      - :doc:`r06_grid_drc`
+   * - r07
+     - top
+     - detailed route
+     - 20.4
+     - 0
+     - 3.4
+     - 0
+     - 0
+     - 11,575 (placed)
+     - :doc:`r07_uniform_density`

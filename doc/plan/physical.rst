@@ -32,9 +32,9 @@ up to two rows (0.54 um), so that the notch edge stays on the row grid.
    :header-rows: 1
 
    * - Quantity
-     - Value in run r06
+     - Value in run r07
    * - Standard cells with scan flip-flops
-     - 11,118 um2 (12,650 flip-flops)
+     - 11,115 um2 (12,650 flip-flops)
    * - SRAM macros
      - 3,521 um2
    * - Lane partitions, 4 x 16.25 x 20.52 um
@@ -44,10 +44,10 @@ up to two rows (0.54 um), so that the notch edge stays on the row grid.
    * - Core L
      - 30,863 um2
    * - Utilization at the floorplan, and placed
-     - 51.8%, 53.1%
+     - 51.7%, 53.2%
 
 The first estimate of the plan, a box of 165 um with an 82 um notch, held
-about 46,000 cells. The synthesized top has 71,939 cells, so the box grew to
+about 46,000 cells. The synthesized top has 71,814 cells, so the box grew to
 206 um. The outline is fixed at RTL freeze, when these figures become the
 script's constants.
 
@@ -66,30 +66,30 @@ placer keeps each unit by its connections and its timing.
    :header-rows: 1
 
    * - Region
-     - Contents in run r06
-     - Placed utilization (r06)
+     - Contents in run r07
+     - Placed utilization (r07)
    * - West column
      - the four lane partitions, the ``core_clk`` gap, the filtered-error SRAM,
        the deskew beside the lanes' east edge
-     - 60.1%
+     - 68.5%
    * - South band, west of the captures
      - estimator correlator and divider
-     - 51.8%
+     - 46.5%
    * - South band, capture SRAMs
      - the four capture SRAMs with their read registers, the capture control
-     - 59.0%
+     - 57.1%
    * - South band, east of the captures
      - skew differentiator, the lower part of the memory polynomial, output
        register row on the east edge
-     - 39.3%
+     - 47.6%
    * - Northwest quadrant
      - packet handler, coefficient store, accumulators, step logic, offset
        and gain, estimator filter beside the error SRAM
-     - 51.0%
+     - 48.9%
 
 The plan placed the whole correction pipeline in the south band, west to
 east, and the estimator between the capture SRAMs and the northwest quadrant.
-The first placements (runs r02 to r06) revised that. The coefficients reach
+The first placements (runs r02 to r07) revised that. The coefficients reach
 the correction as 28 words of 16 bits and the taps as a further bus, while the
 samples arrive as four words of 12 bits, so the placer keeps offset and gain
 beside the accumulators in the northwest quadrant and the memory polynomial
@@ -98,7 +98,9 @@ deskew. The skew differentiator and the output stage stay in the south band
 under the notch. Fencing the correction into the south band closed that band
 to every other cell and left the rest of the L over 100% full, so the free
 placement stands. Where each unit lands moves from run to run with the
-netlist, while every region stays between 39% and 61%.
+netlist. The placer spreads the cells evenly over the L, which keeps every
+region that holds logic within 6 points of the L's utilization (run r07); a
+target density of 0.60 had left the regions between 39% and 60%.
 
 Macros
 ~~~~~~

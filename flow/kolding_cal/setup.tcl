@@ -21,7 +21,9 @@ proc macro_libs_of {corner} {
 # Signals route up to M7; M8 and M9 carry power
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+# Spread cells evenly over the L, which holds every region near the block's own utilization
+# A target density of 0.60 left the south-east region at 39% and the capture region at 59%.
+set place_density uniform
 
 # Power grid: rails, M5 and M6 straps, M8 and M9 mesh with the supply pins on M9
 set power_pin_layers M9
