@@ -25,11 +25,6 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$options {*}$::env(RTL_FILES)
 
-# Keep the modules that layout finds by name
-foreach module $::env(SYNTH_KEEP_MODULES) {
-  set_keep_hierarchy $module
-}
-
 # Read the functional constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
