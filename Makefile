@@ -20,7 +20,7 @@ TOP_SDC := constraints/$(TOP).func.sdc
 LANE_SDC := constraints/$(LANE).func.sdc
 LANE_VIEWS := views/$(LANE).lef views/$(LANE)_ss.lib views/$(LANE)_tt.lib views/$(LANE)_ff.lib
 
-# Standard cells at the slow corner, LVT and RVT
+# Synthesize from standard cells at the slow corner, LVT and RVT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SS_LIBS := $(foreach vt,LVT RVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -30,7 +30,7 @@ SS_LIBS := $(foreach vt,LVT RVT,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SRAM_LIBS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(LIB_DIR)/$(m).lib)
 
-# Flip-flops map to DFFHQNx1 only, because its scan twin SDFHx1 replaces it after the floorplan
+# Map flip-flops to DFFHQNx1 only, because its scan twin SDFHx1 replaces it after the floorplan
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 include $(sort $(wildcard tools/*.mk))
@@ -38,7 +38,7 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: all synth floorplan power place cts route gds lane views picture ci-place clean FORCE
 all: place
 
-# Content stamps
+# Stamp a stage's inputs by content
 # A stage reruns only when the sum of its inputs and settings changes, not when a date does.
 define stamp
 	@mkdir -p $(@D)
@@ -46,30 +46,30 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
-# Synthesis of the top, lane partitions as black boxes
+# Synthesize the top with the lane partitions as black boxes
 $(TOP_DIR)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl views/$(LANE)_ss.lib $(SRAM_LIBS),$(DIFFERENTIATOR_TAPS) $(SS_LIBS) $(DONT_USE_CELLS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	DESIGN=$(TOP) BLOCK_DIR=$(TOP_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(TOP_SDC) \
 	SYNTH_LIBS="$(SS_LIBS) $(SRAM_LIBS) views/$(LANE)_ss.lib" \
-	SYNTH_PARAMETERS="DIFFERENTIATOR_TAPS $(DIFFERENTIATOR_TAPS)" SYNTH_BLACKBOXES="$(LANE)" SYNTH_KEEP_MODULES="" \
+	SYNTH_PARAMETERS="DIFFERENTIATOR_TAPS $(DIFFERENTIATOR_TAPS)" SYNTH_BLACKBOXES="$(LANE)" \
 	$(SYNTHESIZE) > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
 	@grep -A3 "FLOW-040" $(TOP_DIR)/synth.log || true
 
-# Synthesis of the lane partition
+# Synthesize the lane partition
 $(LANE_DIR)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(LANE_SDC) tools/synth.tcl,$(SS_LIBS) $(DONT_USE_CELLS))
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sum
 	DESIGN=$(LANE) BLOCK_DIR=$(LANE_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(LANE_SDC) \
-	SYNTH_LIBS="$(SS_LIBS)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="" SYNTH_KEEP_MODULES="" \
+	SYNTH_LIBS="$(SS_LIBS)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="" \
 	$(SYNTHESIZE) > $(LANE_DIR)/synth.log 2>&1 || { tail -30 $(LANE_DIR)/synth.log; exit 1; }
 	@grep -A3 "FLOW-040" $(LANE_DIR)/synth.log || true
 
 synth: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
 
-# Layout stages of one level
+# Run the layout stages of one level
 # Each stage reads the database of the one before and saves its own. Arguments: level, build folder,
 # constraints, and the further inputs of every stage (the partition's views at the top).
 run_stage = DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) \
@@ -109,7 +109,7 @@ $(2)/final.gds: $(2)/final.def flow/common/merge_gds.py $(6)
 	$(PYTHON) flow/common/merge_gds.py $(2)/final.def $$@ > $(2)/merge.log 2>&1 || { tail -20 $(2)/merge.log; exit 1; }
 endef
 
-# Views of the kit that the GDS merge reads
+# Name the kit's views that the GDS merge reads
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
@@ -118,7 +118,7 @@ PYTHON ?= $(PYTHON_EXE)
 $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib,$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
-# Lane partition views, one session for each corner
+# Write the lane views, one session for each corner
 views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
 	CORNER=SS $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
 views/$(LANE)_tt.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
@@ -128,7 +128,7 @@ views/$(LANE)_ff.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
 
 views: $(LANE_VIEWS)
 
-# Placement picture of the top
+# Draw the top's placement
 runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$(TOP_DIR)/place_large.png \
 	PICTURE_LEFS="$(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) views/$(LANE).lef" \
@@ -137,7 +137,7 @@ runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
 
 picture: runs/$(TOP)_place.png
 
-# Continuous integration: the top through placement from the committed lane views
+# Take the top through placement from the committed lane views, for continuous integration
 ci-place: $(TOP_DIR)/4_place.odb
 
 floorplan: $(TOP_DIR)/2_floorplan.odb

@@ -59,7 +59,7 @@ proc swap_scan_flops {} {
   puts "scan: $muxed flip-flops with a clear get a scan mux"
 }
 
-# The pin that takes a flop's scan data
+# Find the pin that takes a flop's scan data
 proc scan_input_of {flop} {
   if {[$flop findITerm SI] ne "NULL"} {
     return [$flop getName]/SI
@@ -163,7 +163,7 @@ proc scan_strips {flops count} {
   return $strips
 }
 
-# Location of a pin or port, for matching chains to strips
+# Locate a pin or port, to match chains to strips
 proc scan_pin_y {name} {
   set block [ord::get_db_block]
   if {[string first / $name] < 0} {
@@ -174,7 +174,7 @@ proc scan_pin_y {name} {
   return [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
-# A chain must not end on the first stage of a synchronizer
+# Keep a chain from ending on the first stage of a synchronizer
 proc scan_safe_tail {flops} {
   set last [lindex $flops end]
   if {[string match *stage1* [$last getName]] && [llength $flops] > 1} {

@@ -3,7 +3,7 @@
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/kolding_cal.func.sdc"}]
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/kolding_cal.shift.sdc
 
-# SRAMs and the lane partition
+# Name the views of the SRAMs and the lane partition
 # The SRAMs have a typical view only, which serves every corner.
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   lappend macro_lefs $platform/lef/$sram.lef
@@ -18,19 +18,19 @@ proc macro_libs_of {corner} {
   return $libs
 }
 
-# Signals route up to M7; M8 and M9 carry power
+# Route signals up to M7, and leave M8 and M9 to power
 set signal_layers M2-M7
 set clock_layers M4-M7
 # Spread cells evenly over the L, which holds every region near the block's own utilization
 # A target density of 0.60 left the south-east region at 39% and the capture region at 59%.
 set place_density uniform
 
-# Power grid: rails, M5 and M6 straps, M8 and M9 mesh with the supply pins on M9
+# Build the grid from rails, M5 to M7 straps and an M8 and M9 mesh with the supply pins on M9
 set power_pin_layers M9
 set power_mesh 1
 set m5_pitch 2.16
 
-# Scan: chains 0 to 3 pass through the lanes' own domains, chains 4 to 7 start in the lanes' core side
+# Chain the flops: chains 0 to 3 pass through the lanes' own domains, chains 4 to 7 start in the lanes' core side
 set scan_passes {}
 set core_chains {}
 foreach lane {0 1 2 3} {

@@ -3,7 +3,7 @@
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/lane_receiver.func.sdc"}]
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/lane_receiver.shift.sdc
 
-# The partition holds no macro
+# Read no macro views, as the partition holds no macro
 proc macro_libs_of {corner} {
   return {}
 }
@@ -13,12 +13,12 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.62
 
-# Power grid: rails and M5 straps, which are the partition's supply pins
+# Build the grid from rails and M5 straps, which are the partition's supply pins
 set power_pin_layers M5
 set power_mesh 0
 set m5_pitch 4.32
 
-# Scan: one chain for each clock domain
+# Chain each clock domain's flops on a chain of its own
 set scan_domains {
   lane_clk {{scan_in_lane {} scan_out_lane}}
   core_clk {{scan_in_core {} scan_out_core}}
