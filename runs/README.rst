@@ -81,10 +81,10 @@ A run that decided something has a record of its own. The picture
      - :doc:`r06_grid_drc`
    * - r07
      - top
-     - detailed route
-     - 20.4
+     - GDS, sign-off layout, timing and deck checks
+     - 20.4 (flow), 29.4 (sign-off)
      - 0
-     - 3.4
+     - 3.4 (flow), 4.2 (sign-off)
      - 0
      - 0
      - 11,575 (placed)

@@ -44,4 +44,14 @@ every mode and corner of the flow's timing. Routing stayed clean, and the
 tree's insertion is 104 ps at the lane partitions' clock pins and up to 264 ps
 at the top's registers. The uniform density stands.
 
-Not run on this build: the sign-off's checks, which last ran on r06.
+The sign-off then ran its layout, timing and deck checks on this build, as
+in run r06, and all eleven passed. The worst static drop is 1.21% (8.5 mV).
+
+.. code-block:: text
+
+   signoff run signoff/kolding_cal.toml --only placement,macros,grid,routing,slack,clocks,electrical,power,ir,lvs,drc
+   figures: ... power_mw=65.153 period_ns=1 setup_slack_ns=0.029392 hold_slack_ns=0.004233
+   SIGNOFF PARTIAL kolding_cal (not signed off): 11 passed
+
+Not run: the function, logic and project checks, and the DRC on the windows
+that the deck's sample left out.
