@@ -20,7 +20,7 @@ estimate_parasitics -placement
 # Repair setup, then hold; SLVT is free from here on
 unset_dont_use *_SL
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

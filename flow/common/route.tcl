@@ -10,7 +10,7 @@ unset_dont_use *_SL
 global_route -congestion_report_file $block_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -24,6 +24,7 @@ set clock_layers M4-M7
 # Spread cells evenly over the L, which holds every region near the block's own utilization
 # A target density of 0.60 left the south-east region at 39% and the capture region at 59%.
 set place_density uniform
+set hold_margin 0
 
 # Build the grid from rails, M5 to M7 straps and an M8 and M9 mesh with the supply pins on M9
 set power_pin_layers M9

@@ -13,6 +13,10 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.62
 
+# Keep 10 ps of hold slack in hand
+# Flat timing across the top reads hold inside a partition a few ps worse than the partition alone.
+set hold_margin 10
+
 # Build the grid from rails and M5 straps, which are the partition's supply pins
 set power_pin_layers M5
 set power_mesh 0
