@@ -309,10 +309,11 @@ modes at both corners, with 51,981 timed endpoints, 4,556 of them under
 exceptions (sign-off run with ``--only sdc,constrained,exceptions`` at commit
 f41b61e). At the top, the lane
 resets and the alignment state enter the partitions as macros, so the top lists
-them with scheme ``other`` and relies on the partition's own check. The top's
-crossings check stays open on ``core_rst_n``: synthesis builds the reset
-synchronizer's ``test_mode`` bypass with a consensus term, so the raw reset
-remains in the cone of 1,119 core registers and clock-gate enables although
-the case analysis holds ``test_mode`` at 0. The row stands in
-``signoff/pending`` until the bypass is built from kit cells that the case
-analysis cuts.
+them with scheme ``other`` and relies on the partition's own check.
+
+The top's crossings check first failed on ``core_rst_n``. Synthesis had built
+the reset synchronizer's ``test_mode`` bypass as a mux with a consensus term,
+so the raw reset stayed in the cone of 1,119 core registers and clock-gate
+enables although the case analysis holds ``test_mode`` at 0. With the bypass
+built from kit cells, the check passed all six items on the routed top
+(sign-off run with ``--only crossings`` at commit ba538fc).
