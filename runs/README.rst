@@ -89,3 +89,13 @@ A run that decided something has a record of its own. The picture
      - 0
      - 11,575 (placed)
      - :doc:`r07_uniform_density`
+   * - r08
+     - both
+     - GDS, sign-off layout, timing and deck checks
+     - 27.2 (top), 87.0 (lane)
+     - 0
+     - 7.8 (top), 11.0 (lane)
+     - 0
+     - 0
+     - 11,618 (top), 178 (lane)
+     - :doc:`r08_hold_margin`
