@@ -91,6 +91,39 @@ A reset of one domain alone never relies on the other domain's state. What each
 reset does is stated in :doc:`interface` and, for the lanes, in the section on
 the elastic buffer below.
 
+Size
+----
+
+The differentiator length ``DIFFERENTIATOR_TAPS`` (odd, 5 to 11) was set at
+the first synthesis to the value that brings the whole block, the four lane
+partitions included, nearest to the planned 50,000 instances. No length
+reaches that figure, because the correction's multipliers and the
+estimator's correlator hold most of the cells, so the block uses 5 taps. The
+counts below come from run ``r01`` (``runs/r01_tap_count.rst``), before scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Top cells
+     - Whole block
+   * - 5
+     - 74,870
+     - 78,026
+   * - 7
+     - 77,945
+     - 81,101
+   * - 9
+     - 84,660
+     - 87,816
+   * - 11
+     - 89,534
+     - 92,690
+
+A lane partition holds 789 cells, 296 of them registers. At 5 taps each
+differentiator output has two coefficients, and channel 3 needs the samples of
+the next cycle only, so the latency is the same as at 7 and 9 taps.
+
 .. include:: plan/lanes.rst
 
 .. include:: plan/correction.rst
