@@ -35,7 +35,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all synth floorplan power place cts route gds lane views picture ci-place clean FORCE
+.PHONY: all synth floorplan power place cts route eco gds lane views picture ci-place clean FORCE
 all: place
 
 # Stamp a stage's inputs by content
@@ -71,9 +71,10 @@ synth: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
 
 # Run the layout stages of one level
 # Each stage reads the database of the one before and saves its own. Arguments: level, build folder,
-# constraints, and the further inputs of every stage (the partition's views at the top).
+# constraints, and the further inputs of every stage (the partition's views at the top). run_stage
+# takes the stage's script from flow/common unless a fifth argument names the level's own.
 run_stage = DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) \
-	$(LAYOUT) flow/common/$(4).tcl > $(2)/$(4).log 2>&1 || { tail -40 $(2)/$(4).log; exit 1; }
+	$(LAYOUT) $(or $(5),flow/common/$(4).tcl) > $(2)/$(4).log 2>&1 || { tail -40 $(2)/$(4).log; exit 1; }
 
 define layout_stages
 $(2)/2_floorplan.sum: $(2)/synth.v FORCE
@@ -101,8 +102,12 @@ $(2)/6_route.sum: FORCE
 $(2)/6_route.odb: $(2)/5_cts.odb $(2)/6_route.sum
 	$$(call run_stage,$(1),$(2),$(3),route)
 
-$(2)/final.def: $(2)/6_route.odb
-	cp $(2)/6_route.def $$@
+$(2)/7_eco.sum: FORCE
+	$$(call stamp,flow/common/eco_cells.tcl flow/$(1)/eco.tcl flow/$(1)/setup.tcl $(3) $(3:.func.sdc=.shift.sdc),)
+$(2)/final.odb: $(2)/6_route.odb $(2)/7_eco.sum
+	$$(call run_stage,$(1),$(2),$(3),eco,flow/$(1)/eco.tcl)
+	@grep "^eco: " $(2)/eco.log
+$(2)/final.def $(2)/final.v: $(2)/final.odb
 
 $(2)/final.gds: $(2)/final.def flow/common/merge_gds.py $(6)
 	MERGE_LEFS="$(KIT_LEFS) $(5)" MERGE_GDS="$(KIT_GDS) $(6)" \
@@ -119,11 +124,11 @@ $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
 # Write the lane views, one session for each corner
-views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
 	CORNER=SS $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
-views/$(LANE)_tt.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+views/$(LANE)_tt.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
 	CORNER=TT $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
-views/$(LANE)_ff.lib: $(LANE_DIR)/6_route.odb flow/common/views.tcl
+views/$(LANE)_ff.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
 	CORNER=FF $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
 
 views: $(LANE_VIEWS)
@@ -145,6 +150,7 @@ power: $(TOP_DIR)/3_power.odb
 place: $(TOP_DIR)/4_place.odb
 cts: $(TOP_DIR)/5_cts.odb
 route: $(TOP_DIR)/6_route.odb
+eco: $(TOP_DIR)/final.odb
 gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 

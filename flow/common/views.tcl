@@ -3,7 +3,7 @@
 # takes the slow corner's clock-to-output.
 
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-read_db $block_dir/6_route.odb
+read_db $block_dir/final.odb
 
 # Read the constraints without driving cells
 # The top's own drivers time the partition's inputs; a driving cell here would be counted into every arc.
