@@ -59,6 +59,7 @@ module kolding_cal_tb;
   logic [63:0] out_data;
   logic        out_valid;
   logic [15:0] scan_out;
+  logic        test_mode;
 
   // Lane source controls
   int      lane_half_ps [4];
@@ -110,6 +111,7 @@ module kolding_cal_tb;
     core_clk = 1'b0;
     core_rst_n = 1'b1;
     lane_rst_n = 4'hf;
+    test_mode = 1'b0;
     cfg_in_valid = 1'b0;
     cfg_in_data = '0;
     errors = 0;
@@ -186,7 +188,7 @@ module kolding_cal_tb;
     .out_data(out_data),
     .out_valid(out_valid),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -557,7 +559,14 @@ module kolding_cal_tb;
     slot_valid = '0;
   end
 
+  // First edge after a core reset at which cfg_in_ready must be 1
+  function automatic int ready_edge();
+    return test_mode ? 2 : 4;
+  endfunction
+
   // Check the gated outputs as soon as the core reset is asserted
+  // In test mode the synchronizer's asynchronous output stays high, so the outputs fall only
+  // at the first edge of the reset.
   always @(negedge core_rst_n) begin
     reset_applied = 1'b1;
     frozen = 1'b0;
@@ -565,8 +574,13 @@ module kolding_cal_tb;
     slot_valid = '0;
     response_since_reset = 1'b0;
     check_from_edge = edge_count + 1;
+
+    // Skip one more word in test mode, which is still valid at the reset's first edge but loses
+    // its look-ahead samples to the reset
+    if (test_mode)
+      check_from_edge = edge_count + 2;
     #1ps;
-    if (core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
+    if (!test_mode && core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("core reset asserted but cfg_in_ready %b cfg_out_valid %b out_valid %b",
                      cfg_in_ready, cfg_out_valid, out_valid));
   end
@@ -575,7 +589,7 @@ module kolding_cal_tb;
     if (!reset_applied) begin
       edges_out_of_reset = 0;
     end else if (core_rst_n !== 1'b1) begin
-      if (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0)
+      if ((!test_mode || edges_in_reset > 0) && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
         fail($sformatf("in core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        cfg_in_ready, cfg_out_valid, out_valid));
       edges_out_of_reset = 0;
@@ -591,11 +605,12 @@ module kolding_cal_tb;
       if (!response_since_reset && !response_owed && cfg_out_data !== 32'd0)
         fail($sformatf("cfg_out_data is %h after the core reset, before the first command", cfg_out_data));
 
-      // Ready rises in the cycle after the third edge that samples the reset high
-      if (edges_out_of_reset <= 3 && cfg_in_ready !== 1'b0)
+      // Ready rises in the cycle after the third edge that samples the reset high, or after the
+      // first in test mode, where the pin resets the domain directly
+      if (edges_out_of_reset < ready_edge() && cfg_in_ready !== 1'b0)
         fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset", edges_out_of_reset));
-      if (edges_out_of_reset == 4 && cfg_in_ready !== 1'b1)
-        fail("cfg_in_ready is not 1 in the cycle after the third edge after the core reset");
+      if (edges_out_of_reset == ready_edge() && cfg_in_ready !== 1'b1)
+        fail($sformatf("cfg_in_ready is not 1 at edge %0d after the core reset", ready_edge()));
       if ($isunknown({cfg_in_ready, cfg_out_valid, out_valid}))
         fail($sformatf("control output unknown after reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        cfg_in_ready, cfg_out_valid, out_valid));
@@ -1331,6 +1346,91 @@ module kolding_cal_tb;
       expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after lane %0d reset", lane));
     end
     expect_live_set(values, "after the lane resets");
+    test_mode_resets(values);
+  endtask
+
+  // Each reset alone again in test mode, where the reset pins drive their domains through the
+  // synchronizers' bypass
+  task automatic test_mode_resets(input int values [COEFFICIENTS]);
+    logic [23:0] status;
+    logic [31:0] response;
+    int runs;
+    int accepted;
+
+    // Enter test mode with every reset released, so that no domain sees a reset
+    next_drive_point();
+    test_mode = 1'b1;
+    $display("%0t: test mode on", $realtime);
+    expect_steady_output(200, "after entering test mode");
+
+    // A lane reset does not reach lane_in_reset in test mode, so the lane must run empty instead
+    for (int lane = 0; lane < 4; lane++) begin
+      int valid;
+
+      cycles(random_range(200, 600));
+      #(random_range(1, 999) * 1ps);
+      runs = runs_locked;
+      check_from_edge = NEVER;
+      lane_rst_n[lane] = 1'b0;
+      cycles(64);
+      valid = 0;
+      repeat (100) begin
+        @(posedge core_clk);
+        if (out_valid !== 1'b0)
+          valid++;
+      end
+      if (valid != 0)
+        fail($sformatf("test mode: out_valid 1 in %0d of 100 cycles from the 65th edge of a lane %0d reset", valid, lane));
+      #(random_range(1, 999) * 1ps);
+      check_from_edge = edge_count + 1;
+      lane_rst_n[lane] = 1'b1;
+      wait_locked(runs, 600, $sformatf("test mode, lane %0d reset", lane));
+      expect_steady_output(300, $sformatf("test mode, after lane %0d reset", lane));
+      read_status(status);
+      if (status[STATUS_OVERFLOW +: 8] !== 8'(1 << (4 + lane)) || status[STATUS_RETRY] !== 1'b1
+          || status[STATUS_LANE_RESET +: 4] !== 4'h0 || status[STATUS_ALIGNED] !== 1'b1)
+        fail($sformatf("test mode, after lane %0d reset: status %h, expected aligned with that lane's underflow and the retry alone",
+                       lane, status));
+      $display("%0t: test mode, lane %0d reset ended alignment with its underflow", $realtime, lane);
+    end
+    expect_live_set(values, "test mode, after the lane resets");
+
+    // Core reset with a response waiting and a command held, accepted at the second edge after it
+    cycles(random_range(200, 600));
+    back_pressure = 1'b1;
+    force_ready_low();
+    send(coef_command(OP_READ_COEF, 8));
+    next_drive_point();
+    cfg_in_data = coef_command(OP_READ_COEF, 15);
+    delay_next = 3;
+    cfg_in_valid = 1'b1;
+    #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
+    core_rst_n = 1'b0;
+    reference_defaults();
+    for (int k = 1; k <= half_taps; k++)
+      ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
+    cycles(random_range(2, 20));
+    release_ready();
+    back_pressure = 1'b0;
+    #(random_range(1, 999) * 1ps);
+    runs = runs_locked;
+    accepted = accepted_commands;
+    core_rst_n = 1'b1;
+    while (accepted_commands == accepted && edges_out_of_reset < 50)
+      @(posedge core_clk);
+    if (accept_reset_edge != ready_edge())
+      fail($sformatf("test mode: command held over the core reset accepted at edge %0d after it, not %0d",
+                     accept_reset_edge, ready_edge()));
+    #(DRIVE_PS * 1ps);
+    cfg_in_valid = 1'b0;
+    receive(response);
+    if (response !== {OP_READ_COEF, 4'h0, 24'h400000})
+      fail($sformatf("test mode: read of gain 2 after the core reset answered %h", response));
+    set_freeze(1'b1);
+    wait_locked(runs, 600, "test mode, core reset");
+    expect_steady_output(300, "test mode, after the core reset");
+    expect_flags(1'b1, 4'h0, 1'b1, "test mode, after the core reset");
+    $display("%0t: test mode, core reset passed", $realtime);
   endtask
 
   task automatic force_ready_low();
@@ -1805,9 +1905,52 @@ module kolding_cal_tb;
       lane_rst_n[lane] = 1'b1;
       freeze_at_block(blocks + 3, 20000);
       compare_accumulators(2, $sformatf("three blocks after a reset of lane %0d", lane));
+      check_mean_return();
     end else begin
       check_low_power(blocks);
     end
+  endtask
+
+  // A common gain and skew written by the host return to 1.0 and 0 at the next applied block
+  // The sum of the four gains may miss 4.0 by the mean return's rounding (2 LSB) and by the sum
+  // of the four rounded power-ratio steps (3 LSB), and the sum of the skews may miss 0 by 2 + 2 LSB.
+  task automatic check_mean_return();
+    logic [23:0] status;
+    longint gain_sum;
+    longint skew_sum;
+    int count;
+
+    // Write gain 1.05 and skew 0.047 to every channel while frozen
+    for (int channel = 0; channel < 4; channel++) begin
+      write_coefficient(7 * channel + 1, 16'h4333);
+      write_coefficient(7 * channel + 2, 16'h0600);
+    end
+
+    // Let one frozen block finish, so that the next one samples the accumulators after the writes
+    read_status(status);
+    count = block_count(status);
+    wait_block(count + 1, 4000);
+    set_freeze(1'b0);
+    freeze_at_block(count + 2, 4000);
+
+    gain_sum = 0;
+    skew_sum = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      logic [23:0] value;
+
+      read_coefficient(7 * channel + 1, value);
+      gain_sum += longint'(signed'(value));
+      read_coefficient(7 * channel + 2, value);
+      skew_sum += longint'(signed'(value));
+    end
+    gain_sum -= 4 * 64'h400000;
+    $display("%0t: after the common write of gain 1.05 and skew 0x0600, one block left the gain sum %0d LSB from 4.0 and the skew sum at %0d LSB",
+             $realtime, gain_sum, skew_sum);
+    if (gain_sum > 5 || gain_sum < -5)
+      fail($sformatf("mean return: the four gains sum to 4.0 %s %0d LSB after one block, more than 5", gain_sum < 0 ? "-" : "+",
+                     gain_sum < 0 ? -gain_sum : gain_sum));
+    if (skew_sum > 4 || skew_sum < -4)
+      fail($sformatf("mean return: the four skews sum to %0d LSB after one block, more than 4 from 0", skew_sum));
   endtask
 
   // A quiet block updates offset and gain only, and returns the mean skew
