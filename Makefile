@@ -35,7 +35,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all synth floorplan power place cts route eco gds lane views picture ci-place clean FORCE
+.PHONY: all synth floorplan power place cts route eco gds lane views handoff picture ci-place clean FORCE
 all: place
 
 # Stamp a stage's inputs by content
@@ -133,6 +133,36 @@ views/$(LANE)_ff.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
 
 views: $(LANE_VIEWS)
 
+# Write the hand-off views of one level from its ECO output, one session for each corner
+HANDOFF_DIR := $(BUILD)/handoff
+define handoff_views
+$(HANDOFF_DIR)/$(1)/$(1)_$(4).lib: $(2)/final.odb flow/common/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)/$(1)
+	DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) CORNER=$(5) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+	$(LAYOUT) flow/common/handoff.tcl > $(HANDOFF_DIR)/$(1)/handoff_$(4).log 2>&1 || { tail -40 $(HANDOFF_DIR)/$(1)/handoff_$(4).log; exit 1; }
+	@grep "^handoff: " $(HANDOFF_DIR)/$(1)/handoff_$(4).log
+endef
+
+define handoff_level
+$(call handoff_views,$(1),$(2),$(3),ss,SS)
+$(call handoff_views,$(1),$(2),$(3),tt,TT)
+$(call handoff_views,$(1),$(2),$(3),ff,FF)
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/$(1).gds
+endef
+
+$(eval $(call handoff_level,$(LANE),$(LANE_DIR),$(LANE_SDC)))
+$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SDC)))
+
+handoff: $(HANDOFF_FILES)
+	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
+	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
+	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
+	done; done
+	@echo "handoff: every view of $(LANE) and $(TOP) is in $(HANDOFF_DIR)"
+
 # Draw the top's placement
 runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$(TOP_DIR)/place_large.png \
@@ -155,4 +185,4 @@ gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow $(HANDOFF_DIR)
