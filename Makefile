@@ -35,7 +35,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all synth floorplan power place cts route eco gds lane views handoff picture ci-place clean FORCE
+.PHONY: all synth floorplan power place cts route eco gds lane views handoff signoff picture ci-place clean FORCE
 all: place
 
 # Stamp a stage's inputs by content
@@ -162,6 +162,29 @@ handoff: $(HANDOFF_FILES)
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
 	done; done
 	@echo "handoff: every view of $(LANE) and $(TOP) is in $(HANDOFF_DIR)"
+
+# Sign off every level from a clean build
+# The lane partition is built and written as views first, since the top reads them. The sign-off
+# runs go one at a time, because each takes most of the machine's memory. The project's checks
+# read the ECO output of each level.
+SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan
+signoff:
+	$(MAKE) clean
+	$(MAKE) lane
+	$(MAKE) views
+	$(MAKE) gds
+	$(MAKE) handoff
+	@status=0; for level in $(LANE) $(TOP); do \
+	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
+	  echo "signoff: running signoff/$$level.toml, log $$log"; \
+	  signoff run signoff/$$level.toml > $$log 2>&1; \
+	  grep -E "^(FAIL|OPEN|ERROR) |^ +(fail|error)" $$log; tail -1 $$log; \
+	  tail -1 $$log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
 # Draw the top's placement
 runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
