@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_place.png`` shows the placement of r07.
+``kolding_cal_place.png`` shows the placement of r07. From r09 on, every
+level passes through an ECO stage after routing, and the figures are those of
+its output.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +101,13 @@ A run that decided something has a record of its own. The picture
      - 0
      - 11,618 (top), 178 (lane)
      - :doc:`r08_hold_margin`
+   * - r09
+     - both
+     - ECO, GDS, whole sign-off runs
+     - 44.3 (top), 87.1 (lane)
+     - 0
+     - 6.1 (top), 15.6 (lane)
+     - 0
+     - 0
+     - 11,558 (top, placed), 178 (lane)
+     - :doc:`r09_eco_signoff`
