@@ -734,6 +734,13 @@ module kolding_cal_tb;
     endcase
   endfunction
 
+  // End a run that cannot go on, rather than wait for the watchdog
+  task automatic abandon_run(input string reason);
+    $display("%0t: run abandoned, %s", $realtime, reason);
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
   // Offer a command until it is accepted
   task automatic send(input logic [31:0] word, input int timeout = 20000);
     int waited;
@@ -748,7 +755,7 @@ module kolding_cal_tb;
       waited++;
       if (waited > timeout) begin
         fail($sformatf("command %h not accepted within %0d cycles", word, timeout));
-        break;
+        abandon_run("the command port accepts no command");
       end
       @(posedge core_clk);
     end
@@ -766,7 +773,7 @@ module kolding_cal_tb;
       waited++;
       if (waited > timeout) begin
         fail($sformatf("no response within %0d cycles", timeout));
-        return;
+        abandon_run("the command port gives no response");
       end
       @(posedge core_clk);
     end
