@@ -63,10 +63,16 @@ yet. It was run again with ``--record``, which wrote the row:
 
 The top's whole run (``signoff run signoff/kolding_cal.toml --record``) was
 started after the lane partition's passing run, on the same GDS, and had not
-finished when this record was written. It had passed ``lock`` and was in its
-function checks (bench, gate simulation, mutants). Its verdict, and with it
-the ``levels`` check against the lane partition's PASS, is therefore open and
-not recorded here.
+finished when this record was written. The checks that had ended all passed:
+
+.. code-block:: text
+
+   PASS  lock, design, grid, bench (15 of 15), coverage, crossings, macros (19 of 19)
+   PASS  equiv, parasitics, electrical (13 of 13), slack (39 of 39), corners, lvs
+
+Still running at that time were the gate simulation, mutants, DRC, power,
+drop, ``levels`` and ``record``. The top's verdict is therefore open and not
+recorded here.
 
 Project scripts
 ---------------
