@@ -124,6 +124,34 @@ A lane partition holds 789 cells, 296 of them registers. At 5 taps each
 differentiator output has two coefficients, and channel 3 needs the samples of
 the next cycle only, so the latency is the same as at 7 and 9 taps.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f5f0a85``, the last change to ``rtl/``. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit message. The outline was fixed with it,
+and the floorplan script now holds it as a constant and only reports the die
+that the netlist would ask for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Bounding box
+     - 205.74 um by 205.74 um
+   * - Notch, northeast corner
+     - 102.87 um by 102.87 um, from (102.87, 102.87) to (205.74, 205.74)
+   * - Die, the L polygon
+     - 31,746.7 um2
+   * - Core L, 1.08 um inside the die
+     - 30,863 um2
+   * - Utilization of the L (cells with scan flip-flops and macros)
+     - 51.8% at the floorplan, 53.2% placed (run ``r07``)
+
+The sign-off's placement figures count the core as its bounding box, so its
+``utilisation_pct`` reads lower than the utilization of the L.
+
 .. include:: plan/lanes.rst
 
 .. include:: plan/correction.rst

@@ -55,8 +55,16 @@ set needed [expr {($scan_area + $macro_area) / 0.52}]
 
 # Size the die so that the core L, the box less a notch of half its side, holds that area
 # Solving (D - 2m)^2 - (D/2)^2 = A for the die side D; D snaps up to two rows, so the notch stays on the row grid.
-set die [expr {(4 * $margin + sqrt(4 * $margin * $margin + 3 * $needed)) / 1.5}]
-set die [expr {ceil($die / (2 * $row_height)) * 2 * $row_height}]
+set sized_die [expr {(4 * $margin + sqrt(4 * $margin * $margin + 3 * $needed)) / 1.5}]
+set sized_die [expr {ceil($sized_die / (2 * $row_height)) * 2 * $row_height}]
+puts [format "outline: the netlist asks for a die of %.2f um" $sized_die]
+
+# Hold the outline that was frozen with the RTL
+# The die no longer follows the netlist, so a larger netlist raises the utilization instead.
+set die 205.74
+if {$sized_die > $die} {
+  puts [format "outline: the netlist would need %.2f um, above the frozen %.2f um" $sized_die $die]
+}
 set notch [expr {$die / 2}]
 set core_side [expr {$die - 2 * $margin}]
 set core_area [expr {$core_side * $core_side - $notch * $notch}]
