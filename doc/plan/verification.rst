@@ -63,7 +63,9 @@ lane clocks run at twice that period):
 
 ``+seed=N`` changes the bench's own random sequence, which draws the lane
 phases, the reset instants and the coefficient sets. A watchdog ends a run
-that has not finished after 300 us of simulated time.
+that has not finished after 300 us of simulated time. A run also ends at once
+with ``BENCH FAIL`` when a command is not accepted, or not answered, within
+20,000 cycles, because nothing after it can be checked.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -76,11 +78,15 @@ Checks in every run
      - Check
    * - Gating by the core reset
      - ``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are 0 one
-       picosecond after ``core_rst_n`` falls and at every edge while it is 0
+       picosecond after ``core_rst_n`` falls and at every edge while it is 0.
+       In test mode the synchronizer's asynchronous output stays high, so
+       they must be 0 from the second edge of the reset
    * - Command port after a core reset
      - ``cfg_in_ready`` is 0 at the first three edges that sample
-       ``core_rst_n`` high and 1 at the fourth. ``cfg_out_data`` is 0 from
-       the second edge of the reset until the first command is accepted
+       ``core_rst_n`` high and 1 at the fourth, or in test mode 0 at the
+       first and 1 at the second, since the pin then resets the domain
+       directly. ``cfg_out_data`` is 0 from the second edge of the reset
+       until the first command is accepted
    * - One command at a time
      - ``cfg_in_ready`` is 0 from acceptance until the response is taken, no
        response appears without a command, and every response carries the
@@ -146,7 +152,22 @@ Runs
        first (lanes 2 and 3). The sample of the second edge's entry is the
        first one kept, so the lanes must align on that frame in the first
        case and must not in the second.
-     - LM1, LM5
+
+       Last, ``test_mode`` rises with every reset released, and the resets
+       are repeated in test mode, where each reset pin drives its domain
+       through the synchronizer's bypass. The output must stay valid as test
+       mode starts. Each lane reset alone, held for 164 core cycles, must
+       end alignment, because the cleared write pointer empties the lane
+       while ``lane_in_reset`` stays 0. The bound is the 64th core edge
+       after the pin falls: up to 2 ns to the next lane edge, 3 cycles
+       through the synchronizer, at most 15 reads of old entries in 30
+       cycles, and about 15 cycles of pipeline. After the release the lanes
+       must align again, with the lane's underflow and the alignment retry
+       as the only flags, and the live coefficients must not change. A core
+       reset with a response waiting and a command held must then accept the
+       command at the second edge after the release and return the reset
+       value.
+     - LM1, LM5, test-mode reset bypass
    * - ``config``
      - Every command with random back-pressure: step shifts, state, freeze,
        a change to the active slot, both status words, all 28 live
@@ -188,12 +209,19 @@ Runs
        ``tolK.hex``, and every block must equal ``trajectoryK.hex`` bit for
        bit, since the capture instants follow from the release. In the high
        run a lane reset of 20 to 60 core cycles follows, and three blocks
-       later the accumulators must still lie within twice the tolerance. In
-       the low run the lanes then send samples of -8 to 7 LSB. The first
-       block captured from them must report low power, and the one block then
-       applied must leave the polynomial coefficients as they were and move
-       each skew by the mean return alone.
-     - OP1, OP2, OP5, minimum power
+       later the accumulators must still lie within twice the tolerance.
+       Then, while frozen, the host writes gain 1.05 (``0x4333``) and skew
+       ``0x0600`` to all four channels, one frozen block passes, and one
+       block is applied. The four gains must then sum to 4.0 within 5 LSB of
+       the accumulator, and the four skews to 0 within 4 LSB. The mean
+       return's rounding (``rhaz`` of the sum by 2) gives up to 2 LSB of
+       each. The four rounded steps, whose exact values sum to 0, give up to
+       3 LSB for the gains, where ``Q_i`` is also truncated, and 2 for the
+       skews. In the low run the lanes then send samples of -8 to 7 LSB. The
+       first block captured from them must report low power, and the one
+       block then applied must leave the polynomial coefficients as they
+       were and move each skew by the mean return alone.
+     - OP1, OP2, OP5, RV1 (low run), RV4 (high run), minimum power
 
 Project simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -228,13 +256,43 @@ Each project simulation was seen to fail on a limit set too tight:
 With ``+late_percent=0`` the restart simulation gives a spread of 0, so the
 model's late resolution is what moves the count.
 
+The bench's checks of the test-mode resets and of the mean return were seen
+to fail on a broken design. The first two rows clip a mean return in a
+scratch copy of ``step_normalizer``, and the last two repeat the sign-off
+command's mutants with the ``.cmd`` file of their run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - First failure
+   * - gain mean return limited to 4,096 LSB either way
+     - ``convergence +level=high``
+     - ``mean return: the four gains sum to 4.0 + 822272 LSB after one
+       block, more than 5``, with all 16 blocks still equal to the model
+   * - skew mean return limited to at most 4,096 LSB
+     - ``convergence +level=high``
+     - ``mean return: the four skews sum to 1556480 LSB after one block,
+       more than 4 from 0``
+   * - lane 0's reset select blind to ``lane_rst_n`` in test mode (lane
+       partition mutants 0 and 11)
+     - ``resets``
+     - ``test mode: out_valid 1 in 100 of 100 cycles from the 65th edge of
+       a lane 0 reset``
+   * - the core reset select held at 0 in test mode (top mutant 14)
+     - ``resets``
+     - ``out_data is 51f272e57a7e6982 while out_valid is 0`` as test mode
+       starts, and the run ends when the command port accepts no command
+
 Results
 ~~~~~~~
 
 The figures below come from ``make bench``, ``make bench-sim``, ``make
-latency`` and ``make restart`` on a clean export of commit 1c49df8, in which
+latency`` and ``make restart`` on a clean export of commit 51a7d90, in which
 the design is built with 5 differentiator taps. Durations are the run times of
-the built bench, without the build (about 30 s in Verilator).
+the built bench, without the build (about 2 minutes in Verilator), on a
+loaded machine. The eight runs take 5.0 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -244,36 +302,37 @@ the built bench, without the build (about 30 s in Verilator).
      - Four-state simulator
      - Result
    * - ``workload``
-     - 0.32 s
-     - 0.58 s
+     - 0.31 s
+     - 0.55 s
      - pass, ``samples_per_cycle`` 4.000, 1,022 case words equal
    * - ``restarts``
-     - 0.22 s
-     - 0.53 s
+     - 0.19 s
+     - 0.35 s
      - pass, latency 22 to 23 cycles
    * - ``resets``
-     - 0.31 s
-     - 0.61 s
-     - pass
+     - 0.50 s
+     - 0.35 s
+     - pass, in ``func`` and in test mode
    * - ``config``
-     - 0.10 s
-     - 0.37 s
+     - 0.06 s
+     - 0.29 s
      - pass, 510 ``frozen_random`` words equal
    * - ``swaps``
-     - 0.34 s
-     - 0.53 s
+     - 0.59 s
+     - 0.43 s
      - pass
    * - ``skew``
-     - 0.33 s
-     - 0.53 s
+     - 0.36 s
+     - 0.40 s
      - pass, underflow after 4.08 ns of drift, overflow after 3.12 ns
    * - ``convergence`` high
-     - 1.15 s
-     - 0.70 s
-     - pass, all 16 blocks equal to the model
+     - 1.63 s
+     - 0.51 s
+     - pass, all 16 blocks equal to the model, gain and skew sums 0 LSB
+       from 4.0 and 0 after the mean return
    * - ``convergence`` low
-     - 1.37 s
-     - 0.63 s
+     - 1.32 s
+     - 0.56 s
      - pass, all 16 blocks equal to the model, quiet block at power 23
    * - latency probe
      -
@@ -284,14 +343,43 @@ the built bench, without the build (about 30 s in Verilator).
      -
      - pass with seeds 1 to 4, latency 22 to 23 cycles in each
 
-The sign-off command's bench, coverage and mutant checks, run on an export of
-commit 21c35c3 with the eight plusargs entries above, passed. Coverage
-reached 99.4% of the lines and 98.0% of the branches. All 30 mutants of the
-first draw and 19 of the 20 control mutants were caught. The survivor changes
-the condition under which the estimator writes its error memory
-(``busy && t >= 12`` held at 1). Every run, including the bit-exact
-comparison of all 16 blocks, passed with it, so its early writes appear to be
-overwritten before they are read. This was not proved.
+The sign-off command's coverage check, run on an export of commit 21c35c3,
+reached 99.4% of the lines and 98.0% of the branches. It was not run again
+after the test-mode resets were added.
+
+The sign-off command's mutant check was run on commit 51a7d90 for both
+levels, one level at a time (``signoff run signoff/kolding_cal.toml --only
+mutants`` and the same for ``signoff/lane_receiver.toml``). The lane
+partition's check runs the top-level bench with the mutants in ``u_lane0``.
+With no mutant, every run passed in both checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First draw
+     - Control draw
+     - Replaced
+     - Survivors
+     - Time
+   * - ``kolding_cal``
+     - 30 of 30 caught
+     - 19 of 20 caught
+     - one proved equivalent, one set aside (96)
+     - 99
+     - 364 s
+   * - ``lane_receiver``
+     - 29 of 30 caught
+     - 18 of 20 caught
+     - one proved equivalent
+     - 26, 94, 101
+     - 90 s
+
+Both pass the bars of 26 of 30 and 14 of 20. The test-mode part of the
+``resets`` run catches top mutant 14 and lane mutants 0 and 11, which break
+the test-mode path of a reset synchronizer and survived before it was added.
+The survivors are listed below with the reason why no port of the top shows
+them.
 
 The sign-off command's gate-level check, run on an export of commit 8b77eea
 with the synthesized netlist of the same time, passed all eight runs on that
@@ -320,5 +408,61 @@ What the bench does not check
 * No run sends a block whose samples are all 0, so the estimator's rules for
   a zero power (``Q_i = 0``) and a zero amplitude width are not reached, nor
   is the negative saturation of a step.
-* The bench runs in ``func`` mode only. ``test_mode`` and ``scan_en`` stay
-  at 0.
+* ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
+  and ``test_mode`` is 1 only in the last part of the ``resets`` run.
+* In test mode the ports are not gated until the first edge of a core reset,
+  because the synchronizer's asynchronous output stays high. By reasoning, a
+  command offered at that edge while ``cfg_in_ready`` is 1 completes the
+  handshake and is lost in the reset. The bench offers no command there, so
+  this was not simulated.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The reasoning in each row shows why the survivor changes no port of the top.
+None of them was proved by a formal tool. The three of the lane partition
+change the partition's own ports only for inputs that the deskew never
+produces, and no bench drives the partition alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why no port of the top shows it
+   * - top 99
+     - ``busy && t >= 12`` held at 1 in the error memory's write enable
+       (``rtl/estimator.sv``, line 249)
+     - The enable also rises at ``t`` = 0, 4 and 8 of every block, and in
+       every cycle while no block runs with ``t`` at 0 (after a reset or a
+       swap). The address is ``255 - ((t - 12) >> 2)`` modulo 256, so these
+       writes go to words 2, 1 and 0. Pass 1 writes those words again at
+       ``t`` = 1,024 to 1,032, and pass 2 first reads the memory at
+       ``t`` = 1,088. No extra write falls in pass 2, where ``t`` is above
+       1,032, so no read address is replaced either.
+   * - lane 26
+     - ``read_valid`` and ``underflow`` not cleared by the core reset
+       (``rtl/lane_receiver.sv``, line 218)
+     - The core reset clears hold and read at its first edge, so either flag
+       can be 1 only in the cycle after that edge. In ``func`` the
+       synchronized reset lasts at least two edges, so the deskew is still in
+       reset when it samples them. In test mode a reset of one edge leaves
+       the state machine in flush with ``aligned`` at 0, so neither flag
+       makes a valid word or a status bit.
+   * - lane 94
+     - ``release_load`` reduced to ``align_release`` (``rtl/lane_receiver.sv``,
+       line 177)
+     - ``align_release`` is 1 only at the second edge after the state machine
+       saw all four ``lane_hold`` at 1, and a lane leaves hold only at a
+       release, a flush or a core reset, which clears ``align_release`` at the
+       same edge. So the lane holds whenever ``align_release`` is 1 without a
+       flush. With a flush, the mutant only loads ``read_entry``, and the
+       next ``read_valid`` comes with a new load.
+   * - lane 101
+     - read pointer reset to 8 instead of 0, with its Gray copy still 0
+       (``rtl/lane_receiver.sv``, line 184)
+     - The deskew leaves every core reset in flush, which loads the read
+       pointer at the first edge after the reset. Until then the pointer
+       does not step, and the head entry's address uses only bits 2 to 0,
+       which the mutant leaves at 0.
