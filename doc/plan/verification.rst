@@ -411,10 +411,12 @@ What the bench does not check
 * ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
   and ``test_mode`` is 1 only in the last part of the ``resets`` run.
 * In test mode the ports are not gated until the first edge of a core reset,
-  because the synchronizer's asynchronous output stays high. By reasoning, a
-  command offered at that edge while ``cfg_in_ready`` is 1 completes the
-  handshake and is lost in the reset. The bench offers no command there, so
-  this was not simulated.
+  because the synchronizer's asynchronous output stays high. A probe, a
+  scratch copy of the ``resets`` run without the waiting response, saw
+  ``cfg_in_valid`` and ``cfg_in_ready`` both 1 at that edge, so the command
+  completes the handshake while the domain is in reset and is lost without a
+  response. The committed run keeps a response waiting across that edge and
+  does not check this case.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
