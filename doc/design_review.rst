@@ -235,5 +235,7 @@ as it stood, and the specification now settles it.
      - serious
      - Each block returns the mean gain to 1.0 and the mean skew to 0, and
        steps are rounded half away from zero.
-     - ``make unit-estimator`` (the model's ``estimator_block`` case) (loaded accumulators with a
-       common part) and the ``convergence`` runs
+     - ``convergence +level=high`` (a common gain of 1.05 and a common skew
+       written by the host must return to 1.0 and 0 after one applied
+       block), and ``make unit-estimator`` (the model's ``estimator_block``
+       case, with loaded accumulators that carry a common part)
