@@ -285,6 +285,76 @@ command's mutants with the ``.cmd`` file of their run:
      - ``out_data is 51f272e57a7e6982 while out_valid is 0`` as test mode
        starts, and the run ends when the command port accepts no command
 
+Lane partition testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top never drives a lane partition's core-side inputs outside the deskew's
+own sequence, so ``tb/lane_receiver_tb.sv`` tests ``lane_receiver`` alone. It
+runs ``core_clk`` at the core period and ``lane_clk`` at twice that period,
+with the lane edges 0.4 core periods after the core edges. It launches one
+entry per lane edge at 0.5 ns after the edge, with a stamp in the earlier
+sample and a random later sample, and drives the core-side inputs 0.1 ns
+after the core edges, as registers of the top would. ``test_mode`` and
+``scan_en`` stay at 0.
+
+The bench keeps its own model of the partition, built from the lane states,
+the overtake rule, the resets and the wrappers of the plan, with ideal
+two-flop synchronizers. Between core edges it compares ``lane_hold``,
+``read_valid``, ``underflow``, ``overflow``, ``lane_in_reset`` and both scan
+outputs with the model, and ``read_entry`` whenever the model knows its
+value. The sequence below runs once for each seed, and the seed draws the
+wait before each release and the lengths of the traffic between the steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it drives
+   * - Search from reset
+     - Fills every buffer entry with a marker entry, resets both sides, and
+       then sends entries whose first marker is the tenth. No flush is
+       given, so the lane must search from read pointer 0 and hold on that
+       marker, never on an old entry
+   * - Releases while reading
+     - A release pulse at a read edge and one between read edges must change
+       nothing
+   * - Core resets
+     - Four core resets of one or two edges, at a read edge or the edge
+       after it, with the lane writing. ``read_valid`` and ``underflow`` must
+       be 0 from the first reset edge until the next load, and the lane must
+       then search from read pointer 0
+   * - Releases outside hold
+     - Release pulses in search must not load or validate an entry, and a
+       release with a flush at the same edge must leave ``read_entry`` as
+       it was
+   * - Underflow
+     - A lane reset while the lane reads, until the read pointer meets the
+       cleared write pointer and ``underflow`` pulses, then a core reset at
+       the next read edge
+   * - Overtake
+     - A lane held on its marker with ``aligned`` at 1 until ``overflow``
+       rises, ``aligned`` at 0 until it clears, and 80 cycles of reads with
+       ``aligned`` at 1 and no flag
+
+The run ends with ``BENCH FAIL`` if it reached no underflow, no overflow or
+fewer than 50 loads. The partition's sign-off file runs it as an extra bench
+with ``+seed=1`` and ``+seed=2``, so it counts in the partition's coverage and
+mutant checks but not in its bench check. To run it alone, build
+``lane_receiver_tb`` in Verilator from ``rtl/lane_receiver.sv``,
+``rtl/sync_cell.sv``, ``rtl/reset_sync.sv``, the kit-cell models of
+``rtl/models`` and the bench, and give ``+seed=N +period_ns=1``.
+
+Two readings of the plan are the bench's own. After a core reset without a
+flush the lane has no hold and no read, and the bench takes it to be in
+search, the only one of the four states left. A lane reset while the lane
+reads leaves the old entries between the read pointer and the cleared write
+pointer shown as written, so the bench expects them to be loaded before the
+first underflow, as in the test-mode part of the ``resets`` run. The plan does
+not say whether the read register keeps its value at a core reset edge, and
+the design loads it if a read was due at that edge, so the bench does not
+check ``read_entry`` from a core reset until the next load.
+
 Results
 ~~~~~~~
 
@@ -381,6 +451,47 @@ the test-mode path of a reset synchronizer and survived before it was added.
 The survivors are listed below with the reason why no port of the top shows
 them.
 
+The partition's mutant and coverage checks were run again on commit 1581874,
+with the partition's own bench added (``signoff run
+signoff/lane_receiver.toml --only lock,design,bench,mutants,coverage -j 4``).
+Every run passed with no mutant on. The draw is the same as before, and the
+three former survivors fail the partition bench at its first mismatch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First mismatch in the partition bench
+   * - 26
+     - ``read_valid is 1, expected 0`` after the first edge of a core reset
+       at a read edge, and ``underflow is 1, expected 0`` at the empty read
+   * - 94
+     - ``read_valid is 1, expected 0`` after a release pulse between two
+       read edges
+   * - 101
+     - ``lane_hold is 1, expected 0`` when the search from the reset pointer
+       reaches an old marker entry
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - mutants, first draw
+     - 30 of 30 caught, one other proved equivalent
+     - 163 s
+   * - mutants, control draw
+     - 20 of 20 caught
+     -
+   * - coverage
+     - 73 of 73 lines and 23 of 23 branches
+     - 128 s
+
+By the top-level bench alone, which is what binds at a release, the figures
+stay at 29 of 30 and 18 of 20. Each partition bench run takes about 0.7 us
+of simulated time and well under a second.
+
 The sign-off command's gate-level check, run on an export of commit 8b77eea
 with the synthesized netlist of the same time, passed all eight runs on that
 netlist from three random starts and from all ones, in about 70 s of
@@ -421,10 +532,12 @@ What the bench does not check
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The reasoning in each row shows why the survivor changes no port of the top.
+The reasoning in each row shows why the mutant changes no port of the top.
 None of them was proved by a formal tool. The three of the lane partition
 change the partition's own ports only for inputs that the deskew never
-produces, and no bench drives the partition alone.
+produces. They survive the top-level bench, but the partition's own bench
+catches all three (``lane_receiver_tb``, run of commit 1581874 below), so
+only top mutant 99 is still a survivor.
 
 .. list-table::
    :header-rows: 1
