@@ -111,3 +111,13 @@ its output.
      - 0
      - 11,558 (top, placed), 178 (lane)
      - :doc:`r09_eco_signoff`
+   * - r10
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - 52.5
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 11,444
+     - :doc:`r10_top_signoff`
