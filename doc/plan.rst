@@ -144,6 +144,8 @@ that the netlist would ask for.
      - 102.87 um by 102.87 um, from (102.87, 102.87) to (205.74, 205.74)
    * - Die, the L polygon
      - 31,746.7 um2
+   * - Die area that the sign-off reports (``die_area_um2``, the bounding box)
+     - 42,329 um2 (run ``r10``)
    * - Core L, 1.08 um inside the die
      - 30,863 um2
    * - Utilization of the L (cells with scan flip-flops and macros)
