@@ -17,7 +17,9 @@ Every check of the top passed except ``record``. At ``bf5d496`` the file of
 recorded figures held the lane partition's rows only. The top's rows were
 written by run r10 on the working build and committed in ``f1f8b9b`` while this
 run was going. ``lock`` reads as not applicable in a clone that has no locked
-copy beside it.
+copy beside it. The figures of both levels equal those of runs r09 and r10
+to the last digit (top setup 0.052492 ns, hold 0.006153 ns, 67.413 mW), so the
+build repeats exactly from the committed files.
 
 Every project script passed on the clean build:
 
