@@ -131,3 +131,13 @@ its output.
      - 0
      - 11,444 (top), 178 (lane)
      - :doc:`r11_clean_signoff`
+   * - r12
+     - both
+     - make signoff from a clean checkout, SIGNOFF PASS at both levels
+     - 52.5 (top), 87.1 (lane)
+     - 0
+     - 6.2 (top), 15.6 (lane)
+     - 0
+     - 0
+     - 11,444 (top), 178 (lane)
+     - :doc:`r12_signed_off`
