@@ -5,7 +5,7 @@ r12: make signoff from a clean checkout, both levels pass
 holds the top's recorded figures of run r10 and the lane partition's own
 bench. It rebuilt both levels from the RTL to GDS through their ECO stages,
 wrote the hand-off views, ran both sign-off runs and every project script, and
-ended with ``signoff: PASS`` after about 70 minutes on a machine that was also
+ended with ``signoff: PASS`` after about 30 minutes on a machine that was also
 running CI.
 
 .. code-block:: text
