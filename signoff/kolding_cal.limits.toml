@@ -90,3 +90,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# outline frozen with the RTL: a 205.74 um box less a 102.87 um notch,
+# counted as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 42329
