@@ -28,14 +28,23 @@ SS_LIBS := $(foreach vt,LVT RVT,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SRAM_LIBS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(LIB_DIR)/$(m).lib)
+
+# Scale the SRAMs' typical views to each corner
+# The kit gives the SRAMs a typical view only. The script scales it by the kit's own cells
+# between corners, and synthesis reads the slow view.
+SRAMS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+export SRAM_VIEW_DIR := $(abspath $(BUILD)/views/sram)
+SRAM_VIEWS := $(foreach m,$(SRAMS),$(foreach corner,ss tt ff,$(SRAM_VIEW_DIR)/$(m)_$(corner).lib))
+SRAM_LIBS := $(foreach m,$(SRAMS),$(SRAM_VIEW_DIR)/$(m)_ss.lib)
+SRAM_KIT_FILES := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib) \
+  $(wildcard $(foreach corner,TT SS FF,$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(corner)_nldm_*.lib $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_*.lib.gz))
 
 # Map flip-flops to DFFHQNx1 only, because its scan twin SDFHx1 replaces it after the floorplan
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all synth floorplan power place cts route eco gds lane views handoff signoff picture ci-place clean FORCE
+.PHONY: all sram-views synth floorplan power place cts route eco gds lane views handoff signoff picture ci-place clean FORCE
 all: place
 
 # Stamp a stage's inputs by content
@@ -46,8 +55,19 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
+# Write the SRAM views of every corner
+$(SRAM_VIEW_DIR)/views.sum: FORCE
+	$(call stamp,scripts/sram_views.py $(SRAM_KIT_FILES),$(SRAMS))
+
+$(SRAM_VIEWS) &: $(SRAM_VIEW_DIR)/views.sum
+	python3 scripts/sram_views.py --kit $(LIB_DIR) --out $(SRAM_VIEW_DIR) $(addprefix --sram ,$(SRAMS)) \
+	  > $(SRAM_VIEW_DIR)/views.log 2>&1 || { cat $(SRAM_VIEW_DIR)/views.log; exit 1; }
+	@grep "^sram_views: PASS" $(SRAM_VIEW_DIR)/views.log
+
+sram-views: $(SRAM_VIEWS)
+
 # Synthesize the top with the lane partitions as black boxes
-$(TOP_DIR)/synth.sum: FORCE
+$(TOP_DIR)/synth.sum: $(SRAM_VIEWS) FORCE
 	$(call stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl views/$(LANE)_ss.lib $(SRAM_LIBS),$(DIFFERENTIATOR_TAPS) $(SS_LIBS) $(DONT_USE_CELLS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
@@ -120,7 +140,7 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 PYTHON ?= $(PYTHON_EXE)
 
-$(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib,$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
+$(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib $(SRAM_VIEWS),$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
 # Write the lane views, one session for each corner
@@ -208,4 +228,4 @@ gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow $(HANDOFF_DIR)
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(SRAM_VIEW_DIR)

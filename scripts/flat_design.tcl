@@ -39,7 +39,12 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
-  read_liberty $platform/lib/NLDM/$sram.lib
+  set sram_view $::env(SRAM_VIEW_DIR)/${sram}_[string tolower $corner].lib
+  if {![file exists $sram_view]} {
+    puts "flat_design: FAIL missing $sram_view (make sram-views writes it)"
+    exit 1
+  }
+  read_liberty $sram_view
 }
 
 # Link the top with the partition's own netlist

@@ -59,18 +59,22 @@ name = "out_*"
 modes = ["shift"]
 output_ns = [0.0, 0.45]
 
-# SRAM macros, with the project's own models
+# SRAM macros, with the project's own models and the corner views that make scales from
+# the kit's typical one
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+lib = { slow = "build/views/sram/fakeram_256x64_ss.lib", typical = "build/views/sram/fakeram_256x64_tt.lib", fast = "build/views/sram/fakeram_256x64_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
+lib = { slow = "build/views/sram/fakeram7_256x32_ss.lib", typical = "build/views/sram/fakeram7_256x32_tt.lib", fast = "build/views/sram/fakeram7_256x32_ff.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+lib = { slow = "build/views/sram/fakeram7_128x64_ss.lib", typical = "build/views/sram/fakeram7_128x64_tt.lib", fast = "build/views/sram/fakeram7_128x64_ff.lib" }
 
 # hardened lane partition, placed four times
 [[macro]]

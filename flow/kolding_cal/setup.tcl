@@ -4,7 +4,8 @@ set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(P
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/kolding_cal.shift.sdc
 
 # Name the views of the SRAMs and the lane partition
-# The SRAMs have a typical view only, which serves every corner.
+# Each corner reads its own SRAM view, which make scales from the kit's typical one into
+# SRAM_VIEW_DIR. The slow and fast views must differ in name, so that both can be loaded.
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   lappend macro_lefs $platform/lef/$sram.lef
 }
@@ -12,7 +13,7 @@ lappend macro_lefs $::env(PROJECT_DIR)/views/lane_receiver.lef
 proc macro_libs_of {corner} {
   set libs {}
   foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
-    lappend libs $::lib_dir/$sram.lib
+    lappend libs $::env(SRAM_VIEW_DIR)/${sram}_[string tolower $corner].lib
   }
   lappend libs $::env(PROJECT_DIR)/views/lane_receiver_[string tolower $corner].lib
   return $libs
