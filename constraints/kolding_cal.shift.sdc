@@ -23,7 +23,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macros have a typical view only, so they take 10% each way.
+# Keep 10% each way on the SRAM macros. Their slow and fast views are scaled from the kit's
+# typical view, not characterized, so they count as typical-only views.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_128x64}]
 

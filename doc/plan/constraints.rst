@@ -64,8 +64,78 @@ budgets then follow the tree, because they are set with ``at_mean_arrival``
 from the sign-off helper, which names the register nearest the mean clock
 arrival as the reference pin once the tree exists.
 
-Every file derates cells and nets by 5% each way. The SRAM macros have only a
-typical view, so they take 10% each way.
+Every file derates cells and nets by 5% each way. The SRAM macros take 10% each
+way instead, because their corner views are scaled from a typical view (see
+below) and the specification asks 10% of a macro with a typical view only.
+
+SRAM timing views
+~~~~~~~~~~~~~~~~~
+
+The kit gives ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram7_128x64`` a
+typical Liberty view only, while the kit's own cells slow down by about half
+from TT to SS. ``scripts/sram_views.py`` therefore writes a view of each SRAM
+for SS, TT and FF into ``build/views/sram/`` (``make sram-views``, which runs
+before the top's synthesis). Each table of the typical
+view is multiplied by a factor read at run time from the kit's RVT cells at TT
+and at the corner:
+
+- clock-to-output delay by the ratio of ``DFFHQNx1_ASAP7_75t_R`` from ``CLK``
+  to ``QN``, at each clock slew and load of the SRAM's table,
+- output transition by the ratio of ``BUFx4_ASAP7_75t_R``, at each load of the
+  table and the table's sharpest clock slew, because the SRAM's output driver
+  sees an internal edge,
+- setup and hold by the ratio of the flop's setup-plus-hold window, averaged
+  over its tables, because the flop's setup and hold times alone cross zero
+  and give no usable ratio,
+- ``min_period`` by the largest clock-to-output factor.
+
+A setup or hold requirement is never scaled below its typical value. At FF the
+window ratio is below 1, and a shorter hold requirement there would make the
+FF hold check easier than even the typical view allows. Clock-to-output
+delay and transition do scale down at FF, which is the pessimistic direction
+for hold. Capacitances and power stay as in the typical view. Each view takes
+the corner's library name (``fakeram_256x64_ss``), voltage, temperature and
+operating conditions from the kit's cell library of that corner, so the slow
+and fast views can be loaded side by side.
+
+The factors below were printed by
+``python3 scripts/sram_views.py --kit $FLOW_HOME/platforms/asap7/lib/NLDM --out build/views/sram``
+at commit bab35c3. They are the same for all three SRAMs, whose tables share
+their indices. Each view also lists its own factors in its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - SS (0.63 V, 100 C)
+     - FF (0.77 V, 0 C)
+   * - clock-to-output, rise
+     - 1.462 to 1.581
+     - 0.677 to 0.712
+   * - clock-to-output, fall
+     - 1.469 to 1.523
+     - 0.697 to 0.713
+   * - output transition, rise
+     - 1.556, 1.604
+     - 0.714, 0.690
+   * - output transition, fall
+     - 1.554, 1.470
+     - 0.719, 0.740
+   * - setup and hold, rise
+     - 1.473
+     - 0.743, applied as 1.000
+   * - setup and hold, fall
+     - 1.431
+     - 0.840, applied as 1.000
+   * - ``min_period``
+     - 1.581
+     - 1.000
+
+The SRAMs' clock-to-output delay of 218 ps thus becomes 319 ps to 345 ps at SS
+and 148 ps to 155 ps at FF, before the 10% derate, and their setup and hold
+requirement of 50 ps becomes 72 ps to 74 ps at SS. The views are estimates, so
+every slack on a path that starts or ends at an SRAM is an estimate too. The
+10% derate stays for that reason.
 
 Modes
 ~~~~~
