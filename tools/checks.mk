@@ -48,7 +48,7 @@ $(CHECK_LANE_OUT)/$(LANE).spef: $(CHECK_LANE_OUT)/parasitics.sum
 	LEVEL_DB=$(CHECK_LANE_DB) OUT_DIR=$(CHECK_LANE_OUT) $(CHECK_LAYOUT) scripts/flat_parasitics.tcl \
 	  > $(CHECK_LANE_OUT)/parasitics.log 2>&1 || { tail -20 $(CHECK_LANE_OUT)/parasitics.log; rm -f $@; exit 1; }
 
-check-parasitics: $(CHECK_TOP_OUT)/$(TOP).spef $(CHECK_LANE_OUT)/$(LANE).spef
+check-parasitics: $(CHECK_TOP_OUT)/$(TOP).spef $(CHECK_LANE_OUT)/$(LANE).spef $(SRAM_VIEWS)
 
 # Clock skew and insertion, flat, at each corner
 check-clocks: check-parasitics

@@ -28,7 +28,7 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,\
 # folder, so each step runs in the resolved build folder with its inputs one level down.
 define equiv_proof
 .PHONY: $(1)
-$(1):
+$(1): $$(SRAM_LIBS)
 	@for file in $(3) $(4); do test -f $$$$file || { echo "$(1): no netlist $$$$file"; exit 1; }; done
 	@echo "$(1): reference of $(2) from the RTL"
 	@folder=$$$$(realpath $(BUILD))/sdc/$(1); rm -rf $$$$folder && mkdir -p $$$$folder/rtl/in $$$$folder/place/in && \
