@@ -19,6 +19,8 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := constraints/$(TOP).func.sdc
 LANE_SDC := constraints/$(LANE).func.sdc
 LANE_VIEWS := views/$(LANE).lef views/$(LANE)_ss.lib views/$(LANE)_tt.lib views/$(LANE)_ff.lib
+LANE_VIEW_DIR := $(LANE_DIR)/views
+BUILT_LANE_VIEWS := $(addprefix $(LANE_VIEW_DIR)/,$(notdir $(LANE_VIEWS)))
 
 # Synthesize from standard cells at the slow corner, LVT and RVT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -44,7 +46,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all sram-views synth floorplan power place cts route eco gds lane views handoff signoff picture ci-place clean FORCE
+.PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE
 all: place
 
 # Stamp a stage's inputs by content
@@ -143,15 +145,21 @@ PYTHON ?= $(PYTHON_EXE)
 $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib $(SRAM_VIEWS),$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
-# Write the lane views, one session for each corner
-views/$(LANE).lef views/$(LANE)_ss.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
-	CORNER=SS $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
-views/$(LANE)_tt.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
-	CORNER=TT $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
-views/$(LANE)_ff.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
-	CORNER=FF $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+# Write the lane views into the build folder, one session for each corner
+# The top reads the committed copies in views/, and the sign-off holds them to these.
+$(LANE_VIEW_DIR)/$(LANE).lef $(LANE_VIEW_DIR)/$(LANE)_ss.lib &: $(LANE_DIR)/final.odb flow/common/views.tcl
+	CORNER=SS VIEW_DIR=$(abspath $(LANE_VIEW_DIR)) $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+$(LANE_VIEW_DIR)/$(LANE)_tt.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
+	CORNER=TT VIEW_DIR=$(abspath $(LANE_VIEW_DIR)) $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
+$(LANE_VIEW_DIR)/$(LANE)_ff.lib: $(LANE_DIR)/final.odb flow/common/views.tcl
+	CORNER=FF VIEW_DIR=$(abspath $(LANE_VIEW_DIR)) $(call run_stage,$(LANE),$(LANE_DIR),$(LANE_SDC),views)
 
-views: $(LANE_VIEWS)
+views: $(BUILT_LANE_VIEWS)
+
+# Copy the built lane views over the committed ones, ready for a commit
+update-views: $(BUILT_LANE_VIEWS)
+	cp $(BUILT_LANE_VIEWS) views/
+	@git status --short $(LANE_VIEWS)
 
 # Write the hand-off views of one level from its ECO output, one session for each corner
 HANDOFF_DIR := $(BUILD)/handoff
@@ -184,9 +192,10 @@ handoff: $(HANDOFF_FILES)
 	@echo "handoff: every view of $(LANE) and $(TOP) is in $(HANDOFF_DIR)"
 
 # Sign off every level from a clean build
-# The lane partition is built and written as views first, since the top reads them. The sign-off
-# runs go one at a time, because each takes most of the machine's memory. The project's checks
-# read the ECO output of each level.
+# The lane partition is built and its views written first, so that both levels' sign-off runs can
+# hold the committed views, which the top reads, to the rebuilt ones. The sign-off runs go one at
+# a time, because each takes most of the machine's memory. The project's checks read the ECO
+# output of each level.
 SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan
 signoff:
 	$(MAKE) clean

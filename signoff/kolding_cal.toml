@@ -83,6 +83,15 @@ lef = "views/lane_receiver.lef"
 gds = "build/lane_receiver/final.gds"
 lib = { slow = "views/lane_receiver_ss.lib", typical = "views/lane_receiver_tt.lib", fast = "views/lane_receiver_ff.lib" }
 
+# committed lane views, which this level reads, against the ones just written by make views
+[[rebuilt]]
+committed = "views/lane_receiver.lef"
+built = "build/lane_receiver/views/lane_receiver.lef"
+
+[[rebuilt]]
+committed = "views/lane_receiver_*.lib"
+built = "build/lane_receiver/views/lane_receiver_*.lib"
+
 # reset inputs
 [[crossing]]
 scheme = "reset"

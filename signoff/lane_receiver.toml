@@ -176,3 +176,12 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 top = "lane_receiver_tb"
 files = ["tb/lane_receiver_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# committed views, which the top reads, against the ones just written by make views
+[[rebuilt]]
+committed = "views/lane_receiver.lef"
+built = "build/lane_receiver/views/lane_receiver.lef"
+
+[[rebuilt]]
+committed = "views/lane_receiver_*.lib"
+built = "build/lane_receiver/views/lane_receiver_*.lib"
