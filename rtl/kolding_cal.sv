@@ -42,6 +42,7 @@ module kolding_cal #(
 
   // Core reset synchronizer
   logic core_rst_sync_n;
+  logic core_rst_stage_n;
   logic core_rst_async_n;
 
   reset_sync u_core_reset (
@@ -49,7 +50,17 @@ module kolding_cal #(
     .rst_n_in    (core_rst_n),
     .test_mode   (test_mode),
     .rst_n_out   (core_rst_sync_n),
-    .rst_n_async (core_rst_async_n)
+    .rst_n_async (core_rst_stage_n)
+  );
+
+  // Port gate enable
+  // In test mode the synchronizer's clear is held off, so its asynchronous output
+  // stays high through a reset. The pin gates the ports there instead.
+  reset_select u_port_reset_select (
+    .synchronized_n (core_rst_stage_n),
+    .direct_n       (core_rst_n),
+    .test_mode      (test_mode),
+    .rst_n          (core_rst_async_n)
   );
 
   // Lane partitions
