@@ -576,11 +576,18 @@ Because the block handles one command at a time, two commands never meet.
 Resets at the ports
 -------------------
 
-``cfg_in_ready`` and ``cfg_out_valid`` are gated by the asynchronously
-asserted output of the core reset synchronizer, so both fall in the cycle in
-which ``core_rst_n`` falls, without waiting for a clock edge. A command word
-offered while ``cfg_in_ready`` is 0 is not accepted. ``out_valid`` is gated in
-the same way.
+No port accepts a transfer while the logic behind it is in reset, and this
+holds in functional mode and in test mode alike. ``cfg_in_ready``,
+``cfg_out_valid`` and ``out_valid`` fall as soon as ``core_rst_n`` falls,
+without waiting for a clock edge, and stay 0 while the core is in reset. A
+command word offered while ``cfg_in_ready`` is 0 is not accepted, so a command
+offered at the first edge of a core reset is refused at the port and is never
+lost inside the block.
+
+The three ports are gated by an asynchronously asserted core reset. In
+functional mode it is the output of the core reset synchronizer. In test mode
+(``test_mode`` = 1) the synchronizer's clear is held off so that scan controls
+the domain, and the gates take ``core_rst_n`` itself.
 
 A core reset alone returns every register of this document to its reset value,
 invalidates every saved set, returns the accumulators and taps to their reset
@@ -592,8 +599,10 @@ starts again by itself after the reset. The lanes keep writing their buffers.
 
 After ``core_rst_n`` rises, ``cfg_in_ready`` rises in the cycle in which every
 unit behind the command port is out of reset, which is the cycle after the
-third rising edge of ``core_clk`` that samples ``core_rst_n`` high. A command
-offered in that first cycle is accepted.
+third rising edge of ``core_clk`` that samples ``core_rst_n`` high. In test
+mode the pin resets the domain directly, and ``cfg_in_ready`` rises in the
+cycle after the first such edge. A command offered in that first cycle is
+accepted.
 
 A lane reset alone has no effect on ``cfg_in``, ``cfg_out`` or any register of
 this document. The status word shows the lane in reset and the loss of

@@ -13,8 +13,13 @@ two units reach that behaviour.
 
 Both units run on ``core_clk`` with the synchronized core reset, applied
 synchronously. ``cfg_in_ready`` and ``cfg_out_valid`` leave the handler
-through ``output_gate``, whose enable is the asynchronously asserted output of
-the core reset synchronizer.
+through ``output_gate``, whose enable is the asynchronously asserted core reset
+``core_rst_async_n``. The top forms it in ``reset_select`` from two kit cells
+(an inverter and an AO22). In functional mode it passes the synchronizer's
+asynchronously cleared output. In test mode the synchronizer's clear is held
+off, so it passes ``core_rst_n`` instead, and the command port is closed at
+the first edge of a core reset in both modes. The kit cells keep the pin out
+of the functional cone once case analysis holds ``test_mode`` at 0.
 
 Packet handler
 ~~~~~~~~~~~~~~
