@@ -102,6 +102,7 @@ module kolding_cal_tb;
   bit          owed_seen;
   bit          response_since_reset;
   int          edges_in_reset;
+  int          reset_edge_offers;
   bit          timing_checks;
   bit          frozen;
   int          active_slot;
@@ -553,6 +554,7 @@ module kolding_cal_tb;
     owed_seen = 1'b0;
     response_since_reset = 1'b0;
     edges_in_reset = 0;
+    reset_edge_offers = 0;
     timing_checks = 1'b0;
     frozen = 1'b0;
     active_slot = 0;
@@ -592,6 +594,13 @@ module kolding_cal_tb;
       if ((!test_mode || edges_in_reset > 0) && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
         fail($sformatf("in core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        cfg_in_ready, cfg_out_valid, out_valid));
+
+      // No command may be taken in reset, from the first edge on and in both modes
+      if (edges_in_reset == 0 && cfg_in_valid === 1'b1)
+        reset_edge_offers++;
+      if (cfg_in_valid === 1'b1 && cfg_in_ready === 1'b1)
+        fail($sformatf("command %h taken at edge %0d of a core reset%s, where it is lost",
+                       cfg_in_data, edges_in_reset + 1, test_mode ? " in test mode" : ""));
       edges_out_of_reset = 0;
       edges_in_reset++;
       if (edges_in_reset >= 2 && cfg_out_data !== 32'd0)
@@ -1253,50 +1262,10 @@ module kolding_cal_tb;
     for (int index = 0; index < COEFFICIENTS; index++)
       defaults[index] = (index % 7 == 1) ? 16384 : 0;
 
-    // Core reset alone, at random phases, with a command held and a response waiting
+    // Core reset alone, at random phases, with a command held and in two of them a response waiting
     for (int round = 0; round < 4; round++) begin
-      int runs;
-      int accepted;
-      logic [31:0] response;
-
       cycles(random_range(200, 900));
-      if (round % 2 == 1) begin
-        // Leave a response waiting under back-pressure
-        back_pressure = 1'b1;
-        force_ready_low();
-        send(coef_command(OP_READ_COEF, 1));
-      end
-      next_drive_point();
-      cfg_in_data = coef_command(OP_READ_COEF, 7 * round + 1);
-      delay_next = 3;
-      cfg_in_valid = 1'b1;
-      #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
-      core_rst_n = 1'b0;
-      reference_defaults();
-      for (int k = 1; k <= half_taps; k++)
-        ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
-      cycles(random_range(2, 20));
-      release_ready();
-      back_pressure = 1'b0;
-      #(random_range(1, 999) * 1ps);
-      runs = runs_locked;
-      accepted = accepted_commands;
-      core_rst_n = 1'b1;
-
-      // The held command goes in the first cycle of ready
-      while (accepted_commands == accepted && edges_out_of_reset < 50)
-        @(posedge core_clk);
-      if (accept_reset_edge != 4)
-        fail($sformatf("command held over the core reset accepted at edge %0d after it, not 4", accept_reset_edge));
-      #(DRIVE_PS * 1ps);
-      cfg_in_valid = 1'b0;
-      receive(response);
-      if (response !== {OP_READ_COEF, 4'h0, 24'h400000})
-        fail($sformatf("read of gain %0d after the core reset answered %h", round, response));
-      set_freeze(1'b1);
-      wait_locked(runs, 600, $sformatf("core reset %0d", round));
-      expect_steady_output(1000, $sformatf("after core reset %0d", round));
-      expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after core reset %0d", round));
+      core_reset_with_command(round, round % 2 == 1, $sformatf("core reset %0d", round));
     end
 
     // Each lane reset alone
@@ -1402,42 +1371,69 @@ module kolding_cal_tb;
     end
     expect_live_set(values, "test mode, after the lane resets");
 
-    // Core reset with a response waiting and a command held, accepted at the second edge after it
+    // Core resets with a command held, accepted at the second edge after the release
     cycles(random_range(200, 600));
-    back_pressure = 1'b1;
-    force_ready_low();
-    send(coef_command(OP_READ_COEF, 8));
+    core_reset_with_command(2, 1'b0, "test mode, core reset 0");
+    cycles(random_range(200, 600));
+    core_reset_with_command(1, 1'b1, "test mode, core reset 1");
+  endtask
+
+  // Core reset alone with a read of one channel's gain offered from before the reset's first edge
+  // The command must wait for the first cycle of ready after the release, and a response left
+  // waiting under back-pressure must be dropped.
+  task automatic core_reset_with_command(input int channel, input bit response_waiting, input string what);
+    logic [31:0] response;
+    int runs;
+    int accepted;
+    int offers;
+
+    // Leave a response waiting under back-pressure
+    if (response_waiting) begin
+      back_pressure = 1'b1;
+      force_ready_low();
+      send(coef_command(OP_READ_COEF, 7 * channel));
+    end
+
+    // Offer the command, then assert the reset before the next edge
     next_drive_point();
-    cfg_in_data = coef_command(OP_READ_COEF, 15);
+    cfg_in_data = coef_command(OP_READ_COEF, 7 * channel + 1);
     delay_next = 3;
     cfg_in_valid = 1'b1;
     #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
+    offers = reset_edge_offers;
     core_rst_n = 1'b0;
     reference_defaults();
     for (int k = 1; k <= half_taps; k++)
       ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
     cycles(random_range(2, 20));
+    if (reset_edge_offers == offers)
+      fail($sformatf("%s: no command offered at the first edge of the reset", what));
     release_ready();
     back_pressure = 1'b0;
     #(random_range(1, 999) * 1ps);
     runs = runs_locked;
     accepted = accepted_commands;
     core_rst_n = 1'b1;
+
+    // Take the held command in the first cycle of ready
     while (accepted_commands == accepted && edges_out_of_reset < 50)
       @(posedge core_clk);
     if (accept_reset_edge != ready_edge())
-      fail($sformatf("test mode: command held over the core reset accepted at edge %0d after it, not %0d",
-                     accept_reset_edge, ready_edge()));
+      fail($sformatf("%s: command held over the reset accepted at edge %0d after it, not %0d",
+                     what, accept_reset_edge, ready_edge()));
     #(DRIVE_PS * 1ps);
     cfg_in_valid = 1'b0;
     receive(response);
     if (response !== {OP_READ_COEF, 4'h0, 24'h400000})
-      fail($sformatf("test mode: read of gain 2 after the core reset answered %h", response));
+      fail($sformatf("%s: read of gain %0d after the reset answered %h", what, channel, response));
+    $display("%0t: %s, command offered from the first reset edge accepted at edge %0d after the release",
+             $realtime, what, accept_reset_edge);
+
+    // Align again
     set_freeze(1'b1);
-    wait_locked(runs, 600, "test mode, core reset");
-    expect_steady_output(300, "test mode, after the core reset");
-    expect_flags(1'b1, 4'h0, 1'b1, "test mode, after the core reset");
-    $display("%0t: test mode, core reset passed", $realtime);
+    wait_locked(runs, 600, what);
+    expect_steady_output(test_mode ? 300 : 1000, $sformatf("after %s", what));
+    expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after %s", what));
   endtask
 
   task automatic force_ready_low();
