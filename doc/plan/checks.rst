@@ -165,8 +165,8 @@ port (the lane reset in ``shift``) is timed, so it is not counted. Ports are
 left to the sign-off command. The script then reports the worst slack and the
 total negative slack of setup and hold for one mode and corner. It writes the ten worst paths
 of each to ``build/checks/reports/``. When the worst path passes an SRAM, the
-check notes that its slack is an estimate, because the SRAMs have a typical
-view only. Setup is judged at FF too, as the sign-off command does.
+check notes that its slack is an estimate, because the SRAMs' corner views are
+scaled from a typical one. Setup is judged at FF too, as the sign-off command does.
 
 SLVT share
 ~~~~~~~~~~
