@@ -191,6 +191,29 @@ handoff: $(HANDOFF_FILES)
 	done; done
 	@echo "handoff: every view of $(LANE) and $(TOP) is in $(HANDOFF_DIR)"
 
+# Read the hand-off views back as an integrator would
+# The netlist of each corner is read before the abstract and timing model, because the model's
+# wrapper takes its clock arrivals from it. Every run goes on after a failure.
+READBACK_DIR ?= $(HANDOFF_DIR)/readback
+READBACK_LEVELS ?= $(LANE) $(TOP)
+READBACK_CORNERS ?= SS TT FF
+.PHONY: handoff-readback
+handoff-readback:
+	@mkdir -p $(READBACK_DIR)
+	@status=0; for level in $(READBACK_LEVELS); do \
+	  for corner in $(READBACK_CORNERS); do for run in netlist:func netlist:shift model:func; do \
+	    view=$${run%:*}; mode=$${run#*:}; log=$(READBACK_DIR)/$${level}_$${view}_$${mode}_$$corner.log; \
+	    echo "handoff-readback: $$view views of $$level, $$mode at $$corner"; \
+	    LEVEL=$$level VIEW=$$view MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(READBACK_DIR) \
+	      $(LAYOUT) scripts/handoff_readback.tcl > $$log 2>&1; result=$$?; \
+	    grep -E '^(FIGURE|handoff_readback: (PASS|FAIL|MISS|NOTE))' $$log | grep -v 'typical view stands in'; \
+	    [ $$result -eq 0 ] && grep -q '^handoff_readback: PASS' $$log || status=1; \
+	  done; done; \
+	  echo "handoff-readback: GDS of $$level"; \
+	  $(PYTHON) scripts/handoff_gds.py --level $$level --handoff $(HANDOFF_DIR) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff-readback: PASS"; else echo "handoff-readback: FAIL"; fi; exit $$status
+
 # Sign off every level from a clean build
 # The lane partition is built and its views written first, so that both levels' sign-off runs can
 # hold the committed views, which the top reads, to the rebuilt ones. The sign-off runs go one at
