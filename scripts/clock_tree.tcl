@@ -48,13 +48,16 @@ foreach clock $clocks {
     }
     incr leaves
     lassign [rise_arrivals $pin $clock] min max
+    set sram [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
     if {$min < $early} {
       set early $min
       set early_pin [get_full_name $pin]
+      set early_sram $sram
     }
     if {$max > $late} {
       set late $max
       set late_pin [get_full_name $pin]
+      set late_sram $sram
     }
   }
   if {$leaves == 0} {
@@ -63,6 +66,8 @@ foreach clock $clocks {
   }
   set skew [expr {$late - $early}]
   puts [format "clock_tree: %s %d leaves, earliest %.1f ps at %s, latest %.1f ps at %s" $clock $leaves $early $early_pin $late $late_pin]
+  puts [format "CLOCK_TREE %s %s %d %.1f %s %d %.1f %s %d %.1f" $tag $clock $leaves $early $early_pin $early_sram \
+    $late $late_pin $late_sram $skew]
   puts [format "FIGURE clock_skew_ps_%s_%s %.1f" $clock $tag $skew]
   puts [format "FIGURE clock_insertion_ps_%s_%s %.1f" $clock $tag $late]
   if {$skew > $skew_limit} {

@@ -72,6 +72,31 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded > $report_dir/flat_${check}_$tag.rpt
 }
 
+# List the worst paths of each check for the measurement report
+# Each path group gives its own worst paths, so five from every group are
+# gathered and sorted to find the five worst of the design.
+proc clock_name {clock} {
+  if {$clock eq ""} {
+    return none
+  }
+  return [get_name $clock]
+}
+foreach {check side} {setup max hold min} {
+  set ranked {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5] {
+    lappend ranked [list [get_property $path slack] $path]
+  }
+  set rank 0
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+    lassign $entry slack path
+    incr rank
+    puts [format "FLAT_PATH %s %s %s %d %.1f %s %s %s %s %d" $mode [string tolower $corner] $check $rank $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]] \
+      [through_sram $path]]
+  }
+}
+
 # Give the verdict
 if {$parasitics_estimated} {
   puts "flat_timing: NOTE parasitics are estimated in part, so these figures are estimates"

@@ -76,14 +76,25 @@ foreach instance $lane_instances {
       set capture_clock_arrivals [edge_arrivals $capture_pin $capture_clock]
       set delay [expr {[tcl::mathfunc::max {*}[dict get $data late]] - $launch_late}]
       lappend delays $delay
+      set bit_relative {early {} late {}}
       foreach side {early late} {
         set capture_arrival [tcl::mathfunc::max {*}[dict get $capture_clock_arrivals $side]]
         foreach value [dict get $data $side] {
           dict lappend relative $side [expr {$value - $capture_arrival}]
+          dict lappend bit_relative $side [expr {$value - $capture_arrival}]
         }
       }
       puts [format "gray_buses: lane %s %s %s -> %s, delay %.1f ps" \
         $lane $bus [get_full_name $launch] [get_full_name $capture] $delay]
+
+      # Give the bit's row for the measurement report
+      if {![regexp {stage1\[([0-9]+)\]} [get_full_name $capture] -> bit]} {
+        puts "gray_buses: FAIL no bit index in [get_full_name $capture]"
+        exit 1
+      }
+      puts [format "GRAY_BIT %s %s %s %s %s %s %s %s %.1f %.1f %.1f" $tag $lane $bus $bit \
+        [get_full_name $launch] $launch_clock [get_full_name $capture] $capture_clock $delay \
+        [tcl::mathfunc::max {*}[dict get $bit_relative late]] [tcl::mathfunc::min {*}[dict get $bit_relative early]]]
     }
 
     # Spread the bits within each side of the analysis
@@ -98,6 +109,7 @@ foreach instance $lane_instances {
     incr buses
     puts [format "FIGURE gray_spread_ps_lane%s_%s_%s %.1f" $lane $bus $tag $spread]
     puts [format "FIGURE gray_delay_ps_lane%s_%s_%s %.1f" $lane $bus $tag $delay]
+    puts [format "GRAY_BUS %s %s %s %.1f %.1f" $tag $lane $bus $spread $delay]
     set worst_spread [expr {max($worst_spread, $spread)}]
     set worst_delay [expr {max($worst_delay, $delay)}]
     if {$spread > $spread_limit} {
