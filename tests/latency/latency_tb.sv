@@ -115,6 +115,119 @@ module latency_tb;
   assign probe_entry[2] = dut.u_lane2.read_entry;
   assign probe_entry[3] = dut.u_lane3.read_entry;
 
+  // Stage registers along the path, each with the valid bit of the sample it holds
+  localparam int STAGES = 10;
+
+  logic [31:0] stage_value [STAGES][4];
+  logic        stage_valid [STAGES];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : stage_gen
+    assign stage_value[2][lane] = 32'(dut.u_deskew.deskew_sample[12 * lane +: 12]);
+    assign stage_value[3][lane] = 32'(dut.u_correction.u_offset_gain.g_channel[lane].shifted);
+    assign stage_value[4][lane] = 32'(dut.u_correction.u_offset_gain.y[16 * lane +: 16]);
+    assign stage_value[5][lane] = 32'(dut.u_correction.y_history[1][16 * lane +: 16]);
+    assign stage_value[6][lane] = 32'(dut.u_correction.y_history[5][16 * lane +: 16]);
+    assign stage_value[7][lane] = 32'(dut.u_correction.g_channel[lane].aligned[1]);
+    assign stage_value[8][lane] = 32'(dut.u_correction.corrected[16 * lane +: 16]);
+    assign stage_value[9][lane] = 32'(out_data[16 * lane +: 16]);
+  end
+
+  assign stage_valid[0] = 1'b0;
+  assign stage_valid[1] = 1'b0;
+  assign stage_valid[2] = dut.u_deskew.deskew_valid;
+  assign stage_valid[3] = dut.u_correction.u_offset_gain.offset_valid;
+  assign stage_valid[4] = dut.u_correction.u_offset_gain.y_valid;
+  assign stage_valid[5] = dut.u_correction.valid_delay[1];
+  assign stage_valid[6] = dut.u_correction.valid_delay[5];
+  assign stage_valid[7] = dut.u_correction.valid_delay[6];
+  assign stage_valid[8] = dut.u_correction.valid_delay[6 + dut.u_correction.LOOKAHEAD];
+  assign stage_valid[9] = out_valid;
+
+  function automatic string stage_register(input int stage);
+    case (stage)
+      0: return "u_laneN.read_entry";
+      1: return "u_deskew.transport_entry";
+      2: return "u_deskew.deskew_sample";
+      3: return "u_correction.u_offset_gain.g_channel[N].shifted";
+      4: return "u_correction.u_offset_gain.y";
+      5: return "u_correction.y_history[1]";
+      6: return "u_correction.y_history[5]";
+      7: return "u_correction.g_channel[N].aligned[1]";
+      8: return "u_correction.corrected";
+      default: return "out_data";
+    endcase
+  endfunction
+
+  // Value that a stage holds for a sample, with the coefficients at their reset values
+  function automatic logic [31:0] stage_expected(input int stage, input logic [11:0] sample);
+    logic signed [15:0] scaled;
+
+    scaled = signed'({sample, 4'h0});
+    case (stage)
+      0, 1, 2: return 32'(sample);
+      3: return 32'(17'(scaled));
+      7: return 32'(23'((23'(scaled) <<< 4) + 23'sd8));
+      default: return {16'h0000, scaled};
+    endcase
+  endfunction
+
+  function automatic longint stage_key(input int stage, input int lane, input logic [31:0] value);
+    return (longint'(stage) << 40) | (longint'(lane) << 32) | longint'(value);
+  endfunction
+
+  // Last edge at which each stage was loaded with each value, and the spread of every stage's edge
+  longint stage_edge [longint];
+  int stage_lowest [STAGES][4][2];
+  int stage_highest [STAGES][4][2];
+  int stage_count [4][2];
+
+  initial begin
+    for (int stage = 0; stage < STAGES; stage++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int later = 0; later < 2; later++) begin
+          stage_lowest[stage][lane][later] = 1000;
+          stage_highest[stage][lane][later] = -1;
+        end
+    for (int lane = 0; lane < 4; lane++)
+      for (int later = 0; later < 2; later++)
+        stage_count[lane][later] = 0;
+  end
+
+  // Follow each lane's sample through the stages to its output word
+  task automatic trace_stages(input logic [95:0] entries, input bit later, input longint load);
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [11:0] sample;
+      int previous;
+
+      sample = later ? entries[24 * lane + 12 +: 12] : entries[24 * lane +: 12];
+      previous = -1;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        longint key;
+        int edge_offset;
+
+        key = stage_key(stage, lane, stage_expected(stage, sample));
+        if (!stage_edge.exists(key)) begin
+          errors++;
+          $display("FAIL %0t: lane %0d sample %h never reached %s", $realtime, lane, sample, stage_register(stage));
+          return;
+        end
+        edge_offset = int'(stage_edge[key] - load);
+        if (stage == 0 ? edge_offset != 0 : edge_offset <= previous || edge_offset > 40) begin
+          errors++;
+          $display("FAIL %0t: lane %0d sample %h reached %s at edge %0d, after edge %0d at the stage before",
+                   $realtime, lane, sample, stage_register(stage), edge_offset, previous);
+          return;
+        end
+        previous = edge_offset;
+        if (edge_offset < stage_lowest[stage][lane][later])
+          stage_lowest[stage][lane][later] = edge_offset;
+        if (edge_offset > stage_highest[stage][lane][later])
+          stage_highest[stage][lane][later] = edge_offset;
+      end
+      stage_count[lane][later]++;
+    end
+  endtask
+
   longint edge_count;
   longint load_edge [$];
   logic [95:0] load_entry [$];
@@ -136,6 +249,22 @@ module latency_tb;
   // Pair each read register load with the output words of its two samples
   always @(posedge core_clk) begin
     edge_count++;
+
+    // Note the edge at which every stage took its value
+    for (int lane = 0; lane < 4; lane++) begin
+      if (probe_valid[lane] === 1'b1) begin
+        stage_edge[stage_key(0, lane, 32'(probe_entry[lane][11:0]))] = edge_count - 1;
+        stage_edge[stage_key(0, lane, 32'(probe_entry[lane][23:12]))] = edge_count - 1;
+      end
+      if (dut.u_deskew.transport_valid[lane] === 1'b1) begin
+        stage_edge[stage_key(1, lane, 32'(dut.u_deskew.transport_entry[24 * lane +: 12]))] = edge_count - 1;
+        stage_edge[stage_key(1, lane, 32'(dut.u_deskew.transport_entry[24 * lane + 12 +: 12]))] = edge_count - 1;
+      end
+      for (int stage = 2; stage < STAGES; stage++)
+        if (stage_valid[stage] === 1'b1)
+          stage_edge[stage_key(stage, lane, stage_value[stage][lane])] = edge_count - 1;
+    end
+
     if (core_rst_n === 1'b0) begin
       load_edge.delete();
       load_entry.delete();
@@ -162,6 +291,7 @@ module latency_tb;
           $display("FAIL %0t: output word %h without a read register load", $realtime, out_data);
         end else begin
           latency = int'(edge_count - 1 - load_edge[0]);
+          trace_stages(load_entry[0], pending_later == 1, load_edge[0]);
           if (out_data !== samples(load_entry[0], pending_later == 1)) begin
             errors++;
             $display("FAIL %0t: output word %h does not carry the %s samples of entry %h", $realtime, out_data,
@@ -238,6 +368,22 @@ module latency_tb;
     end
 
     $display("FIGURE read_to_output_cycles %0d", worst_later);
+
+    // Give every lane's stages for the measurement report
+    for (int lane = 0; lane < 4; lane++)
+      for (int later = 0; later < 2; later++) begin
+        string sample_name;
+
+        sample_name = later ? "later" : "earlier";
+        if (stage_count[lane][later] == 0) begin
+          errors++;
+          $display("FAIL: no %s sample of lane %0d was traced", sample_name, lane);
+        end
+        for (int stage = 0; stage < STAGES; stage++)
+          $display("LATENCY_STAGE %0d %s %0d %s %0d %0d %0d", lane, sample_name, stage,
+                   stage_register(stage), stage_lowest[stage][lane][later], stage_highest[stage][lane][later],
+                   stage_count[lane][later]);
+      end
     if (measured == 0)
       errors++;
     if (worst_later > limit) begin
