@@ -143,3 +143,29 @@ checks:
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; exit $$status
+
+# Measurement reports in doc/measurements, from the checks and the simulations
+# Every measurement runs even when its check misses, because the report shows the miss. The
+# logs are removed first, so that a run that breaks off leaves no old log for the generator.
+REPORT_RUN ?=
+REPORT_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+REPORT_OUT ?= doc/measurements
+MEASURE = tclsh scripts/measurements.tcl
+.PHONY: reports
+reports:
+	@test -n "$(REPORT_RUN)" || { echo "reports: FAIL give the run that built the databases, as REPORT_RUN=NAME"; exit 1; }
+	@mkdir -p $(REPORT_OUT)
+	@rm -f $(CHECK_DIR)/gray_*.log $(CHECK_DIR)/clocks_*.log $(CHECK_DIR)/flat_*.log \
+	  $(SIM_DIR)/latency/run.log $(SIM_DIR)/restarts.log $(SIM_DIR)/restart/seed*.log
+	-@$(MAKE) --no-print-directory -k check-gray check-clocks check-flat CHECK_CORNERS="SS FF" CHECK_MODES="func shift"
+	-@$(MAKE) --no-print-directory latency
+	-@$(MAKE) --no-print-directory restart
+	-@$(MAKE) --no-print-directory bench RUN=restarts
+	@echo "reports: writing $(REPORT_OUT) for run $(REPORT_RUN) at $(REPORT_COMMIT)"
+	$(MEASURE) gray $(REPORT_OUT)/gray_buses.rst "$(REPORT_RUN)" "$(REPORT_COMMIT)" $(CHECK_DIR)/gray_SS.log $(CHECK_DIR)/gray_FF.log
+	$(MEASURE) clocks $(REPORT_OUT)/clocks.rst "$(REPORT_RUN)" "$(REPORT_COMMIT)" $(CHECK_DIR)/clocks_SS.log $(CHECK_DIR)/clocks_FF.log
+	$(MEASURE) paths $(REPORT_OUT)/paths.rst "$(REPORT_RUN)" "$(REPORT_COMMIT)" \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,$(CHECK_DIR)/flat_$(mode)_$(corner).log))
+	$(MEASURE) latency $(REPORT_OUT)/latency.rst "$(REPORT_RUN)" "$(REPORT_COMMIT)" $(SIM_DIR)/latency/run.log \
+	  $(SIM_DIR)/restarts.log $(foreach seed,$(RESTART_SEEDS),$(SIM_DIR)/restart/seed$(seed).log)
+	@echo "reports: PASS"
