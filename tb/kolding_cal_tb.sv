@@ -566,9 +566,7 @@ module kolding_cal_tb;
     return test_mode ? 2 : 4;
   endfunction
 
-  // Check the gated outputs as soon as the core reset is asserted
-  // In test mode the synchronizer's asynchronous output stays high, so the outputs fall only
-  // at the first edge of the reset.
+  // Check the gated outputs as soon as the core reset is asserted, in both modes
   always @(negedge core_rst_n) begin
     reset_applied = 1'b1;
     frozen = 1'b0;
@@ -576,24 +574,19 @@ module kolding_cal_tb;
     slot_valid = '0;
     response_since_reset = 1'b0;
     check_from_edge = edge_count + 1;
-
-    // Skip one more word in test mode, which is still valid at the reset's first edge but loses
-    // its look-ahead samples to the reset
-    if (test_mode)
-      check_from_edge = edge_count + 2;
     #1ps;
-    if (!test_mode && core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
-      fail($sformatf("core reset asserted but cfg_in_ready %b cfg_out_valid %b out_valid %b",
-                     cfg_in_ready, cfg_out_valid, out_valid));
+    if (core_rst_n === 1'b0 && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("core reset asserted%s but cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                     test_mode ? " in test mode" : "", cfg_in_ready, cfg_out_valid, out_valid));
   end
 
   always @(posedge core_clk) begin
     if (!reset_applied) begin
       edges_out_of_reset = 0;
     end else if (core_rst_n !== 1'b1) begin
-      if ((!test_mode || edges_in_reset > 0) && (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0))
-        fail($sformatf("in core reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
-                       cfg_in_ready, cfg_out_valid, out_valid));
+      if (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("at edge %0d of a core reset%s: cfg_in_ready %b cfg_out_valid %b out_valid %b",
+                       edges_in_reset + 1, test_mode ? " in test mode" : "", cfg_in_ready, cfg_out_valid, out_valid));
 
       // No command may be taken in reset, from the first edge on and in both modes
       if (edges_in_reset == 0 && cfg_in_valid === 1'b1)

@@ -78,9 +78,9 @@ Checks in every run
      - Check
    * - Gating by the core reset
      - ``cfg_in_ready``, ``cfg_out_valid`` and ``out_valid`` are 0 one
-       picosecond after ``core_rst_n`` falls and at every edge while it is 0.
-       In test mode the synchronizer's asynchronous output stays high, so
-       they must be 0 from the second edge of the reset
+       picosecond after ``core_rst_n`` falls and at every edge while it is
+       0, in both modes. A command offered at such an edge, the first one
+       included, must not be taken
    * - Command port after a core reset
      - ``cfg_in_ready`` is 0 at the first three edges that sample
        ``core_rst_n`` high and 1 at the fourth, or in test mode 0 at the
@@ -139,11 +139,14 @@ Runs
    * - ``resets``
      - Four core resets alone, at random phases, after 200 to 900 cycles of
        traffic, with a command held on ``cfg_in`` and, in two of them, a
-       response held by back-pressure. No transfer may complete in reset, the
-       held command must be accepted at the fourth edge after the release and
-       return the reset value, and the lanes must align again and stay
-       aligned for 1,000 cycles without a status flag. Then each lane reset
-       alone: ``out_valid`` must be 0 after the 15th core edge, the status
+       response held by back-pressure. The command is offered from before
+       the reset falls, so it stands at the first edge that samples the
+       reset low. No transfer may complete in reset, the run fails if no
+       command stood at that edge, the held command must be accepted at the
+       fourth edge after the release and return the reset value, and the
+       lanes must align again and stay aligned for 1,000 cycles without a
+       status flag. Then each lane reset alone: ``out_valid`` must be 0
+       after the 15th core edge, the status
        must show the lane in reset and no alignment, and the live
        coefficients and the state must not change. The other lanes are then
        moved to 0.1 ns to 1.5 ns after the reset lane, and the reset is
@@ -163,10 +166,13 @@ Runs
        through the synchronizer, at most 15 reads of old entries in 30
        cycles, and about 15 cycles of pipeline. After the release the lanes
        must align again, with the lane's underflow and the alignment retry
-       as the only flags, and the live coefficients must not change. A core
-       reset with a response waiting and a command held must then accept the
-       command at the second edge after the release and return the reset
-       value.
+       as the only flags, and the live coefficients must not change. Two
+       core resets follow, the first with no response waiting, so that
+       ``cfg_in_ready`` would be 1 at the reset's first edge if the port
+       were not gated, and the second with a response waiting. In both the
+       held command stands at the first edge, must not be taken in reset,
+       and must be accepted at the second edge after the release and return
+       the reset value.
      - LM1, LM5, test-mode reset bypass
    * - ``config``
      - Every command with random back-pressure: step shifts, state, freeze,
@@ -258,8 +264,10 @@ model's late resolution is what moves the count.
 
 The bench's checks of the test-mode resets and of the mean return were seen
 to fail on a broken design. The first two rows clip a mean return in a
-scratch copy of ``step_normalizer``, and the last two repeat the sign-off
-command's mutants with the ``.cmd`` file of their run:
+scratch copy of ``step_normalizer``, the next two repeat the sign-off
+command's mutants with the ``.cmd`` file of their run, and the last runs the
+bench on the RTL of commit 703d058, whose port gates in test mode still took
+their enable from the synchronizer alone:
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +292,12 @@ command's mutants with the ``.cmd`` file of their run:
      - ``resets``
      - ``out_data is 51f272e57a7e6982 while out_valid is 0`` as test mode
        starts, and the run ends when the command port accepts no command
+   * - the ports not gated in test mode until the first edge of a core reset
+     - ``resets``
+     - ``core reset asserted in test mode but cfg_in_ready 1 cfg_out_valid 0
+       out_valid 1``, then ``command 700f0000 taken at edge 1 of a core
+       reset in test mode, where it is lost``, and a word checked at that
+       edge differs, 10 errors in all
 
 Lane partition testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +427,11 @@ loaded machine. The eight runs take 5.0 s together in Verilator.
      -
      - pass with seeds 1 to 4, latency 22 to 23 cycles in each
 
+With the command offered at the first edge of every core reset and the
+gating checked at that edge in both modes, all eight runs pass again in
+Verilator and in the four-state simulator on the RTL of commit 72627ac
+(``resets`` 0.68 s and 0.37 s). The other figures above are unchanged.
+
 The sign-off command's coverage check, run on an export of commit 21c35c3,
 reached 99.4% of the lines and 98.0% of the branches. It was not run again
 after the test-mode resets were added.
@@ -521,13 +540,6 @@ What the bench does not check
   is the negative saturation of a step.
 * ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
   and ``test_mode`` is 1 only in the last part of the ``resets`` run.
-* In test mode the ports are not gated until the first edge of a core reset,
-  because the synchronizer's asynchronous output stays high. A probe, a
-  scratch copy of the ``resets`` run without the waiting response, saw
-  ``cfg_in_valid`` and ``cfg_in_ready`` both 1 at that edge, so the command
-  completes the handshake while the domain is in reset and is lost without a
-  response. The committed run keeps a response waiting across that edge and
-  does not check this case.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
