@@ -164,7 +164,7 @@ update-views: $(BUILT_LANE_VIEWS)
 # Write the hand-off views of one level from its ECO output, one session for each corner
 HANDOFF_DIR := $(BUILD)/handoff
 define handoff_views
-$(HANDOFF_DIR)/$(1)/$(1)_$(4).lib: $(2)/final.odb flow/common/handoff.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_$(4).lib: $(2)/final.odb flow/common/handoff.tcl $(6)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) CORNER=$(5) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
 	$(LAYOUT) flow/common/handoff.tcl > $(HANDOFF_DIR)/$(1)/handoff_$(4).log 2>&1 || { tail -40 $(HANDOFF_DIR)/$(1)/handoff_$(4).log; exit 1; }
@@ -172,9 +172,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(4).lib: $(2)/final.odb flow/common/handoff.tcl
 endef
 
 define handoff_level
-$(call handoff_views,$(1),$(2),$(3),ss,SS)
-$(call handoff_views,$(1),$(2),$(3),tt,TT)
-$(call handoff_views,$(1),$(2),$(3),ff,FF)
+$(call handoff_views,$(1),$(2),$(3),ss,SS,$(4))
+$(call handoff_views,$(1),$(2),$(3),tt,TT,$(4))
+$(call handoff_views,$(1),$(2),$(3),ff,FF,$(4))
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -182,14 +182,23 @@ HANDOFF_FILES += $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).li
 endef
 
 $(eval $(call handoff_level,$(LANE),$(LANE_DIR),$(LANE_SDC)))
-$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SDC)))
+$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(TOP_SDC),$(SRAM_VIEWS) $(LANE_VIEWS)))
+
+# Copy the SRAM corner views into the hand-off set
+$(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
 handoff: $(HANDOFF_FILES)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
 	done; done
-	@echo "handoff: every view of $(LANE) and $(TOP) is in $(HANDOFF_DIR)"
+	@for sram in $(SRAMS); do for corner in ss tt ff; do \
+	  test -s $(HANDOFF_DIR)/sram/$${sram}_$$corner.lib || { echo "handoff: missing $(HANDOFF_DIR)/sram/$${sram}_$$corner.lib"; exit 1; }; \
+	done; done
+	@echo "handoff: every view of $(LANE), $(TOP) and the SRAMs is in $(HANDOFF_DIR)"
 
 # Read the hand-off views back as an integrator would
 # The netlist of each corner is read before the abstract and timing model, because the model's

@@ -158,6 +158,20 @@ if die is not None:
             if not (shapes & outside).is_empty():
                 misses.append(f"{kit_names[(info.layer, info.datatype)]} enters the area outside the die polygon")
 
+        # Check that the abstract leaves that area free too
+        blocked = db.Region()
+        shapes = obstruction.group(1) if obstruction else ""
+        for values in re.findall(r"RECT\s+([-\d.\s]+);", shapes):
+            left, bottom, right, top_edge = map(float, values.split())
+            blocked.insert(db.DBox(left, bottom, right, top_edge).to_itype(layout.dbu))
+        for values in re.findall(r"POLYGON\s+([-\d.\s]+);", shapes):
+            numbers = list(map(float, values.split()))
+            points = [db.DPoint(x, y) for x, y in zip(numbers[0::2], numbers[1::2])]
+            blocked.insert(db.DPolygon(points).to_itype(layout.dbu))
+        say(f"LEF obstructions cover {blocked.merged().area() * layout.dbu ** 2:.1f} um2")
+        if not (blocked & outside).is_empty():
+            misses.append("the LEF obstructs the area outside the die polygon")
+
 # Give the verdict
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
 if empty:
