@@ -289,7 +289,8 @@ proc clock_report {logs} {
         [literal $late_pin] [sram_figure $late $late_sram]]
     }
   }
-  append text "An arrival at the clock pin of an SRAM rests on the SRAM's typical view and is marked as an estimate.\n\n"
+  append text "An arrival at the clock pin of an SRAM is marked as an estimate, because the SRAMs'\
+    corner views are scaled from a typical one.\n\n"
   append text [table {Clock Corner "Earliest sink" "Arrival (ps)" "Latest sink" "Arrival (ps)"} $rows] \n
   puts "measurements: 5 clocks at SS and FF, $misses missed"
   return $text
@@ -314,8 +315,8 @@ proc path_report {logs} {
   set text [header "Critical paths"]
   append text "The paths are timed on the flat design, the top with all four copies of the lane\
     partition and the parasitics of both levels, with propagated clocks and the constraints' derates.\
-    Setup is listed at SS and hold at FF. A path through an SRAM is timed on the SRAM's typical\
-    view, so its slack is an estimate. [layout_sentence]\n\n"
+    Setup is listed at SS and hold at FF. The slack of a path through an SRAM is an estimate,\
+    because the SRAMs' corner views are scaled from a typical one. [layout_sentence]\n\n"
   set tables {
     func ss setup 5 "Setup in func at SS"
     func ff hold 5 "Hold in func at FF"
@@ -447,6 +448,7 @@ proc latency_report {latency_log bench_log late_logs} {
     set bench_verdict [lindex [required_line $log {^(BENCH PASS|BENCH FAIL)$} "bench verdict"] 0]
     set latencies {}
     set resets {}
+    set edges {}
     foreach row [tagged_rows $log "*: restart" {^[0-9]+: restart ([0-9]+) \((lane|core) reset, lane on core edge (-?[0-9]+), phases [0-9]+ [0-9]+ [0-9]+ [0-9]+ ps\): latency ([0-9]+)$}] {
       lassign $row restart reset edge latency
       if {[dict exists $latencies $restart]} {
@@ -454,6 +456,7 @@ proc latency_report {latency_log bench_log late_logs} {
       }
       dict set latencies $restart $latency
       dict set resets $restart $reset
+      dict set edges $restart [expr {$edge < 0 ? "none" : $edge}]
     }
     for {set restart 0} {$restart < 16} {incr restart} {
       if {![dict exists $latencies $restart]} {
@@ -469,7 +472,7 @@ proc latency_report {latency_log bench_log late_logs} {
     if {$high - $low != $spread} {
       fail "$log gives a spread of $spread, its restarts $low to $high"
     }
-    lappend runs [list $log $seed $latencies $resets $low $high $bench_verdict]
+    lappend runs [list $log $seed $latencies $resets $low $high $bench_verdict $edges]
   }
 
   append text "Restarts\n~~~~~~~~\n\n"
@@ -477,10 +480,11 @@ proc latency_report {latency_log bench_log late_logs} {
     random lane phases, and gives the pin-to-pin latency in core cycles from the first ``core_clk``\
     edge at or after the launch of the last lane's marker entry to ``out_valid``. The bench's own\
     ``restarts`` run uses the design's synchronizers. ``make restart`` repeats it with synchronizers\
-    that resolve a changing bit one cycle late at random, and with no lane on a core edge. The\
-    bench checks that the lanes align exactly in every run.\n\n"
+    that resolve a changing bit one cycle late at random, and with no lane on a core edge. In the\
+    bench's run, every fourth restart puts the rising edges of one lane's clock on ``core_clk``\
+    edges, and the table names that lane. The bench checks that the lanes align exactly in every run.\n\n"
   append text "The specification's limit is a spread of $restart_spread_limit core cycle over the 16 restarts of each run.\n\n"
-  set headers {Restart Reset}
+  set headers {Restart Reset "Lane on a core edge"}
   set first 1
   foreach run $runs {
     lassign $run log seed
@@ -489,7 +493,7 @@ proc latency_report {latency_log bench_log late_logs} {
   }
   set rows {}
   for {set restart 0} {$restart < 16} {incr restart} {
-    set row [list $restart [dict get [lindex $runs 0 3] $restart]]
+    set row [list $restart [dict get [lindex $runs 0 3] $restart] [dict get [lindex $runs 0 7] $restart]]
     foreach run $runs {
       if {[dict get [lindex $run 3] $restart] ne [lindex $row 1]} {
         fail "restart $restart resets another domain in [lindex $run 0]"
@@ -498,8 +502,8 @@ proc latency_report {latency_log bench_log late_logs} {
     }
     lappend rows $row
   }
-  set spread_row {Spread {}}
-  set verdict_row {Result {}}
+  set spread_row {Spread {} {}}
+  set verdict_row {Result {} {}}
   foreach run $runs {
     lassign $run log seed latencies resets low high bench_verdict
     lappend spread_row [expr {$high - $low}]
