@@ -2,59 +2,195 @@ Integration notes
 =================
 
 Kolding-CAL is delivered as one hard block for each receive converter. The
-receiver holds eight of them, each next to its converter on the west and its
-first down-converter on the east. This page gives what you need to place,
-connect, time and power the block. The ports and registers are specified in
-:doc:`interface`, and the design in :doc:`plan`.
+receiver holds eight of them, each with its converter on the west and its
+first down-converter on the east. The block contains four copies of the
+hardened lane partition (``lane_receiver``) and six SRAM macros. This page
+gives what you need to place, connect, time, power and test the block. The
+ports and registers are specified in :doc:`interface`, and the design in
+:doc:`plan`.
 
 Views
 -----
 
-``make handoff`` writes the views of both levels under ``build/handoff/``.
+``make handoff`` writes the views of both levels from the ECO output of the
+routed layout into ``build/handoff/``: the top in ``kolding_cal/``, the lane
+partition in ``lane_receiver/`` and the SRAM corner views in ``sram/``. Each
+corner's timing model is written in a timer session of its own with only that
+corner's libraries loaded, from the functional SDC without its
+``set_driving_cell`` lines, so that your own drivers time the inputs.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 26 38
 
    * - View
-     - Files
+     - File
+     - How it is made
+     - What it leaves out
    * - Layout
-     - GDS of the top with the lane partitions merged, and of the lane
-       partition alone
+     - ``kolding_cal.gds``
+     - the routed DEF merged with the kit's cell GDS and the lane partition's
+       GDS in KLayout
+     - the SRAM layouts, since the kit's ``fakeram`` macros have none. The
+       cells ``fakeram_256x64``, ``fakeram7_256x32`` and ``fakeram7_128x64``
+       are empty and your merge must fill them. The placement blockages stand
+       as five boxes on layer 31/0, which is not a layer of the kit.
    * - Abstract
-     - LEF of the top and of the lane partition
-   * - Timing
-     - Liberty at SS (0.63 V, 100 C), TT and FF, each written in a session
-       of its own
+     - ``kolding_cal.lef``
+     - written from the routed database, with every layer obstructed over the
+       L and the supply pins on M9
+     - antenna data, and any route over the block
+   * - Timing model
+     - ``kolding_cal_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the timer's model of the routed block on its extracted wires, in the
+       ``func`` mode
+     - every path inside the block, the ``shift`` mode, exceptions with
+       ``-through`` or ``-to``, power and leakage, and the constant outputs
+       ``cfg_out_data[26:24]``, which have no timing group
    * - Netlist
-     - the routed Verilog netlist of each level, with scan stitched
+     - ``kolding_cal.v``
+     - the routed Verilog netlist with the scan chains stitched
+     - the inside of the lane partitions and SRAMs, which are instances. The
+       tap, decap and filler cells are listed and have no timing view.
    * - Parasitics
-     - SPEF of each level at each corner
+     - ``kolding_cal_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted from the routed database with the kit's extraction rules
+     - any difference between corners, because the kit has a single set of
+       rules, so the three files hold the same wires. The wires inside the
+       lane partitions are in the partition's own SPEF.
    * - Constraints
-     - the SDC of each level for the ``func`` and ``shift`` modes
+     - ``kolding_cal.func.sdc``, ``kolding_cal.shift.sdc``
+     - the committed SDC of each mode, read after the clock tree and written
+       out again by the timer
+     - a capture mode. The port budgets refer to a register inside the block
+       (``-reference_pin``), so they apply to this netlist only.
+   * - SRAM views
+     - ``sram/<macro>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``scripts/sram_views.py`` scales the kit's typical view to SS and FF by
+       the kit's own flop and buffer tables
+     - a characterization. Every figure that passes through an SRAM is an
+       estimate.
+   * - Lane partition
+     - ``lane_receiver/`` with the same files
+     - as for the top, from the partition's own layout and constraints
+     - as for the top
 
-The SRAM macros are the kit's ``fakeram_256x64``, ``fakeram7_256x32`` and
-``fakeram7_128x64``. Their Liberty views are typical only, so every timing
-and power figure that passes through them is an estimate, and the sign-off
-derates their cells by 10%. They have no GDS in the kit, so the block's GDS
-holds them as abstracts that your merge must fill.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The timing is signed off at SS for setup and hold and at FF for hold.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+The SDC files are written in ps and fF, the kit's standard-cell units, while
+the SRAM views are in ns. Read a kit cell library before any SRAM view, or the
+timer takes the SDC in ns. Read the kit's SIMPLE library of 211120 at FF, as
+at the other corners. The kit also holds one of 250407 at FF, which its own
+flow does not use.
+
+With the LEF and Liberty views alone, the block's clock insertion is folded
+into its arcs, and the budgets can no longer refer to a register inside the
+block. Count them from the block's clock pin instead: add the clock arrival at
+the SDC's reference register, given below under Clocks, to each input delay
+and subtract it from each output delay.
+
+``make handoff-readback`` reads every view back in this way and fails on a
+missing or unreadable one. For each level and corner it reads the netlist with
+its SPEF and the SDC of both modes, and requires that everything links, that
+no SDC object is unmatched and no endpoint unconstrained. It then times the
+LEF and Liberty views in a wrapper at the port budgets and reads the GDS in
+KLayout against the LEF. The results of run r13 are in
+``runs/r13_handoff_readback.rst``.
 
 Placement
 ---------
 
 The block's outline is an L: a square of 205.74 um less its northeast quarter
 (102.87 um square), which is left for the first down-converter's mixer. No
-cell, wire or power strap of the block enters the quarter. Keep the mixer's
-own keep-out at least at the quarter's edge.
+cell, wire or power strap of the block enters the quarter, and the LEF's
+obstructions follow the L, so you can place the mixer there and route over
+it. Keep the mixer's own keep-out at least at the quarter's edge.
 
 Place the block with its west edge towards the converter. The lane ports of
 lane N stand on the west edge beside lane partition N, lane 0 lowest, and
-``core_clk`` enters between lanes 1 and 2, at the height of the L's centroid.
-The corrected output leaves on the east edge below the notch, and the
-configuration port on the north edge west of the notch. The scan and test
-ports are on the south edge.
+``core_clk`` and ``core_rst_n`` enter between lanes 1 and 2, at the height of
+the L's centroid. The corrected output leaves on the east edge below the
+notch, and the configuration port on the north edge west of the notch. The
+scan and test ports are on the south edge.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``lane_clkN``, ``lane_rst_nN``, ``lane_dataN``, ``lane_markerN``
+     - west, beside lane partition N
+     - M4
+   * - ``core_clk``, ``core_rst_n``
+     - west, between lanes 1 and 2
+     - M4
+   * - ``cfg_*``
+     - north, west of the notch
+     - M5
+   * - ``out_data``, ``out_valid``
+     - east, below the notch
+     - M4
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+   * - ``VDD``, ``VSS``
+     - straps over the whole L
+     - M9
+
+Port budgets
+------------
+
+The budgets are those of the specification. They count from the mean arrival
+of ``core_clk`` at the block's registers, except the lane inputs, which count
+from ``lane_clkN`` at the pin. Every input is timed with a
+``BUFx4_ASAP7_75t_R`` driver and every output with a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside (min, max)
+     - Left inside the block
+   * - ``lane_dataN``, ``lane_markerN``
+     - ``lane_clkN`` at the pin
+     - 200 ps, 900 ps
+     - 1040 ps to the capture register in the partition
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``
+     - ``core_clk``
+     - 0, 500 ps
+     - 470 ps
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``
+     - ``core_clk``
+     - 0, 500 ps
+     - 470 ps
+   * - ``out_data``, ``out_valid``
+     - ``core_clk``
+     - 0, 450 ps
+     - 520 ps from the output register row
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``lane_clkN`` at the pin
+     - 0, 500 ps (``shift``: 0, 2000 ps)
+     - passed to the partition
+   * - ``scan_in[15:4]``, ``scan_out[15:4]``
+     - ``core_clk``
+     - 0, 500 ps (``shift``: 0, 2000 ps)
+     - 470 ps (7970 ps in ``shift``)
+
+The output port has no back-pressure. ``out_valid`` is 0 until the lanes are
+aligned, after any loss of alignment, and from the moment ``core_rst_n``
+falls. The reset inputs are bounded to 1000 ps from the pin (5000 ps in
+``shift``) and have no hold check. The unused command bits
+``cfg_in_data[27]`` and ``cfg_in_data[23:21]`` are not read, and the response
+bits ``cfg_out_data[26:24]`` are always 0.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -73,65 +209,135 @@ Clocks and resets
      - the scan tester
 
 Every clock is asynchronous to every other inside the block, so you need no
-phase relation between them. The block's tree inserts up to 264 ps on
-``core_clk`` at the slow corner (run r07); balance the down-converter's clock
-against that figure where the output port budget needs it.
-
-``core_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n3`` are asynchronous and
-active low, and each is released through its own synchronizer. You may reset
-any domain alone at any time. The behaviour at the ports is given in
-:doc:`interface` under the resets. ``test_mode`` and ``scan_en`` are static
-in each mode: tie both to 0 in functional use.
-
-Port timing
------------
-
-The port budgets are the specification's, counted from the mean clock arrival
-at the block's registers, except the lane inputs, which count from
-``lane_clkN`` at the pin.
+phase relation between them. The block's trees insert the delays below
+between each clock pin and its registers (run r12, flat timing without
+derates, earliest to latest register).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget inside the block
-     - Outside the block
-   * - ``lane_dataN``, ``lane_markerN``
-     - captured on the rising edge of ``lane_clkN``
-     - data changes 0.2 ns to 0.9 ns after that edge at the pin
-   * - ``cfg_in_*``, ``cfg_out_ready``
-     - 500 ps input delay
-     - the driver's own logic and wire within 500 ps
-   * - ``cfg_out_*``, ``cfg_in_ready``
-     - 500 ps output delay
-     - 500 ps for the wire and the receiver
-   * - ``out_data``, ``out_valid``
-     - 450 ps output delay
-     - 550 ps for the wire and the down-converter's setup
+   * - Clock
+     - Registers
+     - SS
+     - FF
+   * - ``core_clk``
+     - 12,854
+     - 217.3 to 252.4 ps
+     - 128.9 to 151.6 ps
+   * - ``lane_clk0``
+     - 247
+     - 122.2 to 132.8 ps
+     - 66.3 to 71.8 ps
+   * - ``lane_clk1``
+     - 247
+     - 124.9 to 135.5 ps
+     - 67.5 to 72.9 ps
+   * - ``lane_clk2``
+     - 247
+     - 125.7 to 136.2 ps
+     - 67.8 to 73.2 ps
+   * - ``lane_clk3``
+     - 247
+     - 121.8 to 132.3 ps
+     - 66.1 to 71.6 ps
 
-The output port has no back-pressure. ``out_valid`` is 0 until the lanes are
-aligned, after any loss of alignment, and in the cycle in which
-``core_rst_n`` falls.
+Balance your ``core_clk`` tree so that the registers that drive or capture
+the block's core ports are clocked with the block's registers, about 235 ps
+after the edge at the block's pin at SS and 140 ps at FF. The port budgets
+assume this. The reference register of the SDC sees the clock 212.8 to
+249.5 ps after the pin at SS, 159.8 to 186.3 ps at TT and 130.2 to 151.1 ps
+at FF, with derates (run r13).
+
+The lane inputs are source-synchronous and count from ``lane_clkN`` at the
+block's pin. Route each lane clock with its data and marker so that the
+converter's relation (data changing 0.2 ns to 0.9 ns after the edge) holds at
+the pins. The lane tree's insertion, up to 136.2 ps at SS, stays below the
+200 ps for which the data is held after the edge.
+
+Resets and modes
+----------------
+
+``core_rst_n`` and ``lane_rst_n0`` to ``lane_rst_n3`` are asynchronous and
+active low, and each is released through the synchronizer of its own domain.
+You may reset any domain alone at any time, also in mid-traffic. No port
+accepts a transfer while the logic behind it is in reset. What each reset does at the
+ports is given in :doc:`interface` under the resets.
+
+``test_mode`` and ``scan_en`` are static in each mode. Tie both to 0 in
+functional use, which is the ``func`` mode of the SDC. In the ``shift`` mode
+both are 1 and every clock runs at 100 MHz. In test mode each reset input
+acts on its domain's registers directly, past the synchronizer. The SDC files
+time no capture mode (``test_mode`` at 1, ``scan_en`` at 0).
 
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide, a VDD and VSS pair
-every 21.6 um over the whole L. Connect your grid to every strap. Signals use
-M1 to M7 and the block leaves M8 and M9 to power. The static drop limit of 3%
-per rail is shared as 2.5% for the top level of the block and 0.5% inside the
-lane partitions, so the chip's own grid must add nothing beyond the 3% that
-the specification gives for the block. The drop analysis counts 1.5 mW for
-each active SRAM. On the workload the block takes about 65 mW at TT (run r07),
-an estimate that rests on the SRAMs' typical views.
+The block's supply pins are its M9 straps, 1.6 um wide, a ``VDD`` and ``VSS``
+pair every 21.6 um over the whole L, running north to south. Connect your grid
+to every strap along its length, because the block's drop was analysed with
+each strap fed over its whole length. Signals use M1 to M7 and the block
+leaves M8 and M9 to power. The lane partitions have their supply pins on M5,
+under the top's own grid, so you connect them through the top.
+
+The specification's static drop limit of 3% per rail belongs to the block and
+counts from its M9 pins. It is shared between the levels, because their drops
+add. The drop of your own grid up to the pins comes on top and belongs to your
+own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% limit
+     - Worst rail, run r12
+   * - top level of the block
+     - 2.5%
+     - 1.22% (8.5 mV), an estimate on the SRAM views
+   * - lane partition
+     - 0.5%
+     - 0.10% (0.7 mV)
+
+The drop analysis counts 1.5 mW for each active SRAM. On the workload the
+block takes 67.4 mW at TT (run r12), an estimate that rests on the SRAMs'
+views.
 
 Scan
 ----
 
-The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``,
-shifted at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Chains 0 to 3 hold
-the lane-domain flip-flops of lanes 0 to 3, and chains 4 to 15 the core
-domain. The scan flip-flop (SDFHx1) has only an inverted output, so a chain
-inverts its data at every stage. The chain lengths are reported by
-``make check-scan``. In test mode each domain's reset input acts directly on
-its flip-flops, past the reset synchronizer.
+The block has 16 scan chains between ``scan_in[15:0]`` and
+``scan_out[15:0]``, shifted at 100 MHz with ``test_mode`` and ``scan_en`` at
+1. Every flip-flop of both levels is on a chain. The scan flip-flop (SDFHx1)
+has only an inverted output, so a chain inverts its data at every stage, and a
+chain of odd length returns the complement of what it was given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops (run r12)
+     - Output
+   * - 0 to 3
+     - ``lane_clk0`` to ``lane_clk3``, the lane-domain flops of lane N
+     - 247 each
+     - inverted
+   * - 4, 6
+     - ``core_clk``, the core-side flops of lane N-4, then the top's
+     - 1103 each
+     - inverted
+   * - 5, 7
+     - ``core_clk``, the core-side flops of lane N-4, then the top's
+     - 1104 each
+     - true
+   * - 8, 9, 11 to 14
+     - ``core_clk``, the top's
+     - 1054 each
+     - true
+   * - 10, 15
+     - ``core_clk``, the top's
+     - 1055 each
+     - inverted
+
+The longest chain has 1104 flip-flops, so a full load takes 1104 shifts, or
+11.04 us at 100 MHz. The lengths were taken from the stitched netlists and
+every chain was shifted through in simulation (``make check-scan``).
