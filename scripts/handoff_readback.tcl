@@ -184,7 +184,7 @@ proc unconstrained_endpoints {allowed judged} {
   if {[llength $names] > 0 && $judged} {
     miss "[llength $names] endpoints without a constraint: [lrange $names 0 7]"
   } elseif {[llength $names] > 0} {
-    puts "handoff_readback: NOTE [llength $names] pins of the model have no timing arc: [lrange $names 0 7]"
+    puts "handoff_readback: NOTE [llength $names] endpoints have no timing arc in the model: [lrange $names 0 7]"
   }
 }
 
