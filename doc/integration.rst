@@ -68,8 +68,9 @@ corner's libraries loaded, from the functional SDC without its
      - ``sram/<macro>_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``scripts/sram_views.py`` scales the kit's typical view to SS and FF by
        the kit's own flop and buffer tables
-     - a characterization. Every figure that passes through an SRAM is an
-       estimate.
+     - a characterization, and the LEF, which you take from the kit
+       (``platforms/asap7/lef``). Every figure that passes through an SRAM is
+       an estimate.
    * - Lane partition
      - ``lane_receiver/`` with the same files
      - as for the top, from the partition's own layout and constraints
