@@ -8,12 +8,12 @@ simulations measure them, and the pages below give every bus, bit, lane,
 restart and clock tree in full, together with the worst paths of the flat
 design. The pages are generated from the logs of those runs by
 ``scripts/measurements.tcl``, and each names the run and the commit that made
-it. A figure that passes through an SRAM rests on the SRAM's typical view and
-is marked as an estimate.
+it. A figure that passes through an SRAM is marked as an estimate, because
+the SRAMs' corner views are scaled from a typical one.
 
 The pages in this revision were made by ``make reports REPORT_RUN=r12
-REPORT_COMMIT=fc1a5f3 CHECK_STAGES="final 6_route"`` in a clean export of
-commit ``fc1a5f3``, on the ECO output of both levels of the r12 layout. Their
+REPORT_COMMIT=8cdf7fa CHECK_STAGES="final 6_route"`` in a clean export of
+commit ``8cdf7fa``, on the ECO output of both levels of the r12 layout. Their
 check figures equal those recorded for run ``r12``.
 
 Regenerating the pages
