@@ -150,6 +150,7 @@ checks:
 REPORT_RUN ?=
 REPORT_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
 REPORT_OUT ?= doc/measurements
+REPORT_STAGES ?= final 6_route
 MEASURE = tclsh scripts/measurements.tcl
 .PHONY: reports
 reports:
@@ -157,7 +158,8 @@ reports:
 	@mkdir -p $(REPORT_OUT)
 	@rm -f $(CHECK_DIR)/gray_*.log $(CHECK_DIR)/clocks_*.log $(CHECK_DIR)/flat_*.log \
 	  $(SIM_DIR)/latency/run.log $(SIM_DIR)/restarts.log $(SIM_DIR)/restart/seed*.log
-	-@$(MAKE) --no-print-directory -k check-gray check-clocks check-flat CHECK_CORNERS="SS FF" CHECK_MODES="func shift"
+	-@$(MAKE) --no-print-directory -k check-gray check-clocks check-flat CHECK_CORNERS="SS FF" CHECK_MODES="func shift" \
+	  CHECK_STAGES="$(REPORT_STAGES)"
 	-@$(MAKE) --no-print-directory latency
 	-@$(MAKE) --no-print-directory restart
 	-@$(MAKE) --no-print-directory bench RUN=restarts
