@@ -48,9 +48,9 @@ start, so a run that breaks off cannot leave an old log behind.
    * - ``REPORT_OUT``
      - ``doc/measurements``
      - the folder of the pages
-   * - ``CHECK_STAGES``
-     - ``6_route 5_cts 4_place``
-     - the databases measured, ``final 6_route`` for the ECO output
+   * - ``REPORT_STAGES``
+     - ``final 6_route``
+     - the databases measured, the first stage found of each level
    * - ``CHECK_DIR``, ``SIM_DIR``
      - ``build/checks``, ``build/bench``
      - the folders of the logs
