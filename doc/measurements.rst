@@ -12,9 +12,9 @@ it. A figure that passes through an SRAM is marked as an estimate, because
 the SRAMs' corner views are scaled from a typical one.
 
 The pages in this revision were made by ``make reports REPORT_RUN=r12
-REPORT_COMMIT=8cdf7fa CHECK_STAGES="final 6_route"`` in a clean export of
-commit ``8cdf7fa``, on the ECO output of both levels of the r12 layout. Their
-check figures equal those recorded for run ``r12``.
+REPORT_COMMIT=f0da2ef`` in a clean export of commit ``f0da2ef``, on the ECO
+output of both levels of the r12 layout. Their check figures equal those
+recorded for run ``r12``.
 
 Regenerating the pages
 ----------------------
