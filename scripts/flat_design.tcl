@@ -34,8 +34,8 @@ set parasitics_estimated [expr {$top_parasitics eq "estimated" || $lane_parasiti
 
 # Read the corner's cells and the SRAMs
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
 }
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {

@@ -12,11 +12,14 @@ set cell_lefs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+# Take one release of each group, as the sign-off does: the kit also holds a later SIMPLE_RVT_FF
+# library, and reading both leaves two views of the same cells at the fast corner.
+set cell_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 proc cell_libs_of {corner} {
   set libs {}
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    foreach {group release} $::cell_releases {
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
     }
   }
   return $libs
