@@ -234,6 +234,15 @@ history at the end of the block. Word ``w`` of the 256x32 SRAM holds
 ``e1[4w+i]`` in bits ``[8i+7:8i]``. ``B`` equals 41 minus the leading zeros of
 ``P`` in a 41-bit field.
 
+The 256x32 SRAM is written in pass 1 alone. Pass 1 writes word ``255 - n``
+in cycle ``t = 13 + 4n`` and pass 2 reads word ``n`` in cycle
+``t = 1089 + 4n``, so every word is written exactly once a block, the last
+write falls at ``t = 1033`` and the reads stop at word 243. No other cycle
+accesses the error SRAM: not the cycles between blocks, and not the cycles
+after a core reset or a swap hold until the next block starts. A block that a
+swap hold or a core reset abandons in cycle ``k`` may still make the access
+that falls in cycle ``k + 1``, because it is already issued.
+
 Pass 2
 ~~~~~~
 

@@ -8,7 +8,9 @@ design, overrides no parameter and writes no file. It reads the test cases of
 copy of the correction equations. The same bench runs in Verilator, as the
 sign-off command runs it, and in the four-state simulator. Two project
 simulations, which may probe inside the design, measure the read-to-output
-latency and repeat the restarts with late synchronizers.
+latency and repeat the restarts with late synchronizers. A copy of the bench
+with a check bound to the filtered-error memory's macro holds that memory to
+its write rule.
 
 Testbench
 ~~~~~~~~~
@@ -299,6 +301,47 @@ their enable from the synchronizer alone:
        reset in test mode, where it is lost``, and a word checked at that
        edge differs, 10 errors in all
 
+Filtered-error memory check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filtered-error memory is written and read again inside one block, so a
+wrong write that pass 1 overwrites before pass 2 reads it changes no port.
+``tests/error_memory/error_memory_tb.sv`` therefore runs the top-level bench
+as ``error_memory_tb`` and binds a checker, ``error_memory_check``, to the
+memory's macro (``fakeram7_256x32``), whose pins remain in the RTL and in the
+flattened design that the mutant check simulates. The checker holds every
+access to the schedule of the estimator's block timing:
+
+* pass 1 writes words 255 down to 0, exactly four cycles apart;
+* pass 2 reads words 0 to 243, four cycles apart, from 56 cycles after the
+  last write (``t`` = 1,033 and 1,089);
+* a swap hold or a core reset may cut either sequence short, and the next
+  write must then start a new run at word 255;
+* no other cycle accesses the memory.
+
+Each finished run prints its count, and a run of the bench in which no block
+finished both passes ends with ``BENCH FAIL``, so the ``config`` run, which
+finishes no block, cannot be used. The checker starts once the memory has
+been idle for 16 cycles, which the power-up reset ensures, because the state
+before that reset is random. It does not see ``t`` itself, so a run of writes
+that starts at the wrong cycle of the block is not caught, as long as the
+pass 2 reads keep their distance from it.
+
+The sign-off command counts this bench in its mutant and coverage checks
+only when ``signoff/kolding_cal.toml`` lists it as an extra bench. The runs
+below used this entry in a copy of the configuration:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "error_memory_tb"
+   files = ["tb/lane_source.sv", "tb/kolding_cal_tb.sv", "tests/error_memory/error_memory_tb.sv"]
+   plusargs = ["+test=workload", "+test=swaps"]
+
+To run it alone, build ``error_memory_tb`` in Verilator from the RTL, the
+models of ``rtl/models``, ``tb/lane_source.sv``, ``tb/kolding_cal_tb.sv`` and
+the checker, and give the plusargs of a bench run and ``+period_ns=1``.
+
 Lane partition testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,6 +554,47 @@ By the top-level bench alone, which is what binds at a release, the figures
 stay at 29 of 30 and 18 of 20. Each partition bench run takes about 0.7 us
 of simulated time and well under a second.
 
+The error memory check was run in Verilator on the RTL of commit 72627ac,
+once for each bench run. No access broke the schedule in any of them. The
+``config`` run ends with ``BENCH FAIL``, as it finishes no block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Runs of 256 writes
+     - Runs or read passes cut short
+   * - ``workload``
+     - 4
+     - 0
+   * - ``restarts``
+     - 1
+     - 0
+   * - ``resets``
+     - 6
+     - 4
+   * - ``swaps``
+     - 4
+     - 5
+   * - ``skew``
+     - 4
+     - 0
+   * - ``convergence`` high
+     - 21
+     - 0
+   * - ``convergence`` low
+     - 20
+     - 0
+
+The top's mutant check was then run on an export of commit 17ffcd0 with the
+extra bench entry above added to the configuration (``signoff run
+signoff/kolding_cal.toml --only mutants -j 3``, 454 s). It caught 30 of 30 in
+the first draw and 20 of 20 in the control draw, with one mutant proved
+equivalent and one set aside (96), against 30 of 30 and 19 of 20 by the
+top-level bench alone. Mutant 99 fails the ``workload`` run of the error
+memory check 28.5 ns into the run, as soon as the reset ends, with ``error
+memory: word 2 written outside a run, which must start at word 255``.
+
 The sign-off command's gate-level check, run on an export of commit 8b77eea
 with the synthesized netlist of the same time, passed all eight runs on that
 netlist from three random starts and from all ones, in about 70 s of
@@ -548,8 +632,12 @@ The reasoning in each row shows why the mutant changes no port of the top.
 None of them was proved by a formal tool. The three of the lane partition
 change the partition's own ports only for inputs that the deskew never
 produces. They survive the top-level bench, but the partition's own bench
-catches all three (``lane_receiver_tb``, run of commit 1581874 below), so
-only top mutant 99 is still a survivor.
+catches all three (``lane_receiver_tb``, run of commit 1581874 below).
+
+Top mutant 99, the filtered-error memory's write enable held at 1 by
+``busy && t >= 12`` stuck at 1 (``rtl/estimator.sv``, line 249), changes no
+port either. The error memory check catches it (see the results below), so it
+is a survivor only while the sign-off configuration does not list that bench.
 
 .. list-table::
    :header-rows: 1
@@ -558,16 +646,6 @@ only top mutant 99 is still a survivor.
    * - Mutant
      - Change
      - Why no port of the top shows it
-   * - top 99
-     - ``busy && t >= 12`` held at 1 in the error memory's write enable
-       (``rtl/estimator.sv``, line 249)
-     - The enable also rises at ``t`` = 0, 4 and 8 of every block, and in
-       every cycle while no block runs with ``t`` at 0 (after a reset or a
-       swap). The address is ``255 - ((t - 12) >> 2)`` modulo 256, so these
-       writes go to words 2, 1 and 0. Pass 1 writes those words again at
-       ``t`` = 1,024 to 1,032, and pass 2 first reads the memory at
-       ``t`` = 1,088. No extra write falls in pass 2, where ``t`` is above
-       1,032, so no read address is replaced either.
    * - lane 26
      - ``read_valid`` and ``underflow`` not cleared by the core reset
        (``rtl/lane_receiver.sv``, line 218)
