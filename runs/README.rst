@@ -141,3 +141,14 @@ its output.
      - 0
      - 11,444 (top), 178 (lane)
      - :doc:`r12_signed_off`
+   * - r14
+     - top
+     - ECO, sign-off ``sdc``, ``constrained`` and ``slack``, with the SRAM
+       views scaled to SS and FF
+     - 43.8 (flow), 51.6 (sign-off)
+     - 0
+     - 5.9 (flow), 5.2 (sign-off)
+     -
+     - 0
+     -
+     - :doc:`r14_sram_views`
