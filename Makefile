@@ -159,7 +159,7 @@ views: $(BUILT_LANE_VIEWS)
 # Copy the built lane views over the committed ones, ready for a commit
 update-views: $(BUILT_LANE_VIEWS)
 	cp $(BUILT_LANE_VIEWS) views/
-	@git status --short $(LANE_VIEWS)
+	@echo "update-views: $(words $(BUILT_LANE_VIEWS)) views copied into views/, ready for a commit"
 
 # Write the hand-off views of one level from its ECO output, one session for each corner
 HANDOFF_DIR := $(BUILD)/handoff
