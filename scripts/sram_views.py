@@ -330,7 +330,7 @@ def timing_groups(cell):
 
 
 # Scale every timing table of one SRAM
-def scale_sram(sram, typical, corner, corner_name):
+def scale_sram(sram, typical, corner):
     scaler = Scaler(typical, corner, sram)
     cell = sram.group("cell")
     counts = {"rising_edge": 0, "setup_rising": 0, "hold_rising": 0}
@@ -431,7 +431,7 @@ def main():
                 sram = read_library(source)
                 if sram.args != [name]:
                     raise LibertyError(f"{source.name}: library is named {sram.args}, not {name}")
-                log = [] if corner_name == "TT" else scale_sram(sram, kit["TT"], kit[corner_name], corner_name)
+                log = [] if corner_name == "TT" else scale_sram(sram, kit["TT"], kit[corner_name])
                 set_corner(sram, name, kit[corner_name])
                 for line in log:
                     print(f"sram_views: {name} {corner_name} {line}")
