@@ -80,11 +80,38 @@ scaled views through the SRAMs' ``[[macro]]`` entries, passed:
    PASS  sdc          24 of 24 items passed, 752 s
    figures: period_ns=1 setup_slack_ns=0.051609 hold_slack_ns=0.005238 timed_endpoints=51981
 
+The flat timing check across the partitions, which now reads the scaled views
+(``make check-flat CHECK_STAGES="final 6_route"`` at commit 9a95501, on the
+same databases), passed in both modes at both corners:
+
+.. list-table:: Flat worst slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``func``
+     - 43.8
+     - 18.8
+     - 293.3
+     - 5.9
+   * - ``shift``
+     - 529.1
+     - 18.8
+     - 690.9
+     - 5.9
+
+With the SRAM views taken from an empty folder, the same check stopped with
+``flat_design: FAIL missing .../fakeram_256x64_ss.lib`` and exit 1.
+
 Every figure here rests on scaled views of a typical-only SRAM model, so each
 is an estimate.
 
-Not run: routing checks, GDS and the rest of the sign-off, the flat timing
-checks across the partitions (``make checks``), and the equivalence proof. The
+Not run: routing checks, GDS and the rest of the sign-off, the project's other
+checks (clock tree, Gray buses, SLVT share, scan, unknowns), and the
+equivalence proof. The
 flow scripts of commit bab35c3 still read two releases of the SIMPLE RVT
 library at FF, which commit e3a02f9 later corrected, so the FF figures above
 were taken with that duplicate loaded.
