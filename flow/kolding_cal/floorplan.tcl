@@ -101,7 +101,7 @@ puts [format "outline: centroid of the L at (%.2f, %.2f)" $centroid $centroid]
 set lanes [macros_of lane_receiver]
 set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
 set lane_width [microns [[[lindex $lanes 0] getMaster] getWidth]]
-# The partition's abstract reaches 23 nm past its outline, so lanes keep a gap of at least two tracks.
+# Keep a gap of at least two tracks between lanes for the top's wires
 set lane_pitch [on_track [expr {$lane_height + 0.1}] up]
 set clock_gap [on_track [expr {4 * $row_height}] up]
 set y [on_track [expr {$centroid - $clock_gap / 2 - 2 * $lane_pitch}] up]

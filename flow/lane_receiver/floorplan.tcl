@@ -22,7 +22,12 @@ set height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($scan_area / $utilization / $height / $site_width))}]
 set width [expr {$sites * $site_width}]
 puts [format "lane outline %.3f x %.3f um, cells %.1f um2 with scan flops, %d flops" $width $height $scan_area $flop_count]
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+# Keep one row free at the south and north edges, because the kit cells' wells and the M5 straps
+# reach about 23 nm past the rows, which would leave the layout outside its own abstract.
+set edge_rows 1
+set margin [expr {$edge_rows * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width [expr {$height + 2 * $margin}]] \
+  -core_area [list 0 $margin $width [expr {$height + $margin}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the converter's pins west and all others east, towards the core
