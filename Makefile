@@ -228,7 +228,9 @@ handoff-readback:
 # hold the committed views, which the top reads, to the rebuilt ones. The sign-off runs go one at
 # a time, because each takes most of the machine's memory. The project's checks read the ECO
 # output of each level.
-SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan
+# RELEASE=1 applies the release bars, and REPORT_RUN=NAME writes the measurement pages of the run
+SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan handoff-readback $(if $(REPORT_RUN),reports picture)
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane
@@ -238,7 +240,7 @@ signoff:
 	@status=0; for level in $(LANE) $(TOP); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
-	  signoff run signoff/$$level.toml > $$log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
 	  grep -E "^(FAIL|OPEN|ERROR) |^ +(fail|error)" $$log; tail -1 $$log; \
 	  tail -1 $$log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
@@ -247,14 +249,14 @@ signoff:
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
-# Draw the top's placement
-runs/$(TOP)_place.png: $(TOP_DIR)/4_place.odb scripts/picture.tcl
-	PICTURE_DEF=$(TOP_DIR)/4_place.def PICTURE_FILE=$(TOP_DIR)/place_large.png \
+# Draw the top's routed layout
+runs/$(TOP)_layout.png: $(TOP_DIR)/final.def scripts/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_FILE=$(TOP_DIR)/layout_large.png \
 	PICTURE_LEFS="$(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) views/$(LANE).lef" \
 	QT_QPA_PLATFORM=offscreen $(VIEWER) scripts/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-	convert $(TOP_DIR)/place_large.png -resize 600x600 -colors 64 $@
+	convert $(TOP_DIR)/layout_large.png -resize 600x600 -colors 64 $@
 
-picture: runs/$(TOP)_place.png
+picture: runs/$(TOP)_layout.png
 
 # Take the top through placement from the committed lane views, for continuous integration
 ci-place: $(TOP_DIR)/4_place.odb
