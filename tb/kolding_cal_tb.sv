@@ -14,6 +14,7 @@ module kolding_cal_tb;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_ERRORS_SHOWN = 20;
   localparam int DRIVE_PS = 100;
+  localparam int CUBIC_BOUND = 1024;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   localparam logic [3:0] OP_WRITE_STEPS = 4'h1;
@@ -1903,8 +1904,42 @@ module kolding_cal_tb;
       compare_accumulators(2, $sformatf("three blocks after a reset of lane %0d", lane));
       check_mean_return();
     end else begin
+      check_cubic_bound();
       check_low_power(blocks);
     end
+  endtask
+
+  // Hold the cubic coefficients of the low-level run within their bound
+  task automatic check_cubic_bound();
+    int beyond;
+    int largest;
+    int largest_index;
+
+    beyond = 0;
+    largest = 0;
+    largest_index = 4;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int k = 4; k <= 6; k += 2) begin
+        logic [23:0] value;
+        int magnitude;
+
+        read_coefficient(7 * channel + k, value);
+        magnitude = sign16(value[23:8]);
+        if (magnitude < 0)
+          magnitude = -magnitude;
+        if (magnitude > CUBIC_BOUND)
+          beyond++;
+        if (magnitude > largest) begin
+          largest = magnitude;
+          largest_index = 7 * channel + k;
+        end
+      end
+    end
+    $display("%0t: cubic coefficients after the low-level blocks: largest %0d LSB (coefficient %0d), bound %0d",
+             $realtime, largest, largest_index, CUBIC_BOUND);
+    if (beyond != 0)
+      fail($sformatf("cubic coefficients: %0d of 8 beyond %0d LSB, the largest is %0d LSB (coefficient %0d)",
+                     beyond, CUBIC_BOUND, largest, largest_index));
   endtask
 
   // A common gain and skew written by the host return to 1.0 and 0 at the next applied block

@@ -378,6 +378,26 @@ block would make the loop unstable or stall it in rounding noise, because the
 normalized step grows with the inverse of the power for skew and with its
 third power for the cubic terms.
 
+Cubic terms at low level
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At -30 dBFS the cubic terms change the output by far less than a
+quantization step, so the loop can hardly observe them. What matters is the
+value they hold when the level rises again, because their error grows with the
+cube of the signal. Therefore the estimator must keep every ``c3`` and ``c3'``
+(``acc[23:8]`` of ``j`` = 4 and 6) within 1,024 LSB of 0 at -30 dBFS. This
+applies to the multitone of the convergence cases, 16 blocks from the reset
+values with the step shifts ``(k_o, k_g, k_t, k_p) = (2, 2, 3, 4)``.
+
+The bound is derived with the reference model by ``tests/cubic/cubic_bound.py``
+at 5 taps. The set that the loop reaches at -10 dBFS after 16 blocks gives an
+output error of 2.33 LSB rms at that level. When its eight cubic coefficients
+are replaced by values of 512, 1,024 and 2,048 LSB, with the signs that the
+low level drives them to, the error becomes 2.79, 3.79 and 6.32 LSB rms. At
+1,024 LSB a return to -10 dBFS costs at most 4.2 dB until the loop has
+converged again. The bound is also well above the largest cubic mismatch of
+the converter model (396 LSB), so it does not hinder the correction.
+
 Mean return
 ~~~~~~~~~~~
 

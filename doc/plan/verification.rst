@@ -225,7 +225,9 @@ Runs
        return's rounding (``rhaz`` of the sum by 2) gives up to 2 LSB of
        each. The four rounded steps, whose exact values sum to 0, give up to
        3 LSB for the gains, where ``Q_i`` is also truncated, and 2 for the
-       skews. In the low run the lanes then send samples of -8 to 7 LSB. The
+       skews. In the low run every ``c3`` and ``c3'`` must then lie within
+       1,024 LSB of 0, the estimator's bound at -30 dBFS, and the lanes then
+       send samples of -8 to 7 LSB. The
        first block captured from them must report low power, and the one
        block then applied must leave the polynomial coefficients as they
        were and move each skew by the mean return alone.
@@ -556,7 +558,8 @@ of simulated time and well under a second.
 
 The error memory check was run in Verilator on the RTL of commit 72627ac,
 once for each bench run. No access broke the schedule in any of them. The
-``config`` run ends with ``BENCH FAIL``, as it finishes no block.
+``config`` run ends with ``BENCH FAIL``, as it finishes no block, and the low
+convergence run fails on the cubic bound alone (see the open misses).
 
 .. list-table::
    :header-rows: 1
@@ -624,6 +627,32 @@ What the bench does not check
   is the negative saturation of a step.
 * ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
   and ``test_mode`` is 1 only in the last part of the ``resets`` run.
+
+Open misses
+~~~~~~~~~~~
+
+The low convergence run fails, and the miss is listed in ``signoff/pending``.
+After the 16 blocks of ``converge_low`` every cubic coefficient lies far
+beyond the estimator's bound of 1,024 LSB at -30 dBFS:
+
+.. code-block:: text
+
+   cubic coefficients after the low-level blocks: largest 32713 LSB (coefficient 20), bound 1024
+   BENCH FAIL 35780501: cubic coefficients: 8 of 8 beyond 1024 LSB, the largest is 32713 LSB (coefficient 20)
+
+This was seen with the bench of this change on the RTL of commit 72627ac,
+built with 5 taps, and the other checks of the run pass, every block included.
+Because every block equals the reference model bit for bit, the model gives
+the same values (``tests/cubic/cubic_bound.py``): the eight coefficients end
+between 27,602 and 32,713 LSB in size, after they reach the saturation of
+the 16-bit coefficient in the second block. The offset mismatch, a tone at
+half the sample rate that the error filter passes at full gain, drives them
+there while the offset loop has not yet settled. When the model starts with
+the offsets already at their ideal values, the cubic coefficients end within
+3,678 LSB, still beyond the bound. The size of the cubic step at this power
+is the likely second cause, since ``s_3`` is only 3 at ``B`` = 30 and
+``s_e`` = 9. A fix belongs in the estimator's update rule, for example by
+holding the polynomial steps until the offsets have settled.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
