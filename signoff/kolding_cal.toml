@@ -128,3 +128,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# filtered-error memory checker, bound to the memory macro, on the runs that fill it
+[[extra_bench]]
+top = "error_memory_tb"
+files = ["tb/lane_source.sv", "tb/kolding_cal_tb.sv", "tests/error_memory/error_memory_tb.sv"]
+plusargs = ["+test=workload", "+test=swaps"]
