@@ -378,6 +378,25 @@ block would make the loop unstable or stall it in rounding noise, because the
 normalized step grows with the inverse of the power for skew and with its
 third power for the cubic terms.
 
+Cubic power
+~~~~~~~~~~~
+
+A block with ``B < 36`` is below the cubic power. Its ``c3`` and ``c3'``
+steps (``j`` = 4 and 6) are 0, and every other step follows the rules above,
+so the cubic coefficients keep their values until a block with ``B >= 36``
+arrives. ``status_low_power`` does not show this rule. Note that a block below
+the minimum power is also below the cubic power.
+
+The threshold is where the cubic distortion of the converter model reaches the
+quantization noise of 0.289 LSB rms. For the multitone of the convergence
+cases that happens at -12.4 dBFS, with a block power of 2^34.88, and 36 is the
+lowest ``B`` whose every block lies above that power
+(``python3 model/cubic_threshold.py``). Below it the cubic correlation
+follows the quantization noise and, until the offset loop has settled, the
+offset tone at half the sample rate, which the error filter passes at full
+gain. The -10 dBFS case has ``B = 36`` in every block and is not changed by the
+rule.
+
 Cubic terms at low level
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -389,11 +408,15 @@ cube of the signal. Therefore the estimator must keep every ``c3`` and ``c3'``
 applies to the multitone of the convergence cases, 16 blocks from the reset
 values with the step shifts ``(k_o, k_g, k_t, k_p) = (2, 2, 3, 4)``.
 
-The bound is derived with the reference model by ``tests/cubic/cubic_bound.py``
-at 5 taps. The set that the loop reaches at -10 dBFS after 16 blocks gives an
-output error of 2.33 LSB rms at that level. When its eight cubic coefficients
-are replaced by values of 512, 1,024 and 2,048 LSB, with the signs that the
-low level drives them to, the error becomes 2.79, 3.79 and 6.32 LSB rms. At
+The cubic power rule meets the bound, because every block at -30 dBFS has
+``B = 30``, so the cubic coefficients keep their reset value of 0.
+
+The bound was derived by ``tests/cubic/cubic_bound.py`` at 5 taps, with the
+reference model as it stood before the cubic power rule (commit ``27103c7``).
+The set that the loop reaches at -10 dBFS after 16 blocks gives an output
+error of 2.33 LSB rms at that level. When its eight cubic coefficients are
+replaced by values of 512, 1,024 and 2,048 LSB, with the signs that the low
+level then drove them to, the error becomes 2.79, 3.79 and 6.32 LSB rms. At
 1,024 LSB a return to -10 dBFS costs at most 4.2 dB until the loop has
 converged again. The bound is also well above the largest cubic mismatch of
 the converter model (396 LSB), so it does not hinder the correction.
