@@ -165,6 +165,7 @@ NEXT_BLOCK_DELAY = 2
 FIRST_VALID = 48
 LAST_VALID = 975
 MINIMUM_POWER_BITS = 26
+CUBIC_POWER_BITS = 36
 HADAMARD = np.array([[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]])
 
 
@@ -236,6 +237,7 @@ def process_block(z, r, accumulators, step_shift):
     s_2 = min(max(k_p + 2 * b - s_e - 42, 0), 47)
     s_3 = min(max(k_p + 3 * b - s_e - 82, 0), 47)
     low_power = b < MINIMUM_POWER_BITS
+    cubic_held = b < CUBIC_POWER_BITS
 
     # Mean return of the common gain and skew
     c_g = rhaz(sum(acc[7 * i + GAIN] for i in range(4)) - 4 * (GAIN_ONE << 8), 2)
@@ -261,12 +263,14 @@ def process_block(z, r, accumulators, step_shift):
             continue
         steps[7 * i + SKEW] = saturate_int(rhaz(weighted[i], s_t) - c_t, 24)
         steps[7 * i + C2] = saturate_int(rhaz(correlation["h2"][i], s_2), 24)
-        steps[7 * i + C3] = saturate_int(rhaz(correlation["h3"][i], s_3), 24)
         steps[7 * i + C2_LAG] = saturate_int(rhaz(correlation["h2_lag"][i], s_2), 24)
+        if cubic_held:
+            continue
+        steps[7 * i + C3] = saturate_int(rhaz(correlation["h3"][i], s_3), 24)
         steps[7 * i + C3_LAG] = saturate_int(rhaz(correlation["h3_lag"][i], s_3), 24)
 
     status = {"width": width, "s_e": s_e, "power_bits": b, "s_t": s_t, "s_2": s_2, "s_3": s_3,
-              "low_power": low_power, "c_g": c_g, "c_t": c_t, "e1": e1, "e2": e2,
+              "low_power": low_power, "cubic_held": cubic_held, "c_g": c_g, "c_t": c_t, "e1": e1, "e2": e2,
               "sums": channel_sum, "powers": channel_power, "correlation": correlation}
     return steps, status
 

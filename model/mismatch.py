@@ -66,11 +66,8 @@ def evaluate(tone_set, time):
     return (amplitudes * np.cos(angle)).sum(axis=1)
 
 
-def convert(tone_set, mismatch, cycles, start=0, noise=0.0, seed=0):
-    """Sample the tones with a four-way interleaved converter.
-
-    Returns (cycles, 4) 12-bit samples for stream indices 4*(start + m) + i.
-    """
+def analog(tone_set, mismatch, cycles, start=0):
+    """Converter input to the quantizer in LSB, before offset and rounding, as a flat stream."""
     count = cycles * CHANNELS
     index = np.arange(4 * (start - 1), 4 * start + count)
     channel = index % CHANNELS
@@ -90,8 +87,19 @@ def convert(tone_set, mismatch, cycles, start=0, noise=0.0, seed=0):
                  + np.asarray(mismatch.c2_lag)[channel] * previous ** 2
                  + np.asarray(mismatch.c3_lag)[channel] * previous ** 3)
 
+    return distorted * FULL_SCALE
+
+
+def convert(tone_set, mismatch, cycles, start=0, noise=0.0, seed=0):
+    """Sample the tones with a four-way interleaved converter.
+
+    Returns (cycles, 4) 12-bit samples for stream indices 4*(start + m) + i.
+    """
+    count = cycles * CHANNELS
+    channel = np.arange(count) % CHANNELS
+
     # Add offset and noise, quantize to 12 bits
-    codes = distorted * FULL_SCALE + np.asarray(mismatch.offset)[channel]
+    codes = analog(tone_set, mismatch, cycles, start) + np.asarray(mismatch.offset)[channel]
     if noise:
         codes = codes + np.random.default_rng(seed).normal(0.0, noise, codes.size)
     codes = np.clip(np.round(codes), -FULL_SCALE, FULL_SCALE - 1).astype(np.int64)

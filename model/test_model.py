@@ -223,6 +223,8 @@ def scalar_block(z, r, acc, shifts):
         row = [km.rhaz(sums[i], k_o), sat(km.rhaz(quotient, k_g) - c_g)]
         if b < 26:
             row += [sat(-c_t), 0, 0, 0, 0]
+        elif b < 36:
+            row += [sat(km.rhaz(u, s_t) - c_t), sat(km.rhaz(h["h2"][i], s_2)), 0, sat(km.rhaz(h["h2l"][i], s_2)), 0]
         else:
             row += [sat(km.rhaz(u, s_t) - c_t), sat(km.rhaz(h["h2"][i], s_2)), sat(km.rhaz(h["h3"][i], s_3)),
                     sat(km.rhaz(h["h2l"][i], s_2)), sat(km.rhaz(h["h3l"][i], s_3))]
@@ -270,6 +272,20 @@ steps, status = km.process_block(z, np.zeros(1024), acc, (2, 8, 8, 8))
 check("skew mean return below the minimum power", [steps[2], steps[9]], [-1000, -1000])
 check("gain mean return", steps[8], 8192 - 250)
 check("polynomial steps below the minimum power", steps[3:7], [0, 0, 0, 0])
+
+# Blocks of uniform noise just below and at the cubic power threshold
+print("estimator cubic power threshold")
+noise = np.random.default_rng(5)
+r = noise.integers(-3000, 3001, size=1024)
+z = noise.integers(-8000, 8001, size=1024)
+steps, status = km.process_block(z, r, km.reset_accumulators(), (0, 0, 0, 0))
+check("block power bits below the cubic threshold", status["power_bits"], 35)
+check("cubic steps held", [steps[7 * i + kind] for i in range(4) for kind in (km.C3, km.C3_LAG)], [0] * 8)
+check("square steps still applied", int(all(steps[7 * i + km.C2] for i in range(4))), 1)
+z = noise.integers(-12000, 12001, size=1024)
+steps, status = km.process_block(z, r, km.reset_accumulators(), (0, 0, 0, 0))
+check("block power bits at the cubic threshold", status["power_bits"], 36)
+check("cubic steps applied", int(all(steps[7 * i + km.C3] for i in range(4))), 1)
 
 # Compare both passes with the sample-by-sample form
 print("estimator blocks against the sample-by-sample form")

@@ -24,11 +24,15 @@ module step_normalizer (
 
   localparam int STEPS = 28;
   localparam logic [5:0] MINIMUM_POWER = 6'd26;
+  // Blocks below CUBIC_POWER hold the cubic steps at 0, because the converter's cubic
+  // distortion there lies below the quantization noise and the correlation follows the noise
+  localparam logic [5:0] CUBIC_POWER = 6'd36;
 
   logic [4:0]         offset_shift;
   logic [4:0]         gain_shift;
   logic [5:0]         square_shift;
   logic [5:0]         cube_shift;
+  logic               cubic_held;
   logic signed [26:0] gain_total;
   logic signed [25:0] skew_total;
   logic signed [24:0] gain_return;
@@ -79,6 +83,7 @@ module step_normalizer (
       square_shift <= clamp_shift(10'(step_shift[19:15]) + 10'(2 * power_bits) - 10'(error_shift) - 10'sd42);
       cube_shift   <= clamp_shift(10'(step_shift[19:15]) + 10'(3 * power_bits) - 10'(error_shift) - 10'sd82);
       low_power    <= power_bits < MINIMUM_POWER;
+      cubic_held   <= power_bits < CUBIC_POWER;
       gain_total   <= 27'(signed'(gain_acc[0 +: 24])) + 27'(signed'(gain_acc[24 +: 24]))
                     + 27'(signed'(gain_acc[48 +: 24])) + 27'(signed'(gain_acc[72 +: 24]))
                     - 27'sh1000000;
@@ -146,7 +151,7 @@ module step_normalizer (
         operand_shift <= square_shift;
       end
       3'd4: begin
-        operand       <= low_power ? 48'sd0 : 48'(cube_sum[channel]);
+        operand       <= cubic_held ? 48'sd0 : 48'(cube_sum[channel]);
         operand_shift <= cube_shift;
       end
       3'd5: begin
@@ -154,7 +159,7 @@ module step_normalizer (
         operand_shift <= square_shift;
       end
       default: begin
-        operand       <= low_power ? 48'sd0 : 48'(cube_lag_sum[channel]);
+        operand       <= cubic_held ? 48'sd0 : 48'(cube_lag_sum[channel]);
         operand_shift <= cube_shift;
       end
     endcase

@@ -11,7 +11,7 @@ differentiator length as a parameter, which the sign-off testbench never does.
 Estimator
 ~~~~~~~~~
 
-``tests/estimator/estimator_tb.sv`` runs the nine blocks of
+``tests/estimator/estimator_tb.sv`` runs the eleven blocks of
 ``tests/cases/estimator_block`` after one core reset. For each block it loads
 the accumulators of ``acc_before.hex`` with ``acc_load`` and sets
 ``step_shift``, holds ``capture_valid`` and ``aligned`` at 1 for 32 cycles
@@ -161,6 +161,13 @@ four-state simulator, with no mismatch.
      - the same, in four states
      - 0.6 s
 
+After the cubic power rule was added, ``make unit`` passed again at 5, 7, 9
+and 11 taps with the eleven blocks, in 37 s. The RTL before the rule fails the
+estimator simulation on the same cases, with the ``c3`` and ``c3'``
+accumulators of blocks 2, 3, 7 and 9 wrong in both orders, for example
+``separate block 2 accumulator 4 (channel 0, term 4) is ba4600, expected
+000000``.
+
 The status change came 2,434 cycles after word 0 in every separate block and
 2,177 cycles after the one before in every overlapped block. The first output
 came 11 cycles after the first input at 5, 7 and 9 taps and 12 cycles after it
@@ -239,7 +246,7 @@ Known misses
 ~~~~~~~~~~~~
 
 The estimator cases never reach an amplitude width ``A`` below 6. ``s_e``
-ranges from 4 to 13 over the nine blocks, so its clamp at 0 is never used, and
+ranges from 4 to 13 over the blocks, so its clamp at 0 is never used, and
 no block has ``P = 0``, where ``Q_i`` must be 0. A probe on a copy of the RTL
 that computed ``s_e`` as 0 for ``A = 3`` as well as below passed the estimator
 simulation in Verilator. A block of very small samples and an all-zero block

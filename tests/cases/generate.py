@@ -189,6 +189,14 @@ def estimator_blocks():
         acc = rng.integers(-(1 << 23), 1 << 23, size=km.COEFFICIENT_COUNT)
         blocks.append((z, r, acc, tuple(int(v) for v in rng.integers(0, 32, size=4))))
 
+    # Sixth blocks of the closed loop on both sides of the cubic power threshold (B of 35 and 36)
+    for level in (-13.0, -12.0):
+        period = mm.convert(mm.multitone(level, seed=7), mm.Mismatch(), cycles=km.BLOCK_WORDS)
+        schedule = cl.block_schedule(6)
+        history = cl.run(period, 6, taps, CONVERGENCE_SHIFTS)
+        z, r = cl.capture_block(period, schedule[5][0], km.live_coefficients(history[3]), taps)
+        blocks.append((z, r, history[4], CONVERGENCE_SHIFTS))
+
     out_words, ref_words, acc_before, shifts, acc_after, error_words, status_words = [], [], [], [], [], [], []
     for z, r, acc, shift in blocks:
         steps, status = km.process_block(z, r, acc, shift)
