@@ -46,6 +46,10 @@ up to two rows (0.54 um), so that the notch edge stays on the row grid.
    * - Utilization at the floorplan, and placed
      - 51.7%, 53.2%
 
+The lane partition is now 16.25 x 21.06 um. A free row at its south and north
+edges keeps the kit cells' wells and the M5 straps, which reach 23 nm past the
+rows, inside the partition's outline, so that its GDS ends at its LEF.
+
 The first estimate of the plan, a box of 165 um with an 82 um notch, held
 about 46,000 cells. The synthesized top has 71,814 cells, so the box grew to
 206 um. The outline is fixed at RTL freeze, when these figures become the
