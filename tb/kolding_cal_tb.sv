@@ -1272,6 +1272,7 @@ module kolding_cal_tb;
       realtime release_at;
       longint frame;
       bit kept;
+      logic [23:0] status;
 
       cycles(random_range(300, 900));
       #(random_range(1, 999) * 1ps);
@@ -1306,9 +1307,15 @@ module kolding_cal_tb;
       #(release_at - $realtime);
       lane_rst_n[lane] = 1'b1;
       wait_locked(runs, 600, $sformatf("lane %0d reset", lane));
-      if (kept && last_lock_frame != frame)
+      if (kept && last_lock_frame != frame) begin
+        read_status(status);
         fail($sformatf("after lane %0d reset the lanes aligned on frame %0d, not on frame %0d, whose marker entry was the first one kept",
                        lane, last_lock_frame, frame));
+        $display("%0t: status %h, marker entries of frame %0d launched %0d %0d %0d %0d ps after the release", $realtime,
+                 status, frame, int'((marker_launch(0, frame) - release_at) * 1000.0),
+                 int'((marker_launch(1, frame) - release_at) * 1000.0), int'((marker_launch(2, frame) - release_at) * 1000.0),
+                 int'((marker_launch(3, frame) - release_at) * 1000.0));
+      end
       if (!kept && last_lock_frame == frame)
         fail($sformatf("after lane %0d reset the lanes aligned on frame %0d, whose marker entry arrived before the first kept sample",
                        lane, frame));
@@ -1380,6 +1387,7 @@ module kolding_cal_tb;
     int runs;
     int accepted;
     int offers;
+    int offset_ps;
 
     // Leave a response waiting under back-pressure
     if (response_waiting) begin
@@ -1393,7 +1401,9 @@ module kolding_cal_tb;
     cfg_in_data = coef_command(OP_READ_COEF, 7 * channel + 1);
     delay_next = 3;
     cfg_in_valid = 1'b1;
-    #(random_range(0, 2 * core_half_ps - 2 * DRIVE_PS) * 1ps);
+    offset_ps = random_range(0, 2 * core_half_ps - 2 * DRIVE_PS);
+    if (offset_ps != 0)
+      #(offset_ps * 1ps);
     offers = reset_edge_offers;
     core_rst_n = 1'b0;
     reference_defaults();
@@ -2066,8 +2076,8 @@ module kolding_cal_tb;
     // One entry beyond the tolerance: lane 3 two entries late, in phase with lane 0
     lane_skew[3] = 2;
     draw_lane_phases();
-    start_streams(1);
     shift_lane_phase(3, lane_phase_ps[0] - lane_phase_ps[3]);
+    start_streams(1);
     start_valid = valid_cycles;
     cycles(1500);
     read_status(status);
