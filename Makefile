@@ -129,7 +129,9 @@ $(2)/7_eco.sum: FORCE
 $(2)/final.odb: $(2)/6_route.odb $(2)/7_eco.sum
 	$$(call run_stage,$(1),$(2),$(3),eco,flow/$(1)/eco.tcl)
 	@grep "^eco: " $(2)/eco.log
+# Give the ECO stage's other outputs a recipe, so that make reads their new dates and redoes the GDS
 $(2)/final.def $(2)/final.v: $(2)/final.odb
+	@test -s $$@ || { echo "$$@ is missing, though the ECO stage writes it"; exit 1; }
 
 $(2)/final.gds: $(2)/final.def flow/common/merge_gds.py $(6)
 	MERGE_LEFS="$(KIT_LEFS) $(5)" MERGE_GDS="$(KIT_GDS) $(6)" \
