@@ -166,12 +166,12 @@ are the skew errors projected on rows 1 to 3 of the Hadamard matrix.
      - 432
    * - -30 dBFS
      - -46.0 dBFS
-     - -83.9 dBFS
-     - 17
-     - 28.2, -22.2
-     - -138.8
-     - 5714
-     - 31228
+     - -84.0 dBFS
+     - 9
+     - 31.0, -10.0
+     - -138.5
+     - 5710
+     - 396
 
 The model shows three limits of the estimator as specified. They are results
 of the model runs above and are not corrected by the model:
@@ -184,11 +184,14 @@ of the model runs above and are not corrected by the model:
 * The offset pattern + - + - is a tone at π, the peak of the error filter, and
   the polynomial regressors z² and z³ carry the channel's mean. Until the
   offset loop settles, the first blocks move the polynomial coefficients in
-  the same + - + - pattern. At -30 dBFS the first block drives c3 and c3' of
-  every channel beyond half of full scale, and those of channel 3 saturate.
-* At -30 dBFS the cubic steps follow the quantization noise of each block more
-  than the mismatch, so c3 and c3' wander by thousands of LSB and depend on
-  the capture instants.
+  the same + - + - pattern. The cubic power rule keeps c3 and c3' out of it
+  below ``B = 36``, so at -30 dBFS they stay at 0 and their error is the
+  mismatch itself (396 LSB). c2 and c2' still move, and end about 5,700 LSB
+  from their ideal values at -30 dBFS.
+* Below the cubic power the cubic steps would follow the quantization noise of
+  each block more than the mismatch. ``python3 model/cubic_threshold.py``
+  shows the distortion against the noise over the level, and the loop with and
+  without the rule at every tap count.
 
 Assumptions
 ~~~~~~~~~~~

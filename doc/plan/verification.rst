@@ -559,7 +559,8 @@ of simulated time and well under a second.
 The error memory check was run in Verilator on the RTL of commit 72627ac,
 once for each bench run. No access broke the schedule in any of them. The
 ``config`` run ends with ``BENCH FAIL``, as it finishes no block, and the low
-convergence run fails on the cubic bound alone (see the open misses).
+convergence run fails on the cubic bound alone, which the cubic power rule
+later met (see below).
 
 .. list-table::
    :header-rows: 1
@@ -628,31 +629,65 @@ What the bench does not check
 * ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
   and ``test_mode`` is 1 only in the last part of the ``resets`` run.
 
-Open misses
+Cubic bound
 ~~~~~~~~~~~
 
-The low convergence run fails, and the miss is listed in ``signoff/pending``.
-After the 16 blocks of ``converge_low`` every cubic coefficient lies far
-beyond the estimator's bound of 1,024 LSB at -30 dBFS:
+The low convergence run failed the estimator's bound of 1,024 LSB on the
+cubic coefficients at -30 dBFS until the cubic power rule was added (commit
+``fa40d53``). Before it, every block equalled the reference model bit for bit
+and the run ended with
 
 .. code-block:: text
 
    cubic coefficients after the low-level blocks: largest 32713 LSB (coefficient 20), bound 1024
    BENCH FAIL 35780501: cubic coefficients: 8 of 8 beyond 1024 LSB, the largest is 32713 LSB (coefficient 20)
 
-This was seen with the bench of this change on the RTL of commit 72627ac,
-built with 5 taps, and the other checks of the run pass, every block included.
-Because every block equals the reference model bit for bit, the model gives
-the same values (``tests/cubic/cubic_bound.py``): the eight coefficients end
-between 27,602 and 32,713 LSB in size, after they reach the saturation of
-the 16-bit coefficient in the second block. The offset mismatch, a tone at
-half the sample rate that the error filter passes at full gain, drives them
-there while the offset loop has not yet settled. When the model starts with
-the offsets already at their ideal values, the cubic coefficients end within
-3,678 LSB, still beyond the bound. The size of the cubic step at this power
-is the likely second cause, since ``s_3`` is only 3 at ``B`` = 30 and
-``s_e`` = 9. A fix belongs in the estimator's update rule, for example by
-holding the polynomial steps until the offsets have settled.
+The offset mismatch, a tone at half the sample rate that the error filter
+passes at full gain, drove the cubic coefficients to the saturation of the
+16-bit coefficient in the second block, before the offset loop had settled.
+With the offsets preset to their ideal values they still ended at up to
+3,678 LSB, because the cubic correlation at this power follows the
+quantization noise. The estimator now holds the ``c3`` and ``c3'`` steps of
+every block with ``B < 36``, and every block at -30 dBFS has ``B = 30``. The
+cases were regenerated, and the cubic coefficients of ``converge_low`` are
+now checked like the other accumulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 5 taps
+     - Before the rule
+     - With the rule
+   * - largest cubic coefficient after 16 blocks at -30 dBFS
+     - 32,713 LSB
+     - 0 LSB
+   * - accumulators compared in the low run
+     - 21 of 28
+     - 28 of 28, largest difference 0
+   * - -10 dBFS run
+     - all 16 blocks equal to the model
+     - unchanged, ``B = 36`` in every block
+
+With the rule, ``make bench`` passed all eight runs in Verilator. ``signoff
+run signoff/kolding_cal.toml --only design,bench -j 3`` passed 14 of 14 design
+items and 15 of 16 bench items, the 16th being the pending row of the low run,
+under which nothing failed any more. With the rows of the cubic bound removed,
+the top's check ``--only bench,coverage,mutants`` passed with 99.2% of
+the lines and 98.0% of the branches, and caught 30 of 30 mutants in the first
+draw and 20 of 20 in the control draw with the error memory check (one proved
+equivalent, one set aside), 19 of 20 by the top-level bench alone. The lane
+partition's check (``signoff run signoff/lane_receiver.toml --only
+bench,coverage,mutants -j 3``) passed 12 of 12 bench items, 100% of the lines
+and branches, and caught 30 of 30 and 20 of 20 mutants with the partition
+bench, one proved equivalent. Its gate-level check (``--only gatesim``), which
+runs the partition's existing netlists inside the RTL of the top, passed 16 of
+16 items.
+
+The top's gate-level runs were not repeated. Its netlists were synthesized
+before the rule, so their low run cannot match the regenerated case, and the
+miss stays in ``signoff/pending`` until the top is rebuilt. The top-level bench has no block with ``B`` from 31 to
+35, so it cannot tell a cubic threshold of 32 from one of 36. The estimator's
+unit simulation can, with blocks at ``B`` = 32, 35 and 36.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
