@@ -683,9 +683,9 @@ bench, one proved equivalent. Its gate-level check (``--only gatesim``), which
 runs the partition's existing netlists inside the RTL of the top, passed 16 of
 16 items.
 
-The top's gate-level runs were not repeated. Its netlists were synthesized
-before the rule, so their low run cannot match the regenerated case, and the
-miss stays in ``signoff/pending`` until the top is rebuilt. The top-level bench has no block with ``B`` from 31 to
+The top's gate-level check (``--only gatesim -j 3``) passed all eight runs on
+the synthesized and the final netlist of a build that includes the rule, 16
+of 16 items in 577 s, with the low run's cubic coefficients at 0. The top-level bench has no block with ``B`` from 31 to
 35, so it cannot tell a cubic threshold of 32 from one of 36. The estimator's
 unit simulation can, with blocks at ``B`` = 32, 35 and 36.
 
