@@ -686,8 +686,10 @@ runs the partition's existing netlists inside the RTL of the top, passed 16 of
 The top's gate-level check (``--only gatesim -j 3``) passed all eight runs on
 the synthesized and the final netlist of a build that includes the rule, 16
 of 16 items in 577 s, with the low run's cubic coefficients at 0. The top-level bench has no block with ``B`` from 31 to
-35, so it cannot tell a cubic threshold of 32 from one of 36. The estimator's
-unit simulation can, with blocks at ``B`` = 32, 35 and 36.
+35, so it cannot tell a cubic threshold of 32 from one of 36. A copy of the
+RTL with the threshold at 32 passed both convergence runs in Verilator and
+failed the estimator's unit simulation on blocks 7 (``B = 32``) and 9
+(``B = 35``), in both orders.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
