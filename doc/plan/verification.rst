@@ -629,6 +629,38 @@ What the bench does not check
 * ``scan_en`` stays at 0, so the clock gates' test inputs are not exercised,
   and ``test_mode`` is 1 only in the last part of the ``resets`` run.
 
+Alignment one frame late
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One mutant run of the lane partition, in an earlier build, reported the
+``resets`` run failing with no mutant applied: ``aligned on frame 218, not
+217``. It has not been seen again. The bench was rebuilt as the sign-off builds
+it (its own Verilator command line, mutant netlist and random start) and the
+``resets`` run was repeated 9,119 times over random starts, all-ones starts,
+bench seeds, the sign-off's own mutant and final-netlist binaries, seven older
+commits and all 150 mutation points of the partition, and 1,900 times in the
+four-state simulator with random register values. None aligned one frame
+late. In every functional lane reset measured, the synchronized release rose
+2.3 ns after the pin, so the marker entry is always written at the second lane
+edge after the release, and the last lane held at most two core edges after
+the first, within the window of three.
+
+The sign-off compiled that bench from the working checkout while other files
+were being edited, so the failing run most likely read a changed source. This
+is not proved, because the sign-off keeps its commands but not its sources.
+The failure stays listed under ``lane-alignment-late`` in
+``signoff/pending``. A kept-lane miss now prints the status word and each
+lane's marker launch time after the release, so a repeat shows whether the
+window retried or the flush dropped a marker.
+
+The same sweep found two faults of the bench itself, now fixed (commit
+``8fd02c6``). An offer delay of 0 in the command at a reset edge let the
+simulator see the core reset at the port 1 ps late (5 of about 1,000 bench
+seeds), and the ``skew`` run moved lane 3 into phase after the streams had
+started, so that frame 0 could align before the 4 ns skew was set (21 of 300
+seeds). Over bench seeds 1 to 800, the ``resets``, ``skew`` and ``restarts``
+runs then gave no failure in 2,400 runs, against 33 in 1,200 before.
+
 Cubic bound
 ~~~~~~~~~~~
 
