@@ -12,6 +12,8 @@ TOP_DIR := $(BUILD)/$(TOP)
 LANE_DIR := $(BUILD)/$(LANE)
 
 export THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export PROJECT_DIR := $(CURDIR)
 
@@ -142,7 +144,8 @@ endef
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
-PYTHON ?= $(PYTHON_EXE)
+# Take a Python with the klayout module
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib $(SRAM_VIEWS),$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
