@@ -38,6 +38,10 @@ def main():
     taps = km.DEFAULT_TAPS[arguments.taps][0]
     truth = mm.Mismatch()
 
+    # Let the cubic terms adapt at every power, as before the cubic power rule, since the bound is
+    # derived from what they reach without it
+    km.CUBIC_POWER_BITS = 0
+
     # Run the low-level loop from reset and with the offsets already settled
     print(f"cubic bound: {arguments.taps} taps, step shifts {SHIFTS}, {BLOCKS} blocks")
     low = stream(-30.0, truth)
