@@ -1,19 +1,19 @@
 name,figure,value
 kolding_cal,bench_latency_spread,1
 kolding_cal,bench_samples_per_cycle,4
-kolding_cal,cell_area_um2,11443.7
+kolding_cal,cell_area_um2,11555
 kolding_cal,core_area_um2,41444.8
 kolding_cal,die_area_um2,42328.9
-kolding_cal,excepted_endpoints,2298
+kolding_cal,excepted_endpoints,2306
 kolding_cal,exceptions,16
-kolding_cal,hold_slack_ns,0.006153
+kolding_cal,hold_slack_ns,0.004954
 kolding_cal,max_delays_ns,6.8
 kolding_cal,period_ns,1
-kolding_cal,power_mw,67.4128
-kolding_cal,setup_slack_ns,0.052492
-kolding_cal,synth_cells,71891
-kolding_cal,timed_endpoints,51981
-kolding_cal,wire_length_um,478423
+kolding_cal,power_mw,67.1179
+kolding_cal,setup_slack_ns,0.032064
+kolding_cal,synth_cells,71707
+kolding_cal,timed_endpoints,51986
+kolding_cal,wire_length_um,484620
 lane_receiver,bench_latency_spread,1
 lane_receiver,bench_samples_per_cycle,4
 lane_receiver,cell_area_um2,178.488
