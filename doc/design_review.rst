@@ -239,3 +239,98 @@ as it stood, and the specification now settles it.
        written by the host must return to 1.0 and 0 after one applied
        block), and ``make unit-estimator`` (the model's ``estimator_block``
        case, with loaded accumulators that carry a common part)
+
+Reading for integration
+-----------------------
+
+After the first sign-off the block was read as an integrating team would read
+it, and its hand-off views were read back in the timer and in KLayout. The
+cases below came out of that reading. The RTL changed for CL3 and CL6 only,
+each commit naming its case. Figures are from run ``r15`` unless a row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL1
+     - Every SS setup and FF hold figure through an SRAM rested on its typical
+       view with a 10% derate, while the kit's cells change by about half
+       between TT and SS.
+     - serious
+     - SS and FF views are scaled from the typical view by the kit's own
+       flop and buffer tables (``scripts/sram_views.py``) and read at every
+       stage, in the flat timing and in the sign-off. The 10% derate stays,
+       since the views are estimates. No path through an SRAM binds: the
+       worst, into an SRAM at FF, holds by 8 ps (run ``r14``).
+     - sign-off ``slack`` and ``make check-flat``
+   * - CL2
+     - Nothing held the committed lane views to the layout they came from.
+     - minor
+     - ``make views`` writes into ``build/``, and both levels' sign-off
+       compares the committed ``views/`` with them.
+     - sign-off ``rebuilt``, 4 of 4 at both levels
+   * - CL3
+     - In test mode a command offered at the first edge of a core reset was
+       accepted and lost, because the port gates took their enable from the
+       synchronizer, which test mode holds high.
+     - serious
+     - In test mode the gates of ``cfg_in_ready``, ``cfg_out_valid`` and
+       ``out_valid`` take the reset pin itself.
+     - ``resets`` (a command at the first edge of every core reset, in both
+       modes)
+   * - CL4
+     - A filtered-error memory write enable held at 1 changed no port the
+       bench watched.
+     - minor
+     - The write schedule is specified, and a checker bound to the memory's
+       macro holds every access to it.
+     - sign-off ``mutants`` with the checker's bench, 20 of 20 control
+       mutants
+   * - CL5
+     - One lane-partition mutant run once reported an alignment one frame
+       late with no mutant applied.
+     - serious if real
+     - Not reproduced in 9,119 runs. The bench prints the cause of a late
+       alignment, and two seed-dependent bench faults that the search found
+       are fixed.
+     - listed as ``lane-alignment-late`` in ``signoff/pending``
+   * - CL6
+     - At -30 dBFS the offset tone and then quantization noise drove the
+       cubic coefficients to 32,713 LSB, against a bound of 1,024 LSB.
+     - serious
+     - Blocks below a cubic power of ``B = 36`` (about -12 dBFS) make no
+       cubic update.
+     - ``convergence +level=low`` (every cubic coefficient within 1,024 LSB,
+       all 28 accumulators equal to the model) and ``make unit-estimator``
+       (blocks at ``B = 35`` and 36)
+   * - CL7
+     - The run records gave slacks without paths, and clock figures for
+       ``core_clk`` alone.
+     - minor
+     - The measurement pages list the worst paths, all five clock trees,
+       every Gray bit and every latency stage, generated from the run.
+     - ``make reports`` (``doc/measurements.rst``)
+   * - HO1
+     - The lane partition's wells and M5 straps reached 23 nm past its LEF
+       outline at the south and north edges.
+     - minor
+     - One free row at each of those edges.
+     - ``make handoff-readback`` (GDS inside the LEF outline)
+   * - HO2
+     - The top's LEF obstructed its whole bounding box, so the integrating
+       level could not use the notch.
+     - serious
+     - The obstructions follow the L.
+     - ``make handoff-readback`` (no obstruction outside the die polygon)
+   * - HO3
+     - The hand-off SDC named the SRAM cells by their SS library, so its
+       SRAM derate matched nothing at TT and FF.
+     - minor
+     - Library cells are named by cell alone.
+     - ``make handoff-readback`` (no unmatched object at any corner)
