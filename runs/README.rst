@@ -141,6 +141,16 @@ its output.
      - 0
      - 11,444 (top), 178 (lane)
      - :doc:`r12_signed_off`
+   * - r13
+     - both
+     - hand-off views read back in the timer and in KLayout
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r13_handoff_readback`
    * - r14
      - top
      - ECO, sign-off ``sdc``, ``constrained`` and ``slack``, with the SRAM
@@ -152,3 +162,13 @@ its output.
      - 0
      -
      - :doc:`r14_sram_views`
+   * - r15
+     - both
+     - ECO, whole sign-off with ``--record``, SIGNOFF PASS at both levels
+     - 32.1 (top), 78.7 (lane)
+     - 0
+     - 5.0 (top), 14.3 (lane)
+     - 0
+     - 0
+     - 11,555 (top), 178 (lane)
+     - :doc:`r15_rtl_fixes`
