@@ -83,7 +83,7 @@ Ordinary operation
      - minor
      - The capture SRAMs moved to the south edge, the configuration pins and
        the packet handler to the north edge.
-     - ``scripts/check_floorplan.py`` in CI and the placement picture
+     - ``scripts/check_floorplan.tcl`` in CI and the layout picture
 
 Limits, errors and mode changes
 -------------------------------

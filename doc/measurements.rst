@@ -11,10 +11,9 @@ design. The pages are generated from the logs of those runs by
 it. A figure that passes through an SRAM is marked as an estimate, because
 the SRAMs' corner views are scaled from a typical one.
 
-The pages in this revision were made by ``make reports REPORT_RUN=r12
-REPORT_COMMIT=f0da2ef`` in a clean export of commit ``f0da2ef``, on the ECO
-output of both levels of the r12 layout. Their check figures equal those
-recorded for run ``r12``.
+The pages in this revision were made by the release run ``r16``, ``make
+signoff RELEASE=1 REPORT_RUN=r16`` in a fresh clone of commit ``ecec2f0``, on
+the ECO output of both levels of that run's layout.
 
 Regenerating the pages
 ----------------------
@@ -70,6 +69,27 @@ The generator reads only tagged lines: ``GRAY_BIT`` and ``GRAY_BUS`` from
 .. include:: measurements/clocks.rst
 
 .. include:: measurements/paths.rst
+
+What limits the worst paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These lines read the paths of run ``r16`` above.
+
+* Setup in ``func``, ranks 1, 2 and 5 (23.0 to 29.6 ps): bit 377 of the
+  coefficient register drives channel 3's skew scaling multiplier. The
+  registered coefficient bus runs from the coefficient registers to the
+  farthest channel's datapath, and the first partial-product stage follows it
+  in the same cycle.
+* Setup in ``func``, ranks 3 and 4 (26.3 and 29.5 ps): the memory
+  polynomial's lagged Horner step in channels 2 and 3, one partial-product
+  stage of a multiplier and the adder of the Horner sum.
+* Hold in ``func`` and ``shift`` (5.1 ps and more): scan connections from a
+  flip-flop's output to its neighbour's scan input, short wires between two
+  leaves of the ``core_clk`` tree. The ECO stage pads them to the hold margin
+  at FF.
+* Setup in ``shift`` (523.6 ps): the alignment state into each lane
+  partition's synchronizer, timed by its maximum delay across the clock
+  domains, far from binding.
 
 Failures on bad inputs
 ----------------------

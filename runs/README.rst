@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_place.png`` shows the placement of r07. From r09 on, every
+``kolding_cal_layout.png`` shows the routed top of the release run r16, drawn
+by ``make picture`` in that run. From r09 on, every
 level passes through an ECO stage after routing, and the figures are those of
 its output.
 
