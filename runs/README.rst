@@ -173,3 +173,14 @@ its output.
      - 0
      - 11,555 (top), 178 (lane)
      - :doc:`r15_rtl_fixes`
+   * - r16
+     - both
+     - release 1.0: make signoff with the release bars from a clean checkout
+       of ``ecec2f0``, SIGNOFF PASS at both levels
+     - 32.1 (top), 78.7 (lane)
+     - 0
+     - 5.0 (top), 14.3 (lane)
+     - 0
+     - 0
+     - 11,555 (top), 178 (lane)
+     - :doc:`r16_release`
