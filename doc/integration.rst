@@ -99,8 +99,9 @@ missing or unreadable one. For each level and corner it reads the netlist with
 its SPEF and the SDC of both modes, and requires that everything links, that
 no SDC object is unmatched and no endpoint unconstrained. It then times the
 LEF and Liberty views in a wrapper at the port budgets and reads the GDS in
-KLayout against the LEF. The results of run r13 are in
-``runs/r13_handoff_readback.rst``.
+KLayout against the LEF. The first read-back, run r13, is recorded in
+``runs/r13_handoff_readback.rst``, and the release run r16 passed it at
+every level and corner.
 
 Placement
 ---------
@@ -211,48 +212,48 @@ Clocks
 
 Every clock is asynchronous to every other inside the block, so you need no
 phase relation between them. The block's trees insert the delays below
-between each clock pin and its registers (run r12, flat timing without
+between each clock pin and its registers (run r16, flat timing without
 derates, earliest to latest register).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Registers
+     - Sinks
      - SS
      - FF
    * - ``core_clk``
-     - 12,854
-     - 217.3 to 252.4 ps
-     - 128.9 to 151.6 ps
+     - 12,855
+     - 191.3 to 228.4 ps
+     - 113.2 to 138.6 ps
    * - ``lane_clk0``
      - 247
-     - 122.2 to 132.8 ps
-     - 66.3 to 71.8 ps
+     - 122.0 to 132.2 ps
+     - 66.4 to 71.6 ps
    * - ``lane_clk1``
      - 247
-     - 124.9 to 135.5 ps
-     - 67.5 to 72.9 ps
+     - 125.6 to 135.7 ps
+     - 68.0 to 73.2 ps
    * - ``lane_clk2``
      - 247
-     - 125.7 to 136.2 ps
-     - 67.8 to 73.2 ps
+     - 125.8 to 136.0 ps
+     - 68.2 to 73.4 ps
    * - ``lane_clk3``
      - 247
-     - 121.8 to 132.3 ps
-     - 66.1 to 71.6 ps
+     - 121.7 to 131.9 ps
+     - 66.3 to 71.5 ps
 
 Balance your ``core_clk`` tree so that the registers that drive or capture
-the block's core ports are clocked with the block's registers, about 235 ps
-after the edge at the block's pin at SS and 140 ps at FF. The port budgets
-assume this. The reference register of the SDC sees the clock 212.8 to
-249.5 ps after the pin at SS, 159.8 to 186.3 ps at TT and 130.2 to 151.1 ps
-at FF, with derates (run r13).
+the block's core ports are clocked with the block's registers, about 210 ps
+after the edge at the block's pin at SS and 125 ps at FF. The port budgets
+assume this. The reference register of the SDC sees the clock 187.9 to
+220.3 ps after the pin at SS, 139.8 to 163.1 ps at TT and 113.5 to 131.8 ps
+at FF, with derates (run r16).
 
 The lane inputs are source-synchronous and count from ``lane_clkN`` at the
 block's pin. Route each lane clock with its data and marker so that the
 converter's relation (data changing 0.2 ns to 0.9 ns after the edge) holds at
-the pins. The lane tree's insertion, up to 136.2 ps at SS, stays below the
+the pins. The lane tree's insertion, up to 136.0 ps at SS, stays below the
 200 ps for which the data is held after the edge.
 
 Resets and modes
@@ -290,16 +291,16 @@ own budget.
 
    * - Level
      - Share of the 3% limit
-     - Worst rail, run r12
+     - Worst rail, run r16
    * - top level of the block
      - 2.5%
-     - 1.22% (8.5 mV), an estimate on the SRAM views
+     - 1.22% (8.6 mV), an estimate on the SRAM views
    * - lane partition
      - 0.5%
-     - 0.10% (0.7 mV)
+     - 0.13% (0.9 mV)
 
 The drop analysis counts 1.5 mW for each active SRAM. On the workload the
-block takes 67.4 mW at TT (run r12), an estimate that rests on the SRAMs'
+block takes 67.1 mW at TT (run r16), an estimate that rests on the SRAMs'
 views.
 
 Scan
@@ -316,7 +317,7 @@ chain of odd length returns the complement of what it was given.
 
    * - Chain
      - Clock
-     - Flip-flops (run r12)
+     - Flip-flops (run r16)
      - Output
    * - 0 to 3
      - ``lane_clk0`` to ``lane_clk3``, the lane-domain flops of lane N
@@ -330,11 +331,11 @@ chain of odd length returns the complement of what it was given.
      - ``core_clk``, the core-side flops of lane N-4, then the top's
      - 1104 each
      - true
-   * - 8, 9, 11 to 14
+   * - 8, 9, 11, 12, 14
      - ``core_clk``, the top's
      - 1054 each
      - true
-   * - 10, 15
+   * - 10, 13, 15
      - ``core_clk``, the top's
      - 1055 each
      - inverted
