@@ -330,8 +330,8 @@ that starts at the wrong cycle of the block is not caught, as long as the
 pass 2 reads keep their distance from it.
 
 The sign-off command counts this bench in its mutant and coverage checks
-only when ``signoff/kolding_cal.toml`` lists it as an extra bench. The runs
-below used this entry in a copy of the configuration:
+because ``signoff/kolding_cal.toml`` lists it as an extra bench, with this
+entry:
 
 .. code-block:: toml
 
@@ -339,6 +339,12 @@ below used this entry in a copy of the configuration:
    top = "error_memory_tb"
    files = ["tb/lane_source.sv", "tb/kolding_cal_tb.sv", "tests/error_memory/error_memory_tb.sv"]
    plusargs = ["+test=workload", "+test=swaps"]
+
+The checker cannot join the top-level bench itself, because the sign-off's
+design check refuses a bench that reaches inside the design, and a ``bind``
+counts as such (``bench/inside``). At a release the sign-off counts the
+design's own bench alone, so the write enable held at 1 then survives, and
+the control mutants stand at 19 of 20 (run ``r16``).
 
 To run it alone, build ``error_memory_tb`` in Verilator from the RTL, the
 models of ``rtl/models``, ``tb/lane_source.sv``, ``tb/kolding_cal_tb.sv`` and
