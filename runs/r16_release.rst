@@ -76,12 +76,14 @@ equivalence rests on random simulation, as the sign-off's notes say. The
 project item ``lane-alignment-late`` stays in ``signoff/pending``. The
 sign-off does not read it, and no run reproduced it.
 
-Before the run, the README was followed as a new user would, in a fresh clone
+While the run went on, the README of the release commit was followed as a new
+user would, in another fresh clone
 with an empty ``HOME`` and no ``FLOW_HOME``, ``PDK_ROOT`` or ``PYTHON_EXE``
 set: ``make bench``, ``make unit``, ``make latency`` and ``make restart``
-passed, and the heavy targets were read with ``make -n``. The README then
-gained the order of the targets, the names of the bench runs, the thread
+passed, and the heavy targets were read with ``make -n``. The README, in a
+later commit, gained the order of the targets, the names of the bench runs, the thread
 settings, the meaning of ``REPORT_RUN``, a build folder of the user's own, and
 a warning that ``make -n signoff`` still runs the sign-off command, because
-its recipe calls make again. ``FLOW_HOME`` and the merge's Python now have
-defaults in the Makefile. The release run itself took the README's steps.
+its recipe calls make again. ``FLOW_HOME`` and the merge's Python already had
+defaults in the Makefile of the release commit. The release run itself took
+the README's steps.
