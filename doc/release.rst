@@ -66,7 +66,7 @@ Main figures
      - 67.1 mW (estimate)
      - 0.43 mW
    * - Cells after synthesis
-     - 71,707 (74,604 over both levels)
+     - 71,707 in the top's netlist, 74,604 logic cells over both levels
      - 788
    * - Die area
      - 42,329 um2 (goal at most 42,329)
