@@ -48,7 +48,8 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE
+.PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE \
+  eco-tree eco-synth eco-route eco-gds
 all: place
 
 # Stamp a stage's inputs by content
@@ -254,6 +255,66 @@ signoff:
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
+# Release 1.1: a functional ECO on release 1.0's routed top
+# Release 1.0's sources and scripts stay as they are. make copies the project into the ECO's
+# folder, applies the patches in eco/ in order and writes the copy's test cases from its patched
+# model. The copy's build folder links back to the lane build, the SRAM views and the ECO's own
+# folder, so that the project's scripts run in the copy on the patched RTL and the ECO's layout.
+ECO := $(TOP)_eco
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_COPY := Makefile design.json rtl tb tests model scripts flow constraints tools views signoff doc
+ECO_COPY_FILES = $(shell find $(ECO_COPY) -type f -not -name '*.pyc' | sort)
+
+$(ECO_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES))
+
+$(ECO_TREE)/applied: $(ECO_DIR)/tree.sum
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+	@cp -r $(ECO_COPY) $(ECO_TREE)/
+	@find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -s -d $(ECO_TREE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(ECO_TREE) && python3 tests/cases/generate.py > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
+	@ln -s ../../../$(LANE) $(ECO_TREE)/build/$(LANE)
+	@ln -s ../../../views $(ECO_TREE)/build/views
+	@ln -s ../.. $(ECO_TREE)/build/$(TOP)
+	@echo "$(ECO_PATCHES)" > $@
+	@echo "eco: $(words $(ECO_PATCHES)) patches applied to the copy in $(ECO_TREE)"
+
+eco-tree: $(ECO_TREE)/applied
+
+# Synthesize the patched copy as release 1.0's top was synthesized
+$(ECO_DIR)/synth.v: $(ECO_TREE)/applied $(TOP_DIR)/synth.sum
+	DESIGN=$(TOP) BLOCK_DIR=$(ECO_DIR) RTL_FILES="$$(ls $(ECO_TREE)/rtl/*.sv)" SDC_FILE=$(TOP_SDC) \
+	SYNTH_LIBS="$(SS_LIBS) $(SRAM_LIBS) views/$(LANE)_ss.lib" \
+	SYNTH_PARAMETERS="DIFFERENTIATOR_TAPS $(DIFFERENTIATOR_TAPS)" SYNTH_BLACKBOXES="$(LANE)" \
+	$(SYNTHESIZE) > $(ECO_DIR)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth.log; exit 1; }
+
+eco-synth: $(ECO_DIR)/synth.v
+
+# Patch release 1.0's routed top with the changed logic
+$(ECO_DIR)/eco.sum: FORCE
+	$(call stamp,flow/kolding_cal/functional_eco.tcl flow/common/eco_cells.tcl flow/common/setup.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_SDC:.func.sdc=.shift.sdc),)
+
+$(ECO_DIR)/final.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/synth.v $(ECO_DIR)/eco.sum
+	START_DB=$(abspath $(TOP_DIR)/final.odb) ECO_NETLIST=$(abspath $(ECO_DIR)/synth.v) \
+	$(call run_stage,$(TOP),$(ECO_DIR),$(TOP_SDC),functional_eco,flow/$(TOP)/functional_eco.tcl)
+	@grep "^functional_eco: " $(ECO_DIR)/functional_eco.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb
+	@test -s $@ || { echo "$@ is missing, though the ECO stage writes it"; exit 1; }
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/common/merge_gds.py $(LANE_DIR)/final.gds
+	MERGE_LEFS="$(KIT_LEFS) $(SRAM_LEFS) views/$(LANE).lef" MERGE_GDS="$(KIT_GDS) $(LANE_DIR)/final.gds" \
+	$(PYTHON) flow/common/merge_gds.py $(ECO_DIR)/final.def $@ > $(ECO_DIR)/merge.log 2>&1 || { tail -20 $(ECO_DIR)/merge.log; exit 1; }
+
+eco-route: $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
+
 # Draw the top's routed layout
 runs/$(TOP)_layout.png: $(TOP_DIR)/final.def scripts/picture.tcl
 	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_FILE=$(TOP_DIR)/layout_large.png \
@@ -276,4 +337,4 @@ gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(SRAM_VIEW_DIR)
