@@ -254,6 +254,7 @@ Pass 2 reads the error SRAM and both capture banks in rising order,
    e2[m]  = sum_{l=0..45} f_l * e1[m-l]          e1[m] = 0 for m < 0, 21 bits
    q2[m]  = (z[m] * z[m]) >>> 15                  0 to 32768
    q3[m]  = (q2[m] * z[m]) >>> 15                 16 bits, signed
+   d2[m]  = q2[m] - (P_i >>> 23)                  17 bits, signed, i = m mod 4
 
 ``e2`` is then the gradient direction of the filtered error power
 ``sum e1^2`` for every coefficient whose effect on ``z`` is a regressor
@@ -273,19 +274,27 @@ up to 978. Both bounds are rounded inward to whole words.
      - ``r[m] * e2[m]``
      - 44 bits, signed
    * - ``h2_i``
-     - ``q2[m] * e2[m]``
+     - ``d2[m] * e2[m]``
      - 44 bits, signed
    * - ``h3_i``
      - ``q3[m] * e2[m]``
      - 44 bits, signed
    * - ``h2'_i``
-     - ``q2[m-4] * e2[m]``
+     - ``d2[m-4] * e2[m]``
      - 44 bits, signed
    * - ``h3'_i``
      - ``q3[m-4] * e2[m]``
      - 44 bits, signed
 
 Every sum is exact. None of them can overflow at these widths.
+
+The square regressor ``d2`` is the square less the channel's mean square.
+``P_i >>> 23`` is the floor of ``P_i / 256 / 2^15``, the mean of ``z^2 / 2^15``
+over the channel's 256 samples, taken from pass 1 of the same block, so
+``d2`` lies between -32,640 and 32,640. Samples ``m - 4`` and ``m`` belong to the
+same channel, so ``h2'`` subtracts the same mean. The cubic regressor ``q3``
+keeps the plain square. Release 1.0 correlated ``q2`` itself, and the section
+on the square terms at low level below gives the reason for the change.
 
 Block updates
 ~~~~~~~~~~~~~
@@ -420,6 +429,50 @@ level then drove them to, the error becomes 2.79, 3.79 and 6.32 LSB rms. At
 1,024 LSB a return to -10 dBFS costs at most 4.2 dB until the loop has
 converged again. The bound is also well above the largest cubic mismatch of
 the converter model (396 LSB), so it does not hinder the correction.
+
+Square terms at low level
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset pattern + - + - is a tone at π, which the error filter passes at
+its full gain of 4096. Until the offset loop has settled, ``e2`` therefore
+carries a term that alternates with the channel. A regressor with a mean of
+its own correlates with that term, channel by channel, in proportion to the
+mean, and the plain square ``q2`` has the largest mean of all regressors, the
+channel's power. The power normalization of ``s_2`` then scales that
+correlation up as the level falls. With the plain square of release 1.0 the
+reference model drives ``c2`` and ``c2'`` to 5,721 LSB after 16 blocks at
+-30 dBFS, in the pattern + - + -, against a largest square mismatch of 162
+LSB. With the offsets settled at the start, or with a converter without
+offset, the same run ends at 29 and 36 LSB. The quantization noise alone,
+without offset and square mismatch, moves them by 18 LSB. The offset pattern
+is therefore the cause, and the noise is not
+(``python3 model/square_regressor.py``).
+
+Subtracting the mean ``P_i >>> 23`` removes the offset term from ``h2`` and
+``h2'``, and leaves the correlation with the part of the square that the
+offset coefficient cannot absorb. No power rule is needed for the square
+terms.
+
+The square coefficients must stay within 512 LSB of 0 at -30 dBFS: every
+``c2`` and ``c2'`` (``acc[23:8]`` of ``j`` = 3 and 5) after 16 blocks from the
+reset values, with the multitone of the convergence cases and the step shifts
+``(k_o, k_g, k_t, k_p) = (2, 2, 3, 4)``. The bound comes from the output error
+that the square terms add when the level returns to -10 dBFS, derived by
+``tests/square/square_bound.py`` at 5 taps with the reference model of release
+1.0. The set that the loop reaches at -10 dBFS after 16 blocks gives 2.33 LSB
+rms, and the uncorrected output 7.06 LSB rms. With its eight square
+coefficients replaced by 256, 512 and 1,024 LSB, in the signs that the low
+level drove them to, the error is 2.24, 3.41 and 7.12 LSB rms. 512 LSB is the
+largest of these sizes whose error stays within half the uncorrected error,
+and a return then costs at most 3.3 dB until the loop has converged again.
+With the square coefficients that release 1.0 reaches at -30 dBFS the error is
+44.17 LSB rms, six times that of the uncorrected output.
+
+The centered square meets the bound: the model ends at 40 to 43 LSB at
+-30 dBFS for every tap count. At -10 dBFS it is better than the plain square,
+with a square error of 165 LSB against 446 and an output error of 1.92 LSB
+rms against 2.33 at 5 taps, and the largest spur moves by less than 0.1 dB,
+since row 1 of the skew sets it.
 
 Mean return
 ~~~~~~~~~~~
