@@ -110,11 +110,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 report notch_routing [expr {[llength $open_layers] == 0}] "routing layers open over the notch: [expr {[llength $open_layers] ? $open_layers : {none}}]"
 
-# Count cells and macros over the L
+# Count cells and macros over the L, leaving out fill, so that a filled database reads as placed
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} { continue }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
