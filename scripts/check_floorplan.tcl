@@ -115,7 +115,9 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller]} { continue }
+  if {[$master isFiller]} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
