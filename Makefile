@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 THREADS ?= 6
+# The ECO's copy of the project sets this empty, so that it makes no ECO of its own
+WITH_ECO ?= 1
 DIFFERENTIATOR_TAPS ?= 5
 BUILD := build
 TOP := kolding_cal
@@ -49,7 +51,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE \
-  eco-tree eco-synth eco-route eco-gds
+  eco-tree eco-synth eco-route eco-gds eco-handoff eco-scripts
 all: place
 
 # Stamp a stage's inputs by content
@@ -196,7 +198,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -231,19 +233,23 @@ handoff-readback:
 
 # Sign off every level from a clean build
 # The lane partition is built and its views written first, so that both levels' sign-off runs can
-# hold the committed views, which the top reads, to the rebuilt ones. The sign-off runs go one at
-# a time, because each takes most of the machine's memory. The project's checks read the ECO
-# output of each level.
-# RELEASE=1 applies the release bars, and REPORT_RUN=NAME writes the measurement pages of the run
-SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan handoff-readback $(if $(REPORT_RUN),reports picture)
+# hold the committed views, which the top reads, to the rebuilt ones. Release 1.1's ECO follows
+# from release 1.0's routed top. The sign-off runs go one at a time, because each takes most of
+# the machine's memory. The project's checks read the ECO output of each level of release 1.0,
+# and run again in the ECO's copy on release 1.1.
+# RELEASE=1 applies the release bars, and REPORT_RUN=NAME writes the measurement pages and the
+# pictures of release 1.1 from the run
+SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan handoff-readback
+ECO_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) $(if $(REPORT_RUN),reports picture)
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 signoff:
 	$(MAKE) clean
 	$(MAKE) lane
 	$(MAKE) views
 	$(MAKE) gds
+	$(MAKE) eco-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -253,6 +259,13 @@ signoff:
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(ECO_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of release 1.1"; \
+	  $(ECO_MAKE) $$target || { echo "signoff: $$target of release 1.1 FAILED"; status=1; }; \
+	done; \
+	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
+	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
 # Release 1.1: a functional ECO on release 1.0's routed top
@@ -264,14 +277,14 @@ ECO := $(TOP)_eco
 ECO_DIR := $(BUILD)/$(ECO)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_COPY := Makefile design.json rtl tb tests model scripts flow constraints tools views signoff doc
+ECO_COPY := Makefile design.json rtl tb tests model scripts flow constraints tools views signoff
 ECO_COPY_FILES = $(shell find $(ECO_COPY) -type f -not -name '*.pyc' | sort)
 
 $(ECO_DIR)/tree.sum: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES))
 
 $(ECO_TREE)/applied: $(ECO_DIR)/tree.sum
-	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build $(ECO_TREE)/runs
 	@cp -r $(ECO_COPY) $(ECO_TREE)/
 	@find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(ECO_PATCHES); do \
@@ -288,7 +301,10 @@ $(ECO_TREE)/applied: $(ECO_DIR)/tree.sum
 eco-tree: $(ECO_TREE)/applied
 
 # Synthesize the patched copy as release 1.0's top was synthesized
-$(ECO_DIR)/synth.v: $(ECO_TREE)/applied $(TOP_DIR)/synth.sum
+$(ECO_DIR)/synth.sum: $(ECO_TREE)/applied $(SRAM_VIEWS) FORCE
+	$(call stamp,$$(ls $(ECO_TREE)/rtl/*.sv) $(TOP_SDC) tools/synth.tcl views/$(LANE)_ss.lib $(SRAM_LIBS),$(DIFFERENTIATOR_TAPS) $(SS_LIBS) $(DONT_USE_CELLS))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.sum
 	DESIGN=$(TOP) BLOCK_DIR=$(ECO_DIR) RTL_FILES="$$(ls $(ECO_TREE)/rtl/*.sv)" SDC_FILE=$(TOP_SDC) \
 	SYNTH_LIBS="$(SS_LIBS) $(SRAM_LIBS) views/$(LANE)_ss.lib" \
 	SYNTH_PARAMETERS="DIFFERENTIATOR_TAPS $(DIFFERENTIATOR_TAPS)" SYNTH_BLACKBOXES="$(LANE)" \
@@ -314,6 +330,27 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/common/merge_gds.py $(LANE_DIR)/
 
 eco-route: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
+
+# Run the project's scripts in the copy, on the patched RTL and the ECO's layout
+# The layouts that the copy's build folder links to are made here, so the copy never remakes them.
+ECO_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.1
+ECO_KEEP := $(foreach level,$(TOP) $(LANE),$(foreach file,final.odb final.def final.v final.gds synth.v,-o build/$(level)/$(file)))
+ECO_MAKE = $(MAKE) -C $(ECO_TREE) --no-print-directory $(ECO_KEEP) WITH_ECO= THREADS=$(THREADS) \
+  HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_STAGES=final CHECK_DB=build/$(TOP)/final.odb \
+  REPORT_OUT=$(CURDIR)/doc/measurements REPORT_COMMIT=$(REPORT_COMMIT) REPORT_RUN=$(REPORT_RUN)
+
+# Write release 1.1's hand-off views, and hold its top's LEF to release 1.0's
+eco-handoff: $(ECO_DIR)/final.gds $(HANDOFF_DIR)/$(TOP)/$(TOP)_ss.lib
+	$(ECO_MAKE) handoff
+	@cmp -s $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+	  && echo "eco-handoff: the LEF of $(TOP) in release 1.1 equals release 1.0's" \
+	  || { echo "eco-handoff: FAIL the LEF of $(TOP) in release 1.1 differs from release 1.0's"; \
+	       diff $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef | head -20; exit 1; }
+
+eco-scripts:
+	@status=0; for target in $(ECO_SIGNOFF_SCRIPTS); do \
+	  $(ECO_MAKE) $$target || { echo "eco-scripts: $$target FAILED"; status=1; }; \
+	done; exit $$status
 
 # Draw the top's routed layout
 runs/$(TOP)_layout.png: $(TOP_DIR)/final.def scripts/picture.tcl
