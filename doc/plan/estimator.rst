@@ -469,10 +469,11 @@ With the square coefficients that release 1.0 reaches at -30 dBFS the error is
 44.17 LSB rms, six times that of the uncorrected output.
 
 The centered square meets the bound: the model ends at 40 to 43 LSB at
--30 dBFS for every tap count. At -10 dBFS it is better than the plain square,
-with a square error of 165 LSB against 446 and an output error of 1.92 LSB
-rms against 2.33 at 5 taps, and the largest spur moves by less than 0.1 dB,
-since row 1 of the skew sets it.
+-30 dBFS for every tap count. At -10 dBFS the largest square error falls from
+446 to 165 LSB, the offset error from 37 to 9 LSB and the output error from
+2.33 to 1.92 LSB rms at 5 taps. The cubic error there rises by 4 LSB (416 to
+420 at 5 taps), because the loop takes another path, and the largest spur
+moves by less than 0.1 dB, since row 1 of the skew sets it.
 
 Mean return
 ~~~~~~~~~~~

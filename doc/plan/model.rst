@@ -23,6 +23,9 @@ closed calibration loop block by block. Every expected value in
      - capture and block schedule, closed loop, spur measurement
    * - ``model/test_model.py``
      - self-test of the model
+   * - ``model/square_regressor.py``
+     - in release 1.1 only: the cause of the square terms' drift at low level,
+       and the plain against the centered square at both levels
    * - ``tests/cases/generate.py``
      - writes every test case, as described in ``tests/cases/README.rst``
 
@@ -143,7 +146,10 @@ samples taken before the previous update, as the estimator section states.
 The table gives the results at 7 taps and step shifts 2, 2, 3 and 4 after 16
 blocks, from ``python3 model/closed_loop.py --level -10`` and ``--level -30``.
 Errors are in coefficient LSB, the largest over the channels. The skew rows
-are the skew errors projected on rows 1 to 3 of the Hadamard matrix.
+are the skew errors projected on rows 1 to 3 of the Hadamard matrix. The model
+in ``model/`` is that of release 1.0. Release 1.1 changes only the square
+regressor (the estimator section, square terms at low level), and its rows
+come from the patched model in the copy that ``make eco-tree`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +178,22 @@ are the skew errors projected on rows 1 to 3 of the Hadamard matrix.
      - -138.5
      - 5710
      - 396
+   * - -10 dBFS, release 1.1
+     - -45.7 dBFS
+     - -68.2 dBFS
+     - 7
+     - 8.2, -1.2
+     - -100.8
+     - 165
+     - 436
+   * - -30 dBFS, release 1.1
+     - -46.0 dBFS
+     - -84.9 dBFS
+     - 8
+     - 29.8, -8.2
+     - -145.2
+     - 164
+     - 396
 
 The model shows three limits of the estimator as specified. They are results
 of the model runs above and are not corrected by the model:
@@ -186,8 +208,10 @@ of the model runs above and are not corrected by the model:
   offset loop settles, the first blocks move the polynomial coefficients in
   the same + - + - pattern. The cubic power rule keeps c3 and c3' out of it
   below ``B = 36``, so at -30 dBFS they stay at 0 and their error is the
-  mismatch itself (396 LSB). c2 and c2' still move, and end about 5,700 LSB
-  from their ideal values at -30 dBFS.
+  mismatch itself (396 LSB). In release 1.0, c2 and c2' still move, and end
+  about 5,700 LSB from their ideal values at -30 dBFS. Release 1.1 subtracts
+  the channel's mean square from the square regressor, and they end within
+  43 LSB of 0 (``python3 model/square_regressor.py`` in the copy).
 * Below the cubic power the cubic steps would follow the quantization noise of
   each block more than the mismatch. ``python3 model/cubic_threshold.py``
   shows the distortion against the noise over the level, and the loop with and
