@@ -269,15 +269,18 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
 # Release 1.1: a functional ECO on release 1.0's routed top
-# Release 1.0's sources and scripts stay as they are. make copies the project into the ECO's
+# Release 1.0's sources and scripts stay as they are. make copies the sources into the ECO's
 # folder, applies the patches in eco/ in order and writes the copy's test cases from its patched
-# model. The copy's build folder links back to the lane build, the SRAM views and the ECO's own
-# folder, so that the project's scripts run in the copy on the patched RTL and the ECO's layout.
+# model. The copy links to the project's scripts, and its build folder links back to the lane
+# build, the SRAM views and the ECO's own folder, so that the project's scripts run in the copy on
+# the patched RTL and the ECO's layout. A patch may touch the copied folders alone, since a change
+# to a linked one would reach the project itself.
 ECO := $(TOP)_eco
 ECO_DIR := $(BUILD)/$(ECO)
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_COPY := Makefile design.json rtl tb tests model scripts flow constraints tools views signoff
+ECO_COPY := rtl tb tests model
+ECO_LINK := Makefile design.json scripts flow constraints tools views signoff
 ECO_COPY_FILES = $(shell find $(ECO_COPY) -type f -not -name '*.pyc' | sort)
 
 $(ECO_DIR)/tree.sum: FORCE
@@ -286,9 +289,13 @@ $(ECO_DIR)/tree.sum: FORCE
 $(ECO_TREE)/applied: $(ECO_DIR)/tree.sum
 	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)/build $(ECO_TREE)/runs
 	@cp -r $(ECO_COPY) $(ECO_TREE)/
+	@for item in $(ECO_LINK); do ln -s $(CURDIR)/$$item $(ECO_TREE)/$$item; done
 	@find $(ECO_TREE) -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; \
+	  for folder in $$(sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $$patch | sort -u); do \
+	    case " $(ECO_COPY) " in *" $$folder "*) ;; *) echo "eco: FAIL $$patch changes $$folder, which the copy links"; exit 1;; esac; \
+	  done; \
 	  patch -p1 -s -d $(ECO_TREE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@cd $(ECO_TREE) && python3 tests/cases/generate.py > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
