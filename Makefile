@@ -321,7 +321,7 @@ eco-synth: $(ECO_DIR)/synth.v
 
 # Patch release 1.0's routed top with the changed logic
 $(ECO_DIR)/eco.sum: FORCE
-	$(call stamp,flow/kolding_cal/functional_eco.tcl flow/common/eco_cells.tcl flow/common/setup.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_SDC:.func.sdc=.shift.sdc),)
+	$(call stamp,flow/kolding_cal/functional_eco.tcl scripts/eco_cone.py flow/common/eco_cells.tcl flow/common/setup.tcl flow/$(TOP)/setup.tcl $(TOP_SDC) $(TOP_SDC:.func.sdc=.shift.sdc),)
 
 $(ECO_DIR)/final.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/synth.v $(ECO_DIR)/eco.sum
 	START_DB=$(abspath $(TOP_DIR)/final.odb) ECO_NETLIST=$(abspath $(ECO_DIR)/synth.v) \
