@@ -338,6 +338,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/common/merge_gds.py $(LANE_DIR)/
 eco-route: $(ECO_DIR)/final.odb
 eco-gds: $(ECO_DIR)/final.gds
 
+# Draw the region that the ECO changed, with the added cells highlighted
+.PHONY: eco-picture
+runs/$(ECO)_region.png: $(ECO_DIR)/final.def scripts/region_picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_FILE=$(ECO_DIR)/region_large.png REGION_CELLS=$(ECO_DIR)/reports/added_cells.txt \
+	PICTURE_LEFS="$(SRAM_LEFS) views/$(LANE).lef" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui scripts/region_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
+	@grep "^region_picture: " $(ECO_DIR)/picture.log
+	convert $(ECO_DIR)/region_large.png -resize 600x600 -colors 64 $@
+
+eco-picture: runs/$(ECO)_region.png
+
 # Run the project's scripts in the copy, on the patched RTL and the ECO's layout
 # The layouts that the copy's build folder links to are made here, so the copy never remakes them.
 ECO_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.1
