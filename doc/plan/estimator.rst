@@ -293,8 +293,9 @@ The square regressor ``d2`` is the square less the channel's mean square.
 over the channel's 256 samples, taken from pass 1 of the same block, so
 ``d2`` lies between -32,640 and 32,640. Samples ``m - 4`` and ``m`` belong to the
 same channel, so ``h2'`` subtracts the same mean. The cubic regressor ``q3``
-keeps the plain square. Release 1.0 correlated ``q2`` itself, and the section
-on the square terms at low level below gives the reason for the change.
+keeps the plain square. Release 1.0 correlated ``q2`` itself and had no
+square power, and the section on the square terms at low level below gives
+the reasons for both changes.
 
 Block updates
 ~~~~~~~~~~~~~
@@ -430,50 +431,79 @@ level then drove them to, the error becomes 2.79, 3.79 and 6.32 LSB rms. At
 converged again. The bound is also well above the largest cubic mismatch of
 the converter model (396 LSB), so it does not hinder the correction.
 
+Square power
+~~~~~~~~~~~~
+
+A block with ``B < 36`` is below the square power. Its ``c2`` and ``c2'`` steps
+(``j`` = 3 and 5) are 0, and every other step follows the rules above, so the
+square coefficients keep their values until a block with ``B >= 36`` arrives.
+The estimator does this with the largest square shift, ``s_2 = 47``, which
+rounds every square correlation (44 bits) to 0. ``status_low_power`` does not
+show this rule. Note that the square power equals the cubic power, and that a
+block below the minimum power is also below both.
+
+The threshold is derived as the cubic one: the square distortion of the
+converter model, less each channel's mean, which the offset coefficient takes,
+reaches the quantization noise of 0.289 LSB rms at -13.5 dBFS for the multitone
+of the convergence cases, with a block power of 2^34.51, and 36 is the lowest
+``B`` whose every block lies above that power. The -10 dBFS case has ``B = 36``
+in every block and is not changed by the rule.
+
 Square terms at low level
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The offset pattern + - + - is a tone at π, which the error filter passes at
-its full gain of 4096. Until the offset loop has settled, ``e2`` therefore
-carries a term that alternates with the channel. A regressor with a mean of
-its own correlates with that term, channel by channel, in proportion to the
-mean, and the plain square ``q2`` has the largest mean of all regressors, the
-channel's power. The power normalization of ``s_2`` then scales that
-correlation up as the level falls. With the plain square of release 1.0 the
-reference model drives ``c2`` and ``c2'`` to 5,721 LSB after 16 blocks at
--30 dBFS, in the pattern + - + -, against a largest square mismatch of 162
-LSB. With the offsets settled at the start, or with a converter without
-offset, the same run ends at 29 and 36 LSB. The quantization noise alone,
-without offset and square mismatch, moves them by 18 LSB. The offset pattern
-is therefore the cause, and the noise is not
-(``python3 model/square_regressor.py``).
+At -30 dBFS the square terms change the output by far less than a
+quantization step. What matters is the value that they hold when the level
+rises again. Therefore the estimator must keep every ``c2`` and ``c2'``
+(``acc[23:8]`` of ``j`` = 3 and 5) within 512 LSB of 0 at -30 dBFS. This applies
+to the multitone of the convergence cases, 16 blocks from the reset values
+with the step shifts ``(k_o, k_g, k_t, k_p) = (2, 2, 3, 4)``. The square power
+rule meets the bound, because every block at -30 dBFS has ``B = 30``, so the
+square coefficients keep their reset value of 0.
 
-Subtracting the mean ``P_i >>> 23`` removes the offset term from ``h2`` and
-``h2'``, and leaves the correlation with the part of the square that the
-offset coefficient cannot absorb. No power rule is needed for the square
-terms.
+The bound comes from the output error that the square terms add when the
+level returns to -10 dBFS, derived by ``tests/square/square_bound.py`` at 5
+taps with the reference model of release 1.0. The set that the loop reaches at
+-10 dBFS after 16 blocks gives 2.33 LSB rms, and the uncorrected output 7.06
+LSB rms. With its eight square coefficients replaced by 256, 512 and 1,024 LSB,
+in the signs that the low level drove them to, the error is 2.24, 3.41 and 7.12
+LSB rms. 512 LSB is the largest of these sizes whose error stays within half
+the uncorrected error, and a return then costs at most 3.3 dB until the loop
+has converged again. With the square coefficients that release 1.0 reaches at
+-30 dBFS, 5,721 LSB, the error is 44.17 LSB rms, six times that of the
+uncorrected output.
 
-The square coefficients must stay within 512 LSB of 0 at -30 dBFS: every
-``c2`` and ``c2'`` (``acc[23:8]`` of ``j`` = 3 and 5) after 16 blocks from the
-reset values, with the multitone of the convergence cases and the step shifts
-``(k_o, k_g, k_t, k_p) = (2, 2, 3, 4)``. The bound comes from the output error
-that the square terms add when the level returns to -10 dBFS, derived by
-``tests/square/square_bound.py`` at 5 taps with the reference model of release
-1.0. The set that the loop reaches at -10 dBFS after 16 blocks gives 2.33 LSB
-rms, and the uncorrected output 7.06 LSB rms. With its eight square
-coefficients replaced by 256, 512 and 1,024 LSB, in the signs that the low
-level drove them to, the error is 2.24, 3.41 and 7.12 LSB rms. 512 LSB is the
-largest of these sizes whose error stays within half the uncorrected error,
-and a return then costs at most 3.3 dB until the loop has converged again.
-With the square coefficients that release 1.0 reaches at -30 dBFS the error is
-44.17 LSB rms, six times that of the uncorrected output.
+Two causes drive the square coefficients at low level, and release 1.1 removes
+both (``python3 model/square_regressor.py``, all figures at 5 taps after 16
+blocks).
 
-The centered square meets the bound: the model ends at 40 to 43 LSB at
--30 dBFS for every tap count. At -10 dBFS the largest square error falls from
-446 to 165 LSB, the offset error from 37 to 9 LSB and the output error from
-2.33 to 1.92 LSB rms at 5 taps. The cubic error there rises by 4 LSB (416 to
-420 at 5 taps), because the loop takes another path, and the largest spur
-moves by less than 0.1 dB, since row 1 of the skew sets it.
+* The offset pattern + - + - is a tone at π, which the error filter passes at
+  its full gain of 4096. Until the offset loop has settled, ``e2`` carries a
+  term that alternates with the channel, and a regressor with a mean of its
+  own correlates with it in proportion to that mean. The plain square has the
+  largest mean of all regressors, the channel's power. At -30 dBFS, without
+  the square power rule, the plain square drives ``c2`` and ``c2'`` to 5,721
+  LSB in the pattern + - + -. With the offsets settled at the start, or with
+  a converter without offset, the same run ends at 29 and 36 LSB. The square
+  regressor ``d2`` therefore subtracts the channel's mean square, and ends at
+  43 LSB.
+* Below the square power the square correlation follows the quantization
+  noise, and the power normalization of ``s_2`` scales it up as the level
+  falls. With the centered square and no power rule the loop ends at 165 LSB
+  at -32 dBFS, 1,590 LSB at -34 dBFS and 4,384 LSB at -38 dBFS. The square
+  power rule holds the square coefficients at every level below -12 dBFS, so
+  they end at 0 from -30 to -41 dBFS.
+
+At -10 dBFS the rule never acts, and the centered square keeps the offset
+pattern out of the square terms: the largest square error falls from 446 to
+165 LSB, the offset error from 37 to 9 LSB and the output error from 2.33 to
+1.92 LSB rms. The cubic error there rises by 4 LSB (416 to 420), because the
+loop takes another path, and the largest spur moves by less than 0.1 dB,
+since row 1 of the skew sets it. Note that the square loop is slow at these
+step shifts. In 16 blocks the centered square moves the square coefficients by
+at most 9 LSB, so their error at -10 dBFS is close to that of steps held at 0
+(162 LSB). After 160 blocks each has moved toward the converter's mismatch, with
+the right sign, and the square error is 145 LSB.
 
 Mean return
 ~~~~~~~~~~~
