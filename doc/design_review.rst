@@ -334,3 +334,59 @@ otherwise.
      - minor
      - Library cells are named by cell alone.
      - ``make handoff-readback`` (no unmatched object at any corner)
+
+Release 1.1 change
+------------------
+
+The change of release 1.1 (the estimator section, square power and square
+terms at low level, and the patches in ``eco/``) was read, before its ECO stage
+was written, by a reviewer who had only the specification and the patches. The
+reviewer worked the cases in a copy of the patched model and RTL. Four faults
+were shown, and the patches were changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SQ1
+     - With the centered square alone the loop drove the square coefficients
+       past the bound below -30 dBFS: 1,590 LSB at -34 dBFS (``B = 28``) and
+       4,384 LSB at -38 dBFS, since the power normalization scales the noise
+       up as it does for the cubic terms. The first patch claimed that no
+       power rule was needed.
+     - serious
+     - A square power of ``B = 36``, derived as the cubic power: blocks below
+       it make no square update.
+     - ``model/square_regressor.py`` (bound at -30 to -41 dBFS at every tap
+       count), ``make unit-estimator`` (blocks at ``B = 35`` and 36),
+       ``convergence +level=low``
+   * - SQ2
+     - The evidence at -10 dBFS held with the square steps switched off: the
+       centered square moves the square coefficients by at most 9 LSB in 16
+       blocks, so its smaller square error there is that of coefficients
+       left at 0.
+     - minor
+     - The specification says that the square loop is slow, compares with
+       steps held at 0, and shows the direction over 160 blocks.
+     - ``model/square_regressor.py`` (160 blocks at -10 dBFS, every square
+       coefficient toward the mismatch)
+   * - SQ3
+     - No case reached the top bit of the channel's mean square (``P_i`` of
+       2^38): a mean with that bit cut off passed the unit simulation.
+     - minor
+     - A channel of -32,768 in every word, and the regressor's smallest value
+       -32,640 from 255 such samples and one 0.
+     - ``make unit-estimator`` (block 13); the cut-off mean fails it
+   * - SQ4
+     - The samples that square to just below, at and above the channel's mean
+       lay outside the correlation range, so they reached only ``P_i``, and
+       one of them was two below the mean.
+     - minor
+     - They sit at words 12 to 17, and each squares to exactly one below, at
+       or one above the mean.
+     - ``make unit-estimator`` (blocks 11 and 12)
