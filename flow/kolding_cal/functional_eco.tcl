@@ -15,11 +15,15 @@ proc step_done {name} {
 }
 
 # Name the registers whose next state the patch changes
-# Only the square regressor's register takes a new D function. The equivalence check of the
-# result against the patched netlist proves that no other register needed one.
+# The square regressor's register subtracts the channel's mean square, and the square shift
+# takes its largest value below the square power. The equivalence check of the result against the
+# patched netlist proves that no other register needed a new D function.
 set changed_registers {}
 for {set bit 0} {$bit <= 16} {incr bit} {
   lappend changed_registers "u_estimator.u_correlator.square_operand\[$bit\]\$_DFF_P_"
+}
+for {set bit 0} {$bit <= 5} {incr bit} {
+  lappend changed_registers "u_estimator.u_steps.square_shift\[$bit\]\$_DFFE_PP_"
 }
 
 # Read release 1.0's routed top
