@@ -9,11 +9,23 @@ def = "build/kolding_cal_eco/final.def"
 gds = "build/kolding_cal_eco/final.gds"
 
 # Release 1.0's routed top is the start
+# The ECO removes the gates that drove the D inputs of the square regressor and the square shift
+# in release 1.0, and adds no register.
 [frozen]
 start = "build/kolding_cal/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO removes the gates that drove the square regressor register square_operand in release 1.0"
+except = [
+  "_084538_", "_084656_", "_084929_", "_086019_", "_087694_", "_087933_",
+  "_088156_", "_089092_", "_090437_", "_091113_", "_091379_", "_091543_",
+  "_092773_", "_092774_", "_092775_", "_092776_", "_092777_", "_092778_",
+  "_092825_", "_093467_", "_093675_", "_093796_", "_094211_", "_117247_",
+  "_125588_", "_130296_", "_130297_", "_130298_", "_130299_", "_130300_",
+  "_137770_", "_137771_", "_137773_", "_137774_", "_137775_", "_137776_",
+  "_137777_", "_137778_", "_137781_", "_137782_", "_139367_", "_139368_",
+  "_139369_", "_139370_", "_139391_", "_139392_", "_139393_", "_139394_",
+  "_139395_", "_139396_", "_139397_",
+]
+reason = "the gates that drove square_operand and square_shift in release 1.0, which the patched logic replaces"
 
 # The ECO's own targets
 [[goal]]
