@@ -28,13 +28,16 @@ the channels, with the figure that the reference model of release 1.0 gives
 (5,721 LSB, ``tests/square/square_bound.py``). The high-level run passed, since
 the check applies to the low level alone.
 
-The cause was then found in the model (``model/square_regressor.py`` in the
-copy, estimator section): the offset pattern at half the sample rate reaches
+The causes were then found in the model (``model/square_regressor.py`` in the
+copy, estimator section). The offset pattern at half the sample rate reaches
 the square correlation through the mean of the square, and the power
-normalization scales it up at low level. With the offsets settled at the start
-the same run ends at 29 LSB. The second patch, ``eco/2_centered_square.patch``,
-subtracts the channel's mean square from the square regressor. On the patched
-copy the same run ends at 43 LSB, and every bench run passes (run r18).
+normalization scales it up at low level: with the offsets settled at the start
+the same run ends at 29 LSB. Below -30 dBFS the quantization noise, scaled up
+by the same normalization, drives the square terms as well. The second patch,
+``eco/2_square_terms.patch``, subtracts the channel's mean square from the
+square regressor and holds the square steps of blocks below the square power
+(``B < 36``). On the patched copy the same run ends at 0 LSB, and every bench
+run passes.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,7 @@ copy the same run ends at 43 LSB, and every bench run passes (run r18).
      - Release 1.1
    * - Reference model, 5 taps
      - 5,721 LSB
-     - 43 LSB
+     - 0 LSB
    * - Testbench, low-level convergence run
      - 5,721 LSB (fails)
-     - 43 LSB (passes)
+     - 0 LSB (passes)
