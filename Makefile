@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 THREADS ?= 6
+# A release build lays out with 6 threads, with which release 1.0's database was rebuilt exactly
+ifdef RELEASE
+override THREADS := 6
+endif
 # The ECO's copy of the project sets this empty, so that it makes no ECO of its own
 WITH_ECO ?= 1
 DIFFERENTIATOR_TAPS ?= 5
