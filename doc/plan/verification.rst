@@ -729,6 +729,36 @@ RTL with the threshold at 32 passed both convergence runs in Verilator and
 failed the estimator's unit simulation on blocks 7 (``B = 32``) and 9
 (``B = 35``), in both orders.
 
+Square bound
+~~~~~~~~~~~~
+
+Release 1.1 adds a bound of 512 LSB on the square coefficients at -30 dBFS
+(estimator section, square terms at low level). The low convergence run checks
+it after its last block, beside the cubic bound, and prints the largest square
+coefficient. The check is the first patch in ``eco/``, so it runs on the copy
+that ``make eco-tree`` writes. Run r17 applied that patch alone to release
+1.0, whose every block then equalled the model of 1.0, and the check failed:
+
+.. code-block:: text
+
+   square coefficients after the low-level blocks: largest 5721 LSB (coefficient 3), bound 512
+   BENCH FAIL 35836501: square coefficients: 8 of 8 beyond 512 LSB, the largest is 5721 LSB (coefficient 3)
+
+With the second patch (the centered square and the square power) every block
+at -30 dBFS is below the square power, the square coefficients stay at 0, and
+the cases of the copy are written from its patched model, so the trajectory is
+again compared bit for bit. ``make bench`` in the copy passes all eight runs.
+
+The estimator's unit simulation in the copy (``make -C
+build/kolding_cal_eco/tree unit-estimator WITH_ECO=``) checks 14 blocks bit for
+bit. Blocks 9 and 10 (``B`` of 35 and 36) lie on both sides of the square power,
+and blocks 11 to 13 on the edges of the centered square (``tests/cases``). Each
+of these copies of the patched RTL failed it: a square power of 35 (block 9), a
+square power of 37 (blocks 0, 1, 10 and 11), and a mean square without the top
+bit of ``P_i`` (block 13). Release 1.0's RTL fails the copy's cases as well. As
+with the cubic power, the top-level bench has no block with ``B`` from 31 to 35,
+so only the unit simulation tells a square power of 36 from one of 32.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
