@@ -28,17 +28,21 @@ except = [
 reason = "the gates that drove square_operand and square_shift in release 1.0, which the patched logic replaces"
 
 # The ECO's own targets
+# The patched netlist's fan-in cones of the two changed registers hold 196 cells, and release
+# 1.0's held 51, all of which the ECO removes. Repair may add a few cells. The router redraws the
+# 215 new nets, the nets of the cones' leaves and of the removed gates, and neighbours that it
+# moves, 407 in all in the first ECO run; the bound leaves a tenth more.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 200
 
 [[goal]]
 figure = "cells_removed"
-max = 100
+max = 51
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 450
 
 [[mode]]
 name = "func"
