@@ -184,3 +184,25 @@ its output.
      - 0
      - 11,555 (top), 178 (lane)
      - :doc:`r16_release`
+   * - r17
+     - top, bench
+     - the square bound's check on release 1.0's RTL: fails with 5,721 LSB
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r17_square_bound`
+   * - r18
+     - top ECO
+     - release 1.1's functional ECO on release 1.0's routed top, whole
+       sign-off: 30 checks passed, ``levels`` and ``record`` open for this
+       working run
+     - 32.1
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 11,571
+     - :doc:`r18_functional_eco`
