@@ -396,4 +396,4 @@ gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(SRAM_VIEW_DIR)
