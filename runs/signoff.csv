@@ -14,6 +14,21 @@ kolding_cal,setup_slack_ns,0.032064
 kolding_cal,synth_cells,71707
 kolding_cal,timed_endpoints,51986
 kolding_cal,wire_length_um,484620
+kolding_cal_eco,bench_latency_spread,1
+kolding_cal_eco,bench_samples_per_cycle,4
+kolding_cal_eco,cell_area_um2,11570.6
+kolding_cal_eco,core_area_um2,41444.8
+kolding_cal_eco,die_area_um2,42328.9
+kolding_cal_eco,excepted_endpoints,2306
+kolding_cal_eco,exceptions,16
+kolding_cal_eco,hold_slack_ns,0.004991
+kolding_cal_eco,max_delays_ns,6.8
+kolding_cal_eco,period_ns,1
+kolding_cal_eco,power_mw,67.084
+kolding_cal_eco,setup_slack_ns,0.032063
+kolding_cal_eco,synth_cells,69765
+kolding_cal_eco,timed_endpoints,51986
+kolding_cal_eco,wire_length_um,488500
 lane_receiver,bench_latency_spread,1
 lane_receiver,bench_samples_per_cycle,4
 lane_receiver,cell_area_um2,178.488
