@@ -748,6 +748,12 @@ With the second patch (the centered square and the square power) every block
 at -30 dBFS is below the square power, the square coefficients stay at 0, and
 the cases of the copy are written from its patched model, so the trajectory is
 again compared bit for bit. ``make bench`` in the copy passes all eight runs.
+The sign-off's function checks of the ECO's configuration
+(``signoff/kolding_cal_eco.toml``, which reads the copy) gave 99.2% of the
+lines and 98.0% of the branches, and caught 30 of 30 mutants in the first draw
+and 19 of 20 in the control draw by the design's own bench, the figures of
+release 1.0. The survivor is mutant 99 of release 1.0, which the
+filtered-error memory check catches.
 
 The estimator's unit simulation in the copy (``make -C
 build/kolding_cal_eco/tree unit-estimator WITH_ECO=``) checks 14 blocks bit for
