@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow. Times are at the slow corner with 5% on-chip
 variation, in ps. Area is the standard-cell area in um2 without the macros.
 A run that decided something has a record of its own. The picture
-``kolding_cal_layout.png`` shows the routed top of the release run r16, drawn
-by ``make picture`` in that run. From r09 on, every
+``kolding_cal_layout.png`` shows the routed top of release 1.1 from the
+release run r19, drawn by ``make picture`` in that run, and
+``kolding_cal_eco_region.png`` the region that its ECO changed, with the added
+cells and their nets highlighted. From r09 on, every
 level passes through an ECO stage after routing, and the figures are those of
 its output.
 
@@ -206,3 +208,15 @@ its output.
      - 0
      - 11,571
      - :doc:`r18_functional_eco`
+   * - r19
+     - both, top ECO
+     - release 1.1: make signoff with the release bars from a clean checkout
+       of ``d70e6e1``, SIGNOFF PASS at the lane partition, release 1.0's top
+       and the ECO
+     - 32.1 (top, ECO), 78.7 (lane)
+     - 0
+     - 5.0 (top, ECO), 14.3 (lane)
+     - 0
+     - 0
+     - 11,571 (ECO), 178 (lane)
+     - :doc:`r19_release_1_1`
