@@ -11,15 +11,20 @@ design. The pages are generated from the logs of those runs by
 it. A figure that passes through an SRAM is marked as an estimate, because
 the SRAMs' corner views are scaled from a typical one.
 
-The pages in this revision were made by the release run ``r16``, ``make
-signoff RELEASE=1 REPORT_RUN=r16`` in a fresh clone of commit ``ecec2f0``, on
-the ECO output of both levels of that run's layout.
+The pages in this revision were made by the release run ``r19``, ``make
+signoff RELEASE=1 REPORT_RUN=r19`` in a fresh clone of commit ``d70e6e1``, and
+describe release 1.1: the ECO's top with the lane partition's ECO output. They
+were made in the ECO's copy of the project, whose ``build/kolding_cal`` is the
+ECO's folder ``build/kolding_cal_eco``, so the database that the pages name as
+``build/kolding_cal/final.odb`` is release 1.1's. The pages of release 1.0
+are those of run ``r16`` at commit ``ecec2f0``.
 
 Regenerating the pages
 ----------------------
 
 Run ``make reports REPORT_RUN=NAME`` in a checkout whose ``build/`` holds the
-routed databases of both levels, where ``NAME`` is the run that built them.
+routed databases of both levels, where ``NAME`` is the run that built them,
+for release 1.0, or ``make eco-scripts REPORT_RUN=NAME`` for release 1.1.
 The target runs the Gray, clock and flat timing checks at SS and FF, the
 latter in ``func`` and ``shift``, then the latency probe, ``make restart``
 and the bench's ``restarts`` run, and writes the four pages into
@@ -73,21 +78,25 @@ The generator reads only tagged lines: ``GRAY_BIT`` and ``GRAY_BUS`` from
 What limits the worst paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These lines read the paths of run ``r16`` above.
+These lines read the paths of run ``r19`` above.
 
-* Setup in ``func``, ranks 1, 2 and 5 (23.0 to 29.6 ps): bit 377 of the
+* Setup in ``func``, ranks 1 and 2 (23.0 and 23.1 ps): bit 377 of the
   coefficient register drives channel 3's skew scaling multiplier. The
   registered coefficient bus runs from the coefficient registers to the
   farthest channel's datapath, and the first partial-product stage follows it
   in the same cycle.
-* Setup in ``func``, ranks 3 and 4 (26.3 and 29.5 ps): the memory
+* Setup in ``func``, ranks 3 and 5 (26.3 and 29.5 ps): the memory
   polynomial's lagged Horner step in channels 2 and 3, one partial-product
   stage of a multiplier and the adder of the Horner sum.
-* Hold in ``func`` and ``shift`` (5.1 ps and more): scan connections from a
+* Setup in ``func``, rank 4 (26.8 ps): release 1.1's square shift, from the
+  step shift register through the clamp's adder and the new multiplexer that
+  takes the largest shift below the square power. The ECO placed this logic
+  among release 1.0's cells, and no old cell moved for it.
+* Hold in ``func`` and ``shift`` (5.2 ps and more): scan connections from a
   flip-flop's output to its neighbour's scan input, short wires between two
   leaves of the ``core_clk`` tree. The ECO stage pads them to the hold margin
   at FF.
-* Setup in ``shift`` (523.6 ps): the alignment state into each lane
+* Setup in ``shift`` (523.4 ps): the alignment state into each lane
   partition's synchronizer, timed by its maximum delay across the clock
   domains, far from binding.
 
