@@ -9,6 +9,52 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the estimator's square terms (:doc:`plan`, estimator
+section, square power and square terms at low level) by a functional ECO on
+release 1.0's routed top. Nothing at the block's edge moves: the outline, the
+pins and their order, the supply pins, the macros, the lane partitions, the
+clock trees, the scan chains and the place of every cell of release 1.0 are
+those of release 1.0, as the sign-off's ``frozen`` check holds them. The ECO
+added 196 cells and removed 51 inside the estimator, and added no register.
+``make handoff`` writes release 1.1's views into ``build/handoff-1.1/``, made
+in the ECO's copy of the project, beside release 1.0's in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View of the top
+     - Release 1.1 against release 1.0
+   * - ``kolding_cal.lef``
+     - unchanged: the file equals release 1.0's, which ``make handoff``
+       checks
+   * - ``kolding_cal.gds``, ``kolding_cal.v``, the three SPEF files
+     - take them again: the estimator's new cells and their wires
+   * - ``kolding_cal_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - take them again. The boundary figures move by less than 1 ps: in the
+       read-back wrapper the worst port setup slack is 125.6 ps at SS against
+       126.0, hold 13.7 ps at FF as before, and the slowest clock-to-output
+       337.2 ps at SS against 337.1.
+   * - ``kolding_cal.func.sdc``, ``kolding_cal.shift.sdc``
+     - take them again: the budgets are the same, but the register that they
+       refer to (``-reference_pin``) is now
+       ``u_estimator.u_filter.history_1[4][11]``, the one nearest the mean
+       clock arrival of the ECO's layout. Its clock arrives 187.7 to 220.8 ps
+       after the pin at SS, 139.2 to 163.0 ps at TT and 112.8 to 131.3 ps at
+       FF, with derates.
+   * - ``lane_receiver/`` and the SRAM views
+     - unchanged
+
+The scan chains keep their length, order and ports, so test patterns that
+shift through them need no change. The power on the workload at TT is 67.1 mW
+in both releases (estimate), and the worst static drop 1.22% (estimate). The
+figures of release 1.1 come from its release run r19, and the rest of this
+page, from run r16, holds for both releases but where this section says
+otherwise.
+
 Views
 -----
 
