@@ -188,11 +188,11 @@ come from the patched model in the copy that ``make eco-tree`` writes.
      - 436
    * - -30 dBFS, release 1.1
      - -46.0 dBFS
-     - -84.9 dBFS
+     - -85.1 dBFS
      - 8
-     - 29.8, -8.2
+     - 28.8, -7.2
      - -145.2
-     - 164
+     - 162
      - 396
 
 The model shows three limits of the estimator as specified. They are results
@@ -210,8 +210,10 @@ of the model runs above and are not corrected by the model:
   below ``B = 36``, so at -30 dBFS they stay at 0 and their error is the
   mismatch itself (396 LSB). In release 1.0, c2 and c2' still move, and end
   about 5,700 LSB from their ideal values at -30 dBFS. Release 1.1 subtracts
-  the channel's mean square from the square regressor, and they end within
-  43 LSB of 0 (``python3 model/square_regressor.py`` in the copy).
+  the channel's mean square from the square regressor and holds the square
+  steps below the square power (``B = 36``), so at -30 dBFS they stay at 0 and
+  their error is the mismatch itself (162 LSB,
+  ``python3 model/square_regressor.py`` in the copy).
 * Below the cubic power the cubic steps would follow the quantization noise of
   each block more than the mismatch. ``python3 model/cubic_threshold.py``
   shows the distortion against the noise over the level, and the loop with and
