@@ -168,6 +168,13 @@ accumulators of blocks 2, 3, 7 and 9 wrong in both orders, for example
 ``separate block 2 accumulator 4 (channel 0, term 4) is ba4600, expected
 000000``.
 
+In the copy of release 1.1 (``make -C build/kolding_cal_eco/tree unit
+WITH_ECO=``), with fourteen blocks, ``make unit`` passed at every tap count in
+run r19. Release 1.0's RTL fails the estimator simulation on those cases, and
+so does each of three altered copies of the patched RTL: a square power of 35
+or 37, and a mean square without the top bit of ``P_i``
+(:doc:`verification`, square bound).
+
 The status change came 2,434 cycles after word 0 in every separate block and
 2,177 cycles after the one before in every overlapped block. The first output
 came 11 cycles after the first input at 5, 7 and 9 taps and 12 cycles after it
