@@ -82,3 +82,19 @@ bench. The DRC ran on the deck's sample of windows, figures through the SRAMs
 are estimates on scaled views, and part of the ``rtl`` equivalence rests on
 random simulation, as the sign-off's notes say. The project item
 ``lane-alignment-late`` stays in ``signoff/pending``.
+
+Digests
+-------
+
+``runs/r19_digests.txt`` lists the outputs of this run for both releases
+with a SHA-256 digest of each: the synthesized netlist, routed DEF, database,
+netlist and GDS of the lane partition, release 1.0's top and the ECO, the lane
+views, and every file of both hand-off sets except logs and the read-back
+folders, 81 files in all. It was written by ``python3
+scripts/release_digests.py write`` from the build that this run left, which
+is kept read-only. The GDS writer stamps the time of writing into the
+modification and access dates of BGNLIB and BGNSTR, so a GDS digest is taken
+record by record with those dates set to zero, and every other file is hashed
+as it stands. ``python3 scripts/release_digests.py compare --build build
+--against runs/r19_digests.txt`` holds a later build of both releases to
+these digests and fails on a changed, missing or additional file.
