@@ -173,3 +173,5 @@ The sign-off's placement figures count the core as its bounding box, so its
 .. include:: plan/unit_tests.rst
 
 .. include:: plan/checks.rst
+
+.. include:: plan/grade.rst
