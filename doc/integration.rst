@@ -48,6 +48,19 @@ in the ECO's copy of the project, beside release 1.0's in ``build/handoff/``.
    * - ``lane_receiver/`` and the SRAM views
      - unchanged
 
+The reference register moved only because it is the register nearest the mean
+clock arrival, and about 1,800 registers lie within 0.5 ps of that mean at SS.
+The ECO's new and rerouted wires add coupling capacitance to 221 of the 779
+clock nets, which makes every register's clock arrive 62 to 699 fs later at SS
+and moves the mean by 154 fs. Release 1.0's register then lies 5.3 fs from the
+mean and ``history_1[4][11]`` 0.3 fs (run r19's routed tops). At TT and FF
+``history_1[4][11]`` arrives 0.32 and 0.54 ps before the mean, where release
+1.0's register arrived 0.11 and 0.14 ps after it. The budgets therefore move by
+less than 0.7 ps at any corner, below their 1 ps step, and you need not change
+your own. From the 4.8 GS/s grade on, the previous release's register
+is kept while it stays within 0.5 ps of the mean at every corner
+(:doc:`plan/constraints`, reference register of the port budgets).
+
 The scan chains keep their length, order and ports, so test patterns that
 shift through them need no change. The power on the workload at TT is 67.1 mW
 in both releases (estimate), and the worst static drop 1.22% (estimate). The

@@ -247,6 +247,69 @@ the partitions' read registers to the deskew.
 The partition's scan budgets are wider than the top's, so that the top's wire to
 the port fits inside them.
 
+Reference register of the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree exists, every budget that counts from the mean arrival names one
+register as its reference pin, and integration counts the budgets from that
+register's clock arrival. Releases 1.0 and 1.1 take the register that
+``at_mean_arrival`` finds nearest the mean, worst over the corners of the
+session and first by name among equals. From the 4.8 GS/s grade on, the SDC
+files call ``at_reference_register`` from
+``grade/constraints/reference_register.tcl`` instead. It takes the clock and the
+previous release's reference register, and follows this rule:
+
+* The previous register stays while its arrival is within 0.5 ps of the mean
+  at every corner of the session.
+* Otherwise, or when no previous register is named, it takes the register
+  nearest the mean in whole ps, the first by name among equals, and prints the
+  change (``reference_register: core_clk CHANGES to ...``).
+* A previous name that is no rising-edge register of the clock stops the read
+  with an error.
+* Before the tree, and where only macros are clocked, it returns the clock
+  alone, as ``at_mean_arrival`` does. Names are not checked then.
+
+The tolerance is half the 1 ps step in which the budgets are given, so a kept
+register moves no budget by more than half a step. That is 0.6% of the 80 ps
+skew target and about 1% of the sign-off's window for port registers (5% of
+the 833 ps period). The SRAMs' clock pins are never taken as the reference.
+When the rule prints a change, write the new register into the SDC line for the
+next release.
+
+Release 1.1 names a different register from release 1.0's, although the ECO
+changed no register, clock buffer or clock route. The ECO's new and rerouted
+signal wires add coupling capacitance to 221 of the 779 clock nets, up to
+0.42 fF on one leaf net and 0.026 fF on the root net ``core_clk``. At SS every
+one of the 12,659 sinks arrives 62 to 699 fs later and the mean moves by
+154 fs. About 1,800 registers lie within 0.5 ps of the mean, so the nearest one
+changes with any such shift. The figures below come from run r19's routed tops,
+read at SS as the hand-off reads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (clock pin)
+     - Release 1.0 at SS
+     - Release 1.1 at SS
+   * - mean of the core registers
+     - 204.1096 ps
+     - 204.2635 ps
+   * - ``u_correction.coefficient[126]$_DFF_P_``
+     - +0.3 fs, nearest (1.0's reference)
+     - +5.3 fs, 12th
+   * - ``u_estimator.u_filter.history_1[4][11]$_DFF_P_``
+     - +15.4 fs, 51st
+     - +0.3 fs, nearest (1.1's reference)
+
+Under the grade's rule, with release 1.0's register as the previous one,
+release 1.1's routed top keeps ``u_correction.coefficient[126]$_DFF_P_``: it
+lies 0.005 ps from the mean at SS, 0.107 ps at TT and 0.141 ps at FF. With no
+previous register, or one 7 ps from the mean, the rule takes
+``u_coefficient_store.pair[31]$_DFFE_PP_`` at SS in both layouts. Note that
+each session of one corner makes its own choice. ``at_mean_arrival`` took a
+different register at SS, TT and FF on both tops, while the rule keeps one
+register at all three.
+
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
