@@ -72,7 +72,7 @@ for the ECO yet.
      - 11,571 um2
    * - Power on the workload
      - 67.1 mW
-     - 65.4 mW
+     - 65.4 mW as printed, 67.1 mW corrected (see below)
    * - Static drop, worst rail
      - 1.22% (estimate)
      - 1.22% (estimate)
@@ -83,8 +83,69 @@ for the ECO yet.
      - 100%, 95%
      - 100%, 95%
 
-The power differs because the workload's activity comes from the patched
-RTL. The stage's count of rerouted nets (729) is larger than the sign-off's
+The stage's count of rerouted nets (729) is larger than the sign-off's
 (407), since it counts every net whose wire the router touched, neighbours
 included. The sign-off's goals then bound the ECO at 200 cells added, 51
 removed and 450 nets rerouted.
+
+Correction of the power figure
+------------------------------
+
+This run printed 65.4 mW for the ECO's layout and took the difference to
+release 1.0's 67.1 mW for the patched RTL's activity. That reading is wrong.
+Run r19 gives 67.084 mW for the same layout, and the 1.702 mW between the two
+runs is the four lane partitions, each 0.4256 mW in the partition's own run,
+which this run counted as 0.
+
+The sign-off counts a hardened block with the power of the partition's own run
+on the same GDS. In this working build the lane partition's GDS had been
+rebuilt before the run, and no run of the partition had judged it yet, which is
+also why ``levels`` failed. The power step then had only the partition's
+Liberty view, which carries no power, so each ``lane_receiver`` counted 0 mW.
+The partition's own run followed later in the same build, and the ECO's run
+with ``--record`` after it gave 67.084 mW, the figure of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   r18  note: the power of fakeram7_128x64, fakeram_256x64, fakeram7_256x32, lane_receiver is only
+        what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   r18  macro_power_mw=25.956 power_mw=65.382
+   r19  note: each lane_receiver counts with the 0.4256 mW of its own run
+   r19  macro_power_mw=27.658 power_mw=67.084
+
+The two runs' power outputs were compared (``power/``, ``activity/`` and
+``parasitics/`` of each sign-off output) and nothing else differs. Both ran the
+same testbench run, ``+test=workload`` with the generated cases of the ECO's
+copy, seed 1 and a 1 ns core period over 8,492.5 ns. The activity file that the
+power step read is identical, the SPEF differs only in its date line, and the
+per-instance power table is identical, so internal, switching and leakage power
+are the same to the last digit. Only the macro power differs, by exactly four
+times the partition's figure. No power run was repeated, because the stored
+outputs of both runs settle it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, TT, workload)
+     - Release 1.0 (r16, r19)
+     - ECO, as r18 printed
+     - ECO (r19)
+   * - Internal, switching, leakage
+     - 40.151, 15.405, 0.859 mW
+     - 40.126, 15.396, 0.860 mW
+     - 40.126, 15.396, 0.860 mW
+   * - Macros (six SRAMs and four lane partitions)
+     - 27.658 mW
+     - 25.956 mW
+     - 27.658 mW
+   * - Total
+     - 67.118 mW
+     - 65.382 mW
+     - 67.084 mW
+
+The patched RTL and the ECO's cells therefore lower the power on the workload
+by 0.034 mW, which is within the estimate's own accuracy, since every figure
+through the SRAMs rests on scaled views. Whenever a partition's GDS is
+rebuilt, run its own sign-off before the top's, as ``make signoff`` does, or
+the top's power leaves the partitions out.
+
