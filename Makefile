@@ -30,9 +30,10 @@ LANE_VIEWS := views/$(LANE).lef views/$(LANE)_ss.lib views/$(LANE)_tt.lib views/
 LANE_VIEW_DIR := $(LANE_DIR)/views
 BUILT_LANE_VIEWS := $(addprefix $(LANE_VIEW_DIR)/,$(notdir $(LANE_VIEWS)))
 
-# Synthesize from standard cells at the slow corner, LVT and RVT
+# Synthesize from standard cells at the slow corner, LVT and RVT unless a grade names others
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SS_LIBS := $(foreach vt,LVT RVT,\
+SYNTH_VTS ?= LVT RVT
+SS_LIBS := $(foreach vt,$(SYNTH_VTS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -55,7 +56,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE \
-  eco-tree eco-synth eco-route eco-gds eco-handoff eco-scripts
+  eco-tree eco-synth eco-route eco-gds eco-handoff eco-scripts grade-tree
 all: place
 
 # Stamp a stage's inputs by content
@@ -395,5 +396,55 @@ eco: $(TOP_DIR)/final.odb
 gds: $(TOP_DIR)/final.gds $(LANE_DIR)/final.gds
 lane: $(LANE_DIR)/final.gds
 
+# Release 1.2: the 4.8 GS/s grade
+# The grade is release 1.1's function at 1.2 GHz core and 600 MHz lane clocks. make copies the
+# sources into the grade's folder and applies the ECO's patches and then the grade's, which may
+# change the RTL alone. The copy links to the project's scripts and takes the grade's own
+# constraints, flow settings and lane views from grade/, so that the whole flow and every project
+# script run there unchanged at the grade's clocks. Its build folder lies beside the copy, so that
+# a new copy keeps the layouts, whose stages rerun by content as everywhere else.
+GRADE := 4800
+GRADE_DIR := $(BUILD)/grade
+GRADE_TREE := $(GRADE_DIR)/tree
+GRADE_PATCHES ?= $(sort $(wildcard grade/patches/*.patch))
+GRADE_LINK := Makefile design.json designs scripts tools signoff
+GRADE_OWN := constraints views
+GRADE_LEVELS := $(TOP) $(LANE)
+# Synthesis of the grade may take these thresholds
+GRADE_SYNTH_VTS ?= LVT RVT
+
+$(GRADE_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES) $(GRADE_PATCHES))
+
+$(GRADE_TREE)/applied: $(GRADE_DIR)/tree.sum
+	@rm -rf $(GRADE_TREE) && mkdir -p $(GRADE_TREE)/runs $(GRADE_TREE)/flow $(GRADE_DIR)/build
+	@cp -r $(ECO_COPY) $(GRADE_TREE)/
+	@for item in $(GRADE_LINK); do ln -s $(CURDIR)/$$item $(GRADE_TREE)/$$item; done
+	@for item in $(GRADE_OWN); do ln -s $(CURDIR)/grade/$$item $(GRADE_TREE)/$$item; done
+	@ln -s $(CURDIR)/flow/common $(GRADE_TREE)/flow/common
+	@for level in $(GRADE_LEVELS); do ln -s $(CURDIR)/grade/flow/$$level $(GRADE_TREE)/flow/$$level; done
+	@ln -s ../build $(GRADE_TREE)/build
+	@find $(GRADE_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  echo "grade: applying $$patch"; \
+	  allowed="$(ECO_COPY)"; case $$patch in grade/*) allowed=rtl;; esac; \
+	  for folder in $$(sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $$patch | sort -u); do \
+	    case " $$allowed " in *" $$folder "*) ;; *) echo "grade: FAIL $$patch changes $$folder, which it may not"; exit 1;; esac; \
+	  done; \
+	  patch -p1 -s -d $(GRADE_TREE) < $$patch || { echo "grade: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(GRADE_TREE) && python3 tests/cases/generate.py > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
+	@echo "$(ECO_PATCHES) $(GRADE_PATCHES)" > $@
+	@echo "grade: $(words $(ECO_PATCHES) $(GRADE_PATCHES)) patches applied to the copy in $(GRADE_TREE)"
+
+grade-tree: $(GRADE_TREE)/applied
+
+# Run any target of the project in the grade's copy, such as grade-gds, grade-handoff or grade-checks
+GRADE_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.2
+GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+grade-%: $(GRADE_TREE)/applied FORCE
+	$(GRADE_MAKE) $*
+
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(GRADE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(SRAM_VIEW_DIR)
