@@ -9,12 +9,14 @@ SIM_THREADS ?= 4
 SIM_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
 SIM_TB := tb/lane_source.sv tb/kolding_cal_tb.sv
 SIM_TOP := kolding_cal_tb
+# Core clock period of every bench run; a grade sets its own
+BENCH_PERIOD_NS ?= 1
 
 # The sign-off bench runs, one plusargs entry each
 BENCH_RUNS := workload restarts resets config swaps skew convergence_high convergence_low
 RUN ?= $(BENCH_RUNS)
 bench_args = case $$run in convergence_*) args="+test=convergence +level=$${run\#convergence_}";; *) args="+test=$$run";; esac; \
-  args="$$args +period_ns=1"
+  args="$$args +period_ns=$(BENCH_PERIOD_NS)"
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique -j $(SIM_THREADS)
 POPPY_FLAGS := --threads 1 --build-threads $(SIM_THREADS)
@@ -70,7 +72,7 @@ $(SIM_DIR)/latency/latency_tb: $(SIM_RTL) $(LATENCY_TB)
 	  --Mdir $(SIM_DIR)/latency -o latency_tb > $(SIM_DIR)/latency/build.log 2>&1 || { tail -30 $(SIM_DIR)/latency/build.log; exit 1; }
 
 latency: $(SIM_DIR)/latency/latency_tb
-	$(SIM_DIR)/latency/latency_tb $(LATENCY_ARGS) | tee $(SIM_DIR)/latency/run.log | grep -v '^- '
+	$(SIM_DIR)/latency/latency_tb +period_ns=$(BENCH_PERIOD_NS) $(LATENCY_ARGS) | tee $(SIM_DIR)/latency/run.log | grep -v '^- '
 	@grep -q '^latency: PASS' $(SIM_DIR)/latency/run.log
 
 # Restarts with synchronizers that resolve a random extra cycle late
@@ -85,7 +87,7 @@ $(SIM_DIR)/restart/$(SIM_TOP): $(RESTART_RTL) $(SIM_TB)
 
 restart: $(SIM_DIR)/restart/$(SIM_TOP)
 	@status=0; for seed in $(RESTART_SEEDS); do \
-	  $(SIM_DIR)/restart/$(SIM_TOP) +test=restarts +seed=$$seed +edge_lanes=0 +period_ns=1 +verilator+seed+$$seed $(RESTART_ARGS) \
+	  $(SIM_DIR)/restart/$(SIM_TOP) +test=restarts +seed=$$seed +edge_lanes=0 +period_ns=$(BENCH_PERIOD_NS) +verilator+seed+$$seed $(RESTART_ARGS) \
 	    > $(SIM_DIR)/restart/seed$$seed.log 2>&1; \
 	  grep -h 'FIGURE\|latency .* over' $(SIM_DIR)/restart/seed$$seed.log | sed "s/^/restart seed $$seed: /"; \
 	  if $(call bench_verdict,$(SIM_DIR)/restart/seed$$seed.log); then echo "restart: seed $$seed PASS"; \
