@@ -412,6 +412,9 @@ GRADE_OWN := constraints views
 GRADE_LEVELS := $(TOP) $(LANE)
 # Synthesis of the grade may take these thresholds
 GRADE_SYNTH_VTS ?= LVT RVT
+# The testbench rounds its half period to whole ps, so 0.832 ns gives 832 and 1,664 ps, the nearest
+# periods at or above the grade's frequencies; 0.833 would give 834 ps and count activity low.
+GRADE_BENCH_PERIOD_NS := 0.832
 
 $(GRADE_DIR)/tree.sum: FORCE
 	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES) $(GRADE_PATCHES))
@@ -442,7 +445,7 @@ grade-tree: $(GRADE_TREE)/applied
 # Run any target of the project in the grade's copy, such as grade-gds, grade-handoff or grade-checks
 GRADE_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.2
 GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
-  SYNTH_VTS="$(GRADE_SYNTH_VTS)" HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 grade-%: $(GRADE_TREE)/applied FORCE
 	$(GRADE_MAKE) $*
 

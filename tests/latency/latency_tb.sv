@@ -32,6 +32,8 @@ module latency_tb;
   int worst_later;
   int worst_earlier;
   int measured;
+  real period_ns;
+  int core_half_ps;
 
   initial begin
     core_clk = 1'b0;
@@ -50,13 +52,21 @@ module latency_tb;
     end
     if (!$value$plusargs("limit=%d", limit))
       limit = 16;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    core_half_ps = int'(period_ns * 500.0);
+    $display("latency: core_clk period %0d ps", 2 * core_half_ps);
   end
 
-  always #500ps core_clk = ~core_clk;
+  // Run the core clock at the period given, and each lane clock at half its rate
+  initial begin
+    wait (core_half_ps > 0);
+    forever #(core_half_ps * 1ps) core_clk = ~core_clk;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : lane_gen
     lane_source #(.LANE(lane)) source (
-      .half_ps(1000),
+      .half_ps(2 * core_half_ps),
       .stretch_ps(lane_stretch_ps[lane]),
       .stretch_request(lane_stretch_request[lane]),
       .mode(lane_mode[lane]),
