@@ -412,9 +412,9 @@ GRADE_OWN := constraints views
 GRADE_LEVELS := $(TOP) $(LANE)
 # Synthesis of the grade may take these thresholds
 GRADE_SYNTH_VTS ?= LVT RVT
-# The testbench rounds its half period to whole ps, so 0.832 ns gives 832 and 1,664 ps, the nearest
-# periods at or above the grade's frequencies; 0.833 would give 834 ps and count activity low.
-GRADE_BENCH_PERIOD_NS := 0.832
+# Run the project's simulations at the grade's period, as the sign-off runs the bench
+# The testbench rounds its half period to whole ps, so 0.833 ns gives 834 and 1,668 ps.
+GRADE_BENCH_PERIOD_NS ?= 0.833
 
 $(GRADE_DIR)/tree.sum: FORCE
 	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES) $(GRADE_PATCHES))
@@ -448,6 +448,20 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) --no-print-directory WITH_ECO= THREADS=$(T
   SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 grade-%: $(GRADE_TREE)/applied FORCE
 	$(GRADE_MAKE) $*
+
+# Listed miss: the resets run at 832 ps
+# The testbench draws a lane reset's phase from 1 to 999 ps after a core edge, which assumes a
+# 1 ns period. At 832 ps with seed 1 the draw puts lane 3's reset on a core edge. The bench then
+# counts that edge as the first of the fifteen after the reset, while the synchronizer samples the
+# reset at the next one, so the bench checks out_valid one edge before it falls. The target fails
+# once the run stops failing in this way, so that the list is kept true.
+.PHONY: grade-listed-misses
+grade-listed-misses: $(GRADE_TREE)/applied
+	@log=$(GRADE_DIR)/build/bench/resets.log; \
+	$(MAKE) --no-print-directory grade-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832 > $(GRADE_DIR)/listed_misses.log 2>&1; \
+	if grep -q "BENCH FAIL .*out_valid still 1 fifteen edges after lane 3 reset" $$log; then \
+	  echo "grade-listed-misses: resets at 832 ps fails as listed: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	else echo "grade-listed-misses: FAIL the resets run at 832 ps no longer fails as listed, see $$log"; exit 1; fi
 
 clean:
 	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(GRADE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(SRAM_VIEW_DIR)

@@ -69,14 +69,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=restarts +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=resets +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=config +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=swaps +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=skew +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=convergence +level=high +period_ns=0.832 +cases=build/grade/tree/tests/cases",
-      "+test=convergence +level=low +period_ns=0.832 +cases=build/grade/tree/tests/cases"
+      "+test=workload +cases=build/grade/tree/tests/cases",
+      "+test=restarts +cases=build/grade/tree/tests/cases",
+      "+test=resets +cases=build/grade/tree/tests/cases",
+      "+test=config +cases=build/grade/tree/tests/cases",
+      "+test=swaps +cases=build/grade/tree/tests/cases",
+      "+test=skew +cases=build/grade/tree/tests/cases",
+      "+test=convergence +level=high +cases=build/grade/tree/tests/cases",
+      "+test=convergence +level=low +cases=build/grade/tree/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

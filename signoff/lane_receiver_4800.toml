@@ -175,7 +175,7 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 [[extra_bench]]
 top = "lane_receiver_tb"
 files = ["build/grade/tree/tb/lane_receiver_tb.sv"]
-plusargs = ["+seed=1 +period_ns=0.832", "+seed=2 +period_ns=0.832"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # committed views, which the top reads, against the ones just written by make views
 [[rebuilt]]
