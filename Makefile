@@ -445,7 +445,8 @@ grade-tree: $(GRADE_TREE)/applied
 # Run any target of the project in the grade's copy, such as grade-gds, grade-handoff or grade-checks
 GRADE_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.2
 GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
-  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+  LANE_PIN_PLAN=$(CURDIR)/views/$(LANE).lef
 grade-%: $(GRADE_TREE)/applied FORCE
 	$(GRADE_MAKE) $*
 

@@ -1,6 +1,6 @@
 # Lane partition outline and pins of the 4.8 GS/s grade
 
-# Size the outline from the netlist with scan flops in place
+# Measure the cells with scan flops in place
 set row_height 0.27
 set site_width 0.054
 set flop_growth [expr {1.35 - 1.08}]
@@ -15,23 +15,44 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set scan_area [expr {$cell_area + $flop_count * $flop_growth * $row_height}]
 
-# Keep the height that the top's west edge plans for
-set utilization 0.50
-set rows 76
-set height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($scan_area / $utilization / $height / $site_width))}]
-set width [expr {$sites * $site_width}]
-puts [format "lane outline %.3f x %.3f um, cells %.1f um2 with scan flops, %d flops" $width $height $scan_area $flop_count]
+# Take the outline and pins of release 1.1's partition
+# The top places the converter's pins beside the partition's own, so the grade keeps release 1.1's
+# abstract exactly: its width, height and every signal pin's layer and place.
+set plan_lef $::env(LANE_PIN_PLAN)
+set handle [open $plan_lef]
+set plan [read $handle]
+close $handle
+regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $plan -> width die_height
+set pin_plan {}
+foreach {match name body} [regexp -all -inline {PIN (\S+)\n(.*?)END \1\n} $plan] {
+  if {![string match "*USE SIGNAL*" $body]} {
+    continue
+  }
+  if {![regexp {LAYER (M[0-9]) ;\s+RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $body -> layer x1 y1 x2 y2]} {
+    error "no pin shape for $name in $plan_lef"
+  }
+  lappend pin_plan $name $layer $x1 $y1 $x2 $y2
+}
+set sites [expr {int(round($width / $site_width))}]
+puts [format "lane outline %.3f x %.3f um as release 1.1's, cells %.1f um2 with scan flops (%.1f%% of the rows), %d flops, %d pins" \
+  $width $die_height $scan_area [expr {100.0 * $scan_area / ($width * ($die_height - 2 * $row_height))}] $flop_count [expr {[llength $pin_plan] / 6}]]
+# Stop where the cells would crowd release 1.1's outline
+if {$sites * $site_width < $scan_area / 0.55 / ($die_height - 2 * $row_height)} {
+  error "the cells fill more than 55% of release 1.1's outline"
+}
+
 # Keep one row free at the south and north edges, because the kit cells' wells and the M5 straps
 # reach about 23 nm past the rows, which would leave the layout outside its own abstract.
-set edge_rows 1
-set margin [expr {$edge_rows * $row_height}]
-initialize_floorplan -die_area [list 0 0 $width [expr {$height + 2 * $margin}]] \
-  -core_area [list 0 $margin $width [expr {$height + $margin}]] -site asap7sc7p5t
+set margin $row_height
+initialize_floorplan -die_area [list 0 0 $width $die_height] \
+  -core_area [list 0 $margin $width [expr {$die_height - $margin}]] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Place the converter's pins west and all others east, towards the core
-set lane_side [get_ports {lane_clk lane_rst_n lane_data* lane_marker}]
-set core_side [get_ports {core_clk core_rst_n align_* aligned lane_hold read_* overflow underflow lane_in_reset scan_* test_mode}]
-set_io_pin_constraint -pin_names $lane_side -region left:*
-set_io_pin_constraint -pin_names $core_side -region right:*
+# Place every signal pin where release 1.1 has it
+foreach {name layer x1 y1 x2 y2} $pin_plan {
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+}
+if {[llength $pin_plan] / 6 != [llength [get_ports *]]} {
+  error "release 1.1's abstract has [expr {[llength $pin_plan] / 6}] signal pins, the netlist [llength [get_ports *]] ports"
+}
