@@ -203,7 +203,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -253,8 +253,11 @@ signoff:
 	$(MAKE) views
 	$(MAKE) gds
 	$(MAKE) eco-gds
+	$(MAKE) grade-lane
+	$(MAKE) grade-views
+	$(MAKE) grade-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO)); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -268,8 +271,17 @@ signoff:
 	  echo "signoff: $$target of release 1.1"; \
 	  $(ECO_MAKE) $$target || { echo "signoff: $$target of release 1.1 FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(GRADE_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of the 4.8 GS/s grade"; \
+	  $(GRADE_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of the 4.8 GS/s grade FAILED"; status=1; }; \
+	done; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
+	  $(GRADE_MAKE) picture && cp $(GRADE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_layout.png || status=1; \
+	fi; \
+	if [ -n "$(WITH_ECO)" ]; then \
+	  $(MAKE) --no-print-directory grade-listed-misses || status=1; \
+	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
@@ -449,6 +461,26 @@ GRADE_MAKE = $(MAKE) -C $(GRADE_TREE) --no-print-directory WITH_ECO= THREADS=$(T
   LANE_PIN_PLAN=$(CURDIR)/views/$(LANE).lef
 grade-%: $(GRADE_TREE)/applied FORCE
 	$(GRADE_MAKE) $*
+
+# Sign off both levels of the grade, and run every project script on them
+GRADE_CONFIGS := $(LANE)_$(GRADE) $(TOP)_$(GRADE)
+GRADE_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS)
+
+# Write the grade's hand-off views, and hold both abstracts to release 1.1's
+# The grade keeps release 1.1's outline, pins and macro places, so integration takes no new LEF.
+.PHONY: grade-handoff-views release-compare
+grade-handoff-views: $(GRADE_TREE)/applied eco-handoff
+	$(GRADE_MAKE) handoff
+	@for level in $(TOP) $(LANE); do \
+	  cmp -s $(ECO_HANDOFF_DIR)/$$level/$$level.lef $(GRADE_HANDOFF_DIR)/$$level/$$level.lef \
+	    && echo "grade-handoff-views: the LEF of $$level in the 4.8 GS/s grade equals release 1.1's" \
+	    || { echo "grade-handoff-views: FAIL the LEF of $$level in the 4.8 GS/s grade differs from release 1.1's"; \
+	         diff $(ECO_HANDOFF_DIR)/$$level/$$level.lef $(GRADE_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
+	done
+
+# Hold release 1.0's and 1.1's outputs to those of run r19
+release-compare:
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r19_digests.txt
 
 # Listed miss: the resets run at 832 ps
 # The testbench draws a lane reset's phase from 1 to 999 ps after a core edge, which assumes a
