@@ -1,4 +1,4 @@
-# Project checks beyond sign-off: flat clocks, Gray buses, flat timing, SLVT share, scan shift, unknowns
+# Project checks beyond sign-off: flat clocks, Gray buses, synchronizers, flat timing, SLVT share, scan shift, unknowns
 
 CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
@@ -27,7 +27,7 @@ stale_note = @newer=$$(find $(dir $(1)) -maxdepth 1 -name '[0-9]_*.odb' -newer $
 # Keep the lines that carry a result
 check_lines = grep -E '^(FIGURE|SOURCE)|: (PASS|FAIL|MISS|NOTE)' $(1)
 
-.PHONY: checks check-parasitics check-clocks check-gray check-flat check-vt check-scan check-xprop check-cells
+.PHONY: checks check-parasitics check-clocks check-gray check-sync check-flat check-vt check-scan check-xprop check-cells
 
 # Netlist and parasitics of each level, from its latest database
 $(CHECK_TOP_OUT)/parasitics.sum: FORCE
@@ -66,6 +66,15 @@ check-gray: check-parasitics
 	  $(CHECK_ENV) CORNER=$$corner MODE=func $(CHECK_LAYOUT) scripts/gray_buses.tcl > $$log 2>&1 || status=1; \
 	  $(call check_lines,$$log) || status=1; \
 	  grep -q "^gray_buses: PASS" $$log || status=1; \
+	done; exit $$status
+
+# Synchronizer settling time, flat, at each corner
+check-sync: check-parasitics
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  log=$(CHECK_DIR)/sync_$$corner.log; echo "check-sync: $$corner"; \
+	  $(CHECK_ENV) CORNER=$$corner MODE=func $(CHECK_LAYOUT) scripts/sync_settling.tcl > $$log 2>&1 || status=1; \
+	  $(call check_lines,$$log) || status=1; \
+	  grep -q "^sync_settling: PASS" $$log || status=1; \
 	done; exit $$status
 
 # Setup and hold, flat, in each mode and corner
@@ -139,7 +148,7 @@ check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),chec
 
 # Every check, each run even when one before it fails
 checks:
-	@status=0; for target in check-clocks check-gray check-flat check-vt check-scan check-xprop; do \
+	@status=0; for target in check-clocks check-gray check-sync check-flat check-vt check-scan check-xprop; do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; exit $$status
