@@ -28,6 +28,10 @@ that cannot be carried over all stop the check with ``FAIL``.
      - spread 250 ps, delay 800 ps
      - ``check-gray``
      - ``scripts/gray_buses.tcl``
+   * - Settling time of all 25 synchronizers, flat, in ``func`` at SS and FF
+     - half the capture clock's period
+     - ``check-sync``
+     - ``scripts/sync_settling.tcl``
    * - Setup and hold, flat, in ``func`` and ``shift``, at SS and FF
      - slack 0 ps
      - ``check-flat``
@@ -77,6 +81,9 @@ Every limit can be overridden for a trial run:
    * - ``SPREAD_LIMIT_PS``, ``DELAY_LIMIT_PS``
      - 250, 800
      - ``check-gray``
+   * - ``SETTLING_SHARE``
+     - 0.5 of the capture clock's period
+     - ``check-sync``
    * - ``SLACK_LIMIT_PS``
      - 0
      - ``check-flat``
@@ -154,6 +161,26 @@ a bus has another width or a bit has another source.
 
 Early and late arrivals are not mixed in the spread, because the four bits
 share their launch and capture trees up to the last buffers.
+
+Synchronizer settling time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/sync_settling.tcl`` finds every synchronizer of the RTL by its
+instance name in the flat design, six in each copy of the partition and
+``u_core_reset`` at the top, and times the path from each bit's ``stage1``
+register to the data pin of its ``stage2`` register in ``func``. The setup
+slack of that path, with the derates and setup uncertainty of the
+constraints, is the time that the first stage has to resolve. Each
+synchronizer must keep at least half of its capture clock's period, which the
+script reads from the loaded clock: 500 ps on ``core_clk`` and 1,000 ps on a
+lane clock at 4.0 GS/s, 416.5 ps and 833 ps at the 4.8 GS/s grade. The kit
+gives no metastability time constant, so no failure rate is computed. The rule
+is set for SS and is applied at FF as well. The script prints one figure for
+each of the seven instance names in the synchronizer table of the grade
+section, the worst over bits and copies, and the count. A synchronizer that is not found, a path
+between the stages that is not timed on the synchronizer's own clock, or a
+count other than 25 synchronizers and 49 second stages stops the check with
+``FAIL``.
 
 Flat setup and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -341,6 +368,10 @@ Each check was run once on an input that must fail, and failed:
    * - ``check-gray``
      - ``SPREAD_LIMIT_PS=10``
      - ``MISS lane 0 write spread 20.2 ps over 10.0 ps``, exit 2
+   * - ``check-sync``
+     - ``SETTLING_SHARE=2``, on release 1.0's routed databases
+     - ``MISS top u_core_reset bit 0 settles in 784.4 ps, below 2000.0 ps``
+       and 48 other misses, exit 2
    * - ``check-flat``
      - none needed: the FF corner
      - ``MISS hold slack -7.7 ps below 0.0 ps``, exit 2
