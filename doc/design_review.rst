@@ -390,3 +390,167 @@ were shown, and the patches were changed for each.
      - They sit at words 12 to 17, and each squares to exactly one below, at
        or one above the mean.
      - ``make unit-estimator`` (blocks 11 and 12)
+
+Release 1.2: the 4.8 GS/s grade
+-------------------------------
+
+The grade's architecture was reviewed before its plan was written (GR1 to
+GR3). The plan was then worked through case by case, and eight cases held
+against it as it stood before the trial (GV1 to GV8). Each row gives the
+answer that the plan now carries: fixed, answered by a run, or open with its
+reason. The runs named are r20 (the grade's trial), r21 (the grade's sign-off
+at the working build) and r22 (the release build of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - GR1
+     - Power and drop were counted at 1.0 GHz activity. The workload, whose
+       activity feeds power and drop at both levels, ran at 1.0 and 2.0 ns,
+       so logic power at 1.2 GHz was counted about 17% low, and a computed top
+       drop of 2.3% (really about 2.76%) would pass the 2.5% share.
+     - serious
+     - Fixed. The sign-off adds ``+period_ns=0.833``, the period of the
+       grade's first clock, after the configuration's plusargs, and the
+       testbench rounds it to 834 and 1,668 ps, which counts activity 0.12%
+       below 833 ps. The ``resets`` run at an earlier setting of 832 ps fails
+       on a testbench race and is a listed miss.
+     - the grade's sign-off ``power`` and ``ir`` figures with the workload's
+       period (r21, r22), and ``make grade-listed-misses``
+   * - GR2
+     - The protection of releases 1.0 and 1.1 was checked on 1.0's database
+       alone. A shared script that writes the lane partition's views could
+       change what 1.0's top and 1.1's ECO read while 1.0's partition
+       database stayed identical.
+     - serious
+     - Fixed. ``make signoff`` ends with ``release-compare``, which holds
+       both releases' databases, netlists, lane views and hand-off views to
+       run r19's digests, with the GDS dates left out (see GV4).
+     - ``release-compare`` in ``make signoff``, in the release build r22
+   * - GR3
+     - Useful skew at the port registers could pass the sign-off's bound.
+       Delaying the ``out_`` register row by 60 ps still left 293 ps to the
+       pins, but the sign-off keeps registers on port paths within 5% of the
+       period (42 ps at 833 ps) of their mean arrival.
+     - minor
+     - Fixed. The plan keeps the ``out_`` and ``cfg_`` registers within
+       42 ps of the mean. The grade's clock trees use release 1.1's settings,
+       and no useful skew is planned.
+     - the sign-off ``clocks`` check at the grade's top (r21)
+   * - GV1
+     - The synchronizers lose a fifth of their settling time with nothing to
+       compare it with. Every core-side stage-one to stage-two path loses
+       167 ps and every lane-side one 334 ps (``u_core_reset`` from 786 to
+       619 ps), while the clock and the input's rate of change both rise by a
+       fifth. The kit-based sums were also wrong: 93.8 + 27.8 + 30.8 ps is
+       152.4 ps, not 158 ps, and the reset synchronizer's path is 203.9 ps,
+       not 213 ps.
+     - serious
+     - Sums corrected, and every synchronizer's settling time is stated at
+       both grades and measured on the grade's layout. No useful skew is
+       planned. The failure rate stays open: the kit gives no metastability
+       time constant for its flip-flops, so no MTBF is computed and no least
+       settling time can be derived from one.
+     - ``make check-sync`` (``scripts/sync_settling.tcl``) on the grade's
+       layout, through ``make grade-checks``
+   * - GV2
+     - Retiming and narrower slices would change the scan chains that the
+       grade keeps. 4-bit slices in place of 6-bit ones add 14 flops to each
+       skew-scale product, 56 in all, so the length and polarity of chains 4
+       to 15 change, while the plan's checks trace only the grade's own
+       chains.
+     - serious
+     - Fixed. The grade changes no RTL: no retiming, no narrower slices and
+       no patch of its own (r20). The function, the register set and the
+       scan chains are release 1.1's.
+     - the sign-off's ``equiv`` and ``structure`` checks of both grade
+       configurations, and ``make grade-checks`` (``check-scan``, shift
+       through all 16 chains), in r21
+   * - GV3
+     - The 800 ps Gray bound no longer keeps the write pointer within a core
+       cycle, and the latency claim rests on it. The bound leaves out both
+       clock arrivals. With run r19's arrivals a path at the bound reaches
+       its first stage 773 ps after the core edge, 60 ps inside the cycle,
+       and within the 350 ps insertion target about 990 ps. Past one cycle
+       the pin-to-pin count becomes 24 to 25 cycles, and the first lane's
+       margin against an overtake at full skew falls to 0. ``make restart``
+       models a late resolution and not a crossing delay.
+     - serious
+     - The plan states the condition: 22 to 23 cycles hold while every
+       write-pointer bit reaches its first stage within one core cycle,
+       counted with both clock arrivals. It no longer cites ``make restart``
+       for a crossing delay. Open: no project limit holds that arrival yet,
+       and the requirement's 800 ps bound stays the only one. In run r19 the
+       worst write-pointer bit took 153.8 ps at SS.
+     - ``make check-gray``, whose ``GRAY_BIT`` lines give each bit's arrival
+       against its capture clock at SS and FF (r21)
+   * - GV4
+     - The release comparison would fail on an unchanged rebuild, so the
+       grade's shared change could never be admitted. Every file but the GDS
+       is hashed byte for byte, and a SPEF or Liberty header date, or a
+       database or DEF that differs between runs, would fail it.
+     - serious
+     - Answered by a run. Two builds of both releases made hours apart (run
+       r19's kept build and the working build) give the same digests for all
+       81 files, so in this flow SPEF and database bytes do not vary between
+       runs. GDS dates are left out.
+     - ``release-compare`` in ``make signoff``, in the release build r22
+   * - GV5
+     - The lane partition's core-side split moved to 400 ps in and 550 ps
+       out, although the plan said that the grade changes nothing but the
+       periods and the SRAM power. The partition's sign-off configuration
+       holds 500 ps and 700 ps, so the moved SDC would be easier than the
+       budgets that the sign-off checks.
+     - minor
+     - Fixed. The split stays at 500 ps and 700 ps as in release 1.1, and
+       the 803 ps path is shared as before. Laid out at the grade, the
+       partition meets its side: lane ECO stage setup +3.3 ps in ``func`` at
+       SS, and its sign-off passes the slack check.
+     - ``signoff run --early`` on both grade configurations in CI, the
+       partition's sign-off at the grade (r21), and ``check-flat`` in ``make
+       checks``, which judges the sum across both levels
+   * - GV6
+     - The lower thresholds and the new placement make hold at FF worse,
+       while the plan said that hold does not depend on the period. The flat
+       check at ``f950899`` already missed FF hold into the capture SRAMs'
+       write data by -10.3 ps (an estimate on the scaled SRAM views), and an
+       LVT launch takes about 13 ps less at FF.
+     - minor
+     - Fixed in the plan: hold at FF is judged in both modes on the grade's
+       own layout. In r20 the top holds by +5.0 ps at FF after its ECO
+       stage, and the lane partition by +16.1 ps.
+     - the sign-off ``slack`` check at FF of both grade configurations, and
+       ``check-flat`` hold at FF in ``func`` and ``shift`` (r21)
+   * - GV7
+     - The lane tolerances shrink in time, while the testbench's ramps do
+       not. Marker skew is tolerated up to one entry, 1,666 ps (2 ns before),
+       and drift after release up to three core cycles, about 2.5 ns. At
+       832 ps the ``skew`` run's 2.5 ns ramp underflows a lane whose lag lies
+       within 4 ps of five core cycles.
+     - minor
+     - Open. The plan states the tolerances in time at the grade. The
+       testbench is locked and the grade's patches may change the RTL alone,
+       so its nanosecond ramps cannot be set in core periods, and no run
+       drifts by 3.1 core cycles. At 834 ps the lag after the ramp stays
+       above 5 x 834 - 2,500 = 1,670 ps, against the 1,668 ps that a read
+       needs, so the ``skew`` run cannot underflow, with 2 ps to spare.
+     - the ``skew`` run at 834 ps in the grade's sign-off bench (r21)
+   * - GV8
+     - The power estimate counted the SRAMs twice. It added their view power
+       (19.43 mW), the fixed figure (10.80 mW) and their leakage (0.77 mW),
+       about 5.2 mW for each macro against the 1.8 mW assumed, so its
+       80.4 mW to 80.5 mW overstated the block's power.
+     - minor
+     - Fixed. The block's power counts each SRAM by the fixed figure, the
+       1.8 mW of ``power.macro_mw`` at the grade, and is about 60.2 mW to
+       60.3 mW. The sign-off adds that figure to each SRAM's view power, so
+       its own figure, about 80.4 mW to 80.5 mW, counts the SRAMs twice and
+       serves only as the input to the drop analysis.
+     - the grade's sign-off ``power`` and ``ir`` figures (r21), with the
+       SRAMs apart in its instance report

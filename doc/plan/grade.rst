@@ -17,6 +17,11 @@ grade's constraints, flow settings and lane views from ``grade/``, and
 grade-gds``, for example). No file that releases 1.0 and 1.1 read is edited
 for the grade, with the exception described at the end of this section.
 
+The grade has no patch of its own. Its trial, run r20, showed that it needs no
+change of RTL, synthesis or floorplan: there is no retiming and no change of
+slice width, and the function, the register set and the scan chains are
+release 1.1's.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,7 +85,9 @@ mean clock arrival at the registers, as in the constraints section.
    * - Hold uncertainty
      - 8 ps
      - 8 ps
-     - Hold does not depend on the period.
+     - The hold check does not depend on the period. The grade's lower
+       thresholds and its own placement do change the hold paths, so hold
+       at FF is judged in both modes on the grade's layout.
    * - Scan shift period
      - 10,000 ps on every clock
      - the same
@@ -117,12 +124,12 @@ mean clock arrival at the registers, as in the constraints section.
        ``out_`` and ``cfg_`` registers.
    * - Lane partition, core-side inputs
      - 500 ps
-     - 400 ps
-     - Moved, see below. 833 - 30 - 400 = 403 ps inside.
+     - the same
+     - 833 - 30 - 500 = 303 ps inside, see below.
    * - Lane partition, core-side outputs and ``scan_out_core``
      - 700 ps
-     - 550 ps
-     - Moved, see below. 833 - 30 - 550 = 253 ps inside.
+     - the same
+     - 833 - 30 - 700 = 103 ps inside, see below.
    * - Lane partition, ``scan_in_core`` in ``func``
      - 600 ps
      - the same
@@ -187,22 +194,17 @@ mean clock arrival at the registers, as in the constraints section.
      - 4 x 1.2 GHz = 4.8 GS/s.
 
 The core-side ports of the lane partition meet registers of the top, and the
-two levels share one core cycle of 803 ps on each such path. Kept at 500 ps and
-700 ps, the split would leave 303 ps and 103 ps inside the partition. In run
-r19 the inputs' worst inner path, from ``align_flush`` into the read pointer
-logic, has +117.1 ps of 470 ps and so takes 353 ps. The outputs leave a read
-register through an inverter and an output buffer, and the worst
-(``read_entry[6]``, the partition's worst setup path) has +78.7 ps of 270 ps
-and takes 191 ps. Both would miss, by 50 ps and 88 ps. The grade gives the
-partition 403 ps for the inputs and 253 ps for the outputs, which leaves about
-50 ps and 62 ps on today's paths. The top keeps 400 ps to the partition pins
-from the release, flush and alignment registers beside the lanes and from the
-reset synchronizer, and 550 ps from the partition pins to the deskew's
-transport registers (500 ps and 700 ps before). Flat timing of the trial shows
-whether the top's side fits. Note that
-``grade/constraints/lane_receiver.func.sdc`` and ``.shift.sdc`` must carry this
-split, and the lane views in ``grade/views/`` must be written again from the
-grade's partition.
+two levels share one core cycle of 803 ps on each such path, as in release
+1.1. The split stays at 500 ps in and 700 ps out, which leaves 303 ps and
+103 ps inside the partition and the rest to the top. Release 1.1's partition
+takes more than that (353 ps from ``align_flush`` into the read pointer logic,
+and 191 ps from the read register to ``read_entry[6]``, in run r19), but it was
+laid out against 470 ps and 270 ps. Laid out at the grade's clocks, the
+partition meets the split: its ECO stage ends at +3.3 ps of setup in ``func``
+at SS, and its sign-off at the grade passes the slack check (run r21). The
+grade's constraints and sign-off configurations therefore keep release
+1.1's budgets at both levels. Flat timing across both levels (``make
+checks``, ``check-flat``) judges the sum on every such path.
 
 An entry of the elastic buffer is read at the earliest two core cycles after its
 write edge, 1,666 ps, and the pointer bit that qualifies the read can reach its
@@ -213,6 +215,21 @@ of one core cycle leaves 772 ps below that limit, and it covers a difference of
 up to the 350 ps insertion target between the lane clock at the entry and the
 core clock at the read register. In run r19 the entry words take 449 ps (worst
 slack +551.4 ps against 1,000 ps), which leaves 384 ps against 833 ps.
+
+Lane partition outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's lane partition keeps release 1.1's outline and has every signal
+pin where release 1.1 has it. The top places the converter's pins beside the
+partition's own, so the block's pins stay in place only if the partition's do.
+``grade/flow/lane_receiver/floorplan.tcl`` therefore reads the width, the
+height and each pin's layer and shape from release 1.1's committed abstract,
+``views/lane_receiver.lef``, which make passes in ``LANE_PIN_PLAN``. It stops
+when the abstract and the netlist differ in their number of pins, or when the
+cells would fill more than 55% of the rows. The grade's lane abstract then
+equals release 1.1's byte for byte. ``make handoff`` runs
+``grade-handoff-views``, which writes the grade's hand-off views and fails
+unless the LEF of both levels equals release 1.1's.
 
 The worst stage and how it comes down
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,27 +281,25 @@ The sign-off times the top with the partitions' views, and its worst slack
 (+32.1 ps) is above the flat figure. Stages come down by these means, in
 order of cost:
 
-#. LVT for the datapath at synthesis. The kit's SS Liberty gives LVT cells
-   19% to 26% less delay than RVT at 40 ps input slew and 2.88 fF (see the
-   table below), more than the 15% needed. The top was 71.0% RVT in run r19
-   (55,311 of 77,884 cells), and most stages still have this step open.
+#. LVT at synthesis. Synthesis takes LVT and RVT, as for release 1.1, and
+   uses LVT where a stage needs it. The kit's SS Liberty gives LVT cells 19%
+   to 26% less delay than RVT at 40 ps input slew and 2.88 fF (see the table
+   below), more than the 15% needed. At the trial's placement the top is
+   45.0% LVT, against 30.4% for release 1.1 (run r20).
 #. SLVT on the worst cones in timing repair, within the 28% share. SLVT cells
    have 15% to 20% less delay than LVT. Run r19's top is 10.1% SLVT, which
    leaves 18 points, about 13,900 cells at its count.
-#. Retiming between the two stages of a product. ``split_multiplier``
-   registers one partial product per slice of ``b`` and adds the slices and
-   the addend in its second stage, and synthesis may move logic across that
-   register. The stage count stays. Because the registers no longer match the
-   RTL one for one, each retimed module is listed as retimed in the grade's
-   sign-off configuration.
-#. Narrower slices (a smaller ``SLICE_WIDTH``) in a product whose second stage
-   has room, so that the first stage multiplies by a shorter digit. This is an
-   RTL patch in ``grade/patches/`` and adds no stage.
-#. Placement and the clock tree. The worst path carries the registered
-   coefficient bus from the northwest quadrant to the farthest channel, and
-   the length of that bus sets much of the stage. Useful skew stays within the
-   80 ps skew target, and at the registers on the ``out_`` and ``cfg_`` paths
+#. Placement and the clock tree, from release 1.1's floorplan and tree
+   settings. The worst path carries the registered coefficient bus from the
+   northwest quadrant to the farthest channel, and the length of that bus
+   sets much of the stage. No useful skew is planned. Any skew stays within
+   the 80 ps target, and at the registers on the ``out_`` and ``cfg_`` paths
    within 42 ps of their mean arrival.
+
+Retiming across the register between the two stages of a product, and
+narrower slices (a smaller ``SLICE_WIDTH``), would change the register set and
+with it the length and polarity of the scan chains. The trial showed that
+neither is needed, and the grade uses neither.
 
 .. list-table::
    :header-rows: 1
@@ -343,41 +358,87 @@ The ports need their own care, because their external delays are locked.
 ``cfg_in_valid`` into the packet handler's decode takes 342 ps in run r19 and
 must come down to 303 ps. ``scan_out[15]`` in ``func`` (+159.6 ps) would miss
 by 7 ps, and the gated ``cfg_in_ready`` and ``cfg_out_valid`` (+177.2 ps) keep
-10 ps. Their output buffers and wires are repaired with the datapath.
+10 ps. Their output buffers and wires are repaired with the datapath. At the
+trial's placement every port path meets the grade, the worst with +41.5 ps
+(run r20).
 
 Trial
 ^^^^^
 
-The figures below are filled from the grade's trial, run r20
-(``runs/r20_grade_trial.rst``), at placement.
+The trial, run r20, synthesized and placed both levels at the grade's clocks
+from release 1.1's sources with no patch, with release 1.1's flow settings and
+with LVT and RVT at synthesis. The slack of each class of paths at the top's
+placement comes from ``scripts/path_classes.tcl`` at SS, with wires estimated
+from placement and ideal clocks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
+   * - Class at the top
      - Worst slack at placement
+     - Failing endpoints
+   * - Polynomial
+     - -324.1 ps
+     - 24
+   * - Estimator products
+     - -59.9 ps
+     - 18
+   * - Skew filter
+     - +5.8 ps
+     - 0
+   * - Accumulators
+     - +16.5 ps
+     - 0
+   * - Estimator, other
+     - +17.2 ps
+     - 0
+   * - Offset and gain
+     - +20.3 ps
+     - 0
+   * - Ports
+     - +41.5 ps
+     - 0
+   * - SRAM reads, lane side, configuration
+     - above +50 ps
+     - 0
+
+The misses are single cones. All 24 failing polynomial endpoints hang on one
+slice of the cube products, whose worst path runs through an RVT full adder
+(``FAx1``, which has one size only) that drives 6.4 fF with a 300 ps edge.
+Placement repairs without SLVT, and the repair after the clock tree, which
+may take SLVT, closes both classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
      - Cells
-     - Threshold mix (RVT, LVT, SLVT)
-   * - Product first stages
-     - see r20
-     - see r20
-     - see r20
-   * - Correction and estimator sums
-     - see r20
-     - see r20
-     - see r20
-   * - Coefficient accumulators
-     - see r20
-     - see r20
-     - see r20
-   * - Top ports
-     - see r20
-     - see r20
-     - see r20
-   * - Lane partition, core-side ports
-     - see r20
-     - see r20
-     - see r20
+     - RVT, LVT, SLVT
+     - Setup WNS at SS
+     - Hold WNS at FF
+   * - Placement (run r20)
+     - 77,747
+     - 55.0%, 45.0%, 0%
+     - -324.1 ps
+     - not reported
+   * - ECO stage, extracted (run r20)
+     - 80,096
+     - 55.5%, 25.8%, 18.6%
+     - +18.2 ps
+     - +5.0 ps
+   * - Sign-off at the working build
+     - see r21
+     - see r21
+     - see r21
+     - see r21
+
+Release 1.1's top was 69.6% RVT and 30.4% LVT at placement and 10.1% SLVT
+after repair, so the grade's 18.6% SLVT stays within the 28% share. Barring
+RVT cells or the full adder at synthesis still left one or two slices of a
+product with a large miss, and barring the full adder cost 17% to 21% more
+cells and 6 points of utilization, so synthesis keeps release 1.1's setting.
+The lane partition has 797 cells after synthesis, and its trial layout ended
+at +4.7 ps of setup and +16.1 ps of hold at its own sign-off corners.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -395,10 +456,12 @@ its scan multiplexer (``AO22x1``).
 
 The column for 4.0 GS/s is the setup slack of each stage-one to stage-two
 path in run r19's sign-off at SS, the worst bit where a synchronizer has
-several. The column for the grade takes away the period change, 167 ps on
+several. The estimate for the grade takes away the period change, 167 ps on
 ``core_clk`` and 334 ps on the lane clocks, since the path between the stages
-does not depend on the period. The grade's own layout replaces these figures
-in its sign-off.
+does not depend on the period. ``make check-sync``
+(``scripts/sync_settling.tcl``) measures all 49 stage-one to stage-two paths
+on the flat layout at each corner, and the last column takes its figures for
+the grade's own layout.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +471,9 @@ in its sign-off.
      - Clock
      - Bits
      - Carries
-     - Settling, 4.0 GS/s
-     - Settling, 4.8 GS/s
+     - Settling, 4.0 GS/s (r19)
+     - Settling, 4.8 GS/s, estimate
+     - Settling, 4.8 GS/s, layout
    * - ``u_write_pointer_sync``
      - lane partition
      - ``core_clk``
@@ -417,6 +481,7 @@ in its sign-off.
      - write pointer, Gray
      - 817 ps
      - 650 ps
+     - see r21
    * - ``u_overflow_sync``
      - lane partition
      - ``core_clk``
@@ -424,6 +489,7 @@ in its sign-off.
      - overtake flag, to ``overflow``
      - 803 ps
      - 636 ps
+     - see r21
    * - ``u_lane_reset_sync``
      - lane partition
      - ``core_clk``
@@ -431,6 +497,7 @@ in its sign-off.
      - lane reset state, to ``lane_in_reset``
      - 823 ps
      - 656 ps
+     - see r21
    * - ``u_core_reset``
      - top
      - ``core_clk``
@@ -438,6 +505,7 @@ in its sign-off.
      - release of ``core_rst_n``
      - 786 ps
      - 619 ps
+     - see r21
    * - ``u_read_pointer_sync``
      - lane partition
      - ``lane_clk``
@@ -445,6 +513,7 @@ in its sign-off.
      - read pointer, Gray
      - 1,767 ps
      - 1,433 ps
+     - see r21
    * - ``u_aligned_sync``
      - lane partition
      - ``lane_clk``
@@ -452,6 +521,7 @@ in its sign-off.
      - ``aligned``
      - 1,760 ps
      - 1,426 ps
+     - see r21
    * - ``u_lane_reset``
      - lane partition
      - ``lane_clk``
@@ -459,46 +529,80 @@ in its sign-off.
      - release of ``lane_rst_n``
      - 1,757 ps
      - 1,423 ps
+     - see r21
 
 Each lane partition holds one of each of its six, and the block has 25
 synchronizers. The kit's Liberty gives nearly the same figures. A
-``sync_cell`` path takes 158 ps (``SDFHx1`` clock to ``QN`` 93.8 ps and
+``sync_cell`` path takes 152.4 ps (``SDFHx1`` clock to ``QN`` 93.8 ps and
 ``INVx1`` 27.8 ps, both with the 5% derate, and a setup of 30.8 ps), which
-leaves 812 ps and 645 ps on ``core_clk`` and 1,782 ps and 1,448 ps on a lane
-clock. A ``reset_sync`` path takes 213 ps (``DFFASRHQNx1`` 103.5 ps,
+leaves 818 ps and 651 ps on ``core_clk`` and 1,788 ps and 1,454 ps on a lane
+clock. A ``reset_sync`` path takes 203.9 ps (``DFFASRHQNx1`` 103.5 ps,
 ``INVx1`` 27.8 ps and ``AO22x1`` 49.7 ps with the derate, and a setup of
-22.9 ps), which leaves 757 ps and 590 ps on ``core_clk`` and 1,727 ps and
-1,393 ps on a lane clock. These are read from the kit's RVT SS Liberty at
+22.9 ps), which leaves 766 ps and 599 ps on ``core_clk`` and 1,736 ps and
+1,402 ps on a lane clock. These are read from the kit's RVT SS Liberty at
 40 ps clock slew and 1 fF of wire on each net. The layout's figures differ by
 up to 30 ps through its wires and clock paths.
 
-The kit gives no metastability time constant for its flip-flops, and no
-failure rate is derived here. The settling time is the figure to compare.
-At the grade each core-side synchronizer loses 167 ps (20%) and each lane-side
-one 334 ps, while the clock and the rate of changes at its input both rise by
-a fifth.
+At the grade each core-side synchronizer loses 167 ps (20%) of settling time
+and each lane-side one 334 ps, while the clock and the rate of changes at its
+input both rise by a fifth. The kit gives no metastability time constant for
+its flip-flops, so no failure rate is computed, and no least settling time can
+be derived from one. The failure rate therefore stays open. The settling times
+are stated here and measured on the layout. The grade's clock trees are built
+with release 1.1's settings, and no useful skew is planned, so no stage gives
+up settling time to a skewed clock on purpose.
 
-Pin-to-pin latency is counted in whole core cycles. At 833 ps a fixed crossing
-delay of up to about 1.2 ns (the 800 ps Gray bound plus insertion delay) is a
-larger part of a cycle than at 1,000 ps, so on silicon the count can differ by
-one cycle from the simulation, in which the crossings have no delay. The
-requirement bounds the spread of the count over restarts, one cycle, and not
-its value. ``make restart`` covers a synchronizer that resolves one cycle late.
+Pin-to-pin latency is counted in whole core cycles, and the requirement bounds
+its spread over restarts, one cycle, and not its value. The count of 22 to 23
+cycles holds while every write-pointer bit reaches its first synchronizer
+stage within one core cycle, counted from the lane clock's arrival at
+``write_gray`` to the core clock's arrival at the stage, with the stage's
+setup. The 800 ps Gray bound leaves out both clock arrivals and does not ensure
+this at 833 ps. With run r19's arrivals a path at the bound reaches the stage
+773 ps after the core edge, 60 ps inside the cycle, and a longer clock tree can
+take it past. In run r19 the worst write-pointer bit took 153.8 ps at SS.
+``make check-gray`` prints each bit's arrival against its capture clock
+(``GRAY_BIT`` lines), but no limit holds it yet. ``make restart`` covers a
+synchronizer that resolves one cycle late, and not a longer crossing delay.
+
+Testbench period
+~~~~~~~~~~~~~~~~
+
+The grade's workload runs at the grade's periods, so that the sign-off's power
+and drop count the grade's activity. Run at release 1.1's periods, the timer
+would count logic power about 17% low. The sign-off adds
+``+period_ns=0.833``, the period of the configuration's first clock, after
+the configuration's own plusargs. The testbench rounds the half period to
+whole picoseconds, so the bench runs at 834 ps on ``core_clk`` and 1,668 ps on
+the lane clocks, and the power counts activity 0.12% below that at 833 ps. The
+project's own simulations in the grade's copy (the bench runs, ``make
+grade-latency`` and ``make grade-restart``) take the same period from
+``GRADE_BENCH_PERIOD_NS=0.833``.
+
+An earlier setting of 0.832 ns (832 ps) made the ``resets`` run fail once,
+with seed 1. The testbench draws a lane reset's phase from 1 to 999 ps after a
+core edge, which assumes a 1 ns period. At 832 ps a draw of 832 ps puts lane
+3's reset on a core edge. The testbench counts that edge as the first of its
+fifteen, while the synchronizer samples the reset at the next one, so the
+check comes one edge before ``out_valid`` falls. The design takes the same
+edges as at 1 ns, with ``lane_in_reset`` at the second edge after the reset
+as the lane section specifies. Twelve further seeds at 832 ps and every run at
+834 ps pass. The failing run is kept as a listed miss, which ``make
+grade-listed-misses`` repeats and which fails if the run stops failing. Note
+that the race is not bound to 832 ps: at 834 ps a draw of 834 ps would put a
+reset on a core edge in the same way.
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The grade's workload runs at the testbench's periods of the grade, so that the
-sign-off's power and drop count the grade's activity. The grade's sign-off
-configurations run the testbench with ``+period_ns=0.832``. The testbench
-rounds the half period to whole picoseconds, so 0.832 gives 832 ps on
-``core_clk`` and 1,664 ps on the lane clocks, the nearest periods at or below
-the grade's, and activity is never counted low (0.833 would give 834 ps).
-Run at release 1.1's periods, the timer would count logic power about 17% low.
-
 The estimate starts from run r19's sign-off power of release 1.1 at TT,
-67.08 mW, split by the sign-off's own report. Dynamic power scales with the
-clock by 1,000/833 = 1.20. Leakage does not.
+67.08 mW, split by the sign-off's instance report. The sign-off counts each
+SRAM by ``power.macro_mw`` of the limits (1.5 mW in release 1.1, 1.8 mW at the
+grade), which it adds to the power of the SRAM's own view, so its figure
+counts the SRAMs twice. The block's power counts each SRAM by the fixed figure
+alone, the specification's assumption for an active SRAM. The sign-off's
+figure is the one that the drop analysis takes, and there it errs high.
+Dynamic power scales with the clock by 1,000/833 = 1.20, and leakage does not.
 
 .. list-table::
    :header-rows: 1
@@ -511,44 +615,53 @@ clock by 1,000/833 = 1.20. Leakage does not.
      - 39.34 mW
      - 47.23 mW
      - with the clock
-   * - SRAMs by their views, internal and switching (estimate)
-     - 16.18 mW
-     - 19.43 mW
+   * - Leakage of the standard cells
+     - 0.09 mW
+     - 0.09 mW to 0.24 mW
+     - with the threshold mix
+   * - Lane partitions, 4 copies
+     - 1.70 mW
+     - 2.04 mW
      - with the clock
    * - SRAMs, fixed figure, 6 macros (estimate)
      - 9.00 mW
      - 10.80 mW
      - 1.5 mW to 1.8 mW each
-   * - Lane partitions, 4 copies
-     - 1.70 mW
-     - 2.04 mW
-     - with the clock
+   * - Block power (estimate)
+     - 50.13 mW
+     - 60.2 mW to 60.3 mW
+     -
+   * - SRAMs by their views, internal and switching (estimate)
+     - 16.18 mW
+     - 19.43 mW
+     - with the clock, in the sign-off's figure only
    * - Leakage of the SRAMs (estimate)
      - 0.77 mW
      - 0.77 mW
-     - none
-   * - Leakage of the standard cells
-     - 0.09 mW
-     - 0.09 mW to 0.24 mW
-     - with the threshold mix
-   * - Total (estimate)
+     - none, in the sign-off's figure only
+   * - Sign-off power, taken by the drop analysis (estimate)
      - 67.08 mW
      - 80.4 mW to 80.5 mW
      -
+
+At 834 ps the workload counts the activity of the cells and the partitions
+0.12% low, about 0.06 mW.
 
 Each step down in threshold multiplies a cell's leakage by seven to ten.
 ``INVx1`` at TT leaks 25.6 pW in RVT, 251.5 pW in LVT and 2,552 pW in SLVT, the
 mean over its input states in the kit's TT Liberty. In run r19's top the
 average cell leaks 0.13 nW in RVT, 1.10 nW in LVT and 7.99 nW in SLVT. The
 costliest mix that the grade may reach, no RVT and SLVT at its 28% limit, gives
-77,884 x (0.72 x 1.10 + 0.28 x 7.99) nW = 0.24 mW. The thresholds thus add at
-most 0.15 mW, 0.2% of the block's power. The estimate leaves out the dynamic
-power of cells that repair upsizes or adds. The trial gives it.
+77,884 x (0.72 x 1.10 + 0.28 x 7.99) nW = 0.24 mW, and the mix at the end of
+the trial (run r20) gives about 0.15 mW. The thresholds thus add at most
+0.15 mW, 0.25% of the block's power. The estimate leaves out the dynamic power
+of the cells that repair upsizes or adds (80,096 cells at the end of the trial,
+against 77,884 in run r19). The grade's sign-off, run r21, measures it.
 
-The static drop follows the current. The top's worst drop, 1.22% (8.6 mV) in
-run r19, becomes about 1.47% (10.3 mV) against its 2.5% share, and the lane
-partition's 0.13% becomes about 0.16% against its 0.5% share. Both rest on
-the SRAMs' typical-only views and are estimates.
+The static drop follows the sign-off's current. The top's worst drop, 1.22%
+(8.6 mV) in run r19, becomes about 1.47% (10.3 mV) against its 2.5% share, and
+the lane partition's 0.13% becomes about 0.16% against its 0.5% share. Both
+rest on the SRAMs' typical-only views and are estimates.
 
 What stays
 ~~~~~~~~~~
@@ -561,62 +674,66 @@ What stays
      - Value
      - Checked by
    * - Function
-     - release 1.1's RTL with the grade's patches, which change no value at a
-       port or register that the interface specifies
-     - release 1.1's testbench in the grade's copy with ``+period_ns=0.832``,
-       and the sign-off's ``rtl`` and ``equiv`` checks of the grade's
-       configurations, with retimed modules listed
+     - release 1.1's RTL, with no patch of the grade
+     - release 1.1's testbench in the grade's copy at 834 ps, as the
+       sign-off runs it, and the sign-off's ``rtl`` and ``equiv`` checks of
+       both grade configurations
    * - Ports, their edges and order
      - as release 1.1, from the same floorplan script
-     - ``make grade-check-floorplan`` (pin edges and layers), and the grade's
-       LEF of the top compared byte for byte with release 1.1's
+     - ``make grade-check-floorplan`` (pin edges and layers), and ``make
+       handoff`` (``grade-handoff-views``), which fails unless the LEF of the
+       top equals release 1.1's
    * - Outline and die area
      - 205.74 um box less a 102.87 um notch, 42,329 um2
-     - the grade's ``die_area_um2`` goal and ``make grade-check-floorplan``
+     - the grade's ``die_area_um2`` goal, ``make grade-check-floorplan`` and
+       ``grade-handoff-views``
+   * - Lane partition outline and pins
+     - release 1.1's abstract, read by the grade's lane floorplan script
+     - the floorplan script, which stops on a differing pin count, and
+       ``grade-handoff-views``, which fails unless the partition's LEF equals
+       release 1.1's
    * - Macros and their places
      - six SRAMs and four lane partitions, as release 1.1
      - ``make grade-check-floorplan`` (count, orientation, channels)
    * - Scan chains
-     - 16 chains on the same ports and domains, chains 0 to 3 in the lanes
-     - ``make grade-checks`` (shift through every chain) and
+     - 16 chains on the same ports and domains, chains 0 to 3 in the lanes,
+       with release 1.1's lengths, because the RTL and the register set are
+       release 1.1's and the core strips are cut by count
+     - the sign-off's ``structure`` and ``equiv`` checks (the register set),
+       ``make grade-checks`` (``check-scan``, shift through every chain) and
        ``make grade-check-floorplan`` (every scan flip-flop on a chain)
    * - Latency
      - 13 and 14 cycles from the read edge, 22 to 23 pin to pin, spread at
        most one cycle over 16 restarts
-     - ``make grade-latency``, the testbench's ``restarts`` run with
-       ``+period_ns=0.832`` and ``make grade-restart``
+     - ``make grade-latency``, the testbench's ``restarts`` run at 834 ps and
+       ``make grade-restart``
    * - Throughput
      - 4 samples per core cycle
      - the grade's ``bench_samples_per_cycle`` goal
 
-Retiming and narrower slices change the number of registers in a product. The
-lengths of the core chains can therefore change, while their number, ports and
-domains do not. The grade's scan patterns are made from the grade's netlist.
-The latency probe follows the named registers from the read register to
-``out_data`` and not the partial products between them, and a retimed product
-keeps its count.
-
-The comparison of the grade's LEF with release 1.1's is not yet a make target.
-Until it is, the ports and their order rest on the floorplan check and the
-unchanged floorplan script.
+The chains' members follow the grade's placement, so the grade's scan
+patterns are made from the grade's netlist.
 
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 Releases 1.0 and 1.1 must stay buildable exactly as run r19 built them. The
-grade therefore keeps its own constraints, flow settings, lane views and
-patches under ``grade/`` and changes no file that either release reads. The one
-exception is a change that the grade cannot avoid in a shared file, such as
-the Makefile that holds the grade's own targets. Such a change is allowed only
-when the release build shows both releases' databases, netlists and hand-off
-views identical to those of run r19. A check on a release's database alone is
-not enough, because a shared script that writes the lane partition's views can
-change what release 1.0's top and release 1.1's ECO read while the partition's
-database stays the same.
+grade therefore keeps its own constraints, flow settings and lane views under
+``grade/`` and changes no file that either release reads. The one exception is
+a change that the grade cannot avoid in a shared file, such as the Makefile
+that holds the grade's own targets. Such a change is allowed only when the
+release build shows both releases' databases, netlists and hand-off views
+identical to those of run r19. A check on a release's database alone is not
+enough, because a shared script that writes the lane partition's views can
+change what release 1.0's top and release 1.1's ECO read while the
+partition's database stays the same.
 
-The release build ends with that comparison. ``scripts/release_digests.py``
-computes a digest of every output of both releases (the synthesized and final
-netlists, DEF, database and GDS of each level, the lane views and every
-hand-off view) and compares it with ``runs/r19_digests.txt``, which lists
-run r19's outputs. A GDS is compared without the dates that its writer stores.
-Any file that differs, is missing or is new fails the release build.
+``make signoff`` ends with ``release-compare``, which runs
+``scripts/release_digests.py`` against ``runs/r19_digests.txt``. The list holds
+a digest of each of run r19's 81 outputs of both releases: the synthesized and
+final netlists, DEF, database and GDS of each level, the lane views and every
+hand-off view. A GDS is compared without the dates that its writer stores, and
+every other file byte for byte. Any file that differs, is missing or is new
+fails. Two builds made hours apart, run r19's kept build and the working
+build, give the same digest for all 81 files, so the flow's databases, DEF and
+SPEF do not change from one run to the next.
