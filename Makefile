@@ -110,7 +110,7 @@ run_stage = DESIGN=$(1) BLOCK_DIR=$(2) SDC_FILE=$(3) \
 
 define layout_stages
 $(2)/2_floorplan.sum: $(2)/synth.v FORCE
-	$$(call stamp,$(2)/synth.v $(3) $(4) flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl,)
+	$$(call stamp,$(2)/synth.v $(3) $(4) flow/common/setup.tcl flow/common/floorplan.tcl flow/common/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pin_plan.tcl),)
 $(2)/2_floorplan.odb: $(2)/2_floorplan.sum
 	$$(call run_stage,$(1),$(2),$(3),floorplan)
 
@@ -468,7 +468,7 @@ GRADE_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS)
 
 # Write the grade's hand-off views, and hold both abstracts to release 1.1's
 # The grade keeps release 1.1's outline, pins and macro places, so integration takes no new LEF.
-.PHONY: grade-handoff-views release-compare
+.PHONY: grade-handoff-views release-compare grade-pin-plan
 grade-handoff-views: $(GRADE_TREE)/applied eco-handoff
 	$(GRADE_MAKE) handoff
 	@for level in $(TOP) $(LANE); do \
@@ -477,6 +477,11 @@ grade-handoff-views: $(GRADE_TREE)/applied eco-handoff
 	    || { echo "grade-handoff-views: FAIL the LEF of $$level in the 4.8 GS/s grade differs from release 1.1's"; \
 	         diff $(ECO_HANDOFF_DIR)/$$level/$$level.lef $(GRADE_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
 	done
+
+# Write the grade's top pin plan from release 1.1's abstract
+grade-pin-plan: eco-handoff
+	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
+	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
 # Hold release 1.0's and 1.1's outputs to those of run r19
 release-compare:

@@ -197,3 +197,8 @@ save_region south_captures [list $captures_west $low $captures_east $corner]
 save_region south_east [list $captures_east $low $high $corner]
 save_region northwest [list $lanes_east $corner $inner $high]
 report_region_utilization
+
+# Put every pin where release 1.1 has it
+# The pin placer orders pins by the placement it foresees, which the grade's netlist changes, so the
+# grade takes release 1.1's pin plan and integration sees the same abstract.
+source [file dirname [info script]]/pin_plan.tcl
