@@ -57,8 +57,8 @@ mean and ``history_1[4][11]`` 0.3 fs (run r19's routed tops). At TT and FF
 ``history_1[4][11]`` arrives 0.32 and 0.54 ps before the mean, where release
 1.0's register arrived 0.11 and 0.14 ps after it. The budgets therefore move by
 less than 0.7 ps at any corner, below their 1 ps step, and you need not change
-your own. From the 4.8 GS/s grade on, the previous release's register
-is kept while it stays within 0.5 ps of the mean at every corner
+your own. Every release takes the register nearest the mean of its own layout,
+because the sign-off holds each budget to the mean itself
 (:doc:`plan/constraints`, reference register of the port budgets).
 
 The scan chains keep their length, order and ports, so test patterns that

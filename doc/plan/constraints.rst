@@ -252,29 +252,20 @@ Reference register of the port budgets
 
 Once the tree exists, every budget that counts from the mean arrival names one
 register as its reference pin, and integration counts the budgets from that
-register's clock arrival. Releases 1.0 and 1.1 take the register that
-``at_mean_arrival`` finds nearest the mean, worst over the corners of the
-session and first by name among equals. From the 4.8 GS/s grade on, the SDC
-files call ``at_reference_register`` from
-``grade/constraints/reference_register.tcl`` instead. It takes the clock and the
-previous release's reference register, and follows this rule:
+register's clock arrival. Every release, the 4.8 GS/s grade included, takes the
+register that ``at_mean_arrival`` finds nearest the mean of all the clock's
+registers, worst over the corners of the session and first by name among
+equals. The sign-off holds each budget to the mean itself, with no tolerance, so
+the reference must be that nearest register. A rule that kept the previous
+release's register while it stayed within 0.5 ps of the mean was tried on the
+grade in run r21: the lane partition's kept register lay 0.296 ps from the mean at FF, and
+the sign-off's check of the SDC failed every core-side budget by that amount.
 
-* The previous register stays while its arrival is within 0.5 ps of the mean
-  at every corner of the session.
-* Otherwise, or when no previous register is named, it takes the register
-  nearest the mean in whole ps, the first by name among equals, and prints the
-  change (``reference_register: core_clk CHANGES to ...``).
-* A previous name that is no rising-edge register of the clock stops the read
-  with an error.
-* Before the tree, and where only macros are clocked, it returns the clock
-  alone, as ``at_mean_arrival`` does. Names are not checked then.
-
-The tolerance is half the 1 ps step in which the budgets are given, so a kept
-register moves no budget by more than half a step. That is 0.6% of the 80 ps
-skew target and about 1% of the sign-off's window for port registers (5% of
-the 833 ps period). The SRAMs' clock pins are never taken as the reference.
-When the rule prints a change, write the new register into the SDC line for the
-next release.
+The register is therefore chosen anew in every layout, and it changes whenever a
+change of the tree or of the wires moves the mean past a neighbour. The budgets
+do not change with it: the new register arrives within 1 ps of the old one, well
+inside the 1 ps step in which the budgets are given. The integration notes of
+each release name the register and the cause of a change.
 
 Release 1.1 names a different register from release 1.0's, although the ECO
 changed no register, clock buffer or clock route. The ECO's new and rerouted
@@ -301,14 +292,9 @@ read at SS as the hand-off reads them.
      - +15.4 fs, 51st
      - +0.3 fs, nearest (1.1's reference)
 
-Under the grade's rule, with release 1.0's register as the previous one,
-release 1.1's routed top keeps ``u_correction.coefficient[126]$_DFF_P_``: it
-lies 0.005 ps from the mean at SS, 0.107 ps at TT and 0.141 ps at FF. With no
-previous register, or one 7 ps from the mean, the rule takes
-``u_coefficient_store.pair[31]$_DFFE_PP_`` at SS in both layouts. Note that
-each session of one corner makes its own choice. ``at_mean_arrival`` took a
-different register at SS, TT and FF on both tops, while the rule keeps one
-register at all three.
+Note that each session of one corner makes its own choice: ``at_mean_arrival``
+took a different register at SS, TT and FF on both tops, each within 1 ps of the
+mean.
 
 Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

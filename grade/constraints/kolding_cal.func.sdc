@@ -38,9 +38,7 @@ set_load 10 [all_outputs]
 
 # Budgets below count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-# The hand-off reads a copy of this file from a temporary folder, so look in constraints/ of the working folder first.
-source [lindex [glob -nocomplain constraints/reference_register.tcl [file dirname [info script]]/reference_register.tcl] 0]
-set core_outside [at_reference_register core_clk {u_estimator.u_filter.history_1[4][11]$_DFF_P_/CLK}]
+set core_outside [at_mean_arrival core_clk]
 
 # configuration interface, north edge
 set cfg_inputs [get_ports {cfg_in_valid cfg_in_data[*] cfg_out_ready}]
@@ -64,7 +62,7 @@ foreach lane {0 1 2 3} {
 
 # scan ports of the lane-domain chains 0 to 3
 foreach lane {0 1 2 3} {
-    set lane_outside [at_reference_register lane_clk$lane {}]
+    set lane_outside [at_mean_arrival lane_clk$lane]
     set_input_delay {*}$lane_outside -max 500 [get_ports scan_in[$lane]]
     set_input_delay {*}$lane_outside -min 0 [get_ports scan_in[$lane]]
     set_output_delay {*}$lane_outside -max 500 [get_ports scan_out[$lane]]

@@ -28,10 +28,8 @@ set_load 10 [all_outputs]
 
 # Budgets below count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
-# The hand-off reads a copy of this file from a temporary folder, so look in constraints/ of the working folder first.
-source [lindex [glob -nocomplain constraints/reference_register.tcl [file dirname [info script]]/reference_register.tcl] 0]
-set core_outside [at_reference_register core_clk {read_entry[20]$_DFFE_PP_/CLK}]
-set lane_outside [at_reference_register lane_clk {buffer_entry[4][4]$_DFFE_PP_/CLK}]
+set core_outside [at_mean_arrival core_clk]
+set lane_outside [at_mean_arrival lane_clk]
 
 # Lane inputs are source-synchronous, so they count from the lane clock at its pin.
 set lane_inputs [get_ports {lane_data[*] lane_marker}]
