@@ -84,7 +84,18 @@ def muxed_flop(module, mux):
     if flop not in module.outputs:
         fail(f"{module.name}: no flop behind {mux}")
     data = module.outputs[flop][1].get("D")
-    if not data or not module.same(data, module.outputs[mux][1].get("Y", "")):
+    output = module.outputs[mux][1].get("Y", "")
+
+    # Step back over the buffers that hold repair puts in front of D
+    for _ in range(DEPTH):
+        if not data or module.same(data, output):
+            break
+        drivers = [instance for instance, master, pin in module.loads.get(module.root(data), [])
+                   if pin == "Y" and BUFFER.match(master)]
+        if len(drivers) != 1:
+            break
+        data = module.outputs[drivers[0]][1].get("A")
+    if not data or not module.same(data, output):
         fail(f"{module.name}: {mux} does not drive the D of {flop}")
     return flop
 
