@@ -54,39 +54,39 @@ input_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# core-side outputs, from registers of the partition
+# core-side outputs, from registers of the partition, with 183 ps inside it at the grade
 [[timing.port]]
 name = "lane_hold"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "read_*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "overflow"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "underflow"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "lane_in_reset"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

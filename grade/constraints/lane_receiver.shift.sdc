@@ -42,8 +42,11 @@ set_input_delay {*}$core_outside -max 500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 
 # core-side outputs, from registers of the partition
+# The partition keeps 183 ps of the cycle for them, 50 ps more than at 1.0 GHz. A flop, an inverter
+# and a port buffer take 87 ps in SLVT behind a leaf up to 9 ps after the mean, and a 700 ps budget
+# left 2 ps short in the hand-off read-back.
 set core_outputs [get_ports {lane_hold read_entry[*] read_valid overflow underflow lane_in_reset}]
-set_output_delay {*}$core_outside -max 700 $core_outputs
+set_output_delay {*}$core_outside -max 650 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # scan ports
