@@ -459,7 +459,7 @@ if {!$stitched} {
     set problem ""
     set clocks {}
     while {$net ne "NULL" && $problem eq ""} {
-      set targets [scan_targets $net 6]
+      set targets [scan_targets $net 8]
       if {[llength $targets] != 1} {
         set problem "[llength $targets] scan targets on net [$net getName]"
         break
