@@ -14,6 +14,21 @@ kolding_cal,setup_slack_ns,0.032064
 kolding_cal,synth_cells,71707
 kolding_cal,timed_endpoints,51986
 kolding_cal,wire_length_um,484620
+kolding_cal_4800,bench_latency_spread,1
+kolding_cal_4800,bench_samples_per_cycle,4
+kolding_cal_4800,cell_area_um2,11501.5
+kolding_cal_4800,core_area_um2,41444.8
+kolding_cal_4800,die_area_um2,42328.9
+kolding_cal_4800,excepted_endpoints,2306
+kolding_cal_4800,exceptions,16
+kolding_cal_4800,hold_slack_ns,0.006054
+kolding_cal_4800,max_delays_ns,6.633
+kolding_cal_4800,period_ns,0.833
+kolding_cal_4800,power_mw,80.6907
+kolding_cal_4800,setup_slack_ns,0.026333
+kolding_cal_4800,synth_cells,73635
+kolding_cal_4800,timed_endpoints,51986
+kolding_cal_4800,wire_length_um,482952
 kolding_cal_eco,bench_latency_spread,1
 kolding_cal_eco,bench_samples_per_cycle,4
 kolding_cal_eco,cell_area_um2,11570.6
@@ -44,3 +59,18 @@ lane_receiver,setup_slack_ns,0.078691
 lane_receiver,synth_cells,788
 lane_receiver,timed_endpoints,1245
 lane_receiver,wire_length_um,4511.81
+lane_receiver_4800,bench_latency_spread,1
+lane_receiver_4800,bench_samples_per_cycle,4
+lane_receiver_4800,cell_area_um2,180.019
+lane_receiver_4800,core_area_um2,333.532
+lane_receiver_4800,die_area_um2,342.309
+lane_receiver_4800,excepted_endpoints,604
+lane_receiver_4800,exceptions,28
+lane_receiver_4800,hold_slack_ns,0.012933
+lane_receiver_4800,max_delays_ns,6.633
+lane_receiver_4800,period_ns,0.833
+lane_receiver_4800,power_mw,0.535201
+lane_receiver_4800,setup_slack_ns,0.015756
+lane_receiver_4800,synth_cells,793
+lane_receiver_4800,timed_endpoints,1245
+lane_receiver_4800,wire_length_um,4546.4
