@@ -422,7 +422,9 @@ at the working build) and r22 (the release build of release 1.2).
        below 833 ps. The ``resets`` run at an earlier setting of 832 ps fails
        on a testbench race and is a listed miss.
      - the grade's sign-off ``power`` and ``ir`` figures with the workload's
-       period (r21, r22), and ``make grade-listed-misses``
+       period (r21, r22), and ``make grade-listed-misses``. In r21 the
+       workload ran at 834 ps, with 80.69 mW and a top drop of 1.47%
+       (estimates).
    * - GR2
      - The protection of releases 1.0 and 1.1 was checked on 1.0's database
        alone. A shared script that writes the lane partition's views could
@@ -442,7 +444,8 @@ at the working build) and r22 (the release build of release 1.2).
      - Fixed. The plan keeps the ``out_`` and ``cfg_`` registers within
        42 ps of the mean. The grade's clock trees use release 1.1's settings,
        and no useful skew is planned.
-     - the sign-off ``clocks`` check at the grade's top (r21)
+     - the sign-off ``clocks`` check at the grade's top (r21: port registers
+       within 6.5 ps of the mean at every corner)
    * - GV1
      - The synchronizers lose a fifth of their settling time with nothing to
        compare it with. Every core-side stage-one to stage-two path loses
@@ -471,7 +474,9 @@ at the working build) and r22 (the release build of release 1.2).
        scan chains are release 1.1's.
      - the sign-off's ``equiv`` and ``structure`` checks of both grade
        configurations, and ``make grade-checks`` (``check-scan``, shift
-       through all 16 chains), in r21
+       through all 16 chains), in r21: 12,653 registers at the top and 296
+       in the lane partition proved equal to the synthesized netlists, and 16
+       chains with release 1.1's lengths and inversions shifted through
    * - GV3
      - The 800 ps Gray bound no longer keeps the write pointer within a core
        cycle, and the latency claim rests on it. The bound leaves out both
@@ -489,7 +494,8 @@ at the working build) and r22 (the release build of release 1.2).
        and the requirement's 800 ps bound stays the only one. In run r19 the
        worst write-pointer bit took 153.8 ps at SS.
      - ``make check-gray``, whose ``GRAY_BIT`` lines give each bit's arrival
-       against its capture clock at SS and FF (r21)
+       against its capture clock at SS and FF (r21: slowest write-pointer
+       bit 144.3 ps at SS, 65.4 ps at FF)
    * - GV4
      - The release comparison would fail on an unchanged rebuild, so the
        grade's shared change could never be admitted. Every file but the GDS
@@ -513,8 +519,10 @@ at the working build) and r22 (the release build of release 1.2).
        partition meets its side: lane ECO stage setup +3.3 ps in ``func`` at
        SS, and its sign-off passes the slack check.
      - ``signoff run --early`` on both grade configurations in CI, the
-       partition's sign-off at the grade (r21), and ``check-flat`` in ``make
-       checks``, which judges the sum across both levels
+       partition's sign-off at the grade (r21: +15.8 ps of setup, after the
+       core-side output budget moved to 650 ps), and ``check-flat`` in
+       ``make checks``, which judges the sum across both levels (r21:
+       +19.9 ps)
    * - GV6
      - The lower thresholds and the new placement make hold at FF worse,
        while the plan said that hold does not depend on the period. The flat
@@ -526,7 +534,8 @@ at the working build) and r22 (the release build of release 1.2).
        own layout. In r20 the top holds by +5.0 ps at FF after its ECO
        stage, and the lane partition by +16.1 ps.
      - the sign-off ``slack`` check at FF of both grade configurations, and
-       ``check-flat`` hold at FF in ``func`` and ``shift`` (r21)
+       ``check-flat`` hold at FF in ``func`` and ``shift`` (r21: top +6.1 ps,
+       lane partition +12.9 ps, flat +6.4 ps)
    * - GV7
      - The lane tolerances shrink in time, while the testbench's ramps do
        not. Marker skew is tolerated up to one entry, 1,666 ps (2 ns before),
@@ -540,7 +549,8 @@ at the working build) and r22 (the release build of release 1.2).
        drifts by 3.1 core cycles. At 834 ps the lag after the ramp stays
        above 5 x 834 - 2,500 = 1,670 ps, against the 1,668 ps that a read
        needs, so the ``skew`` run cannot underflow, with 2 ps to spare.
-     - the ``skew`` run at 834 ps in the grade's sign-off bench (r21)
+     - the ``skew`` run at 834 ps in the grade's sign-off bench (r21:
+       passes)
    * - GV8
      - The power estimate counted the SRAMs twice. It added their view power
        (19.43 mW), the fixed figure (10.80 mW) and their leakage (0.77 mW),
@@ -552,5 +562,5 @@ at the working build) and r22 (the release build of release 1.2).
        60.3 mW. The sign-off adds that figure to each SRAM's view power, so
        its own figure, about 80.4 mW to 80.5 mW, counts the SRAMs twice and
        serves only as the input to the drop analysis.
-     - the grade's sign-off ``power`` and ``ir`` figures (r21), with the
-       SRAMs apart in its instance report
+     - the grade's sign-off ``power`` and ``ir`` figures (r21: 80.69 mW and
+       1.47%, estimates), with the SRAMs apart in its instance report

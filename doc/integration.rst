@@ -9,6 +9,183 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.2: the 4.8 GS/s grade
+-------------------------------
+
+Release 1.2 runs release 1.1's design at a sample rate of 4.8 GS/s. It keeps
+release 1.1's outline, pins and their order, supply pins, macros and their
+places, scan chains and latency in core cycles, so it takes the same place in
+the receiver floorplan. The clocks, the time left inside the block at each
+port and the register that the SDC's budgets refer to change. ``make
+handoff`` writes the grade's views into ``build/handoff-1.2/``, with the top
+in ``kolding_cal/``, the lane partition in ``lane_receiver/`` and the SRAM
+corner views in ``sram/``. Every figure of this section comes from run r21
+on the working build (``runs/r21_grade_closure.rst``). The rest of this page
+holds for release 1.2 too, but where this section says otherwise.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - Release 1.2
+   * - ``core_clk``
+     - 1.0 GHz (1,000 ps)
+     - 1.2 GHz (833 ps)
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 500 MHz (2,000 ps)
+     - 600 MHz (1,666 ps)
+   * - every clock in ``shift``
+     - 100 MHz
+     - 100 MHz
+
+The lane period stays twice the core period, and the setup uncertainties (30
+ps on ``core_clk``, 60 ps on the lane clocks) and the hold uncertainty (8 ps)
+are those of release 1.1. The grade's trees insert up to 224.3 ps on
+``core_clk`` at SS and 136.2 ps at FF, with a skew of 32.2 and 23.2 ps, and
+125.8 to 129.5 ps on the lane clocks at SS (flat timing without derates).
+
+Port timing
+~~~~~~~~~~~
+
+The external budgets are those of release 1.1, because the converter, the
+down-converter and the host do not get faster. The block keeps what is left
+of the shorter cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside (min, max)
+     - Left inside, release 1.1
+     - Left inside, release 1.2
+   * - ``lane_dataN``, ``lane_markerN``
+     - 200 ps, 900 ps after ``lane_clkN`` at the pin
+     - 1040 ps to the capture register
+     - 706 ps to the capture register
+   * - ``cfg_*``, and ``scan_in[15:4]``, ``scan_out[15:4]`` in ``func``
+     - 0, 500 ps
+     - 470 ps
+     - 303 ps
+   * - ``out_data``, ``out_valid``
+     - 0, 450 ps
+     - 520 ps
+     - 353 ps
+
+The lane input window is unchanged, so the converter's relation at the pins
+(data changing 0.2 ns to 0.9 ns after the edge) holds as before, and the lane
+tree's insertion, up to 129.5 ps at SS, stays below the 200 ps for which the
+data is held. The reset inputs are bounded to one core cycle, 833 ps from the
+pin (5000 ps in ``shift``). In ``shift`` every port keeps release 1.1's
+budgets.
+
+The SDC of both modes refers every ``core_clk`` budget to
+``u_estimator.u_capture.write_out[14]`` (``-reference_pin`` on its ``CLK``
+pin). As in every release, it is the register nearest the mean clock arrival
+of the grade's own layout, worst over the corners, because the sign-off holds
+each budget to the mean itself (:doc:`plan/constraints`, reference register of
+the port budgets). Release 1.1's register is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``core_clk`` arrival at the registers
+     - ``write_out[14]``, with derates
+   * - SS
+     - 206.1 ps
+     - 189.0 to 222.6 ps
+   * - TT
+     - 154.3 ps
+     - 141.4 to 165.6 ps
+   * - FF
+     - 126.1 ps
+     - 115.3 to 134.5 ps
+
+The mean is the sign-off's, and the register's arrival comes from the hand-off
+read-back. Balance your ``core_clk`` tree so that the registers that drive or
+capture the block's core ports are clocked about 206 ps after the edge at the
+block's pin at SS and 126 ps at FF. If you time the LEF and Liberty views
+alone, add the reference register's arrival to each input delay and subtract
+it from each output delay, as for release 1.1. Every register on a port path
+of the grade is clocked within 6.5 ps of the mean at every corner (4.2 ps at
+SS), against the sign-off's bound of 5% of the period, 41.65 ps.
+
+Lane tolerances and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane section's rules count lane entries and core cycles, so its times
+scale with the period. The lanes align with a marker skew of up to one entry,
+1,666 ps (2 ns in release 1.1), and a lane may drift by less than three core
+cycles after alignment, about 2.5 ns (3 ns), without raising a flag. The
+marker period stays at least 5 entries.
+
+The latency in core cycles is release 1.1's: 13 and 14 cycles from the
+elastic-buffer read to ``out_data``, and 22 to 23 cycles pin to pin. The
+pin-to-pin count varies by one core cycle from one restart to the next,
+depending on the lane phases and on whether the write pointer's synchronizer
+resolves late, on silicon as in simulation, so do not rely on either value
+alone when you align several converters. The count holds while every
+write-pointer bit reaches its first synchronizer stage within one core cycle,
+counted with the clock arrivals at both ends. At 833 ps the 800 ps Gray bound
+alone no longer ensures this, and no limit of the block holds it. In the
+grade's layout the slowest write-pointer bit takes 144.3 ps at SS.
+
+Views
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View of the top
+     - Release 1.2 against release 1.1
+   * - ``kolding_cal.lef``
+     - unchanged: the file equals release 1.1's, which ``make handoff``
+       checks (``grade-handoff-views``)
+   * - ``kolding_cal.gds``, ``kolding_cal.v``, the three SPEF files
+     - take them again: the grade's own synthesis and layout
+   * - ``kolding_cal_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - take them again. In the read-back wrapper the worst port setup slack
+       is 27.7 ps at SS (125.6 ps in release 1.1), hold 13.0 ps at FF (13.7
+       ps), and the slowest clock-to-output 330.2 ps at SS (337.2 ps).
+   * - ``kolding_cal.func.sdc``, ``kolding_cal.shift.sdc``
+     - take them again: the periods, the reset bounds and the reference
+       register change
+   * - ``lane_receiver/``
+     - take them again but for the LEF, which equals release 1.1's
+   * - SRAM views
+     - unchanged
+
+The scan chains keep their ports, clocks, lengths and inversions, with 1104
+flip-flops on the longest. Their members follow the grade's placement, so
+make the grade's scan patterns from the grade's netlist.
+
+Power
+~~~~~
+
+On the workload the block takes 80.69 mW at TT, an estimate on the SRAMs'
+scaled typical-only views. The sign-off counts each SRAM by its view and
+again by the 1.8 mW for an active SRAM at 1.2 GHz that the drop analysis
+takes, so the figure errs high for the block itself. The workload ran at 834
+ps, which counts activity 0.12% low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% limit
+     - Worst rail, run r21
+   * - top level of the block
+     - 2.5%
+     - 1.47% (10.3 mV), an estimate on the SRAM views
+   * - lane partition
+     - 0.5%
+     - 0.13% (0.9 mV)
+
 Release 1.1
 -----------
 

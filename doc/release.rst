@@ -1,6 +1,276 @@
 Releases
 ========
 
+Release 1.2: the 4.8 GS/s grade
+-------------------------------
+
+Release 1.2 is Kolding-CAL for a 4.8 GS/s converter. It is release 1.1's
+design with ``core_clk`` at 1.2 GHz (833 ps) and the lane clocks at 600 MHz
+(1,666 ps), laid out anew in release 1.1's outline with release 1.1's pins,
+macro places and scan chains, so it drops into the same receiver floorplan.
+Release 1.2 is built and signed off by ``make signoff``. Run r21 gave SIGNOFF
+PASS at the grade's lane partition (27 checks) and top (30 checks) on the
+working build at commit ``e6d83c8``, without the sign-off's release bars, and
+the project's checks, latency, restart, unit, floorplan and read-back scripts
+passed on the same layout (``runs/r21_grade_closure.rst``). Every figure of
+this section comes from run r21 unless it names another run. Release 1.2's
+commit is the one on which ``make signoff RELEASE=1`` in a fresh clone gives
+SIGNOFF PASS at every level.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL does not change. The trial, run r20, showed that the grade needs no
+retiming, no narrower slices and no other patch, so the function, the
+register set and the scan chains are release 1.1's
+(``runs/r20_grade_trial.rst``). ``make grade-tree`` copies release 1.1's
+sources with the ECO's patches applied, and the copy takes its own files from
+``grade/``:
+
+* constraints of both levels at 833 and 1,666 ps, with release 1.1's
+  uncertainties, derates and external budgets, and the reset and buffer
+  entry bounds at one core cycle, 833 ps;
+* the lane partition's core-side output budget at 650 ps (700 ps in release
+  1.1), because its flop, inverter and port buffer behind a late clock leaf
+  left the hand-off read-back 2 ps short at 700 ps;
+* the pins of both levels, read from release 1.1's abstracts. The lane
+  floorplan reads the partition's outline and pins from
+  ``views/lane_receiver.lef``, and the top's pin plan is written from release
+  1.1's hand-off abstract (``make grade-pin-plan``);
+* flow settings copied from release 1.1's, with LVT and RVT at synthesis and
+  SLVT allowed in repair, as before;
+* sign-off configurations whose locked limits differ from release 1.1's only
+  in the periods and in the SRAM power of the drop analysis, 1.8 mW.
+
+Budgets
+~~~~~~~
+
+The external budgets stay as the converter, the down-converter and the host
+see them, so the time left inside the block shrinks by the 167 ps of the
+period. Each inside figure is the period less the setup uncertainty less the
+external delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.1, 4.0 GS/s
+     - Release 1.2, 4.8 GS/s
+   * - ``core_clk`` period
+     - 1,000 ps
+     - 833 ps
+   * - ``lane_clkN`` period
+     - 2,000 ps
+     - 1,666 ps
+   * - Scan shift, every clock
+     - 100 MHz
+     - 100 MHz
+   * - Setup uncertainty, core and lane; hold uncertainty
+     - 30 ps, 60 ps; 8 ps
+     - the same
+   * - Lane input window after ``lane_clkN`` at the pin
+     - 200 to 900 ps, 1,040 ps left for the capture register's setup
+     - 200 to 900 ps, 706 ps left
+   * - ``out_`` output delay
+     - 450 ps, 520 ps left inside
+     - 450 ps, 353 ps left inside
+   * - ``cfg_`` input and output delay, top scan ports in ``func``
+     - 500 ps, 470 ps left inside
+     - 500 ps, 303 ps left inside
+   * - Registers on port paths, clock arrival from the mean
+     - 50 ps
+     - 41.65 ps
+   * - Lane partition, core-side inputs and outputs
+     - 500 ps and 700 ps
+     - 500 ps and 650 ps
+   * - ``core_rst_n``, ``lane_rst_nN`` and buffer entries to the core
+     - 1,000 ps
+     - 833 ps
+   * - Gray pointer delay and spread
+     - 800 ps, 250 ps
+     - 800 ps, 250 ps
+   * - Clock skew and insertion
+     - 80 ps, 350 ps
+     - 80 ps, 350 ps
+   * - SLVT share
+     - 28%
+     - 28%
+   * - Static drop, top and lane partition
+     - 2.5%, 0.5%
+     - 2.5%, 0.5%
+   * - SRAM power for the drop analysis
+     - 1.5 mW
+     - 1.8 mW
+
+``doc/plan/grade.rst`` derives each budget and gives its reason.
+
+The worst paths
+~~~~~~~~~~~~~~~
+
+At the trial's placement (run r20, wires estimated from placement, ideal
+clocks) the top missed by -324.1 ps. All 24 failing endpoints hung on one
+slice of the cube products, whose worst path ran through an RVT full adder
+(``FAx1``, which has one size only) driving 6.4 fF with a 300 ps edge. The
+estimator's products missed by -59.9 ps on 18 endpoints. The repair after the
+clock tree, which may take SLVT, closed both. On the final database of run
+r21, with extracted wires and the clock tree, the worst class is the
+estimator's products at +19.9 ps, from ``u_correlator.square_lag[3][10]`` to
+``u_square_lag_term.partial_high[27]``. The slack of each class at SS in
+``func``, from ``scripts/path_classes.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at the top
+     - Trial, placement (r20)
+     - Final (r21)
+   * - Polynomial
+     - -324.1 ps
+     - +21.7 ps
+   * - Estimator products
+     - -59.9 ps
+     - +19.9 ps
+   * - Skew filter
+     - +5.8 ps
+     - +24.2 ps
+   * - Accumulators
+     - +16.5 ps
+     - +44.4 ps
+   * - Estimator, other
+     - +17.2 ps
+     - +42.7 ps
+   * - Offset and gain
+     - +20.3 ps
+     - +29.6 ps
+   * - Ports
+     - +41.5 ps
+     - +25.2 ps
+   * - SRAM reads, lane side, configuration
+     - above +50 ps
+     - above +50 ps
+
+The sign-off times the top with the lane partition's views, and its worst
+setup path is a port path, ``cfg_out_ready`` into the packet handler, at
++26.3 ps.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+Synthesis takes LVT and RVT, as for release 1.1. At the trial's placement the
+top was 55.0% RVT and 45.0% LVT with no SLVT (release 1.1: 69.6% and 30.4%).
+Repair then takes SLVT on the slowest cones. In the final layout 18,370 of the
+top's 78,828 cells are SLVT (23.30%), 3 of the lane partition's 929 (0.32%),
+and 18,382 of the block's 82,544 (22.27%), within the 28% share. Release 1.1's
+block was 9.67% SLVT.
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r19)
+     - Release 1.2 (r21)
+   * - Setup at SS with 5% OCV, worst mode, top and lane partition
+     - +32.1 ps, +78.7 ps
+     - +26.3 ps, +15.8 ps
+   * - Hold at SS and FF, worst mode, top and lane partition
+     - +5.0 ps, +14.3 ps
+     - +6.1 ps, +12.9 ps
+   * - Flat setup and hold, both modes
+     - +23.0 ps, +5.2 ps
+     - +19.9 ps, +6.4 ps
+   * - Cells after synthesis (the sign-off's netlist), top
+     - 69,765
+     - 73,635
+   * - Cells placed at the top
+     - 77,884
+     - 78,828
+   * - Cell area of the top
+     - 11,571 um2
+     - 11,501 um2
+   * - Power on the workload at TT (estimate)
+     - 67.08 mW
+     - 80.69 mW
+   * - Power of one lane partition at TT
+     - 0.43 mW
+     - 0.54 mW
+   * - Static drop, worst rail, top (estimate) and lane partition
+     - 1.22%, 0.13%
+     - 1.47%, 0.13%
+   * - Lines, branches; mutants, all and control (the design's own bench)
+     - 99.2%, 98.0%; 100%, 95%
+     - 99.2%, 98.0%; 100%, 95%
+
+The grade's workload runs at 834 ps on ``core_clk`` and 1,668 ps on the lane
+clocks, since the testbench rounds the half period to whole picoseconds, so
+its power counts activity 0.12% below that at 833 ps. The power is the
+sign-off's figure, which counts each SRAM by its scaled typical-only view and
+again by the 1.8 mW of the drop analysis, and is therefore an estimate that
+errs high. The top's worst drop, 10.3 mV on ``VDD`` at the coefficient store's
+SRAM, rests on the same views and is an estimate too. The plan's estimate
+from run r19 was 80.4 to 80.5 mW and about 1.47%.
+
+What integration takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's GDS, netlist, SPEF, Liberty and SDC of both modes, which ``make
+handoff`` writes into ``build/handoff-1.2/``, and the lane partition's own
+views in the same folder. The LEF of both levels equals release 1.1's byte for
+byte, which ``make grade-handoff-views`` checks, so the outline, the pins and
+their order, the supply pins and the obstructions are unchanged. The SRAM
+views, the scan chains and the latency in core cycles are unchanged too. The
+SDC's port budgets refer to another register inside the block
+(``doc/integration.rst``, release 1.2).
+
+Listed miss
+~~~~~~~~~~~
+
+The testbench's ``resets`` run fails at 832 ps with seed 1, on a race of the
+testbench. It draws a lane reset's phase from 1 to 999 ps after a core edge,
+which assumes a 1 ns period, and a draw of 832 ps puts lane 3's reset on a
+core edge. The testbench counts that edge as the first of fifteen, while the
+synchronizer samples the reset at the next one, so it checks ``out_valid`` one
+edge before it falls. The design takes the same edges as at 1 ns. The grade's
+bench runs at 834 ps, where every run passes, and ``make
+grade-listed-misses`` repeats the 832 ps run and fails if it stops failing in
+this way. At 834 ps a draw of 834 ps would meet the same race.
+
+Known limits
+~~~~~~~~~~~~
+
+Release 1.2 keeps the known limits of release 1.1, and adds those of the
+README's list for the grade: the listed miss above, the lane tolerances that
+shrink in time (GV7), no synchronizer failure rate (GV1), no project limit on
+the write pointer's clock-referenced crossing delay (GV3), and power and drop
+that rest on scaled SRAM views.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is rebuilt at its own commit, ``ecec2f0``, with ``make signoff
+RELEASE=1 REPORT_RUN=r16`` there, and release 1.1 at ``d70e6e1`` with ``make
+signoff RELEASE=1 REPORT_RUN=r19``, as described below. From release 1.2's
+commit one checkout builds all three:
+
+.. code-block:: sh
+
+   git clone <repository> kolding-cal && cd kolding-cal
+   git checkout <release 1.2 commit>
+   mkdir -p <scratch>/kolding-cal-build && ln -s <scratch>/kolding-cal-build build
+   make signoff RELEASE=1 REPORT_RUN=<run>
+
+The run builds release 1.0's two levels, release 1.1's ECO and the grade's two
+levels from the RTL to GDS and hand-off views, signs off all five
+configurations with the release bars, runs every project script on each
+release and repeats the grade's listed miss. It ends with ``release-compare``,
+which holds release 1.0's and 1.1's 81 outputs (databases, netlists, GDS, lane
+views and hand-off views) to run r19's digests in ``runs/r19_digests.txt``,
+and fails on a changed, missing or new file. The run ends with ``signoff:
+PASS`` only when all of this passes. ``make grade-gds`` alone rebuilds the
+grade's levels, and ``make handoff`` the views of all three releases.
+
 Release 1.1
 -----------
 

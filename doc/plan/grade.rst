@@ -426,11 +426,11 @@ may take SLVT, closes both classes.
      - 55.5%, 25.8%, 18.6%
      - +18.2 ps
      - +5.0 ps
-   * - Sign-off at the working build
-     - see r21
-     - see r21
-     - see r21
-     - see r21
+   * - Sign-off at the working build (run r21)
+     - 78,828
+     - 23.30% SLVT (RVT and LVT not counted)
+     - +26.3 ps
+     - +6.1 ps
 
 Release 1.1's top was 69.6% RVT and 30.4% LVT at placement and 10.1% SLVT
 after repair, so the grade's 18.6% SLVT stays within the 28% share. Barring
@@ -481,7 +481,7 @@ the grade's own layout.
      - write pointer, Gray
      - 817 ps
      - 650 ps
-     - see r21
+     - 643.1 ps
    * - ``u_overflow_sync``
      - lane partition
      - ``core_clk``
@@ -489,7 +489,7 @@ the grade's own layout.
      - overtake flag, to ``overflow``
      - 803 ps
      - 636 ps
-     - see r21
+     - 661.2 ps
    * - ``u_lane_reset_sync``
      - lane partition
      - ``core_clk``
@@ -497,7 +497,7 @@ the grade's own layout.
      - lane reset state, to ``lane_in_reset``
      - 823 ps
      - 656 ps
-     - see r21
+     - 655.2 ps
    * - ``u_core_reset``
      - top
      - ``core_clk``
@@ -505,7 +505,7 @@ the grade's own layout.
      - release of ``core_rst_n``
      - 786 ps
      - 619 ps
-     - see r21
+     - 613.7 ps
    * - ``u_read_pointer_sync``
      - lane partition
      - ``lane_clk``
@@ -513,7 +513,7 @@ the grade's own layout.
      - read pointer, Gray
      - 1,767 ps
      - 1,433 ps
-     - see r21
+     - 1,429.0 ps
    * - ``u_aligned_sync``
      - lane partition
      - ``lane_clk``
@@ -521,7 +521,7 @@ the grade's own layout.
      - ``aligned``
      - 1,760 ps
      - 1,426 ps
-     - see r21
+     - 1,453.9 ps
    * - ``u_lane_reset``
      - lane partition
      - ``lane_clk``
@@ -529,7 +529,7 @@ the grade's own layout.
      - release of ``lane_rst_n``
      - 1,757 ps
      - 1,423 ps
-     - see r21
+     - 1,425.4 ps
 
 Each lane partition holds one of each of its six, and the block has 25
 synchronizers. The kit's Liberty gives nearly the same figures. A
