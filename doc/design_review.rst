@@ -514,10 +514,11 @@ at the working build) and r22 (the release build of release 1.2).
        holds 500 ps and 700 ps, so the moved SDC would be easier than the
        budgets that the sign-off checks.
      - minor
-     - Fixed. The split stays at 500 ps and 700 ps as in release 1.1, and
-       the 803 ps path is shared as before. Laid out at the grade, the
-       partition meets its side: lane ECO stage setup +3.3 ps in ``func`` at
-       SS, and its sign-off passes the slack check.
+     - Fixed. The inputs keep 500 ps. The outputs move to 650 ps in both the
+       partition's SDC and its sign-off configuration, since with 700 ps the
+       hand-off read-back found the ``read_entry`` paths 2 ps short. The top's
+       side is timed with the partition's Liberty view, and flat timing judges
+       the sum.
      - ``signoff run --early`` on both grade configurations in CI, the
        partition's sign-off at the grade (r21: +15.8 ps of setup, after the
        core-side output budget moved to 650 ps), and ``check-flat`` in

@@ -126,10 +126,14 @@ mean clock arrival at the registers, as in the constraints section.
      - 500 ps
      - the same
      - 833 - 30 - 500 = 303 ps inside, see below.
-   * - Lane partition, core-side outputs and ``scan_out_core``
+   * - Lane partition, core-side outputs
+     - 700 ps
+     - 650 ps
+     - 833 - 30 - 650 = 153 ps inside, see below.
+   * - Lane partition, ``scan_out_core`` in ``func``
      - 700 ps
      - the same
-     - 833 - 30 - 700 = 103 ps inside, see below.
+     - 833 - 30 - 700 = 103 ps inside, for a scan flop beside the port.
    * - Lane partition, ``scan_in_core`` in ``func``
      - 600 ps
      - the same
@@ -195,16 +199,16 @@ mean clock arrival at the registers, as in the constraints section.
 
 The core-side ports of the lane partition meet registers of the top, and the
 two levels share one core cycle of 803 ps on each such path, as in release
-1.1. The split stays at 500 ps in and 700 ps out, which leaves 303 ps and
-103 ps inside the partition and the rest to the top. Release 1.1's partition
-takes more than that (353 ps from ``align_flush`` into the read pointer logic,
-and 191 ps from the read register to ``read_entry[6]``, in run r19), but it was
-laid out against 470 ps and 270 ps. Laid out at the grade's clocks, the
-partition meets the split: its ECO stage ends at +3.3 ps of setup in ``func``
-at SS, and its sign-off at the grade passes the slack check (run r21). The
-grade's constraints and sign-off configurations therefore keep release
-1.1's budgets at both levels. Flat timing across both levels (``make
-checks``, ``check-flat``) judges the sum on every such path.
+1.1. The inputs keep 500 ps, which leaves 303 ps inside the partition. The
+outputs move from 700 ps to 650 ps, which leaves 153 ps inside. An output path
+of the partition is a flop, an inverter and a port buffer, 87 ps in SLVT, and
+its flop's leaf can be 9 ps after the mean arrival. With 700 ps the partition
+met its own sign-off with 6 ps to spare, but the hand-off read-back, which
+names its reference register in a session of one corner, found the
+``read_entry`` paths 2 ps short (run r21). The top's side of these paths is
+timed with the partition's own Liberty view, which gives the real delays and
+not the budget, and flat timing across both levels (``make checks``,
+``check-flat``) judges the sum on every such path.
 
 An entry of the elastic buffer is read at the earliest two core cycles after its
 write edge, 1,666 ps, and the pointer bit that qualifies the read can reach its
