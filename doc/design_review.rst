@@ -558,10 +558,10 @@ at the working build) and r22 (the release build of release 1.2).
        about 5.2 mW for each macro against the 1.8 mW assumed, so its
        80.4 mW to 80.5 mW overstated the block's power.
      - minor
-     - Fixed. The block's power counts each SRAM by the fixed figure, the
-       1.8 mW of ``power.macro_mw`` at the grade, and is about 60.2 mW to
-       60.3 mW. The sign-off adds that figure to each SRAM's view power, so
-       its own figure, about 80.4 mW to 80.5 mW, counts the SRAMs twice and
-       serves only as the input to the drop analysis.
+     - Fixed in the plan. The sign-off's power adds the 1.8 mW of
+       ``power.macro_mw`` for each SRAM to the power of the SRAM's scaled
+       view, and the drop analysis takes that figure. The plan gives both
+       readings: the sign-off's, and the block's with each SRAM at the fixed
+       figure alone (r21: 80.69 mW less the views' 20.18 mW, 60.51 mW).
      - the grade's sign-off ``power`` and ``ir`` figures (r21: 80.69 mW and
        1.47%, estimates), with the SRAMs apart in its instance report

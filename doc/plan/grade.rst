@@ -600,12 +600,13 @@ Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 The estimate starts from run r19's sign-off power of release 1.1 at TT,
-67.08 mW, split by the sign-off's instance report. The sign-off counts each
-SRAM by ``power.macro_mw`` of the limits (1.5 mW in release 1.1, 1.8 mW at the
-grade), which it adds to the power of the SRAM's own view, so its figure
-counts the SRAMs twice. The block's power counts each SRAM by the fixed figure
-alone, the specification's assumption for an active SRAM. The sign-off's
-figure is the one that the drop analysis takes, and there it errs high.
+67.08 mW, split by the sign-off's instance report. The sign-off's power adds
+``power.macro_mw`` of the limits for each SRAM (1.5 mW in release 1.1, 1.8 mW
+at the grade) to the power of the SRAM's own scaled view, and the drop
+analysis takes that figure. The block's power below counts each SRAM by the
+fixed figure alone, the specification's assumption for an active SRAM, so it
+is the lower of the two readings. Run r21 gives 80.69 mW by the sign-off, of
+which the six SRAM views take 20.18 mW, so 60.51 mW with each SRAM at 1.8 mW.
 Dynamic power scales with the clock by 1,000/833 = 1.20, and leakage does not.
 
 .. list-table::
