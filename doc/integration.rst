@@ -168,10 +168,11 @@ Power
 ~~~~~
 
 On the workload the block takes 80.69 mW at TT, an estimate on the SRAMs'
-scaled typical-only views. The sign-off counts each SRAM by its view and
-again by the 1.8 mW for an active SRAM at 1.2 GHz that the drop analysis
-takes, so the figure errs high for the block itself. The workload ran at 834
-ps, which counts activity 0.12% low.
+scaled typical-only views. That figure takes each SRAM's view power and adds
+the 1.8 mW for an active SRAM at 1.2 GHz that the drop analysis assumes. With
+each SRAM at the 1.8 mW alone the block takes 60.51 mW. Budget your supply
+from the larger figure. The workload ran at 834 ps, which counts activity
+0.12% low.
 
 .. list-table::
    :header-rows: 1
