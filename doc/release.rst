@@ -12,10 +12,14 @@ Release 1.2 is built and signed off by ``make signoff``. Run r21 gave SIGNOFF
 PASS at the grade's lane partition (27 checks) and top (30 checks) on the
 working build at commit ``e6d83c8``, without the sign-off's release bars, and
 the project's checks, latency, restart, unit, floorplan and read-back scripts
-passed on the same layout (``runs/r21_grade_closure.rst``). Every figure of
-this section comes from run r21 unless it names another run. Release 1.2's
-commit is the one on which ``make signoff RELEASE=1`` in a fresh clone gives
-SIGNOFF PASS at every level.
+passed on the same layout (``runs/r21_grade_closure.rst``). Release 1.2 is
+commit ``0b90ede``. Run r22, ``make signoff RELEASE=1`` in a fresh clone of it,
+gave SIGNOFF PASS with the release bars at release 1.0's two levels, release
+1.1's ECO and the grade's two levels, every project script passed on each
+release, and releases 1.0 and 1.1 came out as run r19 built them
+(``runs/r22_release_1_2.rst``). Every figure of this section comes from run
+r21, which run r22 repeated but for the mutant shares that the release bars
+count by the design's own bench.
 
 What changed
 ~~~~~~~~~~~~
@@ -257,9 +261,9 @@ commit one checkout builds all three:
 .. code-block:: sh
 
    git clone <repository> kolding-cal && cd kolding-cal
-   git checkout <release 1.2 commit>
+   git checkout 0b90ede
    mkdir -p <scratch>/kolding-cal-build && ln -s <scratch>/kolding-cal-build build
-   make signoff RELEASE=1 REPORT_RUN=<run>
+   make signoff RELEASE=1 REPORT_RUN=r22
 
 The run builds release 1.0's two levels, release 1.1's ECO and the grade's two
 levels from the RTL to GDS and hand-off views, signs off all five
