@@ -175,3 +175,5 @@ The sign-off's placement figures count the core as its bounding box, so its
 .. include:: plan/checks.rst
 
 .. include:: plan/grade.rst
+
+.. include:: plan/power.rst
