@@ -15,7 +15,10 @@ BUILD := build
 TOP := kolding_cal
 LANE := lane_receiver
 TOP_DIR := $(BUILD)/$(TOP)
-LANE_DIR := $(BUILD)/$(LANE)
+# A copy that reuses another build's lane partition names that partition's folder here. The copy then
+# has no lane stages or lane view rules, so it can never rebuild or restamp that partition.
+LANE_FROZEN ?=
+LANE_DIR := $(or $(LANE_FROZEN),$(BUILD)/$(LANE))
 
 export THREADS
 FLOW_HOME ?= /opt/orfs/flow
@@ -90,6 +93,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	@grep -A3 "FLOW-040" $(TOP_DIR)/synth.log || true
 
 # Synthesize the lane partition
+ifndef LANE_FROZEN
 $(LANE_DIR)/synth.sum: FORCE
 	$(call stamp,$(RTL_FILES) $(LANE_SDC) tools/synth.tcl,$(SS_LIBS) $(DONT_USE_CELLS))
 
@@ -98,8 +102,9 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sum
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="" \
 	$(SYNTHESIZE) > $(LANE_DIR)/synth.log 2>&1 || { tail -30 $(LANE_DIR)/synth.log; exit 1; }
 	@grep -A3 "FLOW-040" $(LANE_DIR)/synth.log || true
+endif
 
-synth: $(TOP_DIR)/synth.v $(LANE_DIR)/synth.v
+synth: $(TOP_DIR)/synth.v $(if $(LANE_FROZEN),,$(LANE_DIR)/synth.v)
 
 # Run the layout stages of one level
 # Each stage reads the database of the one before and saves its own. Arguments: level, build folder,
@@ -156,6 +161,7 @@ SRAM_LEFS := $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFO
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 $(eval $(call layout_stages,$(TOP),$(TOP_DIR),$(TOP_SDC),views/$(LANE).lef views/$(LANE)_ss.lib $(SRAM_VIEWS),$(SRAM_LEFS) views/$(LANE).lef,$(LANE_DIR)/final.gds))
+ifndef LANE_FROZEN
 $(eval $(call layout_stages,$(LANE),$(LANE_DIR),$(LANE_SDC),,,))
 
 # Write the lane views into the build folder, one session for each corner
@@ -173,6 +179,13 @@ views: $(BUILT_LANE_VIEWS)
 update-views: $(BUILT_LANE_VIEWS)
 	cp $(BUILT_LANE_VIEWS) views/
 	@echo "update-views: $(words $(BUILT_LANE_VIEWS)) views copied into views/, ready for a commit"
+else
+# Stop on a missing file of the frozen lane partition, which only its own build makes
+$(LANE_FROZEN)/%:
+	@echo "$@ is missing: the lane partition is taken as built from $(LANE_FROZEN), and this build never makes it"; exit 1
+
+views: $(BUILT_LANE_VIEWS)
+endif
 
 # Write the hand-off views of one level from its ECO output, one session for each corner
 HANDOFF_DIR := $(BUILD)/handoff
@@ -203,7 +216,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -239,7 +252,7 @@ handoff-readback:
 # Sign off every level from a clean build
 # The lane partition is built and its views written first, so that both levels' sign-off runs can
 # hold the committed views, which the top reads, to the rebuilt ones. Release 1.1's ECO follows
-# from release 1.0's routed top. The sign-off runs go one at a time, because each takes most of
+# from release 1.0's routed top, and release 1.3 follows the grade, whose lane partition it reuses. The sign-off runs go one at a time, because each takes most of
 # the machine's memory. The project's checks read the ECO output of each level of release 1.0,
 # and run again in the ECO's copy on release 1.1.
 # RELEASE=1 applies the release bars, and REPORT_RUN=NAME writes the measurement pages and the
@@ -256,8 +269,9 @@ signoff:
 	$(MAKE) grade-lane
 	$(MAKE) grade-views
 	$(MAKE) grade-gds
+	$(MAKE) lowpower-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS)); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -275,9 +289,14 @@ signoff:
 	  echo "signoff: $$target of the 4.8 GS/s grade"; \
 	  $(GRADE_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of the 4.8 GS/s grade FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(LOWPOWER_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of release 1.3"; \
+	  $(LOWPOWER_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.3 FAILED"; status=1; }; \
+	done; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
 	  $(GRADE_MAKE) picture && cp $(GRADE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_layout.png || status=1; \
+	  $(LOWPOWER_MAKE) picture && cp $(LOWPOWER_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_lp_layout.png || status=1; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory grade-listed-misses || status=1; \
@@ -501,5 +520,73 @@ grade-listed-misses: $(GRADE_TREE)/applied
 	  echo "grade-listed-misses: resets at 832 ps fails as listed: $$(grep -m1 'BENCH FAIL' $$log)"; \
 	else echo "grade-listed-misses: FAIL the resets run at 832 ps no longer fails as listed, see $$log"; exit 1; fi
 
+# Release 1.3: the 4.8 GS/s grade at lower power
+# Release 1.3 is the grade with clock gates, a clock tree built for them and power recovery after
+# routing. make copies the sources as for the grade and applies the ECO's patches, the grade's and
+# then release 1.3's, which may change the RTL alone. The copy takes the grade's constraints, views
+# and lane settings, and its own top settings from lowpower/. It reuses the grade's lane partition
+# as built: the copy's patched RTL would change the lane's synthesis stamp and so rebuild it, so the
+# copy runs with LANE_FROZEN and never makes a lane file. A patch may not touch the lane's sources.
+LOWPOWER_DIR := $(BUILD)/lowpower
+LOWPOWER_TREE := $(LOWPOWER_DIR)/tree
+LOWPOWER_PATCHES ?= $(sort $(wildcard lowpower/patches/*.patch))
+LOWPOWER_LINK := Makefile design.json designs scripts tools signoff
+LOWPOWER_LANE := $(abspath $(GRADE_DIR)/build/$(LANE))
+LOWPOWER_LANE_RTL := rtl/$(LANE).sv rtl/sync_cell.sv rtl/reset_sync.sv
+
+$(LOWPOWER_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES))
+
+$(LOWPOWER_TREE)/applied: $(LOWPOWER_DIR)/tree.sum
+	@rm -rf $(LOWPOWER_TREE) && mkdir -p $(LOWPOWER_TREE)/runs $(LOWPOWER_TREE)/flow $(LOWPOWER_DIR)/build
+	@cp -r $(ECO_COPY) $(LOWPOWER_TREE)/
+	@for item in $(LOWPOWER_LINK); do ln -s $(CURDIR)/$$item $(LOWPOWER_TREE)/$$item; done
+	@for item in $(GRADE_OWN); do ln -s $(CURDIR)/grade/$$item $(LOWPOWER_TREE)/$$item; done
+	@ln -s $(CURDIR)/flow/common $(LOWPOWER_TREE)/flow/common
+	@ln -s $(CURDIR)/lowpower/flow/$(TOP) $(LOWPOWER_TREE)/flow/$(TOP)
+	@ln -s $(CURDIR)/grade/flow/$(LANE) $(LOWPOWER_TREE)/flow/$(LANE)
+	@ln -s ../build $(LOWPOWER_TREE)/build
+	@find $(LOWPOWER_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES); do \
+	  echo "lowpower: applying $$patch"; \
+	  allowed="$(ECO_COPY)"; case $$patch in grade/*|lowpower/*) allowed=rtl;; esac; \
+	  for folder in $$(sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $$patch | sort -u); do \
+	    case " $$allowed " in *" $$folder "*) ;; *) echo "lowpower: FAIL $$patch changes $$folder, which it may not"; exit 1;; esac; \
+	  done; \
+	  case $$patch in lowpower/*) \
+	    for file in $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch | sort -u); do \
+	      case " $(LOWPOWER_LANE_RTL) " in *" $$file "*) echo "lowpower: FAIL $$patch changes $$file, a source of the reused lane partition"; exit 1;; esac; \
+	    done;; \
+	  esac; \
+	  patch -p1 -s -d $(LOWPOWER_TREE) < $$patch || { echo "lowpower: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(LOWPOWER_TREE) && python3 tests/cases/generate.py > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
+	@echo "$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)" > $@
+	@echo "lowpower: $(words $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)) patches applied to the copy in $(LOWPOWER_TREE), $(words $(LOWPOWER_PATCHES)) of them release 1.3's"
+
+lowpower-tree: $(LOWPOWER_TREE)/applied
+
+# Run any target of the project in release 1.3's copy, at the grade's clocks and synthesis settings
+LOWPOWER_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.3
+LOWPOWER_MAKE = $(MAKE) -C $(LOWPOWER_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(LOWPOWER_HANDOFF_DIR) \
+  LANE_FROZEN=$(LOWPOWER_LANE)
+lowpower-%: $(LOWPOWER_TREE)/applied FORCE
+	$(LOWPOWER_MAKE) $*
+
+LOWPOWER_CONFIGS := $(TOP)_$(GRADE)_lp
+LOWPOWER_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS)
+
+# Write release 1.3's hand-off views, and hold both abstracts to release 1.2's
+.PHONY: lowpower-tree lowpower-handoff-views
+lowpower-handoff-views: $(LOWPOWER_TREE)/applied grade-handoff-views
+	$(LOWPOWER_MAKE) handoff
+	@for level in $(TOP) $(LANE); do \
+	  cmp -s $(GRADE_HANDOFF_DIR)/$$level/$$level.lef $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef \
+	    && echo "lowpower-handoff-views: the LEF of $$level in release 1.3 equals release 1.2's" \
+	    || { echo "lowpower-handoff-views: FAIL the LEF of $$level in release 1.3 differs from release 1.2's"; \
+	         diff $(GRADE_HANDOFF_DIR)/$$level/$$level.lef $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
+	done
+
 clean:
-	rm -rf $(TOP_DIR) $(LANE_DIR) $(ECO_DIR) $(GRADE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SRAM_VIEW_DIR)
