@@ -54,6 +54,28 @@ module xprop_tb;
         end
     end
 
+`ifdef XPROP_GATE_CHECK
+    logic core_reset_n;
+    int unsigned reset_edges;
+    real first_reset_edge = -1.0;
+
+    // Take the core reset as the block's gates see it
+`ifdef XPROP_NETLIST
+    assign core_reset_n = dut.\u_core_reset.u_reset_select .Y;
+`else
+    assign core_reset_n = dut.core_rst_sync_n;
+`endif
+
+    always @(posedge core_clk) begin
+        if (core_reset_n === 1'b0) begin
+            reset_edges++;
+            if (first_reset_edge < 0.0) begin
+                first_reset_edge = $realtime;
+            end
+        end
+    end
+`endif
+
     kolding_cal dut (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
@@ -150,6 +172,9 @@ module xprop_tb;
             $error("xprop: no response came back");
             errors++;
         end
+`ifdef XPROP_GATE_CHECK
+        check_gates();
+`endif
         if (errors == 0) begin
             $display("XPROP PASS");
         end else begin
@@ -158,6 +183,49 @@ module xprop_tb;
         end
         $finish;
     end
+
+`ifdef XPROP_GATE_CHECK
+    // Hold every gate's checks to the reset edges of the core clock
+    // A gate checked at fewer edges has another clock or a stopped one, and counts as failed.
+    task automatic check_gates();
+        int unsigned gates = 0;
+        int unsigned failed = 0;
+        real first_time = -1.0;
+        string first_gate;
+
+        foreach (gate_check_pkg::edges[name]) begin
+            gates++;
+            if (gate_check_pkg::failures[name] > 0) begin
+                failed++;
+                if (first_time < 0.0 || gate_check_pkg::first_failure[name] < first_time) begin
+                    first_time = gate_check_pkg::first_failure[name];
+                    first_gate = name;
+                end
+            end else if (gate_check_pkg::edges[name] != reset_edges) begin
+                failed++;
+                $display("xprop: FAIL gate %s checked at %0d of %0d reset edges",
+                         name, gate_check_pkg::edges[name], reset_edges);
+            end
+        end
+        $display("xprop: gate check, %0d gates, %0d core clock edges in the core reset, %0d gates failed",
+                 gates, reset_edges, failed);
+        if (reset_edges > 0) begin
+            $display("xprop: first core clock edge in the core reset at %0t", first_reset_edge);
+        end
+        if (first_time >= 0.0) begin
+            $display("xprop: first enable not 1 at %0t (gate %s)", first_time, first_gate);
+        end
+        if (gates == 0) begin
+            $display("xprop: FAIL no clock gate found");
+            errors++;
+        end
+        if (reset_edges == 0) begin
+            $display("xprop: FAIL no core clock edge seen in the core reset");
+            errors++;
+        end
+        errors += failed;
+    endtask
+`endif
 
     // Report an output that is unknown
     task automatic check_known(string name, logic value);
