@@ -127,8 +127,15 @@ xprop_files_rtl = $(abspath $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/m
 xprop_files_synth = $(abspath $(wildcard rtl/models/fakeram*.sv) $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v)
 xprop_files_layout = $(abspath $(wildcard rtl/models/fakeram*.sv) $(CHECK_LANE_OUT)/$(LANE).v $(CHECK_TOP_OUT)/$(TOP).v)
 xprop_options_rtl =
-xprop_options_synth = -nospecify
-xprop_options_layout = -nospecify
+xprop_options_synth = -nospecify +define+XPROP_NETLIST
+xprop_options_layout = -nospecify +define+XPROP_NETLIST
+
+# Gate enables in the core reset, for a release whose every gate has a reset term
+# Each clock gate cell that a run's sources define gets a probe by bind, so the list of gates
+# follows each netlist without naming an instance.
+XPROP_GATE_CHECK ?=
+xprop_gate_files = $(if $(filter 1,$(XPROP_GATE_CHECK)),$(abspath tests/xprop/gate_check.sv) $(abspath $(XPROP_DIR))/$$run.binds.sv)
+xprop_gate_options = $(if $(filter 1,$(XPROP_GATE_CHECK)),+define+XPROP_GATE_CHECK)
 check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),check-parasitics)
 	@mkdir -p $(XPROP_DIR)
 	@status=0; for run in $(XPROP_RUNS); do \
@@ -137,11 +144,16 @@ check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),chec
 	    synth) cat $(CHECK_DIR)/cells/cells.f; printf '%s\n' $(xprop_files_synth) ;; \
 	    layout) cat $(CHECK_DIR)/cells/cells.f; printf '%s\n' $(xprop_files_layout) ;; \
 	  esac > $(XPROP_DIR)/$$run.f; \
-	  echo "$(abspath tests/xprop/xprop_tb.sv)" >> $(XPROP_DIR)/$$run.f; \
+	  if [ "$(XPROP_GATE_CHECK)" = 1 ]; then \
+	    grep -ho '^ *module  *ICG[A-Za-z0-9_]*' $$(cat $(XPROP_DIR)/$$run.f) | awk '{print $$2}' | sort -u \
+	      | sed 's/.*/bind & gate_enable_probe u_enable_check (.CLK(CLK), .ENA(ENA));/' > $(XPROP_DIR)/$$run.binds.sv; \
+	    echo "check-xprop: $$run gate check, probes on $$(wc -l < $(XPROP_DIR)/$$run.binds.sv) clock gate cell types"; \
+	  fi; \
+	  printf '%s\n' $(xprop_gate_files) $(abspath tests/xprop/xprop_tb.sv) >> $(XPROP_DIR)/$$run.f; \
 	  for file in $$(cat $(XPROP_DIR)/$$run.f); do test -f $$file || { echo "check-xprop: $$run is missing $$file"; status=1; continue 2; }; done; \
 	  options=$$(case $$run in rtl) echo "$(xprop_options_rtl)";; synth) echo "$(xprop_options_synth)";; layout) echo "$(xprop_options_layout)";; esac); \
 	  echo "check-xprop: $$run"; \
-	  $(CHECK_SIM) $$options -f $(XPROP_DIR)/$$run.f --top xprop_tb $(XPROP_ARGS) > $(XPROP_DIR)/$$run.log 2>&1; result=$$?; \
+	  $(CHECK_SIM) $$options $(xprop_gate_options) -f $(XPROP_DIR)/$$run.f --top xprop_tb $(XPROP_ARGS) > $(XPROP_DIR)/$$run.log 2>&1; result=$$?; \
 	  grep -E '^(xprop:|XPROP)|Error' $(XPROP_DIR)/$$run.log | grep -v 'responses,'; \
 	  if [ $$result -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log; then echo "check-xprop: $$run FAILED"; status=1; fi; \
 	done; exit $$status
