@@ -502,9 +502,9 @@ grade-pin-plan: eco-handoff
 	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
 	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
-# Hold release 1.0's and 1.1's outputs to those of run r19
+# Hold the outputs of releases 1.0, 1.1 and 1.2 to those of run r22
 release-compare:
-	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r19_digests.txt
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r22_digests.txt
 
 # Listed miss: the resets run at 832 ps
 # The testbench draws a lane reset's phase from 1 to 999 ps after a core edge, which assumes a
