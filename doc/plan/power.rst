@@ -121,15 +121,24 @@ into three classes:
 
 * **Hold.** The bank has a hold multiplexer today. The gate's enable is
   exactly the condition under which the bank loads, and the multiplexer goes.
-  The register's next state is the same function of the same inputs.
-* **Reload.** The bank loads every cycle, but its source changes only in
-  cycles that a registered strobe marks, so every other load reloads the same
-  value. The gate's enable is that strobe. Held values are equal to reloaded
-  ones by an invariant that holds from the reset on.
-* **Isolate.** The bank loads every cycle, but its value is read only in a
-  window. The gate's enable covers the window and the pipeline lead ahead of
-  it. Outside the window the bank holds instead of following its source; no
-  value that is read changes.
+  Outside the core reset the register's next state is the same function of
+  the same inputs.
+* **Reload.** The bank loads every cycle from a source that changes only at
+  known edges, so every other load reloads the same value. The gate's enable
+  is the source's own full enable (its reset term included), delayed by one
+  cycle in a strobe register; a copy two stages behind takes the first copy's
+  full enable delayed again. After any core reset, one internal edge long or
+  more, each stage therefore loads at the first edge after its source holds
+  its reset value, and from then on each copy equals its source whenever its
+  strobe is low.
+* **Isolate.** The bank loads every cycle, but its value is read only in
+  known cycles. The gate's enable covers every cycle in which a value is
+  loaded that is later read, and is derived from the same registers that
+  decide the read, so it needs no prediction; where the value is read through
+  a pipeline, the window opens with the pipeline's lead and closes only when
+  its last valid bit has left (a tail equal to the pipeline's depth). Outside
+  the window the bank holds instead of following its source, and no value
+  that is read changes.
 
 .. list-table:: Gated banks of release 1.3
    :header-rows: 1
@@ -139,32 +148,33 @@ into three classes:
      - Class
      - Enable (besides the reset term)
      - Gates
-   * - Live coefficients (``coef_live``, coefficient accumulators)
+   * - Live coefficients (``coef_live`` in the coefficient accumulators)
      - 448
      - Reload
-     - the accumulator's load enable, one cycle later
+     - the full enables of the channel's seven accumulators, one cycle later
      - 4, one a channel
    * - Coefficient copy at the correction's entry (``coefficient``)
      - 448
      - Reload
-     - the same strobe, two cycles later
+     - the channel's live-coefficient enable, one cycle later
      - 4, one a channel
-   * - Live taps (``taps_live``) and their copies at the correction (``taps``)
-     - 32 and 128
+   * - Live taps (``taps_live``)
+     - 32
      - Reload
-     - a tap write to the live zone or a zone switch, one and two cycles later
-     - 1 and 4
-   * - Tap registers of the four zones
+     - a tap write one cycle earlier, or the live zone differing from its
+       value one cycle earlier
+     - 1
+   * - Tap copies at the correction (``taps``)
      - 128
-     - Hold
-     - a write to that zone and tap
-     - 8
+     - Reload
+     - the live-tap enable, one cycle later
+     - 4, one a channel
    * - Staging of the coefficient store
      - 672
      - Hold
      - the word's restore step, or the defaults step
      - 14, one a word of 48
-   * - SRAM read registers (two capture pairs, error, saved sets)
+   * - SRAM read registers (two capture pairs, error memory, saved sets)
      - 352
      - Reload
      - the macro's chip enable, one cycle later
@@ -175,42 +185,56 @@ into three classes:
      - the block's step start
      - 1
    * - Step pipeline (returns, Hadamard projections, operand, rounding, shift)
-     - about 530
+     - 530
      - Isolate
-     - from the step start until its last valid bit has left the pipeline
-     - 2
-   * - Gain divider (sum, divisor, remainder, quotient bits, quotients)
-     - about 250
-     - Hold and Isolate
-     - its own load and step conditions; the quotient on its write
-     - 3
-   * - Capture staging (port words, SRAM write words, amplitudes)
-     - 286
-     - Isolate and Hold
-     - while a capture runs or can start in the next cycle
-     - 3
-   * - Reference delay in the correction (``reference_delay``)
-     - 256
+     - from the step start until the last valid bit has left the pipeline
+       (the start, the walk and the three valid bits)
+     - 1
+   * - Gain divider: sum, divisor and sign (Hold), remainder and quotient
+       bits (Isolate), quotients (Hold)
+     - 250
+     - Hold, Isolate
+     - the start; the load cycle; while the divider runs; each quotient's write
+     - 7
+   * - Capture SRAM write words (``write_out``, ``write_ref``)
+     - 128
      - Isolate
-     - the capture window with four cycles of lead
-     - 4, one a stage
-   * - Operands of the pass-2 correlation multipliers
+     - the capture's store condition, which is also the next cycle's SRAM
+       write enable
+     - 1
+   * - Operands of the pass-2 correlation multipliers (error, reference,
+       square and cube operands, square and cube lags)
      - 202
      - Isolate
      - pass 2 (``first_pass`` low), which starts 48 cycles before the first
        correlated sample
-     - 2
+     - 1
    * - Step-shift configuration register (packet handler)
      - 20
      - Hold
      - an executed write-steps command
      - 1
 
-The 57 gates of release 1.2 (28 coefficient accumulators, 28 channel sums and
-the step shift register) stay, and each gets the reset term as well, so that
-every gate of the core domain is open during the core reset. Their registers
-have no reset of their own and are cleared or loaded before any read, so the
-added term changes nothing that is read.
+The gates number 45, and the strobe registers that the Reload enables need
+(4 + 4 + 2 + 4 + 6, with the live zone's copy) about 20.
+
+The pass-2 operand registers are read only by the five pass-2 multipliers
+(the error operand by all five, the reference operand by the skew product,
+the square and cube operands by their products and by the lag chains, whose
+ends feed the lag products). The squarer of pass 1 and the band filter's
+output register are not among them. The SRAM read registers reload the same
+value because the memory model holds its output while its chip enable is low
+and changes it only at an enabled edge, a read or a write; the register takes
+the output one edge later.
+
+Release 1.2's 57 gates stay: ``u_estimator.u_accumulators.g_acc[0..27].u_gate``
+(whose enables already hold the reset term), the 28 channel-sum gates
+``u_estimator.u_correlator.u_{offset,power,skew_sum,square_sum,cube_sum,square_lag_sum,cube_lag_sum}.g_channel[0..3].u_gate``
+and the step register's gate ``u_estimator.u_steps.u_gate``. The last 29 get
+the reset term, so that every gate of the core domain is open during the core
+reset. Their registers have no reset value; during a reset they load sums or
+steps that are never read, since each sum is cleared at a block's start and
+each step is written before it is applied.
 
 Operand isolation holds operand registers through a gate and adds no gate to
 the data path, since the grade's product stages have little slack (a gate on
@@ -228,17 +252,28 @@ What stays ungated
   edge: a gate on it would leave 210 ps to 240 ps at the gate after its own
   delay, the tree below it and its setup. The command fields load on
   ``cfg_in_valid``, which arrives as late.
+* The tap registers of the four zones (128): their enable is a zone and tap
+  decode of the command registers, whose path to the store had 148.7 ps of
+  slack at 1,000 ps (run r19) and needed repair at 833 ps; a gate would take
+  the tree below it from that path as well.
+* The capture's port-word registers (``out_word``, ``ref_word``) and the
+  correction's reference delay (256): they are read in the cycle that decides
+  a store, so a gate would need a prediction of the capture's start one or
+  more cycles ahead, and ``capture_ref`` is a port of the correction that its
+  unit bench compares in every valid cycle.
+* The coefficient store's accumulator pair register (48): it follows a
+  request's index, and is read on a save and a live read.
 * The correction datapath (offset and gain, differentiator, memory polynomial,
   history, alignment), the band filter and the error packing: their data
   changes in nearly every cycle of the workload.
 * The packet handler's state and the estimator's sequencing registers, each
-  under 16 registers.
+  under 16 registers, and the capture's amplitudes (15 a pair).
 * The lane partitions (release 1.2's).
 
-The register count rises only by the strobe registers that the Reload and
-Isolate enables need (about 20). The sixteen chains, their ports and the shift
-mode are unchanged; as in every build, the order of the flip-flops in a chain
-follows the placement.
+The sixteen chains, their ports and the shift mode are unchanged. The strobe
+registers join the chains, so the chains lengthen by about 20 flip-flops in
+all; as in every build, the order of the flip-flops in a chain follows the
+placement, and the chain lengths of release 1.3 are recorded by its run.
 
 Enable timing
 ^^^^^^^^^^^^^
@@ -246,23 +281,40 @@ Enable timing
 A gate's clock arrives earlier than its sinks' by the tree below it, 40 ps to
 100 ps at SS for banks of 16 to 448 registers. Its enable therefore has the
 period less the setup uncertainty (30 ps), that insertion and the ICG's setup
-time: about 650 ps at 833 ps. Every enable above comes from a register, or
-from at most two levels of logic after registers (the word decode of the
-staging, the zone and tap decode, the reset term), so none is expected below
-400 ps of slack at placement. The trial reads the worst enable path of every
-gate by class, and each decisive run records them.
+time: about 650 ps at 833 ps, less the derate. Every enable comes from a
+register, or from at most two levels of logic after registers in the same
+unit (the word decode of the staging, the reset term). The enables that
+cross units (the step-shift command, the first-pass flag into the correlator,
+the live-coefficient strobes into the correction) start at registers. The
+trial reads the worst enable path of every gate by class.
+
+A gated bank's own clock arrival moves as well. The coefficient copy at the
+correction's entry launches the grade's worst flat path (channel 3's skew
+coefficient, +26.3 ps in run r22), and the pass-2 operands launch the
+estimator's products. The trial and each decisive run report, at SS, the
+worst data path launched from every gated bank and the bank's clock arrival
+against release 1.2's. If a path launched from the coefficient copy or the
+operands keeps less than 30 ps of setup slack, that bank stays ungated, which
+costs about 0.75 mW or 0.6 mW of the margin.
 
 Reset
 ^^^^^
 
 The RTL resets synchronously, so a gated register resets only while its clock
-runs. Every gate's enable is forced on while the core reset is asserted
-inside the block. A missing reset term would be hidden in simulation, because
-an unknown enable gives a 0-to-X clock edge that loads the reset value. The
-four-state run therefore asserts at every edge of ``core_clk`` during the core
-reset that every gate's enable is exactly 1, with a case-equality check that
-fails on X, and it is run once on a copy with one enable's reset term removed,
-where it must fail. No gate is added in the lane domains.
+runs. Every gate's enable is forced on while the core reset inside the block
+(the reset synchronizer's output) is asserted. A missing reset term would be
+hidden in simulation, because an unknown enable gives a 0-to-X clock edge
+that loads the reset value. The four-state run therefore asserts at every
+edge of ``core_clk`` during the block's core reset that every gate's enable is
+exactly 1, with a case-equality check that fails on X, and at every later
+edge that no enable is X. It is run on a copy with one enable's reset term
+removed, where it must fail. No gate is added in the lane domains.
+
+A short reset is the hazard of the Reload class: a copy that lies behind its
+source loads the source's reset value one or two edges after the source. The
+strobe registers take their source's full enable, so a reset of one internal
+edge opens each later stage in turn. The lockstep run below covers one-edge
+and two-edge resets and a power-up from random state.
 
 Clock tree
 ^^^^^^^^^^
@@ -282,15 +334,17 @@ raises the threshold voltage of cells with positive slack, on the routed
 database, and never below the margins the sign-off needs (setup at SS and
 hold at FF in both modes, with the slack that flat timing costs the top). The
 SLVT share is measured on the new netlist before recovery and after it, and
-held under 28% (removing hold multiplexers raises the share of the cells that
-remain by about 4% of itself).
+held under 28%. Removing the hold multiplexers of about 1,200 registers
+raises the share of the cells that remain by at most about 1.5% of itself.
 
 Expected saving
 ~~~~~~~~~~~~~~~
 
 The estimates take run r22's figures: 1.45 uW for a register clocked without
-a change, about 0.1 uW for an idle gated one, 0.25 uW of clock tree for each
-sink behind a closed gate, and the measured load shares of run r23.
+a change and about 0.1 uW for an idle gated one, so 1.35 uW for a register
+that a gate keeps closed (the register alone); 2 uW to 6 uW for registers
+whose data moves; 0.25 uW of clock tree for each sink behind a closed gate;
+and the measured load shares of run r23.
 
 .. list-table::
    :header-rows: 1
@@ -298,32 +352,36 @@ sink behind a closed gate, and the measured load shares of run r23.
    * - Means
      - Registers
      - Expected saving
-   * - Hold and Reload gates (coefficients, taps, staging, SRAM read registers,
-       step inputs, step-shift register)
-     - about 2,360
-     - 3.5 mW
-   * - Isolate gates of the step pipeline and the divider
-     - about 780
+   * - Hold and Reload gates, registers alone (coefficients, taps, staging,
+       SRAM read registers, step inputs, divider, step-shift register)
+     - about 2,410
+     - 3.1 mW
+   * - Isolate gates of the step pipeline and the divider, registers alone
+     - about 600
+     - 0.8 mW
+   * - Operand isolation (capture write words, pass-2 operands, and the
+       partial products, products and multiplier logic behind them in pass 1)
+     - 330
      - 1.1 mW
-   * - Operand isolation (capture staging, reference delay, correlation
-       operands and the multipliers behind them)
-     - about 740
-     - 1.5 mW
-   * - Clock tree for the gated structure (closed branches, smaller leaves)
+   * - Closed clock branches below the gates (0.25 uW a sink, about 3,000)
      -
-     - 1.0 mW
+     - 0.75 mW
+   * - Smaller leaf buffers
+     -
+     - 0.3 mW
    * - Power recovery after routing
      -
      - 0.3 mW
-   * - Cost of about 100 new gates and 20 strobe registers
+   * - Cost of 45 new gates and about 20 strobe registers
      -
-     - -0.2 mW
+     - -0.15 mW
    * - Total
      -
-     - about 7.2 mW, 15% of 47.57 mW
+     - about 6.2 mW, 13% of 47.57 mW
 
-The plan leaves about 2.4 mW of margin over the 4.76 mW that the target needs,
-for the estimates' error and for cells that timing repair adds.
+The plan leaves about 1.4 mW of margin over the 4.76 mW that the target
+needs. Leaving the coefficient copy and the pass-2 operands ungated, if their
+paths require it, would take the total to about 4.9 mW.
 
 Function and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -337,19 +395,34 @@ better.
 * Equivalence. The sign-off's equivalence compares the netlist with the
   patched RTL. The patched RTL is also compared with release 1.2's RTL
   register by register with the equivalence tool, a clock gate taken as a
-  load enable. Hold banks are equal by their next-state functions. Reload and
-  Isolate banks are not equal register by register, since their held values
-  differ from release 1.2's in the cycles where the gate is closed; they are
-  listed as left to simulation, with the invariant or window that makes them
-  invisible at the ports.
+  load enable and without any constraint on the reset. Hold banks with a
+  reset value are equal by their next-state functions. Hold banks without one
+  (the staging, the step inputs, the divider's Hold registers, the channel
+  sums and the steps) differ only while the core reset is asserted, where
+  release 1.3 loads them and release 1.2 held them; Reload and Isolate banks
+  differ in the cycles where the gate is closed. These are committed as a
+  list of registers, each with its reason, and any other difference fails.
+* Lockstep. Release 1.3's RTL and release 1.2's run side by side under every
+  run of the locked bench and under a directed test of short core resets (one
+  internal edge in test mode, two in functional mode), a power-up from random
+  state, and scan shift followed by a functional start, with coefficients
+  and taps written away from their reset values first. Every output port and
+  every SRAM pin (enables, address, write data) of the two are compared at
+  every edge after the first reset; any difference fails. This run covers
+  what the register-by-register proof leaves, including a capture's last
+  word and the SRAM write words, and it gates the power figure: a window cut
+  too narrow where the bench does not look shows here.
 * Mutants. A mutant that holds a gate open is scored like any other. A Hold
   bank's gate held open loads its multiplexer's other input and is visible.
   Mutants that are invisible by construction (a gate on a Reload bank held
-  open reloads the same value; an isolation held open loads values that are
-  never read) are listed by number with their reason, and no other survivor
-  is excused.
+  open reloads the same value once the reset has passed; an isolation held
+  open loads values that are never read) are listed by number with their
+  reason, and no other survivor is excused. The listed ones are still run by
+  the sign-off, and the lockstep run is the test that their invariants hold.
 * Four-state run, with the reset assertion above.
-* Timing: every gate's enable path at SS read by class at each decisive run.
+* Timing: every gate's enable path, and the worst path launched from every
+  gated bank with its clock arrival, at SS, by class, at each decisive run.
 * The standard-cell figure, total power and drop from the sign-off on the same
   workload at 834 ps, with the split before and after by clock, sequential,
-  combinational and macro, and by unit.
+  combinational and macro, and by unit, and the share of nets that the
+  sign-off's activity annotates against run r22's.
