@@ -1327,6 +1327,14 @@ smaller.
      - **17% to 20%**
      - 4.76 mW (10%) is needed
 
+The load share counts new values, so it misses banks that load new values that nothing
+reads. Two are outside the estimate. The capture words (``u_estimator.u_capture.out_word``,
+``ref_word``, ``write_out`` and ``write_ref``, 256 flops, 0.69 mW of registers of which 0.34 mW
+clock pins) follow the output in 96.7% of the edges, while the SRAMs take them only while a block
+is captured (``u_estimator.u_capture.word`` moves in 15.1% of the edges). The step pipeline's
+``operand``, ``rounded`` and ``shifted`` (146 flops) follow ``offset_sum`` in 13% of the edges,
+although their result is only pushed during the 28 steps of a block.
+
 The largest single items are the three coefficient copies that load once a block
 (``u_coefficient_store.staging``, ``u_correction.coefficient``,
 ``u_estimator.u_accumulators.coef_live``, 1,568 flops, 2.3 mW of clock pins) and the correlation
