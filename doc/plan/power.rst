@@ -87,26 +87,31 @@ instance report, the clock tree's own share, and for each register bank the
 share of workload cycles in which it loads a new value. Its main findings, on
 which the plan rests:
 
-* The registers take 22.66 mW, half of the figure. A register that keeps its
-  value but is clocked every cycle costs 1.45 uW at TT (the staging, live
-  coefficient and tap banks), a clock-gated register that is idle costs about
-  0.1 uW to 0.5 uW (the estimator's gated sums and accumulators), and a
-  register whose data moves every cycle 2 uW to 3.5 uW.
-* About 2,800 ungated registers of the top hold their value in almost every
-  workload cycle: the live coefficients and their copy at the correction's
-  entry, the taps and their copies, the coefficient store's staging, the SRAM
-  read registers between reads, and the step and divider stages between
-  blocks.
-* Several register groups load every cycle although their values are read in
-  few cycles: the capture staging (read only while a capture runs, 12% of
-  cycles), the reference delay in the correction (read only by the capture),
-  and the operands of the five correlation multipliers of pass 2, whose
-  products are summed only in pass 2 and discarded in pass 1.
-* The clock tree takes 6.71 mW for about 12,650 sinks, 0.53 uW a sink, mostly
-  in the 365 BUFx8 leaves.
-* Leakage is 0.91 mW of the whole, so recovery by threshold voltage is worth
-  little at TT; downsizing buffers and repair cells saves internal and
-  switching power as well.
+* The registers take 22.66 mW, half of the figure, and their clock pins
+  14.45 mW of it. With the tree's 6.71 mW, the clock costs 21.17 mW, 44% of
+  the standard-cell power. A register that keeps its value but is clocked
+  every cycle costs 1.45 uW at TT (the staging, live coefficient and tap
+  banks), a clock-gated register that is idle about 0.1 uW to 0.5 uW (the
+  estimator's gated sums and accumulators), and a register whose data moves
+  every cycle 2 uW to 3.5 uW.
+* By unit: the correction 22.89 mW (memory polynomial 9.46, differentiator
+  7.39), the estimator 15.97 mW (correlator 7.75, band filter 3.38, capture
+  0.96, steps 0.95), the clock tree's buffers 6.67 mW, the coefficient store
+  1.43 mW, deskew 0.45 mW and the packet handler 0.12 mW.
+* About 2,800 ungated registers hold their value in almost every workload
+  cycle: the staging (672, loads 0.0% of edges), the coefficient copy and the
+  live coefficients (448 each, 0.3%), the taps and their copies, the SRAM read
+  registers between reads (18% to 28%), and the step and divider stages
+  between blocks (the Hadamard projections 36%, the quotients 0.0%).
+* The correction datapath and the band filter's histories load new values in
+  91% to 97% of edges, so gating gains nothing there.
+* The products of the five pass-2 correlation multipliers are summed in 35.6%
+  of edges, while their operands load in about 91%: over half of their work
+  is discarded. The capture's write words load in 97% of edges and are
+  written in about 15%.
+* Leakage of the standard cells is 0.13 mW, so recovery by threshold voltage
+  is worth little at TT; downsizing saves internal and switching power as
+  well.
 
 Means
 ~~~~~
