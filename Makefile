@@ -293,6 +293,11 @@ signoff:
 	  echo "signoff: $$target of release 1.3"; \
 	  $(LOWPOWER_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.3 FAILED"; status=1; }; \
 	done; \
+	if [ -n "$(WITH_ECO)" ]; then \
+	  echo "signoff: standard-cell power of release 1.3"; \
+	  python3 scripts/power_target.py $(BUILD)/signoff/$(LOWPOWER_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) \
+	    || { echo "signoff: the standard-cell power of release 1.3 FAILED"; status=1; }; \
+	fi; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
 	  $(GRADE_MAKE) picture && cp $(GRADE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_layout.png || status=1; \
@@ -300,6 +305,7 @@ signoff:
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory grade-listed-misses || status=1; \
+	  $(MAKE) --no-print-directory lowpower-listed-misses || status=1; \
 	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
@@ -570,11 +576,13 @@ lowpower-tree: $(LOWPOWER_TREE)/applied
 LOWPOWER_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.3
 LOWPOWER_MAKE = $(MAKE) -C $(LOWPOWER_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
   SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(LOWPOWER_HANDOFF_DIR) \
-  LANE_FROZEN=$(LOWPOWER_LANE)
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1
 lowpower-%: $(LOWPOWER_TREE)/applied FORCE
 	$(LOWPOWER_MAKE) $*
 
 LOWPOWER_CONFIGS := $(TOP)_$(GRADE)_lp
+# Release 1.3's standard-cell power target: 90% of release 1.2's 47.57 mW (run r22 at 0b90ede)
+LOWPOWER_POWER_LIMIT_MW := 42.81
 LOWPOWER_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS)
 
 # Write release 1.3's hand-off views, and hold both abstracts to release 1.2's
@@ -587,6 +595,15 @@ lowpower-handoff-views: $(LOWPOWER_TREE)/applied grade-handoff-views
 	    || { echo "lowpower-handoff-views: FAIL the LEF of $$level in release 1.3 differs from release 1.2's"; \
 	         diff $(GRADE_HANDOFF_DIR)/$$level/$$level.lef $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
 	done
+
+# Listed miss of release 1.3: the resets run at 832 ps, as for the grade
+.PHONY: lowpower-listed-misses
+lowpower-listed-misses: $(LOWPOWER_TREE)/applied
+	@log=$(LOWPOWER_DIR)/build/bench/resets.log; \
+	$(MAKE) --no-print-directory lowpower-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832 > $(LOWPOWER_DIR)/listed_misses.log 2>&1; \
+	if grep -q "BENCH FAIL .*out_valid still 1 fifteen edges after lane 3 reset" $$log; then \
+	  echo "lowpower-listed-misses: resets at 832 ps fails as listed: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	else echo "lowpower-listed-misses: FAIL the resets run at 832 ps no longer fails as listed, see $$log"; exit 1; fi
 
 clean:
 	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SRAM_VIEW_DIR)
