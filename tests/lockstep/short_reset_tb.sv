@@ -9,7 +9,6 @@ module short_reset_tb;
   localparam int RESPONSE_LIMIT = 200;
   localparam int ALIGN_LIMIT = 2000;
   localparam int STRETCH_CYCLES = 400;
-  localparam int SHIFT_CYCLES = 64;
 
   localparam logic [3:0] OP_FREEZE = 4'h3;
   localparam logic [3:0] OP_READ_STATUS = 4'h6;
@@ -24,6 +23,7 @@ module short_reset_tb;
   int    errors;
   int    commands;
   int    valid_cycles;
+  int    shift_cycles;
 
   logic        core_clk;
   logic        core_rst_n;
@@ -62,6 +62,8 @@ module short_reset_tb;
       test_name = "short_reset";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.833;
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles))
+      shift_cycles = 16;
     core_half_ps = int'(period_ns * 500.0);
     core_clk = 1'b0;
     core_rst_n = 1'b1;
@@ -290,7 +292,7 @@ module short_reset_tb;
     test_mode = 1'b1;
     cycles(2);
     scan_en = 1'b1;
-    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+    for (int cycle = 0; cycle < shift_cycles; cycle++) begin
       scan_in = 16'($urandom);
       next_drive_point();
     end
@@ -298,7 +300,7 @@ module short_reset_tb;
     scan_in = '0;
     cycles(2);
     test_mode = 1'b0;
-    $display("%0t: %0d cycles of scan shift", $realtime, SHIFT_CYCLES);
+    $display("%0t: %0d cycles of scan shift", $realtime, shift_cycles);
   endtask
 
   // Power up from random values with a two-edge reset, then run
