@@ -1,4 +1,4 @@
-# Top ECO of release 1.3, the 4.8 GS/s grade at lower power
+# Top ECO and power recovery of release 1.3
 
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_cells.tcl
@@ -24,11 +24,123 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 10 > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/eco_hold_before.rpt
 report_eco_slack before
+
+# Find the cells of the clock network, which keep their threshold
+proc clock_network_cells {} {
+  set cells [dict create]
+  set pins {}
+  foreach clock [all_clocks] {
+    lappend pins {*}[get_property $clock sources]
+  }
+  while {[llength $pins] > 0} {
+    set pin [lindex $pins 0]
+    set pins [lrange $pins 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {![dict exists $cells $name] && [regexp {^(BUF|INV|HB|ICG)} [get_property $cell ref_name]]} {
+        dict set cells $name 1
+        lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $cells
+}
+
+# Count the logic cells of each threshold voltage
+proc threshold_counts {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  return [format "%d RVT, %d LVT, %d SLVT (%.2f%% SLVT)" [dict get $counts R] [dict get $counts L] \
+    [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# Raise the threshold of logic cells whose setup slack exceeds a threshold
+# Registers, clock gates and the clock network keep theirs, so the tree and the port registers'
+# arrivals stay as built. Every cell on a path that then falls under a margin is swapped back, and
+# the check repeats until no path is under the margins. The cells keep their footprint and pins,
+# so no wire changes.
+proc raise_threshold {from to threshold setup_margin hold_margin} {
+  set db [ord::get_db]
+  set keep [clock_network_cells]
+  set swapped [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp "^(.*)_ASAP7_75t_$from\$" $master -> base]
+        || [regexp {^(DFF|SDF|ICG|DHL|DLL|FILLER|DECAP|TAPCELL)} $base]
+        || [dict exists $keep $name]
+        || [$db findMaster ${base}_ASAP7_75t_$to] eq "NULL"} {
+      continue
+    }
+    set output [lindex [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] 0]
+    if {$output eq ""} {
+      continue
+    }
+    set slack [get_property $output slack_max]
+    if {[string is double -strict $slack] && $slack >= $threshold} {
+      dict set swapped $name $master
+    }
+  }
+  dict for {name master} $swapped {
+    replace_cell [get_cells $name] [regsub "_$from\$" $master "_$to"]
+  }
+
+  set reverted 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set names {}
+    foreach {delay margin} [list max $setup_margin min $hold_margin] {
+      foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
+            lappend names [get_full_name $cell]
+          }
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      replace_cell [get_cells $name] [dict get $swapped $name]
+      dict unset swapped $name
+      incr reverted
+    }
+  }
+  puts "eco: recovery $from to $to from $threshold ps of slack: [expr {[dict size $swapped] + $reverted}] cells, $reverted swapped back"
+}
+
+# Recover power on the routed design before the repair
+# The margins hold the setup slack that flat timing and the sign-off's own extraction take from the
+# top, and the hold slack at FF. SLVT is tried first because it costs the most internal power.
+puts "eco: thresholds before recovery, [threshold_counts]"
+raise_threshold SL L 60 $recovery_setup_margin $recovery_hold_margin
+raise_threshold L R 100 $recovery_setup_margin $recovery_hold_margin
+puts "eco: thresholds after recovery, [threshold_counts]"
+report_eco_slack recovered
 set cells_before [cell_placements]
 
-# Repair setup, then hold, at SS and FF in both modes
+# Free the rows and open the routes for edits
 remove_fillers
 global_route -start_incremental
+
+# Repair slew on the scan enable tree with its case analysis lifted
+# Both modes hold scan_en constant, so the layout's timer computes no slew on its tree, while the
+# sign-off does: 79 scan enable pins of the first fully gated layout were over the slew limit.
+# The lift and the restore act on the functional mode, the first one read.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup, then hold, at SS and FF in both modes
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -74,3 +186,4 @@ foreach corner {ss ff} {
 report_checks -path_delay max -group_path_count 10 > $reports/eco_setup_after.rpt
 report_checks -path_delay min -group_path_count 10 > $reports/eco_hold_after.rpt
 report_eco_slack after
+puts "eco: thresholds final, [threshold_counts]"

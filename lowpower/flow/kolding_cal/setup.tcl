@@ -1,4 +1,4 @@
-# Top settings of release 1.3, the 4.8 GS/s grade at lower power
+# Top settings of release 1.3
 
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$::env(PROJECT_DIR)/constraints/kolding_cal.func.sdc"}]
 set sdc_shift_file $::env(PROJECT_DIR)/constraints/kolding_cal.shift.sdc
@@ -26,6 +26,13 @@ set clock_layers M4-M7
 # A target density of 0.60 left the south-east region at 39% and the capture region at 59%.
 set place_density uniform
 set hold_margin 0
+
+# Keep these margins when power recovery raises thresholds after routing
+# The layout's extracted setup slack read 6.6 ps under the sign-off's on the first gated layout, and
+# flat timing took 6.4 ps more from the grade's top, so 15 ps here leaves about 15 ps flat. Hold at
+# FF reads the same in both, and the top's hold inside the block needs 5 ps.
+set recovery_setup_margin 15
+set recovery_hold_margin 5
 
 # Build the grid from rails, M5 to M7 straps and an M8 and M9 mesh with the supply pins on M9
 set power_pin_layers M9
