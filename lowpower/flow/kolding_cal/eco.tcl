@@ -47,6 +47,27 @@ proc clock_network_cells {} {
   return $cells
 }
 
+# Find the registers behind the clock gates that match a pattern
+proc gated_registers {pattern} {
+  set registers {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" $pattern] {
+    set pins [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $pins] > 0} {
+      set pin [lindex $pins 0]
+      set pins [lrange $pins 1 end]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+          lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[get_property $load is_clock]} {
+          lappend registers $cell
+        }
+      }
+    }
+  }
+  return $registers
+}
+
 # Count the logic cells of each threshold voltage
 proc threshold_counts {} {
   set counts [dict create R 0 L 0 SL 0]
@@ -64,9 +85,10 @@ proc threshold_counts {} {
 # Raise the threshold of logic cells whose setup slack exceeds a threshold
 # Registers, clock gates and the clock network keep theirs, so the tree and the port registers'
 # arrivals stay as built. Every cell on a path that then falls under a margin is swapped back, and
-# the check repeats until no path is under the margins. The cells keep their footprint and pins,
-# so no wire changes.
-proc raise_threshold {from to threshold setup_margin hold_margin} {
+# the check repeats until no path is under the margins. Paths launched from the floor registers
+# keep the floor's setup slack, or what they had if that was less. The cells keep their footprint
+# and pins, so no wire changes.
+proc raise_threshold {from to threshold setup_margin hold_margin floor_registers floor} {
   set db [ord::get_db]
   set keep [clock_network_cells]
   set swapped [dict create]
@@ -94,14 +116,16 @@ proc raise_threshold {from to threshold setup_margin hold_margin} {
 
   set reverted 0
   for {set round 1} {$round <= 10} {incr round} {
+    set paths [concat \
+      [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] \
+      [find_timing_paths -from $floor_registers -path_delay max -slack_max $floor -group_path_count 10000 -endpoint_path_count 1]]
     set names {}
-    foreach {delay margin} [list max $setup_margin min $hold_margin] {
-      foreach path [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
-        foreach point [get_property $path points] {
-          set cell [get_cells -quiet -of_objects [get_property $point pin]]
-          if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
-            lappend names [get_full_name $cell]
-          }
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [dict exists $swapped [get_full_name $cell]]} {
+          lappend names [get_full_name $cell]
         }
       }
     }
@@ -121,9 +145,17 @@ proc raise_threshold {from to threshold setup_margin hold_margin} {
 # Recover power on the routed design before the repair
 # The margins hold the setup slack that flat timing and the sign-off's own extraction take from the
 # top, and the hold slack at FF. SLVT is tried first because it costs the most internal power.
-puts "eco: thresholds before recovery, [threshold_counts]"
-raise_threshold SL L 60 $recovery_setup_margin $recovery_hold_margin
-raise_threshold L R 100 $recovery_setup_margin $recovery_hold_margin
+set floor_registers {}
+foreach pattern $recovery_floor_gates {
+  lappend floor_registers {*}[gated_registers $pattern]
+}
+if {[llength $floor_registers] == 0} {
+  puts "eco: FAIL no register lies behind the gates $recovery_floor_gates"
+  exit 1
+}
+puts "eco: thresholds before recovery, [threshold_counts]; [llength $floor_registers] registers launch under a floor"
+raise_threshold SL L 60 $recovery_setup_margin $recovery_hold_margin $floor_registers $recovery_launch_floor
+raise_threshold L R 100 $recovery_setup_margin $recovery_hold_margin $floor_registers $recovery_launch_floor
 puts "eco: thresholds after recovery, [threshold_counts]"
 report_eco_slack recovered
 set cells_before [cell_placements]

@@ -34,6 +34,12 @@ set hold_margin 0
 set recovery_setup_margin 15
 set recovery_hold_margin 5
 
+# Keep 30 ps on the paths launched from the gated coefficient copy and pass-2 operands
+# The gates launch these banks later than release 1.2 did, and the power plan keeps them gated only
+# with 30 ps of setup slack on what they launch.
+set recovery_launch_floor 30
+set recovery_floor_gates {u_correction.g_entry*.u_coefficient_gate.u_icg u_estimator.u_correlator.u_operand_gate.u_icg}
+
 # Build the grid from rails, M5 to M7 straps and an M8 and M9 mesh with the supply pins on M9
 set power_pin_layers M9
 set power_mesh 1
