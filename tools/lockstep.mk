@@ -6,8 +6,14 @@ LOCKSTEP_DIR := $(BUILD)/lockstep
 LOCKSTEP_REFERENCE ?= $(abspath $(BUILD)/grade/tree/rtl)
 export LOCKSTEP_REFERENCE
 LOCKSTEP_CANDIDATE ?= rtl
-LOCKSTEP_RUNS ?= bench_workload bench_restarts bench_resets bench_config bench_swaps bench_skew \
+LOCKSTEP_ALL_RUNS := bench_workload bench_restarts bench_resets bench_config bench_swaps bench_skew \
   bench_convergence_high bench_convergence_low short_reset scan_hold
+# Listed differences: runs that must fail, with the first difference that the list names
+# Release 1.3 sets scan_hold here: after a scan shift with no core reset, its coefficient copies keep
+# their shifted values until the next coefficient update, where release 1.2's follow the accumulators
+# within two cycles. The interface defines functional operation from a core reset only.
+LOCKSTEP_LISTED ?=
+LOCKSTEP_RUNS ?= $(filter-out $(LOCKSTEP_LISTED),$(LOCKSTEP_ALL_RUNS))
 LOCKSTEP_SEED ?= 1
 # The short-reset run starts both releases from their own random register values. The scan-hold run
 # starts both from zeros, since after a shift without a reset they would differ by that start alone.
@@ -69,6 +75,14 @@ lockstep: $(if $(LOCKSTEP_NO_BUILD),,lockstep-build)
 	    grep "BENCH FAIL\|DIRECTED FAIL\|%Error" $$log | head -6; grep "^LOCKSTEP FAIL" $$log; \
 	    failed="$$failed $$run"; status=1; \
 	  fi; \
+	done; \
+	for run in $(LOCKSTEP_LISTED); do \
+	  log=$(LOCKSTEP_DIR)/$$run.log; \
+	  $(LOCKSTEP_DIR)/directed/short_reset_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    +lockstep_shift_hold +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
+	  if grep -q "^LOCKSTEP FAIL" $$log && grep -qx "DIRECTED PASS" $$log; then \
+	    echo "lockstep: $$run differs as listed, $$(grep -m1 '^LOCKSTEP FAIL' $$log)"; \
+	  else echo "lockstep: FAIL the listed run $$run no longer differs as listed, log $$log"; failed="$$failed $$run"; status=1; fi; \
 	done; \
 	if [ $$ran -eq 0 ]; then echo "lockstep: FAIL no run given"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "lockstep: PASS $$passed runs, $(LOCKSTEP_CANDIDATE) against $(LOCKSTEP_REFERENCE)"; \
