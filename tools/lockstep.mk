@@ -9,9 +9,11 @@ LOCKSTEP_CANDIDATE ?= rtl
 LOCKSTEP_ALL_RUNS := bench_workload bench_restarts bench_resets bench_config bench_swaps bench_skew \
   bench_convergence_high bench_convergence_low short_reset scan_hold
 # Listed differences: runs that must fail, with the first difference that the list names
-# Release 1.3 sets scan_hold here: after a scan shift with no core reset, its coefficient copies keep
-# their shifted values until the next coefficient update, where release 1.2's follow the accumulators
-# within two cycles. The interface defines functional operation from a core reset only.
+# Release 1.3 sets scan_hold here. The RTL has no scan chains, so the run's "shift" is functional
+# operation with scan_en high, which opens every gate: release 1.3's held and isolated banks then
+# load values that release 1.2 never clocked into them, and its copies keep what they held when
+# scan_en falls, so the two drift apart and stay apart until a reset. In silicon a shift overwrites
+# every flip-flop of both releases, and functional operation starts from a core reset.
 LOCKSTEP_LISTED ?=
 LOCKSTEP_RUNS ?= $(filter-out $(LOCKSTEP_LISTED),$(LOCKSTEP_ALL_RUNS))
 LOCKSTEP_SEED ?= 1
