@@ -68,6 +68,33 @@ proc gated_registers {pattern} {
   return $registers
 }
 
+# Name the nets of every marker in a router report
+proc marked_nets {report} {
+  if {![file exists $report]} {
+    return {}
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match net} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+
+# Name the cells of every marker in a router report
+proc marked_cells {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set cells {}
+  foreach {match cell} [regexp -all -inline {inst:(\S+)} $text] {
+    lappend cells $cell
+  }
+  return [lsort -unique $cells]
+}
+
 # Count the logic cells of each threshold voltage
 proc threshold_counts {} {
   set counts [dict create R 0 L 0 SL 0]
@@ -176,20 +203,57 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
-# Legalize the new and resized cells only
+# Move each cell at a marker of the routing stage by two sites, so that its pins get new access
+# Routing the net again alone left the same two markers at the register's pin.
+if {![file exists $reports/route_drc.rpt]} {
+  puts "eco: FAIL the routing stage wrote no $reports/route_drc.rpt"
+  exit 1
+}
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach name [marked_cells $reports/route_drc.rpt] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    puts "eco: left $name at its marker, since it is no movable cell of this design"
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 2 * $site_width}] $y
+  puts "eco: moved [$inst getName] by two sites, away from a routing marker"
+}
+
+# Legalize the new, resized and moved cells only
 set edited [edited_cells $cells_before]
 lock_cells_except $edited
 detailed_placement
 unlock_cells
 check_placement -verbose
 
-# Reroute the nets of the edited cells
-set touched [unwire_nets_of $edited [nets_of_removed $cells_before]]
+# Reroute the nets of the edited cells and those that the routing stage left with markers
+# The routing stage of the fully gated layout left two markers at one register's pin that its own
+# rounds did not clear, and the sign-off allows none.
+set route_markers [marked_nets $reports/route_drc.rpt]
+file delete -force $reports/eco_drc.rpt
+set touched [unwire_nets_of $edited [concat [nets_of_removed $cells_before] $route_markers]]
 global_route -end_incremental
 if {$touched > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt
 }
 report_eco_change $edited $touched
+
+# Route the nets that still carry markers again from scratch, up to three times
+set markers [marked_nets $reports/eco_drc.rpt]
+for {set round 1} {$round <= 3 && [llength $markers] > 0} {incr round} {
+  global_route -start_incremental
+  unwire_nets_of {} $markers
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt
+  set markers [marked_nets $reports/eco_drc.rpt]
+}
+puts "eco: [llength $route_markers] nets with router markers after routing, [llength $markers] left"
 
 # Fill the rows and join the supplies
 set fillers {}
