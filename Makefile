@@ -576,14 +576,15 @@ lowpower-tree: $(LOWPOWER_TREE)/applied
 LOWPOWER_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.3
 LOWPOWER_MAKE = $(MAKE) -C $(LOWPOWER_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
   SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(LOWPOWER_HANDOFF_DIR) \
-  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED=scan_hold
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED=scan_hold \
+  EQUIV_RELEASE_GOLDEN_RTL=$(CURDIR)/$(GRADE_TREE)/rtl
 lowpower-%: $(LOWPOWER_TREE)/applied FORCE
 	$(LOWPOWER_MAKE) $*
 
 LOWPOWER_CONFIGS := $(TOP)_$(GRADE)_lp
 # Release 1.3's standard-cell power target: 90% of release 1.2's 47.57 mW (run r22 at 0b90ede)
 LOWPOWER_POWER_LIMIT_MW := 42.81
-LOWPOWER_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) lockstep
+LOWPOWER_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) lockstep equiv-rtl-release
 
 # Write release 1.3's hand-off views, and hold both abstracts to release 1.2's
 .PHONY: lowpower-tree lowpower-handoff-views
