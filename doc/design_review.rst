@@ -565,3 +565,188 @@ at the working build) and r22 (the release build of release 1.2).
        figure alone (r21: 80.69 mW less the views' 20.18 mW, 60.51 mW).
      - the grade's sign-off ``power`` and ``ir`` figures (r21: 80.69 mW and
        1.47%, estimates), with the SRAMs apart in its instance report
+
+Release 1.3: the grade at lower power
+-------------------------------------
+
+Release 1.3's power plan (``doc/plan/power.rst``) was read, with the
+requirements and the specification alone, before its RTL patches and layout
+scripts were written. That reading found fourteen cases (PR1 to PR14). The
+architecture's own review cases for this release are LP1 to LP6. Each row
+gives the answer that the plan now carries and the test or run that covers
+it. The runs named are r23 (the measurement of release 1.2), r24 and r25
+(release 1.3's trial and closure) and r26 (the release build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LP1
+     - A missing reset term in a gate's enable is hidden. An unknown strobe
+       at the first edge gives a 0-to-X clock edge, which loads the reset
+       value in a four-state run, while in silicon a strobe that powers up
+       at 0 leaves the bank unclocked.
+     - serious
+     - Every gate's enable holds the core reset term, the 29 gates of
+       release 1.2 that lacked it included. The four-state run asserts at
+       every edge during the block's core reset that every gate's enable is
+       exactly 1, and at every later edge that none is X.
+     - ``check-xprop`` with ``XPROP_GATE_CHECK=1`` on RTL, synthesized and
+       layout netlists of release 1.3, seen to fail on release 1.2's RTL and
+       on a copy with one reset term removed
+   * - LP2
+     - The wrong mutants are excused: a gate held open on a bank that had a
+       hold multiplexer loads new data and is visible.
+     - serious
+     - Gate-held-open mutants are scored like any other. Only mutants that
+       are invisible by construction are listed, each by number and reason.
+       The patched RTL is compared with release 1.2's register by register,
+       a gate taken as a load enable, and what that leaves goes to the
+       lockstep run.
+     - the sign-off's ``mutants`` on ``kolding_cal_4800_lp``, the register
+       comparison ``equiv-rtl-release`` and the lockstep run
+   * - LP3
+     - The response registers are port registers, whose hold depends on
+       ``cfg_out_ready`` 500 ps after the edge.
+     - minor
+     - The ``cfg_`` and ``out_`` port registers stay ungated; only internal
+       registers of the packet handler (the step-shift register) are gated.
+     - the gate list in the plan, the sign-off's ``clocks`` and timing
+       checks, and ``check-clocks`` (port registers within 41.65 ps of their
+       mean)
+   * - LP4
+     - Removing hold multiplexers raises the SLVT share of the cells that
+       remain.
+     - minor
+     - The share is measured on the new netlist before recovery and after
+       it, and held under 28%.
+     - ``check-vt`` on release 1.3, and the share before and after recovery
+       in r25
+   * - LP5
+     - The power target is in no limit and no script, and a reference
+       measured again in each run moves with the build.
+     - minor
+     - ``scripts/power_target.py`` computes the standard-cell figure from the
+       sign-off's report and fails above 42.81 mW, 90% of run r22's
+       47.57 mW, written into the plan.
+     - ``make signoff``; seen to fail on run r22's report (r23)
+   * - LP6
+     - Isolation gates in the data path lengthen the grade's product stages.
+     - minor
+     - Isolation holds operand registers through a clock gate and adds no
+       gate to the data path.
+     - the sign-off's timing on release 1.3 and the class table of worst
+       paths (r24, r25)
+   * - PR1
+     - A copy that reloads on a strobe keeps its old value after a core
+       reset of one internal edge, since it lies one or two registers behind
+       the register that the reset loads.
+     - serious
+     - Each Reload strobe takes its source's full enable, reset term
+       included, one cycle later, so each stage loads at the first edge after
+       its source holds the reset value.
+     - the lockstep run's short-reset test (one internal edge in test mode,
+       two in functional mode, power-up from random state), with
+       coefficients and taps written away from their reset values first
+   * - PR2
+     - A capture-staging window that closes with the capture misses the last
+       word, whose SRAM write lies one cycle later.
+     - serious
+     - The port-word registers stay ungated. The SRAM write words are gated
+       by the capture's store condition, which is the next cycle's SRAM
+       write enable, so no prediction and no tail is needed.
+     - the lockstep run, which compares every SRAM pin of both releases, and
+       the convergence runs
+   * - PR3
+     - Gating the coefficient copy moves the launch clock of the grade's worst
+       path (+26.3 ps), and the pass-2 operands launch the estimator's
+       products.
+     - serious
+     - The trial and each decisive run report the worst path launched from
+       every gated bank and its clock arrival against release 1.2's; a bank
+       whose paths keep less than 30 ps stays ungated.
+     - path classes and launch arrivals in r24 and r25
+   * - PR4
+     - The tap registers' enable is a decode of the command registers over a
+       path that needed repair at 833 ps.
+     - minor
+     - The tap registers of the four zones stay ungated.
+     - the gate list in the plan
+   * - PR5
+     - The reset term makes Hold banks without a reset value load during a
+       reset, where release 1.2 held them, so a register comparison fails on
+       them.
+     - minor
+     - The comparison runs without a reset constraint and takes a committed
+       list of registers that differ only in reset (staging, step inputs,
+       divider, channel sums, steps) or only where a gate is closed (Reload
+       and Isolate banks), each with its reason; any other difference fails.
+     - ``equiv-rtl-release``
+   * - PR6
+     - The reset assertion keyed on the pin misses the release edges, sees
+       nothing after the reset and ignores X enables later.
+     - serious
+     - The assertion is keyed on the block's synchronized core reset, and
+       checks at every later edge that no enable is X; the short resets are
+       run by the lockstep test.
+     - ``check-xprop`` with the gate check, and the lockstep short-reset test
+   * - PR7
+     - Excusing Reload mutants unrun hides a broken invariant, while narrow
+       windows that are invisible are refused.
+     - minor
+     - The sign-off runs every mutant; a listed one is listed only after it
+       survived, and the lockstep run is the test that the invariants hold.
+     - the sign-off's ``mutants`` and the lockstep run
+   * - PR8
+     - The correction's reference delay cannot be gated without predicting
+       a capture's start, and ``capture_ref`` is compared in every valid
+       cycle by the correction's unit bench.
+     - minor
+     - The reference delay stays ungated.
+     - the gate list in the plan, ``make unit``
+   * - PR9
+     - The saving counted the clock tree twice, the gate count was wrong and
+       the SLVT rise overstated.
+     - minor
+     - The estimate now gives the registers alone and the closed branches
+       apart (about 6.2 mW), 45 gates, and a rise of at most 1.5% of itself.
+     - the sign-off's split by clock, sequential and combinational and by
+       unit in r25 and r26
+   * - PR10
+     - The bank inventory left banks of 16 or more registers unnamed, and
+       release 1.2's gates were not named.
+     - minor
+     - The plan lists every gated bank and every ungated group with its
+       reason, and names release 1.2's 57 gates by instance.
+     - run r23's bank table (213 banks) against the plan's lists
+   * - PR11
+     - Strobe registers lengthen the chains, and a gated flop may end a chain.
+     - minor
+     - The chains keep their ports; their lengths are recorded by the run,
+       and the port-register and scan checks run on release 1.3.
+     - ``check-scan``, ``check-floorplan``, ``check-clocks`` in r25 and r26
+   * - PR12
+     - The SRAM read-register reload rests on the memory model holding its
+       output while its chip enable is low.
+     - minor
+     - The plan cites the model: its output changes only at an enabled edge,
+       a read or a write.
+     - the lockstep run
+   * - PR13
+     - A pass-2 operand might also be read in pass 1.
+     - minor
+     - The plan lists the operand registers and their readers: the five
+       pass-2 multipliers and the lag chains alone.
+     - the convergence runs and the lockstep run
+   * - PR14
+     - A window cut too narrow where the bench does not look lowers the power
+       and passes every check; new nets may miss the activity annotation.
+     - minor
+     - The lockstep run compares every port and SRAM pin in every bench run,
+       and the release reports the sign-off's annotated share of nets.
+     - the lockstep run in ``make signoff``, the annotation figure in r25
