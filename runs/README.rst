@@ -220,3 +220,26 @@ its output.
      - 0
      - 11,571 (ECO), 178 (lane)
      - :doc:`r19_release_1_1`
+   * - r24
+     - top, release 1.3
+     - trial with the reset-term and Reload patches, the grade's settings;
+       sign-off timing and power, 46.38 mW of standard cells
+     - 28.9
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,762
+     - :doc:`r24_lowpower_trial`
+   * - r25
+     - top, release 1.3
+     - all four patches, power recovery and the ECO stage's repairs; whole
+       sign-off with the release bars, 28 checks passed, ``rtl``,
+       ``levels`` and ``record`` failed; 39.43 mW of standard cells
+     - 22.2
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 11,594
+     - :doc:`r25_lowpower_closure`
