@@ -298,9 +298,11 @@ correction's entry launches the grade's worst flat path (channel 3's skew
 coefficient, +26.3 ps in run r22), and the pass-2 operands launch the
 estimator's products. The trial and each decisive run report, at SS, the
 worst data path launched from every gated bank and the bank's clock arrival
-against release 1.2's. If a path launched from the coefficient copy or the
-operands keeps less than 30 ps of setup slack, that bank stays ungated, which
-costs about 0.75 mW or 0.6 mW of the margin.
+against release 1.2's. Paths launched from the coefficient copy and the
+operands keep at least 30 ps of setup slack, or release 1.2's slack on the
+same registers where that was less (the operands' paths had +19.9 ps in
+release 1.2); a bank that cannot keep that stays ungated. The power recovery
+holds the same floor on every path from those registers.
 
 Reset
 ^^^^^
@@ -324,23 +326,32 @@ and two-edge resets and a power-up from random state.
 Clock tree
 ^^^^^^^^^^
 
-The tree is built for the gated structure: after placement each new gate is
-moved to the centroid of its sinks and legalized, so that the tree below it is
-short, and the builder's buffer list and clustering are set so that leaf
-buffers are smaller than release 1.2's BUFx8 where skew and insertion allow.
-Skew and insertion of all five clocks stay within release 1.2's checks, and
-the port registers within 41.65 ps of their mean arrival.
+The tree is built for the gated structure by the same single tree from the
+``core_clk`` pin as in release 1.2: the builder takes each gate as a node,
+places it beside its registers and builds the tree below it, and balances the
+gated branches with the free ones. Pre-placing each gate at the centroid of
+its registers, smaller leaf buffers and a smaller root were tried in the trial
+(run r24) and saved nothing: the builder already moves the gates to their
+registers, smaller leaves doubled the leaf count, and the best setting saved
+1.6% of the tree's power for 22 ps more skew. The tree's power falls with the
+gating itself, since most of a leaf's power goes into the register clock pins
+and wires behind a gate that is closed. Skew and insertion of all five clocks
+stay within release 1.2's checks, and the port registers within 41.65 ps of
+their mean arrival.
 
 Power recovery
 ^^^^^^^^^^^^^^
 
-A scripted stage after routing and the timing repair downsizes cells and
-raises the threshold voltage of cells with positive slack, on the routed
-database, and never below the margins the sign-off needs (setup at SS and
-hold at FF in both modes, with the slack that flat timing costs the top). The
-SLVT share is measured on the new netlist before recovery and after it, and
-held under 28%. Removing the hold multiplexers of about 1,200 registers
-raises the share of the cells that remain by at most about 1.5% of itself.
+A scripted step of the ECO stage, after routing and the timing repair, raises
+the threshold voltage of logic cells with positive slack on the routed
+database: SLVT to LVT from 60 ps of setup slack, LVT to RVT from 100 ps. The
+clock network, the registers and the gates keep theirs. Every swapped cell on
+a path left under 15 ps of setup at SS or 5 ps of hold at FF is swapped back,
+and paths launched from the coefficient copy and the pass-2 operands keep the
+floor above. A threshold swap needs no new routing. The SLVT share is
+measured on the new netlist before recovery and after it, and held under 28%.
+Removing the hold multiplexers of about 1,200 registers raises the share of
+the cells that remain by at most about 1.5% of itself.
 
 Expected saving
 ~~~~~~~~~~~~~~~
