@@ -575,7 +575,8 @@ scripts were written. That reading found fourteen cases (PR1 to PR14). The
 architecture's own review cases for this release are LP1 to LP6. Each row
 gives the answer that the plan now carries and the test or run that covers
 it. The runs named are r23 (the measurement of release 1.2), r24 and r25
-(release 1.3's trial and closure) and r26 (the release build).
+(release 1.3's trial and closure), r26 (release 1.3's sign-off on the
+working build) and r27 (the release build).
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +717,7 @@ it. The runs named are r23 (the measurement of release 1.2), r24 and r25
      - The estimate now gives the registers alone and the closed branches
        apart (about 6.2 mW), 45 gates, and a rise of at most 1.5% of itself.
      - the sign-off's split by clock, sequential and combinational and by
-       unit in r25 and r26
+       unit in r25, r26 and r27
    * - PR10
      - The bank inventory left banks of 16 or more registers unnamed, and
        release 1.2's gates were not named.
@@ -729,7 +730,7 @@ it. The runs named are r23 (the measurement of release 1.2), r24 and r25
      - minor
      - The chains keep their ports; their lengths are recorded by the run,
        and the port-register and scan checks run on release 1.3.
-     - ``check-scan``, ``check-floorplan``, ``check-clocks`` in r25 and r26
+     - ``check-scan``, ``check-floorplan``, ``check-clocks`` in r26 and r27
    * - PR12
      - The SRAM read-register reload rests on the memory model holding its
        output while its chip enable is low.
@@ -749,4 +750,4 @@ it. The runs named are r23 (the measurement of release 1.2), r24 and r25
      - minor
      - The lockstep run compares every port and SRAM pin in every bench run,
        and the release reports the sign-off's annotated share of nets.
-     - the lockstep run in ``make signoff``, the annotation figure in r25
+     - the lockstep run in ``make signoff``, the annotation figure in r26
