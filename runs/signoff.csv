@@ -29,6 +29,21 @@ kolding_cal_4800,setup_slack_ns,0.026333
 kolding_cal_4800,synth_cells,73635
 kolding_cal_4800,timed_endpoints,51986
 kolding_cal_4800,wire_length_um,482952
+kolding_cal_4800_lp,bench_latency_spread,1
+kolding_cal_4800_lp,bench_samples_per_cycle,4
+kolding_cal_4800_lp,cell_area_um2,11515.3
+kolding_cal_4800_lp,core_area_um2,41444.8
+kolding_cal_4800_lp,die_area_um2,42328.9
+kolding_cal_4800_lp,excepted_endpoints,2474
+kolding_cal_4800_lp,exceptions,16
+kolding_cal_4800_lp,hold_slack_ns,0.005591
+kolding_cal_4800_lp,max_delays_ns,6.633
+kolding_cal_4800_lp,period_ns,0.833
+kolding_cal_4800_lp,power_mw,69.9007
+kolding_cal_4800_lp,setup_slack_ns,0.019116
+kolding_cal_4800_lp,synth_cells,73218
+kolding_cal_4800_lp,timed_endpoints,52140
+kolding_cal_4800_lp,wire_length_um,485316
 kolding_cal_eco,bench_latency_spread,1
 kolding_cal_eco,bench_samples_per_cycle,4
 kolding_cal_eco,cell_area_um2,11570.6
