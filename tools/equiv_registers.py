@@ -38,8 +38,14 @@ def registers(text):
     return found
 
 
-def cut(text, cells, names):
+def index_key(name):
+    """Order a bank's bits by their indices, the first one most significant."""
+    return [int(number) for number in re.findall(r"\[(\d+)\]", name)]
+
+
+def cut(text, cells, names, port_names=None):
     """Turn each named register into a top input that drives its output."""
+    port_names = port_names or {}
     ports = []
     pieces = []
     last = 0
@@ -48,7 +54,7 @@ def cut(text, cells, names):
         pins = dict(PIN.findall(cell.group("pins")))
         if "Q" not in pins:
             sys.exit(f"equiv-rtl-release: register {name} has no output pin")
-        port = "\\cut." + name + " "
+        port = "\\cut." + port_names.get(name, name) + " "
         ports.append(port)
         pieces.append(text[last:cell.start()])
         pieces.append(f"  assign {pins['Q'].strip()} = {port};\n")
@@ -87,13 +93,30 @@ def command_cut(arguments):
     # Cut the listed registers that both sides hold
     both = set(found["golden"]) & set(found["candidate"])
     cuts = sorted(name for name in reasons if name in both)
+
+    # Pair a listed bank that is named differently on the two sides, bit by bit in index order
+    # A pattern that matches registers of one side only on both sides (a bank stored as an array in
+    # one release and as a vector in the other) must match as many on each; both sides' bits are
+    # then cut into the same inputs, named after the golden bits.
+    renamed = {"golden": {}, "candidate": {}}
+    for pattern, regex, reason in patterns:
+        only = {side: sorted((name for name in found[side] if regex.match(name) and name not in both),
+                             key=index_key) for side in found}
+        if only["golden"] and only["candidate"]:
+            if len(only["golden"]) != len(only["candidate"]):
+                sys.exit(f"equiv-rtl-release: FAIL the listed pattern {pattern} matches {len(only['golden'])} "
+                         f"golden and {len(only['candidate'])} candidate registers of one side only")
+            for golden, candidate in zip(only["golden"], only["candidate"]):
+                renamed["golden"][golden] = golden
+                renamed["candidate"][candidate] = golden
+
     for side in ("golden", "candidate"):
         with open(getattr(arguments, "out_" + side), "w") as handle:
-            handle.write(cut(texts[side], found[side], cuts))
+            handle.write(cut(texts[side], found[side], cuts + sorted(renamed[side]), renamed[side]))
 
     table = {}
     for name in sorted(set(found["golden"]) | set(found["candidate"])):
-        if name in reasons and name in both:
+        if name in reasons and (name in both or name in renamed["golden"] or name in renamed["candidate"]):
             status = "left to simulation"
         elif name in both:
             status = "paired"
