@@ -9,6 +9,76 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.3: the 4.8 GS/s grade at lower power
+----------------------------------------------
+
+Release 1.3 is the 4.8 GS/s grade with clock gates on the register banks that
+hold, so that the top's own standard cells take 38.92 mW on the workload at
+TT instead of release 1.2's 47.57 mW (run r26; :doc:`plan`, the grade at lower
+power). Nothing at the ports differs from release 1.2: the function is the
+same cycle for cycle, and the ports, pins and their order, the LEF, the
+outline, the supply pins, the macros and their places, the lane partitions,
+the clocks and their periods, the external budgets, the scan chains' ports
+and the latency in core cycles are release 1.2's. ``make handoff`` writes
+release 1.3's views into ``build/handoff-1.3/`` and fails unless the top's LEF
+equals release 1.2's. The lane partition is release 1.2's as built, so its
+views in ``build/handoff-1.2/lane_receiver/`` serve both releases. Every figure
+of this section comes from run r26 on the working build
+(``runs/r26_lowpower_signoff.rst``). The rest of this page, and release 1.2's
+section, hold for release 1.3 but where this section says otherwise.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Power
+     - The top's standard cells take 38.92 mW (clock tree and gates 5.50,
+       registers 17.23, combinational cells 16.19 mW) against 47.57 mW, on
+       the same workload at 834 ps. The SRAMs take what they took in release
+       1.2 (20.18 mW of scaled typical views and 1.8 mW each, estimates), and
+       the lane partitions are release 1.2's. Budget the supply from the
+       sign-off's total, as for release 1.2.
+   * - Clock structure
+     - 102 clock gates (ICGs) on ``core_clk`` against 57: 45 new ones on
+       banks that hold, and the reset term on the 29 that lacked it. Every
+       gate is open while the core reset is asserted and whenever
+       ``scan_en`` is 1. The ``core_clk`` tree inserts up to 263.6 ps at SS
+       and 159.8 ps at FF (224.3 and 136.2 ps), with a skew of 39.1 and
+       24.3 ps (flat timing without derates). The lane clocks are unchanged.
+   * - Reference of the port budgets
+     - The SDC of both modes refers every ``core_clk`` budget to
+       ``u_coefficient_store.u_sram.read_data[17]``, the register nearest the
+       mean clock arrival of release 1.3's own layout. The mean arrival is
+       241.6 ps at SS, 180.5 ps at TT and 146.6 ps at FF (206.1, 154.3 and
+       126.1 ps in release 1.2), and the register's arrival with derates is
+       220.4 to 261.9 ps, 165.4 to 195.4 ps and 134.8 to 158.4 ps. Balance
+       your ``core_clk`` tree so that the registers that drive or capture the
+       block's core ports are clocked about 242 ps after the edge at the
+       block's pin at SS and 147 ps at FF, 36 ps and 21 ps later than for
+       release 1.2. Every register on a port path is within 5.9 ps of the
+       mean, against the bound of 41.65 ps.
+   * - Timing views
+     - Take the GDS, the netlist, the three SPEF files, the Liberty views
+       at SS, TT and FF and the SDC of both modes again. In the read-back
+       wrapper the worst port setup slack is 28.7 ps at SS (27.7 ps in
+       release 1.2), hold 10.5 ps at FF (13.0 ps), and the slowest
+       clock-to-output 339.5 ps at SS (330.2 ps).
+   * - Scan
+     - The 16 chains keep their ports, clocks and inversions. The 18 strobe
+       registers of the new gates join the core chains, which now hold 1,055
+       or 1,056 flip-flops of the top each, so make release 1.3's scan
+       patterns from its own netlist. After a scan shift, start functional
+       operation with a core reset, as after power-up: the copies behind the
+       new gates equal their sources from a core reset on.
+   * - Threshold mix
+     - 8.86% SLVT at the top, after a recovery step that swaps cells with
+       slack to LVT and RVT (23.30% in release 1.2).
+
 Release 1.2: the 4.8 GS/s grade
 -------------------------------
 
