@@ -72,6 +72,51 @@ written again, and ``make signoff`` runs it first. No other check failed.
    power_target: standard cells    38.924 mW  (total less macro and pad)
    power_target: PASS standard-cell power 38.924 mW within 42.810 mW (3.886 mW to spare)
 
+Power by unit
+-------------
+
+``scripts/power_registers.tcl``, ``scripts/power_banks.py`` and ``scripts/power_units.py``
+ran on this run's sign-off folder with the workload traced again on release 1.3's RTL, as in run
+r23 (4 threads; the trace printed the sign-off's lines at the same times, and every one of the
+12,671 flip-flops mapped to it). The units and the tree's cells add up to 38.923 mW, against the
+sign-off's 38.924 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.2 (r23)
+     - Release 1.3 (r26)
+     - Clock pins, r23
+     - Clock pins, r26
+   * - correction
+     - 22.89
+     - 21.73
+     - 6.77
+     - 5.84
+   * - estimator (correlator 7.75 and 5.30, steps 0.95 and 0.11)
+     - 15.97
+     - 10.81
+     - 5.89
+     - 3.51
+   * - coefficient store
+     - 1.43
+     - 0.36
+     - 1.43
+     - 0.35
+   * - deskew, packet handler, logic into the partitions
+     - 0.60
+     - 0.59
+     - 0.35
+     - 0.32
+   * - clock tree cells (buffers and gates)
+     - 6.71
+     - 5.50
+     -
+     -
+
+The register clock pins take 10.03 mW in all, against 14.45 mW in release 1.2.
+
 Recovery
 --------
 
