@@ -220,6 +220,49 @@ its output.
      - 0
      - 11,571 (ECO), 178 (lane)
      - :doc:`r19_release_1_1`
+   * - r20
+     - both, 4.8 GS/s grade
+     - trial at placement from release 1.1's sources; worst class the cube
+       product slice at placement
+     - -324.1 (placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r20_grade_trial`
+   * - r21
+     - both, 4.8 GS/s grade
+     - closure and sign-off on the working build, SIGNOFF PASS at both levels
+     - 26.3
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 11,502
+     - :doc:`r21_grade_closure`
+   * - r22
+     - all, release 1.2
+     - ``make signoff RELEASE=1`` in a fresh clone of 0b90ede, SIGNOFF PASS at
+       five configurations
+     - 26.3
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 11,502
+     - :doc:`r22_release_1_2`
+   * - r23
+     - top, release 1.2
+     - no flow: power by unit, clock pins and bank loads measured on run r22's
+       sign-off; 47.57 mW of standard cells
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r23_power_measure`
    * - r24
      - top, release 1.3
      - trial with the reset-term and Reload patches, the grade's settings;
@@ -243,3 +286,15 @@ its output.
      - 0
      - 11,594
      - :doc:`r25_lowpower_closure`
+   * - r26
+     - top, release 1.3
+     - staging held as one vector; whole sign-off with ``--record`` on the
+       working build, 29 checks passed, ``levels`` failed for want of the lane
+       partition's run on the same GDS; 38.92 mW of standard cells
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r26_lowpower_signoff`
