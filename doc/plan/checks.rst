@@ -48,6 +48,23 @@ that cannot be carried over all stop the check with ``FAIL``.
      - never unknown
      - ``check-xprop``
      - ``tests/xprop/``
+   * - Every clock gate's enable during the core reset (release 1.3,
+       ``XPROP_GATE_CHECK=1``)
+     - exactly 1 at every core edge in the reset
+     - ``check-xprop``
+     - ``tests/xprop/gate_check.sv``
+   * - Release 1.3 against release 1.2 at every port and SRAM pin
+     - no difference but the listed ``scan_hold`` run
+     - ``lockstep``
+     - ``tests/lockstep/``
+   * - Release 1.3's RTL against release 1.2's, register by register
+     - equal but for the listed registers
+     - ``equiv-rtl-release``
+     - ``tools/equiv_registers.py``, ``tests/equiv/``
+   * - Release 1.3's standard-cell power on the sign-off's workload
+     - 42.81 mW
+     - ``make signoff``
+     - ``scripts/power_target.py``
 
 The latency from the elastic-buffer read to the output is measured by the
 latency simulation of the verification section and is not repeated here.
@@ -396,6 +413,25 @@ Each check was run once on an input that must fail, and failed:
    * - ``check-xprop``
      - ``XPROP_ARGS=+skip_core_reset``
      - ``XPROP FAIL with 12 errors`` (control outputs unknown), exit 2
+   * - ``check-xprop XPROP_GATE_CHECK=1``
+     - release 1.2's RTL and netlists, whose channel-sum and step gates have
+       no reset term; and a copy of release 1.3's RTL with one gate's reset
+       term removed
+     - 29 of 57 gates failed (enable X at the first reset edge); the one
+       gate named, ``u_estimator.u_error.u_gate``; exit 1
+   * - ``lockstep``
+     - a copy with a coefficient copy's reset term removed, and one with a
+       copy strobe one cycle early
+     - 7 and 9 of 10 runs fail with the first difference named
+   * - ``equiv-rtl-release``
+     - a wrong hold-bank enable; an unlisted strobe register; a listed
+       pattern that pairs unequal banks
+     - ``NOT-EQUIVALENT`` with the 128 bits named; the unlisted registers
+       named; ``FAIL the listed pattern ... matches 264 golden and 111
+       candidate registers``; each exit 1
+   * - ``scripts/power_target.py``
+     - release 1.2's report of run r22 at ``--limit-mw 42.81``
+     - ``FAIL standard-cell power 47.573 mW is above the limit``, exit 1
 
 What is not checked
 ~~~~~~~~~~~~~~~~~~~
