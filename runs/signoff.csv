@@ -39,7 +39,7 @@ kolding_cal_4800_lp,exceptions,16
 kolding_cal_4800_lp,hold_slack_ns,0.005591
 kolding_cal_4800_lp,max_delays_ns,6.633
 kolding_cal_4800_lp,period_ns,0.833
-kolding_cal_4800_lp,power_mw,69.9007
+kolding_cal_4800_lp,power_mw,72.0415
 kolding_cal_4800_lp,setup_slack_ns,0.019116
 kolding_cal_4800_lp,synth_cells,73218
 kolding_cal_4800_lp,timed_endpoints,52140
