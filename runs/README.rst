@@ -298,3 +298,27 @@ its output.
      - 0
      - 11,515
      - :doc:`r26_lowpower_signoff`
+   * - r27
+     - all, release 1.3
+     - ``make signoff RELEASE=1`` in a fresh clone of a400ec2: SIGNOFF PASS at
+       five configurations; release 1.3's top passed 30 checks and failed
+       ``record`` on a power figure recorded with the lane partitions at 0;
+       every script passed, releases 1.0 to 1.2 equal run r22
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r27_release_1_3`
+   * - r28
+     - top, release 1.3
+     - sign-off with ``--record`` in run r27's build: SIGNOFF PASS, 30 checks,
+       without the release bars; ``power_mw`` recorded again
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r27_release_1_3`
