@@ -1,6 +1,193 @@
 Releases
 ========
 
+Release 1.3: the 4.8 GS/s grade at lower power
+----------------------------------------------
+
+Release 1.3 is the 4.8 GS/s grade with clock gates on the register banks that
+hold. It keeps release 1.2's function cycle for cycle, its ports, pins, LEF,
+outline, macros and their places, lane partitions, clocks, scan chain ports
+and latency, and cuts the power of the top's own standard cells on the
+workload from 47.57 mW to 38.92 mW, 18.2% lower, against a target of at most
+42.81 mW (90% of release 1.2's). The changes are four RTL patches in
+``lowpower/patches/``, applied after the ECO's patches to a copy of the
+sources, and release 1.3's own flow settings in ``lowpower/flow/``. Run r26
+signed it off on the working build (``runs/r26_lowpower_signoff.rst``). Run
+r27, ``make signoff RELEASE=1`` in a fresh clone of commit ``a400ec2``, rebuilt
+every release, gave SIGNOFF PASS with the release bars at the other five
+configurations and passed every project script on all four releases, but
+release 1.3's top failed its ``record`` check: the recorded ``power_mw`` came
+from run r26, which counted the lane partitions at 0 mW. Run r28 recorded it
+again from r27's build (commit ``8b391e8``), so release 1.3 is built and checked
+but not yet signed off by a release build (``runs/r27_release_1_3.rst``). Its
+synthesis and layout in r27 equal r26's byte for byte, and every figure of this
+section comes from run r26 unless it names another run.
+
+Measurement
+~~~~~~~~~~~
+
+Run r23 measured release 1.2 on the sign-off's own report of run r22
+(``runs/r23_power_measure.rst``). The registers took 22.66 mW of the 47.57 mW,
+14.45 mW of it in their clock pins, and with the tree's 6.71 mW the clock cost
+44% of the standard cells. About 2,800 ungated registers held their value in
+almost every workload cycle (the coefficient store's staging loaded in 0.0% of
+edges, the coefficient copies in 0.3%), and the products of the five pass-2
+correlation multipliers were summed in 35.6% of edges while their operands
+loaded in 91%. The correction's datapath and the band filter load new values
+in 91% to 97% of edges and were left as they were.
+
+Plan
+~~~~
+
+The plan (:doc:`plan`, the grade at lower power) classes each gated bank as
+Hold (the gate's enable is the load condition of the hold multiplexer it
+replaces), Reload (a copy opened one cycle after its source's full enable, so
+that it reloads only when its source changed) or Isolate (a bank opened only in
+the cycles whose values are read, including the operands of the pass-2
+multipliers), and lists every bank that stays ungated with its reason: the
+``cfg_`` and ``out_`` port registers, synchronizers, Gray pointers, reset
+synchronizers, the tap registers, the capture's port words and the
+correction's reference delay. Every gate goes through ``clock_gate`` with its
+test enable on ``scan_en`` and is forced open during the core reset. The plan
+was read against the requirements and the specification before the patches
+were written, and its fourteen cases (PR1 to PR14) and the architecture's LP1
+to LP6 stand in :doc:`design_review` with their tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Gates
+     - Registers
+   * - ``1_gate_reset_terms``
+     - the reset term on release 1.2's 29 gates that lacked it
+     - the channel sums and steps
+   * - ``2_reload_gates``
+     - 19
+     - live coefficients and their copy (448 each), live taps (32) and their
+       copies (128), the six SRAM read registers (336), with 18 strobe
+       registers
+   * - ``3_hold_gates``
+     - 22
+     - staging (672), step inputs (129), the divider's sum, divisor, sign and
+       quotients, the step-shift register
+   * - ``4_isolate_gates``
+     - 4
+     - step pipeline (471), the divider's remainder and bits (66), the
+       capture's SRAM write words (128), the pass-2 operands and lags (202)
+
+Saving by means
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Standard cells
+     - Run
+   * - release 1.2
+     - 47.57 mW
+     - r22
+   * - reset terms and Reload gates, the grade's flow
+     - 46.38 mW (-1.19 mW)
+     - r24
+   * - Hold and Isolate gates, before recovery
+     - 39.81 mW (-6.57 mW)
+     - r25
+   * - power recovery after routing
+     - 39.43 mW (-0.37 mW)
+     - r25
+   * - staging held as one vector (the same gates), new synthesis and layout
+     - 38.92 mW
+     - r26
+
+The clock tree is the builder's single tree from the ``core_clk`` pin, which
+places each gate beside its registers and builds the tree below it. Its power
+fell from 6.71 mW to 5.50 mW by the gates alone: the trial's attempts at
+pre-placed gates, smaller leaves and a smaller root saved at most 1.6% of the
+tree's power for 22 ps more skew and were not kept (run r24). The registers'
+clock pins take 10.03 mW against 14.45 mW in release 1.2. By unit (run r26,
+against run r23), the estimator fell from 15.97 mW to 10.81 mW (its
+correlator from 7.75 to 5.30 mW, its steps from 0.95 to 0.11 mW), the
+coefficient store from 1.43 to 0.36 mW and the correction from 22.89 to
+21.73 mW; the correction's registers keep most of their clock power (5.84 mW
+against 6.77 mW), since only its coefficient and tap copies are gated and its
+data moves in every cycle. The
+power recovery swaps thresholds only, so it saves little at TT, where the
+standard cells leak 0.13 mW.
+
+Worst paths and enable paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's setup at SS is +19.1 ps and its hold at FF +5.6 ps; flat timing
+across the hierarchy gives +14.8 ps and +6.1 ps. In run r25's class table the
+worst classes were the estimator's products (+15.8 ps, a channel sum's carry),
+the step pipeline (+15.9 ps) and the memory polynomial (+18.3 ps), all near
+the recovery's 15 ps margin. Every new gate's enable kept over 120 ps of setup
+slack at SS; the worst enable is on a release 1.2 channel-sum gate
+(+68.8 ps), whose enable did not change. The coefficient copy, which
+launches the grade's worst flat path, launched +31.5 ps (release 1.2: +33.8
+ps), and the pass-2 operands +27.0 ps (release 1.2: +19.9 ps), above the
+plan's floor (run r25).
+
+Threshold mix, power and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top holds 23.30% SLVT cells before recovery, as release 1.2 did,
+and 8.86% after it (block 8.47%), against the specification's 28%. On the
+workload at TT the standard cells take 38.92 mW (clock tree and gates 5.50,
+registers 17.23, combinational 16.19 mW). The total and the static drop rest
+on the SRAMs' scaled typical-only views and are estimates: 72.04 mW in run r27
+(69.90 mW in run r26, whose sign-off counted the lane partitions at 0 mW), and
+a worst rail of 1.46% at the top. No saving rests on the SRAMs' views.
+
+Function
+~~~~~~~~
+
+The locked testbench passes every run on the patched RTL and the netlists,
+with coverage of 99.3% of lines and 98.3% of branches. The patched RTL was
+proved equal to release 1.2's register by register for 7,606 register bits,
+with 5,047 left to simulation with their reasons
+(``tests/equiv/lowpower_left_to_simulation.txt``), and the lockstep run
+compares both releases' ports and SRAM pins at every edge of every bench run
+and of a short-reset test (``make lowpower-lockstep``). The four-state run
+holds every gate's enable at 1 during the core reset on RTL and netlists. Of
+the sign-off's mutants, 9 and 99 are proved equivalent, 13 is invisible by
+construction, and 91, which delays a tap write to the live zone by one cycle,
+survives the locked bench and is caught by the lockstep run.
+
+Listed misses and known limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.2's listed miss, the ``resets`` run at 832 ps
+(``make lowpower-listed-misses``), and its known limits, and adds the
+README's release 1.3 items: the lockstep's ``scan_hold`` run as a listed
+difference, the register bits left to simulation, mutant 91, and functional
+operation that starts from a core reset after a scan shift.
+
+Rebuilding the releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One checkout builds all four releases. Run r27 did so at ``a400ec2``; a
+release build at ``8b391e8`` or later also holds run r28's recorded power:
+
+.. code-block:: sh
+
+   git clone <repository> kolding-cal && cd kolding-cal
+   git checkout <commit>
+   mkdir -p <scratch>/kolding-cal-build && ln -s <scratch>/kolding-cal-build build
+   make signoff RELEASE=1 REPORT_RUN=<run>
+
+The run builds release 1.0's two levels, release 1.1's ECO, the grade's two
+levels and release 1.3's top from the RTL to GDS and hand-off views, signs off
+all six configurations with the release bars, runs every project script on
+each release (for release 1.3 also the lockstep and the register proof
+against release 1.2), checks release 1.3's standard-cell power against
+42.81 mW, repeats the listed misses, and holds releases 1.0, 1.1 and 1.2 to
+run r22's digests (``runs/r22_digests.txt``) with ``release-compare``.
+``make lowpower-gds`` alone rebuilds release 1.3's top, and ``make handoff``
+the views of all four releases.
+
 Release 1.2: the 4.8 GS/s grade
 -------------------------------
 
