@@ -18,8 +18,10 @@ every release, gave SIGNOFF PASS with the release bars at the other five
 configurations and passed every project script on all four releases, but
 release 1.3's top failed its ``record`` check: the recorded ``power_mw`` came
 from run r26, which counted the lane partitions at 0 mW. Run r28 recorded it
-again from r27's build (commit ``8b391e8``), so release 1.3 is built and checked
-but not yet signed off by a release build (``runs/r27_release_1_3.rst``). Its
+again from r27's build (commit ``8b391e8``), and run r29 then gave SIGNOFF PASS
+with the release bars at release 1.3's top in the same build. One release build
+from a clean checkout at ``8b391e8`` or later is still to run
+(``runs/r27_release_1_3.rst``). Its
 synthesis and layout in r27 equal r26's byte for byte, and every figure of this
 section comes from run r26 unless it names another run.
 

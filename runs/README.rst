@@ -322,3 +322,14 @@ its output.
      - 0
      - 11,515
      - :doc:`r27_release_1_3`
+   * - r29
+     - top, release 1.3
+     - sign-off with ``--release`` in run r27's build with run r28's row:
+       SIGNOFF PASS, 31 checks
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r27_release_1_3`

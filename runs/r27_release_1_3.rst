@@ -93,6 +93,18 @@ Run r28: the power recorded again
 run's build, where the lane partition's run had judged the GDS. It gave ``SIGNOFF PASS
 kolding_cal_4800_lp: 30 passed; not applicable: frozen, antenna, faults, record``, without the
 release bars, and wrote ``power_mw`` 72.0415 in place of 69.9007 into ``runs/signoff.csv``
-(commit 8b391e8); the other 14 figures were unchanged. Release 1.3 is therefore not signed off
-by a release run: the next release build, at a commit that holds this row, must give SIGNOFF
-PASS at all six configurations.
+(commit 8b391e8); the other 14 figures were unchanged.
+
+Run r29: release 1.3's top with the release bars
+------------------------------------------------
+
+``signoff run signoff/kolding_cal_4800_lp.toml --release --out <scratch> -j 10`` then ran once
+more in this run's build, with the row of run r28:
+
+.. code-block:: text
+
+   SIGNOFF PASS kolding_cal_4800_lp: 31 passed; not applicable: frozen, antenna, faults
+
+So release 1.3's top, as run r27 built it from a400ec2, passes every check with the release bars
+once the record holds the lane partitions' power. This is not one ``make signoff`` from a clean
+checkout: the release build at ``8b391e8`` or later, which holds the row, is still to run.
