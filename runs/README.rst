@@ -333,3 +333,15 @@ its output.
      - 0
      - 11,515
      - :doc:`r27_release_1_3`
+   * - r30
+     - all, release 1.3
+     - ``make signoff RELEASE=1`` in a fresh clone of 4ea2f4e: SIGNOFF PASS with
+       the release bars at all six configurations, every script passed,
+       releases 1.0 to 1.2 equal run r22, release 1.3 equal run r27
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r30_release_1_3`
