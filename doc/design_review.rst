@@ -576,7 +576,8 @@ architecture's own review cases for this release are LP1 to LP6. Each row
 gives the answer that the plan now carries and the test or run that covers
 it. The runs named are r23 (the measurement of release 1.2), r24 and r25
 (release 1.3's trial and closure), r26 (release 1.3's sign-off on the
-working build) and r27 (the release build).
+working build), r27 (the first release build) and r30 (the release build of
+release 1.3).
 
 .. list-table::
    :header-rows: 1

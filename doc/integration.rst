@@ -24,7 +24,8 @@ release 1.3's views into ``build/handoff-1.3/`` and fails unless the top's LEF
 equals release 1.2's. The lane partition is release 1.2's as built, so its
 views in ``build/handoff-1.2/lane_receiver/`` serve both releases. Every figure
 of this section comes from run r26 on the working build
-(``runs/r26_lowpower_signoff.rst``). The rest of this page, and release 1.2's
+(``runs/r26_lowpower_signoff.rst``), whose netlist and layout the release
+build r30 of commit ``4ea2f4e`` repeated byte for byte. The rest of this page, and release 1.2's
 section, hold for release 1.3 but where this section says otherwise.
 
 What differs

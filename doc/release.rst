@@ -11,19 +11,20 @@ and latency, and cuts the power of the top's own standard cells on the
 workload from 47.57 mW to 38.92 mW, 18.2% lower, against a target of at most
 42.81 mW (90% of release 1.2's). The changes are four RTL patches in
 ``lowpower/patches/``, applied after the ECO's patches to a copy of the
-sources, and release 1.3's own flow settings in ``lowpower/flow/``. Run r26
-signed it off on the working build (``runs/r26_lowpower_signoff.rst``). Run
-r27, ``make signoff RELEASE=1`` in a fresh clone of commit ``a400ec2``, rebuilt
-every release, gave SIGNOFF PASS with the release bars at the other five
-configurations and passed every project script on all four releases, but
-release 1.3's top failed its ``record`` check: the recorded ``power_mw`` came
-from run r26, which counted the lane partitions at 0 mW. Run r28 recorded it
-again from r27's build (commit ``8b391e8``), and run r29 then gave SIGNOFF PASS
-with the release bars at release 1.3's top in the same build. One release build
-from a clean checkout at ``8b391e8`` or later is still to run
-(``runs/r27_release_1_3.rst``). Its
-synthesis and layout in r27 equal r26's byte for byte, and every figure of this
-section comes from run r26 unless it names another run.
+sources, and release 1.3's own flow settings in ``lowpower/flow/``.
+
+Release 1.3 is commit ``4ea2f4e``. Run r30, ``make signoff RELEASE=1`` in a
+fresh clone of that commit with 6 layout threads, rebuilt all four releases,
+gave SIGNOFF PASS with the release bars at all six configurations and passed
+every project script on each release (``runs/r30_release_1_3.rst``). Run r26
+signed release 1.3 off on the working build
+(``runs/r26_lowpower_signoff.rst``). Run r27, the first release build, at
+``a400ec2``, failed only release 1.3's ``record`` check, because the recorded
+``power_mw`` came from run r26, which counted the lane partitions at 0 mW. Run
+r28 recorded it again from r27's build (``runs/r27_release_1_3.rst``).
+Release 1.3's synthesis and layout in runs r27 and r30 equal r26's byte for
+byte, and every figure of this section comes from run r26 unless it names
+another run.
 
 Measurement
 ~~~~~~~~~~~
@@ -139,8 +140,8 @@ The routed top holds 23.30% SLVT cells before recovery, as release 1.2 did,
 and 8.86% after it (block 8.47%), against the specification's 28%. On the
 workload at TT the standard cells take 38.92 mW (clock tree and gates 5.50,
 registers 17.23, combinational 16.19 mW). The total and the static drop rest
-on the SRAMs' scaled typical-only views and are estimates: 72.04 mW in run r27
-(69.90 mW in run r26, whose sign-off counted the lane partitions at 0 mW), and
+on the SRAMs' scaled typical-only views and are estimates: 72.04 mW in runs r27 and
+r30 (69.90 mW in run r26, whose sign-off counted the lane partitions at 0 mW), and
 a worst rail of 1.46% at the top. No saving rests on the SRAMs' views.
 
 Function
@@ -156,7 +157,10 @@ and of a short-reset test (``make lowpower-lockstep``). The four-state run
 holds every gate's enable at 1 during the core reset on RTL and netlists. Of
 the sign-off's mutants, 9 and 99 are proved equivalent, 13 is invisible by
 construction, and 91, which delays a tap write to the live zone by one cycle,
-survives the locked bench and is caught by the lockstep run.
+survives the locked bench and is caught by the lockstep run. The
+correction pipeline's reload strobe test, added after the release build,
+runs release 1.3's pipeline beside release 1.2's under random coefficient and
+tap changes with their strobes (``tests/correction/README.rst``). CI runs it.
 
 Listed misses and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +174,7 @@ operation that starts from a core reset after a scan shift.
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-One checkout builds all four releases. Run r27 did so at ``a400ec2``; a
-release build at ``8b391e8`` or later also holds run r28's recorded power:
+One checkout builds all four releases. Run r30 did so at ``4ea2f4e``:
 
 .. code-block:: sh
 
