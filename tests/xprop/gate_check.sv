@@ -8,14 +8,27 @@ package gate_check_pkg;
     int unsigned failures [string];
     real first_failure [string];
 
-    // Take a probe's scope without its own instance name
+    // Take a probe's scope below the design, without its own instance name
+    // Escaped netlist names keep their dots, so only the escape marks are dropped.
     function automatic string gate_name(string scope);
+        string plain = "";
+        string prefix = "xprop_tb.dut.";
+
         for (int index = scope.len() - 1; index > 0; index--) begin
             if (scope[index] == ".") begin
-                return scope.substr(0, index - 1);
+                scope = scope.substr(0, index - 1);
+                break;
             end
         end
-        return scope;
+        foreach (scope[index]) begin
+            if (scope[index] != "\\" && scope[index] != " ") begin
+                plain = {plain, scope.substr(index, index)};
+            end
+        end
+        if (plain.len() > prefix.len() && plain.substr(0, prefix.len() - 1) == prefix) begin
+            plain = plain.substr(prefix.len(), plain.len() - 1);
+        end
+        return plain;
     endfunction
 
 endpackage

@@ -195,6 +195,7 @@ module xprop_tb;
 
         foreach (gate_check_pkg::edges[name]) begin
             gates++;
+            $display("xprop: gate %s", name);
             if (gate_check_pkg::failures[name] > 0) begin
                 failed++;
                 if (first_time < 0.0 || gate_check_pkg::first_failure[name] < first_time) begin
@@ -219,12 +220,43 @@ module xprop_tb;
             $display("xprop: FAIL no clock gate found");
             errors++;
         end
+`ifdef XPROP_GATE_LIST
+        check_gate_list();
+`endif
         if (reset_edges == 0) begin
             $display("xprop: FAIL no core clock edge seen in the core reset");
             errors++;
         end
         errors += failed;
     endtask
+
+`ifdef XPROP_GATE_LIST
+    // Find each clock gate of the RTL among the probed netlist cells
+    // A gate counts once, whatever cell synthesis mapped it to, so a gate without a probe fails.
+    task automatic check_gate_list();
+        int unsigned found_gates = 0;
+
+        foreach (gate_list_pkg::expected[index]) begin
+            string gate = gate_list_pkg::expected[index];
+            string prefix = {gate, "."};
+            int unsigned probes = 0;
+
+            foreach (gate_check_pkg::edges[name]) begin
+                if (name.len() > prefix.len() && name.substr(0, prefix.len() - 1) == prefix) begin
+                    probes++;
+                end
+            end
+            if (probes == 1) begin
+                found_gates++;
+            end else begin
+                $display("xprop: FAIL clock gate %s of the RTL has %0d probed cells in the netlist", gate, probes);
+                errors++;
+            end
+        end
+        $display("xprop: gate list, %0d of %0d clock gates of the RTL found as probed cells",
+                 found_gates, gate_list_pkg::expected.size());
+    endtask
+`endif
 `endif
 
     // Report an output that is unknown
