@@ -131,11 +131,15 @@ xprop_options_synth = -nospecify +define+XPROP_NETLIST
 xprop_options_layout = -nospecify +define+XPROP_NETLIST
 
 # Gate enables in the core reset, for a release whose every gate has a reset term
-# Each clock gate cell that a run's sources define gets a probe by bind, so the list of gates
-# follows each netlist without naming an instance.
+# The RTL run probes every instance of the clock gate wrapper and lists them. A netlist run finds
+# each listed gate's cells by the instance path in their names, whatever cell they were mapped to,
+# probes those cell types, and fails on a listed gate that has no probed cell.
 XPROP_GATE_CHECK ?=
+XPROP_GATE_WRAPPER := clock_gate
 xprop_gate_files = $(if $(filter 1,$(XPROP_GATE_CHECK)),$(abspath tests/xprop/gate_check.sv) $(abspath $(XPROP_DIR))/$$run.binds.sv)
 xprop_gate_options = $(if $(filter 1,$(XPROP_GATE_CHECK)),+define+XPROP_GATE_CHECK)
+xprop_netlists_synth = $(TOP_DIR)/synth.v
+xprop_netlists_layout = $(CHECK_TOP_OUT)/$(TOP).v
 check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),check-parasitics)
 	@mkdir -p $(XPROP_DIR)
 	@status=0; for run in $(XPROP_RUNS); do \
@@ -144,18 +148,29 @@ check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),chec
 	    synth) cat $(CHECK_DIR)/cells/cells.f; printf '%s\n' $(xprop_files_synth) ;; \
 	    layout) cat $(CHECK_DIR)/cells/cells.f; printf '%s\n' $(xprop_files_layout) ;; \
 	  esac > $(XPROP_DIR)/$$run.f; \
+	  gate_options=; \
 	  if [ "$(XPROP_GATE_CHECK)" = 1 ]; then \
-	    grep -ho '^ *module  *ICG[A-Za-z0-9_]*' $$(cat $(XPROP_DIR)/$$run.f) | awk '{print $$2}' | sort -u \
-	      | sed 's/.*/bind & gate_enable_probe u_enable_check (.CLK(CLK), .ENA(ENA));/' > $(XPROP_DIR)/$$run.binds.sv; \
-	    echo "check-xprop: $$run gate check, probes on $$(wc -l < $(XPROP_DIR)/$$run.binds.sv) clock gate cell types"; \
+	    case $$run in \
+	      rtl) rm -f $(XPROP_DIR)/rtl.gates; \
+	        echo "bind $(XPROP_GATE_WRAPPER) gate_enable_probe u_enable_check (.CLK(clk), .ENA(enable));" > $(XPROP_DIR)/$$run.binds.sv; \
+	        echo "check-xprop: rtl gate check, probes on every $(XPROP_GATE_WRAPPER) instance";; \
+	      *) netlists=$$(case $$run in synth) echo "$(xprop_netlists_synth)";; layout) echo "$(xprop_netlists_layout)";; esac); \
+	        test -s $(XPROP_DIR)/rtl.gates || { echo "check-xprop: $$run FAILED, no gate list of the RTL run in $(XPROP_DIR)/rtl.gates"; status=1; continue; }; \
+	        python3 scripts/gate_cells.py --gates $(XPROP_DIR)/rtl.gates $$(printf ' --netlist %s' $$netlists) \
+	          --binds $(XPROP_DIR)/$$run.binds.sv --list $(XPROP_DIR)/$$run.gates.sv \
+	          || { echo "check-xprop: $$run FAILED, clock gates of the RTL missing from the netlist"; status=1; continue; }; \
+	        echo "$(abspath $(XPROP_DIR))/$$run.gates.sv" >> $(XPROP_DIR)/$$run.f; \
+	        gate_options=+define+XPROP_GATE_LIST;; \
+	    esac; \
 	  fi; \
 	  printf '%s\n' $(xprop_gate_files) $(abspath tests/xprop/xprop_tb.sv) >> $(XPROP_DIR)/$$run.f; \
 	  for file in $$(cat $(XPROP_DIR)/$$run.f); do test -f $$file || { echo "check-xprop: $$run is missing $$file"; status=1; continue 2; }; done; \
 	  options=$$(case $$run in rtl) echo "$(xprop_options_rtl)";; synth) echo "$(xprop_options_synth)";; layout) echo "$(xprop_options_layout)";; esac); \
 	  echo "check-xprop: $$run"; \
-	  $(CHECK_SIM) $$options $(xprop_gate_options) -f $(XPROP_DIR)/$$run.f --top xprop_tb $(XPROP_ARGS) > $(XPROP_DIR)/$$run.log 2>&1; result=$$?; \
-	  grep -E '^(xprop:|XPROP)|Error' $(XPROP_DIR)/$$run.log | grep -v 'responses,'; \
-	  if [ $$result -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log; then echo "check-xprop: $$run FAILED"; status=1; fi; \
+	  $(CHECK_SIM) $$options $(xprop_gate_options) $$gate_options -f $(XPROP_DIR)/$$run.f --top xprop_tb $(XPROP_ARGS) > $(XPROP_DIR)/$$run.log 2>&1; result=$$?; \
+	  grep -E '^(xprop:|XPROP)|Error' $(XPROP_DIR)/$$run.log | grep -v 'responses,\|^xprop: gate [^ ]*$$'; \
+	  if [ $$result -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log; then echo "check-xprop: $$run FAILED"; status=1; \
+	  elif [ "$(XPROP_GATE_CHECK)" = 1 ] && [ $$run = rtl ]; then sed -n 's/^xprop: gate \([^ ]*\)$$/\1/p' $(XPROP_DIR)/rtl.log > $(XPROP_DIR)/rtl.gates; fi; \
 	done; exit $$status
 
 # Every check, each run even when one before it fails
