@@ -254,7 +254,8 @@ handoff-readback:
 # hold the committed views, which the top reads, to the rebuilt ones. Release 1.1's ECO follows
 # from release 1.0's routed top, and release 1.3 follows the grade, whose lane partition it reuses. The sign-off runs go one at a time, because each takes most of
 # the machine's memory. The project's checks read the ECO output of each level of release 1.0,
-# and run again in the ECO's copy on release 1.1.
+# and run again in the ECO's copy on release 1.1. Release 1.3's correction pipeline also runs the
+# reload strobe test beside release 1.2's.
 # RELEASE=1 applies the release bars, and REPORT_RUN=NAME writes the measurement pages and the
 # pictures of release 1.1 from the run
 SIGNOFF_SCRIPTS := checks latency restart unit check-floorplan handoff-readback
@@ -293,6 +294,10 @@ signoff:
 	  echo "signoff: $$target of release 1.3"; \
 	  $(LOWPOWER_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.3 FAILED"; status=1; }; \
 	done; \
+	if [ -n "$(WITH_ECO)" ]; then \
+	  echo "signoff: reload strobe test of release 1.3's correction pipeline"; \
+	  $(MAKE) --no-print-directory unit-reload || { echo "signoff: unit-reload of release 1.3 FAILED"; status=1; }; \
+	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  echo "signoff: standard-cell power of release 1.3"; \
 	  python3 scripts/power_target.py $(BUILD)/signoff/$(LOWPOWER_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) \
@@ -508,9 +513,9 @@ grade-pin-plan: eco-handoff
 	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
 	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
-# Hold the outputs of releases 1.0, 1.1 and 1.2 to those of run r22
+# Hold the outputs of every release to those of run r30
 release-compare:
-	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r22_digests.txt
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r30_digests.txt
 
 # Listed miss: the resets run at 832 ps
 # The testbench draws a lane reset's phase from 1 to 999 ps after a core edge, which assumes a
