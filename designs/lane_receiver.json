@@ -31,52 +31,20 @@
     }
   ],
   "bench": {
-    "top": "kolding_cal_tb",
-    "instance": "dut.u_lane0",
+    "top": "lane_receiver_tb",
     "files": [
-      "rtl/band_filter.sv",
-      "rtl/capture_control.sv",
-      "rtl/channel_accumulator.sv",
-      "rtl/clock_gate.sv",
-      "rtl/coefficient_accumulator.sv",
-      "rtl/coefficient_store.sv",
-      "rtl/correction_pipeline.sv",
-      "rtl/correlator.sv",
-      "rtl/estimator.sv",
-      "rtl/estimator_multiplier.sv",
-      "rtl/gain_divider.sv",
-      "rtl/kolding_cal.sv",
-      "rtl/lane_deskew.sv",
-      "rtl/memory_polynomial.sv",
-      "rtl/offset_gain.sv",
-      "rtl/output_gate.sv",
-      "rtl/packet_handler.sv",
-      "rtl/skew_differentiator.sv",
-      "rtl/split_multiplier.sv",
-      "rtl/sram_128x64.sv",
-      "rtl/sram_256x32.sv",
-      "rtl/sram_256x64.sv",
-      "rtl/step_normalizer.sv",
-      "rtl/tap_registers.sv",
-      "rtl/models/fakeram7_128x64.sv",
-      "rtl/models/fakeram7_256x32.sv",
-      "rtl/models/fakeram_256x64.sv",
-      "tb/*.sv"
+      "tb/lane_receiver_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=restarts",
-      "+test=resets",
-      "+test=config",
-      "+test=swaps",
-      "+test=skew",
-      "+test=convergence +level=high",
-      "+test=convergence +level=low"
+      "+test=workload +lane_period_ns=2.0",
+      "+test=sequence +seed=1 +lane_period_ns=2.0",
+      "+test=sequence +seed=2 +lane_period_ns=2.0",
+      "+test=sequence +seed=3 +lane_period_ns=2.0",
+      "+test=test_mode +seed=1 +lane_period_ns=2.0",
+      "+test=test_mode +seed=2 +lane_period_ns=2.0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -171,12 +171,6 @@ ports = ["scan_in_*", "scan_out_*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and the chains stitched after the first placement"
 
-# partition bench, which drives the core-side inputs in every state
-[[extra_bench]]
-top = "lane_receiver_tb"
-files = ["build/grade/tree/tb/lane_receiver_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # committed views, which the top reads, against the ones just written by make views
 [[rebuilt]]
 committed = "grade/views/lane_receiver.lef"
