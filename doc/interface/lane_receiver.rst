@@ -107,3 +107,15 @@ the lanes and the deskew.
      - 1 each
      -
      - outputs of the two chains, 0 in the RTL until the chains are stitched
+
+The core-side flags follow the lane states exactly. After an edge at which
+``core_rst_n`` is 0 or ``align_flush`` is 1, ``lane_hold``, ``read_valid`` and
+``underflow`` are 0. ``read_valid`` is 1 after a release edge, an edge at
+which ``lane_hold``, ``align_release`` and ``core_rst_n`` are 1 and
+``align_flush`` is 0. From the release edge
+on, exactly one of ``read_valid`` and ``underflow`` is 1 after every second
+edge, until the next edge with ``core_rst_n`` at 0 or ``align_flush`` at 1.
+In every other cycle both are 0, and ``lane_hold`` is 0 while the lane reads.
+``read_entry`` can change at a core reset edge that falls on a read edge, with
+``read_valid`` 0, so it holds a valid entry only from a load that sets
+``read_valid``.

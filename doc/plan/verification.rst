@@ -355,20 +355,61 @@ Lane partition testbench
 
 The top never drives a lane partition's core-side inputs outside the deskew's
 own sequence, so ``tb/lane_receiver_tb.sv`` tests ``lane_receiver`` alone. It
-runs ``core_clk`` at the core period and ``lane_clk`` at twice that period,
-with the lane edges 0.4 core periods after the core edges. It launches one
-entry per lane edge at 0.5 ns after the edge, with a stamp in the earlier
-sample and a random later sample, and drives the core-side inputs 0.1 ns
-after the core edges, as registers of the top would. ``test_mode`` and
-``scan_en`` stay at 0.
+is the design bench of both partition configurations (``bench`` in
+``designs/lane_receiver.json`` and ``grade/lane_receiver.json``), so the
+sign-off command counts it in the partition's bench, gate-level, coverage,
+mutant and power checks, at a release as well.
 
-The bench keeps its own model of the partition, built from the lane states,
-the overtake rule, the resets and the wrappers of the plan, with ideal
-two-flop synchronizers. Between core edges it compares ``lane_hold``,
-``read_valid``, ``underflow``, ``overflow``, ``lane_in_reset`` and both scan
-outputs with the model, and ``read_entry`` whenever the model knows its
-value. The sequence below runs once for each seed, and the seed draws the
-wait before each release and the lengths of the traffic between the steps.
+The bench takes the core period from ``+period_ns``, which the sign-off
+command adds, and the lane period from ``+lane_period_ns``, which every run
+entry gives. A run without either ends at once with ``BENCH FAIL``. The lane
+edges fall 0.4 core periods after the core edges. The bench launches one
+entry per lane edge a quarter of a lane period after the edge, with a stamp in
+the earlier sample, and drives the core-side inputs 0.1 core periods after
+the core edges, as registers of the top would. Every delay is derived from the
+two periods, and the time precision is 1 fs, so 0.833 ns and 1.666 ns run
+exactly. ``scan_en`` stays at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives
+   * - ``workload``
+     - The lane as the top runs it. After both resets, one flush and a
+       release at the third core edge after ``lane_hold`` rises, with
+       ``aligned`` at 1 from the edge before, the lane is read at every
+       second core edge for 8,192 core cycles. The lane sends one entry per
+       lane cycle, a marker every 16 entries, the stamp in the earlier sample
+       and a tone of about -1 dBFS (1,800 LSB, 0.0613 cycles per entry) in
+       the later one. Exactly 4,096 entries must be read, with no
+       ``underflow`` and no ``overflow``. The sign-off command takes the
+       partition's power from this run
+   * - ``sequence``
+     - Every lane state and reset case, with the seed drawing the wait before
+       each release and the traffic between steps (table below)
+   * - ``test_mode``
+     - ``test_mode`` rises while the lane reads. A lane reset then goes
+       through the synchronizer's bypass, so the writes stop at once,
+       ``lane_in_reset`` stays 0 and the lane reads its old entries until
+       ``underflow`` pulses. The lane aligns again, a core reset of one or two
+       edges follows at a read edge, and last ``test_mode`` falls while the
+       lane reset is held, which clears the synchronizer
+
+The plusargs entries are the same in both configurations apart from the lane
+period (``2.0``, or ``1.666`` in the grade's copy):
+
+.. code-block:: text
+
+   +test=workload +lane_period_ns=2.0
+   +test=sequence +seed=1 +lane_period_ns=2.0
+   +test=sequence +seed=2 +lane_period_ns=2.0
+   +test=sequence +seed=3 +lane_period_ns=2.0
+   +test=test_mode +seed=1 +lane_period_ns=2.0
+   +test=test_mode +seed=2 +lane_period_ns=2.0
+
+The ``sequence`` run takes these steps:
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +443,70 @@ wait before each release and the lengths of the traffic between the steps.
        rises, ``aligned`` at 0 until it clears, and 80 cycles of reads with
        ``aligned`` at 1 and no flag
 
-The run ends with ``BENCH FAIL`` if it reached no underflow, no overflow or
-fewer than 50 loads. The partition's sign-off file runs it as an extra bench
-with ``+seed=1`` and ``+seed=2``, so it counts in the partition's coverage and
-mutant checks but not in its bench check. To run it alone, build
-``lane_receiver_tb`` in Verilator from ``rtl/lane_receiver.sv``,
-``rtl/sync_cell.sv``, ``rtl/reset_sync.sv``, the kit-cell models of
-``rtl/models`` and the bench, and give ``+seed=N +period_ns=1``.
+The run ends with ``BENCH FAIL`` if it reached no underflow, no overflow,
+fewer than 50 loads or no release after a search from the reset pointers.
+
+Checks
+^^^^^^
+
+Two groups of checks run between core edges in every run. The model check
+compares the outputs with the bench's own model of the partition, built from
+the lane states, the overtake rule, the resets and the wrappers of the plan,
+with ideal two-flop synchronizers. The port rules read only the ports and the
+entries that the bench sent, and hold the partition to its interface
+(lane partition ports in the interface document) whatever the model says.
+Each group shows its first 20 failures, so that one cannot hide the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule
+   * - Model
+     - ``lane_hold``, ``read_valid``, ``underflow``, ``overflow`` and
+       ``lane_in_reset`` equal the model's in every cycle, and ``read_entry``
+       whenever the model knows the entry. In test mode the model takes the
+       lane reset from the pin
+   * - Reset and flush
+     - After an edge at which ``core_rst_n`` is 0 or ``align_flush`` is 1,
+       ``read_valid``, ``underflow`` and ``lane_hold`` are 0
+   * - Read schedule
+     - ``read_valid`` is 1 after an edge at which ``lane_hold`` and
+       ``align_release`` were both 1. From that release edge on, exactly one
+       of ``read_valid`` and ``underflow`` is 1 after every second edge and
+       both are 0 after the others, until the next reset or flush edge.
+       Outside that state both are 0. ``lane_hold`` is 0 while the lane reads
+   * - Entry order
+     - The entry loaded at a release was sent with a marker, and every later
+       load of the same read carries the next stamp. A lane reset ends the
+       order until the next release
+   * - Hold timing
+     - ``lane_hold`` rises more than 2 and at most 3 core periods after the
+       write edge of the marker entry that the next release loads (the
+       second lane edge after the entry's launch). Every run releases only a
+       lane that was searching when its marker entry was written
+   * - Search from the reset pointers
+     - After a core reset that ends while the lane reset is asserted, the
+       first release loads the first marker entry kept after the lane reset,
+       the one captured at the third lane edge after ``lane_rst_n`` rises or
+       later
+   * - Test-mode reset
+     - ``lane_in_reset`` stays 0 during a lane reset in test mode
+   * - Workload
+     - 4,096 loads in 8,192 cycles, with no ``underflow`` or ``overflow``
+
+For the gate-level runs the bench clears every variable of its own before the
+first edge, and judges no output until an edge has sampled ``core_rst_n`` at
+0. ``read_entry`` is not compared until the model has seen the entry written.
+The scan outputs are not checked, because the final netlist drives them from
+its stitched chains.
+
+To run the bench alone, build ``lane_receiver_tb`` in Verilator from
+``rtl/lane_receiver.sv``, ``rtl/sync_cell.sv``, ``rtl/reset_sync.sv``, the
+kit-cell models ``rtl/models/INVx1_ASAP7_75t_R.sv`` and
+``rtl/models/AO22x1_ASAP7_75t_R.sv`` and the bench, and give one of the
+plusargs entries above and ``+period_ns=1``.
 
 Two readings of the plan are the bench's own. After a core reset without a
 flush the lane has no hold and no read, and the bench takes it to be in
@@ -558,9 +656,166 @@ three former survivors fail the partition bench at its first mismatch:
      - 73 of 73 lines and 23 of 23 branches
      - 128 s
 
-By the top-level bench alone, which is what binds at a release, the figures
-stay at 29 of 30 and 18 of 20. Each partition bench run takes about 0.7 us
-of simulated time and well under a second.
+By the top-level bench alone, which was then the partition's design bench
+and so the only one that counted at a release, the figures stayed at 29 of 30
+and 18 of 20. The partition bench has since become the design bench of both
+partition configurations (see the partition bench results below).
+
+Partition bench results
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The partition bench was run as the design bench of both partition
+configurations on commit a136997, with the synthesized and final netlists of
+release build r30, the grade's copy written fresh by ``make grade-tree``:
+
+.. code-block:: text
+
+   signoff run signoff/lane_receiver.toml --only lock,design,bench,coverage,mutants,gatesim,power -j 4
+   signoff run signoff/lane_receiver_4800.toml --only lock,design,bench,coverage,mutants,gatesim,power -j 4
+
+Every check passed. Because the bench is the design bench, these figures also
+hold at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - ``lane_receiver`` (1.0, 1.1)
+     - ``lane_receiver_4800`` (1.2, 1.3)
+   * - bench
+     - 6 of 6 runs, ``core_clk`` 1.0 ns and ``lane_clk`` 2.0 ns applied,
+       0.026 s of simulation for all six
+     - 6 of 6 runs, 0.833 ns and 1.666 ns applied, 0.025 s
+   * - coverage
+     - 73 of 73 lines, 23 of 23 branches
+     - 73 of 73 lines, 23 of 23 branches
+   * - mutants, first draw
+     - 30 of 30 caught, one other proved equivalent (9)
+     - 30 of 30 caught, one other proved equivalent (9)
+   * - mutants, control draw
+     - 20 of 20 caught
+     - 20 of 20 caught
+   * - gatesim
+     - 12 of 12, every run on both netlists from three random starts and
+       from all ones
+     - 12 of 12
+   * - power, ``workload`` run, TT
+     - 0.403 mW
+     - 0.508 mW
+
+The three mutants that the top-level bench cannot catch fail these runs in
+the sign-off's mutant check. The table gives the first port-rule failure. The
+model check fails as well, at the same edge for 26 and 94 and from 93 ns for
+101, when ``lane_hold`` rises early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Run (1.0, grade)
+     - First port-rule failure at 1.0
+   * - 26
+     - ``test_mode`` seed 1, both
+     - ``port rule: read_valid 1, underflow 0, lane_hold 0 after an edge
+       with core_rst_n 0 and align_flush 0`` (193 ns)
+   * - 94
+     - ``sequence`` seed 3, seed 2
+     - ``port rule: read_valid 1, underflow 0 between read edges`` (121 ns)
+   * - 101
+     - ``sequence`` seed 3, seed 2
+     - ``hold timing: lane_hold rose at 92.500 ns for marker entry 02c,
+       written at 93.400 ns, not 2 to 3 core periods later`` (100 ns)
+
+The partition's power now comes from the ``workload`` run of this bench.
+The top-level bench gave 0.426 mW and 0.535 mW (run r30), so the new figures
+are 5.3% and 5.1% lower. The earlier sample here is a count, which toggles
+fewer bits than the top's case data, and that is the likely cause. The
+sign-off's record check, which holds ``power_mw`` within 2% of
+``runs/signoff.csv``, therefore fails on both partition configurations
+(``--only power,record``) until the new figures are recorded. The
+``workload`` window also includes the resets and the alignment, about 0.5%
+of the run.
+
+Each new check of the bench was seen to fail on a copy of the RTL in a
+scratch folder, with the bench built in Verilator as above at 1.0 ns and
+2.0 ns. Copies marked with a number carry that mutant of the sign-off's draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Check
+     - Copy of the RTL
+     - First failure
+   * - reset and flush
+     - mutant 26
+     - ``sequence`` seed 1, ``port rule: read_valid 1, underflow 0,
+       lane_hold 0 after an edge with core_rst_n 0 and align_flush 0``
+   * - read schedule, between read edges
+     - mutant 94
+     - ``sequence`` seed 1, ``port rule: read_valid 1, underflow 0 between
+       read edges``
+   * - read schedule, at a read edge
+     - ``underflow`` held at 0
+     - ``sequence`` seed 1, ``port rule: read_valid 0, underflow 0 at a
+       read edge``
+   * - read schedule, release in hold
+     - release left out of ``read_load``
+     - ``workload``, ``port rule: read_valid 0, underflow 0 after a release
+       in hold``
+   * - read schedule, ``lane_hold`` while reading
+     - ``holding`` not cleared by the release
+     - ``workload``, ``port rule: lane_hold is 1 while the lane reads``
+   * - entry order, next stamp
+     - mutant 94
+     - ``sequence`` seed 1, ``entry order: loaded entry 0ba after entry
+       0af``
+   * - entry order, marker at the release
+     - ``head_entry[24]`` inverted in ``marker_found``
+     - ``workload``, ``entry order: the release loaded entry 009, which was
+       sent without a marker``
+   * - hold timing
+     - mutant 101
+     - ``sequence`` seed 1, ``hold timing: lane_hold rose at 92.500 ns for
+       marker entry 02c, written at 93.400 ns, not 2 to 3 core periods
+       later``
+   * - search from the reset pointers
+     - read pointer reset to 4, Gray copy 6
+     - ``sequence`` seed 1, ``held on entry 02d, not on 02c, the first
+       marker entry kept after the lane reset``
+   * - test-mode reset
+     - ``reset_sync`` clear without ``test_mode``
+     - ``test_mode`` seed 1, ``test mode: lane_in_reset is 1, but the
+       bypass leaves the reset synchronizer set``
+   * - model, test mode
+     - mutants 0 and 11 (``reset_sync``)
+     - ``test_mode`` seed 1, ``read_entry is e8802d, expected 570025``
+   * - workload
+     - ``read_phase`` held at 0
+     - ``workload: 1 entries read in 8192 cycles, expected 4096``
+   * - run guards
+     - ``marker_found`` held at 0
+     - ``sequence`` seed 1, ``the run checked no search from the reset
+       pointers``, ``the port rules judged no release or no reset edge``,
+       and in ``workload`` ``lane_hold did not rise within 100 cycles of the
+       flush``
+   * - missing plusargs
+     - none
+     - a run without ``+lane_period_ns`` ends with ``BENCH FAIL
+       +lane_period_ns is missing``
+
+The partition bench does not check these:
+
+* The scan outputs, and ``scan_en`` stays at 0.
+* Any lane phase but 0.4 core periods after the core edges, and any late
+  synchronizer resolution, since the model's synchronizers are ideal.
+* Hold timing when a search starts after its marker entry is written, which
+  no run does.
+* A search from read pointer 0 when the lane was not in reset at the core
+  reset, where old entries are legitimately visible.
+* ``read_entry`` from a core reset edge until the next load.
 
 The error memory check was run in Verilator on the RTL of commit 72627ac,
 once for each bench run. No access broke the schedule in any of them. The
@@ -771,8 +1026,9 @@ Surviving mutants
 The reasoning in each row shows why the mutant changes no port of the top.
 None of them was proved by a formal tool. The three of the lane partition
 change the partition's own ports only for inputs that the deskew never
-produces. They survive the top-level bench, but the partition's own bench
-catches all three (``lane_receiver_tb``, run of commit 1581874 below).
+produces, so no top-level bench can catch them. The partition configurations
+therefore take ``lane_receiver_tb`` as their design bench, whose port rules
+catch all three at a release as well (see the partition bench results).
 
 Top mutant 99, the filtered-error memory's write enable held at 1 by
 ``busy && t >= 12`` stuck at 1 (``rtl/estimator.sv``, line 249), changes no
