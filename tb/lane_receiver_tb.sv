@@ -163,7 +163,7 @@ module lane_receiver_tb;
       $display("BENCH FAIL %0t: %s", $realtime, message);
   endtask
 
-  // Run the clocks, the lane edges 0.4 core periods after the core edges
+  // Run the clocks, each rising lane edge 0.9 core periods after a rising core edge
   initial begin
     core_clk = 1'b0;
     wait (core_period > 0.0 && lane_period > 0.0);
@@ -685,7 +685,7 @@ module lane_receiver_tb;
     if (lane_in_reset !== 1'b0)
       fail("test mode: lane_in_reset is 1, but the bypass leaves the reset synchronizer set");
     set_lane_reset(1'b1);
-    step(draw(4));
+    step(1 + draw(4));
     aligned = 1'b0;
     align_as_deskew();
     step(40);

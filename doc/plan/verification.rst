@@ -362,8 +362,8 @@ mutant and power checks, at a release as well.
 
 The bench takes the core period from ``+period_ns``, which the sign-off
 command adds, and the lane period from ``+lane_period_ns``, which every run
-entry gives. A run without either ends at once with ``BENCH FAIL``. The lane
-edges fall 0.4 core periods after the core edges. The bench launches one
+entry gives. A run without either ends at once with ``BENCH FAIL``. Each
+rising lane edge falls 0.9 core periods after a rising core edge. The bench launches one
 entry per lane edge a quarter of a lane period after the edge, with a stamp in
 the earlier sample, and drives the core-side inputs 0.1 core periods after
 the core edges, as registers of the top would. Every delay is derived from the
@@ -809,8 +809,8 @@ scratch folder, with the bench built in Verilator as above at 1.0 ns and
 The partition bench does not check these:
 
 * The scan outputs, and ``scan_en`` stays at 0.
-* Any lane phase but 0.4 core periods after the core edges, and any late
-  synchronizer resolution, since the model's synchronizers are ideal.
+* Any other lane phase, and any late synchronizer resolution, since the
+  model's synchronizers are ideal.
 * Hold timing when a search starts after its marker entry is written, which
   no run does.
 * A search from read pointer 0 when the lane was not in reset at the core
