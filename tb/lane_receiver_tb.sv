@@ -561,7 +561,7 @@ module lane_receiver_tb;
     step(10);
   endtask
 
-  // Walk every lane state in both reset modes of the pins
+  // Walk every lane state and reset case
   task automatic run_sequence();
 
     // Fill every entry with a marker entry

@@ -665,7 +665,7 @@ Partition bench results
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The partition bench was run as the design bench of both partition
-configurations on commit a136997, with the synthesized and final netlists of
+configurations on commit 4b1fa0f, with the synthesized and final netlists of
 release build r30, the grade's copy written fresh by ``make grade-tree``:
 
 .. code-block:: text
@@ -673,8 +673,16 @@ release build r30, the grade's copy written fresh by ``make grade-tree``:
    signoff run signoff/lane_receiver.toml --only lock,design,bench,coverage,mutants,gatesim,power -j 4
    signoff run signoff/lane_receiver_4800.toml --only lock,design,bench,coverage,mutants,gatesim,power -j 4
 
-Every check passed. Because the bench is the design bench, these figures also
-hold at a release.
+Every check passed. The sign-off refuses ``--only`` with ``--release``, so
+each configuration was then run whole with ``--release -j 4`` on the same
+commit and build (137 s and 150 s). Both passed 27 checks, with frozen,
+macros, antenna, levels, goals and faults not applicable, and failed the
+record check alone. It finds ``power_mw`` more than 2% from
+``runs/signoff.csv`` (see below), and ``bench_latency_spread`` and
+``bench_samples_per_cycle`` recorded there but not measured, because they are
+figures of the top-level bench, which the partition configurations no longer
+run. The bench, gate-level, coverage and mutant figures below are those of the
+release runs as well.
 
 .. list-table::
    :header-rows: 1
@@ -685,8 +693,8 @@ hold at a release.
      - ``lane_receiver_4800`` (1.2, 1.3)
    * - bench
      - 6 of 6 runs, ``core_clk`` 1.0 ns and ``lane_clk`` 2.0 ns applied,
-       0.026 s of simulation for all six
-     - 6 of 6 runs, 0.833 ns and 1.666 ns applied, 0.025 s
+       0.027 s of simulation for all six
+     - 6 of 6 runs, 0.833 ns and 1.666 ns applied, 0.023 s
    * - coverage
      - 73 of 73 lines, 23 of 23 branches
      - 73 of 73 lines, 23 of 23 branches
@@ -705,8 +713,10 @@ hold at a release.
      - 0.508 mW
 
 The three mutants that the top-level bench cannot catch fail these runs in
-the sign-off's mutant check. The table gives the first port-rule failure. The
-model check fails as well, at the same edge for 26 and 94 and from 93 ns for
+the sign-off's mutant check. The check names one failing run for each
+mutant, and an earlier run of it on commit a136997 named seed 3 for 94 and
+101, since several runs fail. The table gives the first port-rule failure.
+The model check fails as well, at the same edge for 26 and 94 and from 93 ns for
 101, when ``lane_hold`` rises early.
 
 .. list-table::
@@ -721,20 +731,24 @@ model check fails as well, at the same edge for 26 and 94 and from 93 ns for
      - ``port rule: read_valid 1, underflow 0, lane_hold 0 after an edge
        with core_rst_n 0 and align_flush 0`` (193 ns)
    * - 94
-     - ``sequence`` seed 3, seed 2
+     - ``sequence`` seed 2, seed 1
      - ``port rule: read_valid 1, underflow 0 between read edges`` (121 ns)
    * - 101
-     - ``sequence`` seed 3, seed 2
+     - ``sequence`` seed 2, seed 1
      - ``hold timing: lane_hold rose at 92.500 ns for marker entry 02c,
        written at 93.400 ns, not 2 to 3 core periods later`` (100 ns)
 
 The partition's power now comes from the ``workload`` run of this bench.
-The top-level bench gave 0.426 mW and 0.535 mW (run r30), so the new figures
-are 5.3% and 5.1% lower. The earlier sample here is a count, which toggles
+The top-level bench gave 0.426 mW and 0.535 mW, as recorded in
+``runs/signoff.csv``, so the new figures are 5.3% and 5.1% lower. The top
+counts each partition with its own run's power, so the top's figures fall by
+about 0.09 mW (1.0) and 0.11 mW (grade) once the partitions are signed off
+again. The earlier sample here is a count, which toggles
 fewer bits than the top's case data, and that is the likely cause. The
 sign-off's record check, which holds ``power_mw`` within 2% of
-``runs/signoff.csv``, therefore fails on both partition configurations
-(``--only power,record``) until the new figures are recorded. The
+``runs/signoff.csv``, therefore fails on both partition configurations until
+the new figures are recorded and the two figures of the top-level bench are
+dropped from the partitions' rows. The
 ``workload`` window also includes the resets and the alignment, about 0.5%
 of the run.
 
