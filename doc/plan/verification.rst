@@ -588,8 +588,8 @@ after the test-mode resets were added.
 The sign-off command's mutant check was run on commit 51a7d90 for both
 levels, one level at a time (``signoff run signoff/kolding_cal.toml --only
 mutants`` and the same for ``signoff/lane_receiver.toml``). The lane
-partition's check runs the top-level bench with the mutants in ``u_lane0``.
-With no mutant, every run passed in both checks.
+partition's check then ran the top-level bench with the mutants in
+``u_lane0``. With no mutant, every run passed in both checks.
 
 .. list-table::
    :header-rows: 1
@@ -987,8 +987,8 @@ partition's check (``signoff run signoff/lane_receiver.toml --only
 bench,coverage,mutants -j 3``) passed 12 of 12 bench items, 100% of the lines
 and branches, and caught 30 of 30 and 20 of 20 mutants with the partition
 bench, one proved equivalent. Its gate-level check (``--only gatesim``), which
-runs the partition's existing netlists inside the RTL of the top, passed 16 of
-16 items.
+then ran the partition's existing netlists inside the RTL of the top, passed 16
+of 16 items.
 
 The top's gate-level check (``--only gatesim -j 3``) passed all eight runs on
 the synthesized and the final netlist of a build that includes the rule, 16
