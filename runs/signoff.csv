@@ -59,8 +59,6 @@ kolding_cal_eco,setup_slack_ns,0.032063
 kolding_cal_eco,synth_cells,69765
 kolding_cal_eco,timed_endpoints,51986
 kolding_cal_eco,wire_length_um,488500
-lane_receiver,bench_latency_spread,1
-lane_receiver,bench_samples_per_cycle,4
 lane_receiver,cell_area_um2,178.488
 lane_receiver,core_area_um2,333.532
 lane_receiver,die_area_um2,342.309
@@ -69,13 +67,11 @@ lane_receiver,exceptions,28
 lane_receiver,hold_slack_ns,0.014285
 lane_receiver,max_delays_ns,6.8
 lane_receiver,period_ns,1
-lane_receiver,power_mw,0.425559
+lane_receiver,power_mw,0.403003
 lane_receiver,setup_slack_ns,0.078691
 lane_receiver,synth_cells,788
 lane_receiver,timed_endpoints,1245
 lane_receiver,wire_length_um,4511.81
-lane_receiver_4800,bench_latency_spread,1
-lane_receiver_4800,bench_samples_per_cycle,4
 lane_receiver_4800,cell_area_um2,180.019
 lane_receiver_4800,core_area_um2,333.532
 lane_receiver_4800,die_area_um2,342.309
@@ -84,7 +80,7 @@ lane_receiver_4800,exceptions,28
 lane_receiver_4800,hold_slack_ns,0.012933
 lane_receiver_4800,max_delays_ns,6.633
 lane_receiver_4800,period_ns,0.833
-lane_receiver_4800,power_mw,0.535201
+lane_receiver_4800,power_mw,0.507755
 lane_receiver_4800,setup_slack_ns,0.015756
 lane_receiver_4800,synth_cells,793
 lane_receiver_4800,timed_endpoints,1245
