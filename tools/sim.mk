@@ -11,12 +11,14 @@ SIM_TB := tb/lane_source.sv tb/kolding_cal_tb.sv
 SIM_TOP := kolding_cal_tb
 # Core clock period of every bench run; a grade sets its own
 BENCH_PERIOD_NS ?= 1
+# The lane period is twice the core period at every grade
+BENCH_LANE_PERIOD_NS ?= $(shell echo "2 * $(BENCH_PERIOD_NS)" | bc)
 
 # The sign-off bench runs, one plusargs entry each
 BENCH_RUNS := workload restarts resets config swaps skew convergence_high convergence_low
 RUN ?= $(BENCH_RUNS)
 bench_args = case $$run in convergence_*) args="+test=convergence +level=$${run\#convergence_}";; *) args="+test=$$run";; esac; \
-  args="$$args +period_ns=$(BENCH_PERIOD_NS)"
+  args="$$args +lane_period_ns=$(BENCH_LANE_PERIOD_NS) +period_ns=$(BENCH_PERIOD_NS)"
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique -j $(SIM_THREADS)
 POPPY_FLAGS := --threads 1 --build-threads $(SIM_THREADS)
@@ -87,7 +89,7 @@ $(SIM_DIR)/restart/$(SIM_TOP): $(RESTART_RTL) $(SIM_TB)
 
 restart: $(SIM_DIR)/restart/$(SIM_TOP)
 	@status=0; for seed in $(RESTART_SEEDS); do \
-	  $(SIM_DIR)/restart/$(SIM_TOP) +test=restarts +seed=$$seed +edge_lanes=0 +period_ns=$(BENCH_PERIOD_NS) +verilator+seed+$$seed $(RESTART_ARGS) \
+	  $(SIM_DIR)/restart/$(SIM_TOP) +test=restarts +seed=$$seed +edge_lanes=0 +lane_period_ns=$(BENCH_LANE_PERIOD_NS) +period_ns=$(BENCH_PERIOD_NS) +verilator+seed+$$seed $(RESTART_ARGS) \
 	    > $(SIM_DIR)/restart/seed$$seed.log 2>&1; \
 	  grep -h 'FIGURE\|latency .* over' $(SIM_DIR)/restart/seed$$seed.log | sed "s/^/restart seed $$seed: /"; \
 	  if $(call bench_verdict,$(SIM_DIR)/restart/seed$$seed.log); then echo "restart: seed $$seed PASS"; \
