@@ -23,14 +23,14 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=restarts",
-      "+test=resets",
-      "+test=config",
-      "+test=swaps",
-      "+test=skew",
-      "+test=convergence +level=high",
-      "+test=convergence +level=low"
+      "+test=workload +lane_period_ns=2.0",
+      "+test=restarts +lane_period_ns=2.0",
+      "+test=resets +lane_period_ns=2.0",
+      "+test=config +lane_period_ns=2.0",
+      "+test=swaps +lane_period_ns=2.0",
+      "+test=skew +lane_period_ns=2.0",
+      "+test=convergence +level=high +lane_period_ns=2.0",
+      "+test=convergence +level=low +lane_period_ns=2.0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,14 +23,14 @@
     "data": ["build/kolding_cal_eco/tree/tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=restarts +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=resets +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=config +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=swaps +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=skew +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=convergence +level=high +cases=build/kolding_cal_eco/tree/tests/cases",
-      "+test=convergence +level=low +cases=build/kolding_cal_eco/tree/tests/cases"
+      "+test=workload +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=restarts +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=resets +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=config +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=swaps +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=skew +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=convergence +level=high +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0",
+      "+test=convergence +level=low +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0"
     ]
   },
   "spec": "doc/plan.rst",

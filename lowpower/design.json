@@ -69,14 +69,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=build/lowpower/tree/tests/cases",
-      "+test=restarts +cases=build/lowpower/tree/tests/cases",
-      "+test=resets +cases=build/lowpower/tree/tests/cases",
-      "+test=config +cases=build/lowpower/tree/tests/cases",
-      "+test=swaps +cases=build/lowpower/tree/tests/cases",
-      "+test=skew +cases=build/lowpower/tree/tests/cases",
-      "+test=convergence +level=high +cases=build/lowpower/tree/tests/cases",
-      "+test=convergence +level=low +cases=build/lowpower/tree/tests/cases"
+      "+test=workload +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=restarts +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=resets +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=config +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=swaps +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=skew +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=convergence +level=high +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666",
+      "+test=convergence +level=low +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666"
     ]
   },
   "spec": "doc/plan.rst",

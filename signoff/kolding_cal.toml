@@ -133,4 +133,4 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 [[extra_bench]]
 top = "error_memory_tb"
 files = ["tb/lane_source.sv", "tb/kolding_cal_tb.sv", "tests/error_memory/error_memory_tb.sv"]
-plusargs = ["+test=workload", "+test=swaps"]
+plusargs = ["+test=workload +lane_period_ns=2.0", "+test=swaps +lane_period_ns=2.0"]

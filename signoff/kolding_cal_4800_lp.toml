@@ -133,4 +133,4 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 [[extra_bench]]
 top = "error_memory_tb"
 files = ["build/lowpower/tree/tb/lane_source.sv", "build/lowpower/tree/tb/kolding_cal_tb.sv", "build/lowpower/tree/tests/error_memory/error_memory_tb.sv"]
-plusargs = ["+test=workload +cases=build/lowpower/tree/tests/cases", "+test=swaps +cases=build/lowpower/tree/tests/cases"]
+plusargs = ["+test=workload +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666", "+test=swaps +cases=build/lowpower/tree/tests/cases +lane_period_ns=1.666"]

@@ -170,4 +170,4 @@ reason = "the scan flip-flops are swapped in after the floorplan and the chains 
 [[extra_bench]]
 top = "error_memory_tb"
 files = ["build/kolding_cal_eco/tree/tb/lane_source.sv", "build/kolding_cal_eco/tree/tb/kolding_cal_tb.sv", "build/kolding_cal_eco/tree/tests/error_memory/error_memory_tb.sv"]
-plusargs = ["+test=workload +cases=build/kolding_cal_eco/tree/tests/cases", "+test=swaps +cases=build/kolding_cal_eco/tree/tests/cases"]
+plusargs = ["+test=workload +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0", "+test=swaps +cases=build/kolding_cal_eco/tree/tests/cases +lane_period_ns=2.0"]

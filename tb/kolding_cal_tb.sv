@@ -2,7 +2,7 @@
 
 module kolding_cal_tb;
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   localparam int MARKER_PERIOD = 16;
   localparam int COEFFICIENTS = 28;
@@ -36,12 +36,20 @@ module kolding_cal_tb;
   localparam int STATUS_LANE_RESET = 9;
   localparam int STATUS_RETRY = 13;
 
+  // Places of a reset edge against a core edge
+  localparam int PLACE_BEFORE_EDGE = -1;
+  localparam int PLACE_ON_EDGE = 0;
+  localparam int PLACE_AFTER_EDGE = 1;
+  localparam int PLACE_RANDOM = 2;
+
   // Run selection
   string test_name;
   string level;
   int    seed;
   real   period_ns;
   int    core_half_ps;
+  real   lane_period_ns;
+  int    core_period_ps;
   int    lane_period_ps;
 
   // Ports of the design
@@ -72,6 +80,13 @@ module kolding_cal_tb;
   int      lane_entries [4];
   realtime lane_first_edge [4];
   int      marker_period;
+
+  // Phase of each lane: its stream's entry 0 left this long after the stream start
+  int      lane_phase_ps [4];
+
+  // Lag of each lane's reads at the last alignment, and its phase then
+  int      lock_lag_ps [4];
+  int      lock_phase_ps [4];
 
   // Bench state
   int          errors;
@@ -104,6 +119,10 @@ module kolding_cal_tb;
   bit          response_since_reset;
   int          edges_in_reset;
   int          reset_edge_offers;
+  bit          ready_early;
+  logic        core_rst_before;
+  realtime     core_rst_changed_at;
+  bit          core_rise_on_edge;
   bit          timing_checks;
   bit          frozen;
   int          active_slot;
@@ -136,13 +155,41 @@ module kolding_cal_tb;
   end
 
   // Core clock
+  // Rising edges fall on whole picoseconds, as the lane edges do, so that a lane edge can be
+  // put exactly on a core edge. The high phase is half the period to the femtosecond.
   initial begin
     #1ps;
+    #(core_half_ps * 1ps);
     forever begin
-      #(core_half_ps * 1ps);
-      core_clk = ~core_clk;
+      core_clk = 1'b1;
+      #(core_period_ps * 500fs);
+      core_clk = 1'b0;
+      #(core_period_ps * 500fs);
     end
   end
+
+  // Time of core edge number index in ns (edges count from 1)
+  function automatic realtime core_edge_time(input longint index);
+    return real'(1 + core_half_ps + (index - 1) * longint'(core_period_ps)) / 1000.0;
+  endfunction
+
+  // Whether a moment lies exactly on a core edge
+  function automatic bit on_core_edge(input realtime moment);
+    longint offset_fs;
+
+    offset_fs = longint'(moment * 1.0e6) - 1000 * longint'(1 + core_half_ps);
+    return offset_fs >= 0 && offset_fs % (1000 * longint'(core_period_ps)) == 0;
+  endfunction
+
+  // Number of core edges at or before a moment
+  function automatic longint core_edges_by(input realtime moment);
+    longint offset_fs;
+
+    offset_fs = longint'(moment * 1.0e6) - 1000 * longint'(1 + core_half_ps);
+    if (offset_fs < 0)
+      return 0;
+    return offset_fs / (1000 * longint'(core_period_ps)) + 1;
+  endfunction
 
   // Lane clocks and streams
   for (genvar lane = 0; lane < 4; lane++) begin : lane_gen
@@ -215,6 +262,11 @@ module kolding_cal_tb;
 
     span = longint'(high) - longint'(low) + 1;
     return low + int'(longint'(unsigned'(next_random())) % span);
+  endfunction
+
+  // Draw a delay that ends strictly between two core edges when it starts on one
+  function automatic int core_phase_ps();
+    return random_range(1, core_period_ps - 1);
   endfunction
 
   function automatic void fail(input string message);
@@ -439,6 +491,7 @@ module kolding_cal_tb;
     longint newest;
     realtime last_marker;
     longint first_edge;
+    longint read_edge;
 
     newest = -1;
     for (int lane = 0; lane < 4; lane++) begin
@@ -463,6 +516,11 @@ module kolding_cal_tb;
         first_edge = edge_at_or_after(last_marker);
         runs_locked++;
         last_latency = int'(seen_edge[slot_of(m)] - 1 - first_edge);
+        read_edge = seen_edge[slot_of(m)] - 1 - (expected_latency() - 9);
+        for (int lane = 0; lane < 4; lane++) begin
+          lock_lag_ps[lane] = int'((core_edge_time(read_edge) - marker_launch(lane, frame)) * 1000.0) - 2 * lane_period_ps;
+          lock_phase_ps[lane] = lane_phase_ps[lane];
+        end
         last_lock_frame = frame;
         $display("%0t: output aligned on frame %0d, pin-to-pin latency %0d cycles", $realtime, frame, last_latency);
         return;
@@ -556,6 +614,10 @@ module kolding_cal_tb;
     response_since_reset = 1'b0;
     edges_in_reset = 0;
     reset_edge_offers = 0;
+    core_rst_before = 1'b1;
+    core_rst_changed_at = -1.0;
+    core_rise_on_edge = 1'b0;
+    ready_early = 1'b0;
     timing_checks = 1'b0;
     frozen = 1'b0;
     active_slot = 0;
@@ -565,6 +627,26 @@ module kolding_cal_tb;
   // First edge after a core reset at which cfg_in_ready must be 1
   function automatic int ready_edge();
     return test_mode ? 2 : 4;
+  endfunction
+
+  function automatic string placement_name(input int placement);
+    case (placement)
+      PLACE_BEFORE_EDGE: return "one step before a core edge";
+      PLACE_ON_EDGE: return "on a core edge";
+      PLACE_AFTER_EDGE: return "one step after a core edge";
+      default: return "between core edges";
+    endcase
+  endfunction
+
+  // Drive the core reset pin and note when it changed
+  // A change on a core edge may be taken at that edge or at the next one, so the port checks
+  // judge that edge by the level before the change and accept either outcome.
+  function automatic void drive_core_reset(input logic level);
+    core_rst_before = core_rst_n;
+    core_rst_changed_at = $realtime;
+    if (level === 1'b1)
+      core_rise_on_edge = on_core_edge($realtime);
+    core_rst_n = level;
   endfunction
 
   // Check the gated outputs as soon as the core reset is asserted, in both modes
@@ -582,9 +664,18 @@ module kolding_cal_tb;
   end
 
   always @(posedge core_clk) begin
+    bit meets_edge;
+    logic level;
+
+    meets_edge = core_rst_changed_at == $realtime;
+    level = meets_edge ? core_rst_before : core_rst_n;
     if (!reset_applied) begin
       edges_out_of_reset = 0;
-    end else if (core_rst_n !== 1'b1) begin
+    end else if (meets_edge && level === 1'b1) begin
+      // Skip the port checks at an edge that the falling reset meets
+      edges_out_of_reset++;
+      edges_in_reset = 0;
+    end else if (level !== 1'b1) begin
       if (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0 || out_valid !== 1'b0)
         fail($sformatf("at edge %0d of a core reset%s: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        edges_in_reset + 1, test_mode ? " in test mode" : "", cfg_in_ready, cfg_out_valid, out_valid));
@@ -610,10 +701,13 @@ module kolding_cal_tb;
 
       // Ready rises in the cycle after the third edge that samples the reset high, or after the
       // first in test mode, where the pin resets the domain directly
-      if (edges_out_of_reset < ready_edge() && cfg_in_ready !== 1'b0)
-        fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset", edges_out_of_reset));
-      if (edges_out_of_reset == ready_edge() && cfg_in_ready !== 1'b1)
+      if (edges_out_of_reset < ready_edge() - (core_rise_on_edge ? 1 : 0) && cfg_in_ready !== 1'b0)
+        fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset%s", edges_out_of_reset,
+                       core_rise_on_edge ? ", which rose on a core edge" : ""));
+      if (edges_out_of_reset == ready_edge() && cfg_in_ready !== 1'b1 && !(core_rise_on_edge && ready_early))
         fail($sformatf("cfg_in_ready is not 1 at edge %0d after the core reset", ready_edge()));
+      if (edges_out_of_reset == ready_edge() - 1)
+        ready_early = cfg_in_ready === 1'b1;
       if ($isunknown({cfg_in_ready, cfg_out_valid, out_valid}))
         fail($sformatf("control output unknown after reset: cfg_in_ready %b cfg_out_valid %b out_valid %b",
                        cfg_in_ready, cfg_out_valid, out_valid));
@@ -853,22 +947,21 @@ module kolding_cal_tb;
 
   // Common sequences
 
-  // Phase of each lane: its stream's entry 0 left this long after the stream start
-  int lane_phase_ps [4];
-
-  // Move a lane clock's phase in steps that keep every low phase above 300 ps
+  // Move a lane clock's phase in steps that keep every low phase at 15% of the period or more
   task automatic shift_lane_phase(input int lane, input int delta_ps);
     int remaining;
+    int largest;
 
     remaining = delta_ps;
+    largest = lane_period_ps * 7 / 20;
     while (remaining != 0) begin
       int step;
 
       step = remaining;
-      if (step > 700)
-        step = 700;
-      if (step < -700)
-        step = -700;
+      if (step > largest)
+        step = largest;
+      if (step < -largest)
+        step = -largest;
       lane_stretch_ps[lane] = step;
       lane_stretch_request[lane]++;
       remaining -= step;
@@ -912,12 +1005,12 @@ module kolding_cal_tb;
     lane_edge = $realtime;
     @(posedge core_clk);
     core_edge = $realtime;
-    offset_ps = int'((core_edge - lane_edge) * 1000.0) % (2 * core_half_ps);
+    offset_ps = int'((core_edge - lane_edge) * 1000.0) % core_period_ps;
     target_ps = lane_phase_ps[lane] + offset_ps;
     while (target_ps <= lane_period_ps / 2)
-      target_ps += 2 * core_half_ps;
+      target_ps += core_period_ps;
     while (target_ps > lane_period_ps)
-      target_ps -= 2 * core_half_ps;
+      target_ps -= core_period_ps;
     shift_lane_phase(lane, target_ps - lane_phase_ps[lane]);
   endtask
 
@@ -925,17 +1018,17 @@ module kolding_cal_tb;
   task automatic power_up();
     for (int lane = 0; lane < 4; lane++)
       lane_launch_ps[lane] = random_range(200, 900);
-    #2ns;
-    core_rst_n = 1'b0;
+    #(2 * core_period_ps * 1ps);
+    drive_core_reset(1'b0);
     lane_rst_n = 4'h0;
     cycles(16);
     for (int lane = 0; lane < 4; lane++) begin
-      #(random_range(10, 1990) * 1ps);
+      #(random_range(1, lane_period_ps - 1) * 1ps);
       lane_rst_n[lane] = 1'b1;
     end
     cycles(4);
-    #(random_range(10, 990) * 1ps);
-    core_rst_n = 1'b1;
+    #(core_phase_ps() * 1ps);
+    drive_core_reset(1'b1);
     wait_command_ready();
   endtask
 
@@ -957,7 +1050,7 @@ module kolding_cal_tb;
   task automatic start_streams(input int mode);
     realtime start;
 
-    #(random_range(1, 999) * 1ps);
+    #(core_phase_ps() * 1ps);
     start = $realtime;
     stream_mode = mode;
     for (int lane = 0; lane < 4; lane++)
@@ -1190,9 +1283,9 @@ module kolding_cal_tb;
       core = restart >= 8;
       edge_lane = (edge_lanes != 0 && restart % 4 == 3) ? random_range(0, 3) : -1;
       cycles(random_range(50, 150));
-      #(random_range(1, 999) * 1ps);
+      #(core_phase_ps() * 1ps);
       if (core) begin
-        core_rst_n = 1'b0;
+        drive_core_reset(1'b0);
         reference_defaults();
         for (int k = 1; k <= half_taps; k++)
           ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
@@ -1201,13 +1294,13 @@ module kolding_cal_tb;
       end
       draw_lane_phases(edge_lane);
 
-      // Release at a point swept over 16 ns around the next marker of lane 0
+      // Release at a point swept over 16 core cycles around the next marker of lane 0
       wait_marker(0, marker);
-      offset_ps = 2 * lane_period_ps * MARKER_PERIOD / 2 - 14 * 1000 + restart * 1000 + random_range(0, 999);
+      offset_ps = lane_period_ps * MARKER_PERIOD + (restart - 14) * core_period_ps + random_range(0, core_period_ps - 1);
       #((marker + offset_ps * 1ps) - $realtime);
       runs = runs_locked;
       if (core) begin
-        core_rst_n = 1'b1;
+        drive_core_reset(1'b1);
         wait_command_ready();
         set_freeze(1'b1);
       end else begin
@@ -1256,17 +1349,21 @@ module kolding_cal_tb;
     for (int index = 0; index < COEFFICIENTS; index++)
       defaults[index] = (index % 7 == 1) ? 16384 : 0;
 
-    // Core reset alone, at random phases, with a command held and in two of them a response waiting
+    // Core reset alone with a command held and in two of them a response waiting, placed one step
+    // before, on and one step after a core edge and at a random phase
     for (int round = 0; round < 4; round++) begin
       cycles(random_range(200, 900));
-      core_reset_with_command(round, round % 2 == 1, $sformatf("core reset %0d", round));
+      core_reset_with_command(round, round % 2 == 1, round < 3 ? round - 1 : PLACE_RANDOM,
+                              $sformatf("core reset %0d", round));
     end
 
-    // Each lane reset alone
+    // Each lane reset alone, placed one step before, on and one step after a core edge and at a
+    // random phase
     write_live_set(values);
     for (int lane = 0; lane < 4; lane++) begin
       int runs;
-      longint fall_edge;
+      int placement;
+      realtime fall_at;
       int delta [4];
       realtime marker;
       realtime release_at;
@@ -1275,26 +1372,26 @@ module kolding_cal_tb;
       logic [23:0] status;
 
       cycles(random_range(300, 900));
-      #(random_range(1, 999) * 1ps);
+      placement = lane < 3 ? lane - 1 : PLACE_RANDOM;
+      if (placement == PLACE_RANDOM)
+        #(core_phase_ps() * 1ps);
+      else
+        move_to_next_edge(placement);
       runs = runs_locked;
+      fall_at = $realtime;
       lane_rst_n[lane] = 1'b0;
-      fall_edge = edge_count;
-
-      // Alignment ends once lane_in_reset reaches the state machine
-      repeat (15) @(posedge core_clk);
-      #(DRIVE_PS * 1ps);
-      if (out_valid !== 1'b0)
-        fail($sformatf("out_valid still 1 fifteen edges after lane %0d reset", lane));
+      expect_output_stop(fall_at, placement, $sformatf("lane %0d reset", lane));
       expect_flags(1'b0, 4'(1 << lane), 1'b0, $sformatf("lane %0d in reset", lane));
       expect_live_set(values, $sformatf("lane %0d in reset", lane));
       read_state(state);
       if (state !== 24'h000008)
         fail($sformatf("state %h during lane %0d reset", state, lane));
 
-      // Put the other lanes up to 1.5 ns after this one, so that the flush at the end of the
-      // reset keeps their next marker entries
+      // Put the other lanes up to three quarters of a lane period after this one, so that the
+      // flush at the end of the reset keeps their next marker entries
       for (int other = 0; other < 4; other++)
-        delta[other] = (other == lane) ? 0 : lane_phase_ps[lane] + random_range(100, 1500) - lane_phase_ps[other];
+        delta[other] = (other == lane) ? 0
+                       : lane_phase_ps[lane] + random_range(lane_period_ps / 20, lane_period_ps * 3 / 4) - lane_phase_ps[other];
       shift_lanes(delta);
 
       // Release so that the next marker entry leaves at the second lane edge after the release
@@ -1303,7 +1400,7 @@ module kolding_cal_tb;
       wait_marker(lane, marker);
       frame = (lane_entries[lane] - 1 - lane_skew[lane]) / MARKER_PERIOD + 1;
       kept = lane < 2;
-      release_at = marker + (MARKER_PERIOD * lane_period_ps - (kept ? lane_period_ps : 0) - 300) * 1ps;
+      release_at = marker + (MARKER_PERIOD * lane_period_ps - (kept ? lane_period_ps : 0) - lane_period_ps * 3 / 20) * 1ps;
       #(release_at - $realtime);
       lane_rst_n[lane] = 1'b1;
       wait_locked(runs, 600, $sformatf("lane %0d reset", lane));
@@ -1326,6 +1423,37 @@ module kolding_cal_tb;
     test_mode_resets(values);
   endtask
 
+  // Check the edge at which out_valid falls after a lane reset
+  // lane_in_reset rises at the second core edge after the fall, the state machine leaves aligned at
+  // the third, and the last valid word leaves the pipeline one read-to-output latency after that.
+  // A fall on a core edge may be taken at that edge, one edge sooner.
+  task automatic expect_output_stop(input realtime fall_at, input int placement, input string what);
+    longint first;
+    int expected;
+    int stopped;
+
+    first = core_edges_by(fall_at) + 1;
+    expected = 3 + expected_latency() - 9;
+    while (edge_count < first + expected + 1)
+      @(posedge core_clk);
+    #(DRIVE_PS * 1ps);
+    stopped = 0;
+    for (int number = 1; number <= expected + 1 && stopped == 0; number++) begin
+      int slot;
+
+      slot = slot_of(first + number - 2);
+      if (seen_edge[slot] != first + number - 1)
+        fail($sformatf("%s: edge %0d after the reset is no longer in the output history", what, number));
+      else if (!seen_valid[slot])
+        stopped = number;
+    end
+    if (!(stopped == expected || (placement == PLACE_ON_EDGE && stopped == expected - 1)))
+      fail($sformatf("%s %s: out_valid first 0 at edge %0d after it, expected %0s%0d", what, placement_name(placement),
+                     stopped, placement == PLACE_ON_EDGE ? $sformatf("%0d or ", expected - 1) : "", expected));
+    else
+      $display("%0t: %s %s, out_valid first 0 at edge %0d after it", $realtime, what, placement_name(placement), stopped);
+  endtask
+
   // Each reset alone again in test mode, where the reset pins drive their domains through the
   // synchronizers' bypass
   task automatic test_mode_resets(input int values [COEFFICIENTS]);
@@ -1345,7 +1473,7 @@ module kolding_cal_tb;
       int valid;
 
       cycles(random_range(200, 600));
-      #(random_range(1, 999) * 1ps);
+      #(core_phase_ps() * 1ps);
       runs = runs_locked;
       check_from_edge = NEVER;
       lane_rst_n[lane] = 1'b0;
@@ -1358,7 +1486,7 @@ module kolding_cal_tb;
       end
       if (valid != 0)
         fail($sformatf("test mode: out_valid 1 in %0d of 100 cycles from the 65th edge of a lane %0d reset", valid, lane));
-      #(random_range(1, 999) * 1ps);
+      #(core_phase_ps() * 1ps);
       check_from_edge = edge_count + 1;
       lane_rst_n[lane] = 1'b1;
       wait_locked(runs, 600, $sformatf("test mode, lane %0d reset", lane));
@@ -1374,20 +1502,31 @@ module kolding_cal_tb;
 
     // Core resets with a command held, accepted at the second edge after the release
     cycles(random_range(200, 600));
-    core_reset_with_command(2, 1'b0, "test mode, core reset 0");
+    core_reset_with_command(2, 1'b0, PLACE_RANDOM, "test mode, core reset 0");
     cycles(random_range(200, 600));
-    core_reset_with_command(1, 1'b1, "test mode, core reset 1");
+    core_reset_with_command(1, 1'b1, PLACE_RANDOM, "test mode, core reset 1");
+  endtask
+
+  // Wait for one step before the next core edge (-1), the edge itself (0) or one step after it (1)
+  task automatic move_to_next_edge(input int placement);
+    realtime target;
+
+    target = core_edge_time(core_edges_by($realtime) + 1) + placement * 1fs;
+    #(target - $realtime);
   endtask
 
   // Core reset alone with a read of one channel's gain offered from before the reset's first edge
   // The command must wait for the first cycle of ready after the release, and a response left
-  // waiting under back-pressure must be dropped.
-  task automatic core_reset_with_command(input int channel, input bit response_waiting, input string what);
+  // waiting under back-pressure must be dropped. Both edges of the reset are placed one step before,
+  // on or one step after a core edge, or at a random point between two edges.
+  task automatic core_reset_with_command(input int channel, input bit response_waiting, input int placement,
+                                         input string what);
     logic [31:0] response;
     int runs;
     int accepted;
     int offers;
     int offset_ps;
+    int earliest;
 
     // Leave a response waiting under back-pressure
     if (response_waiting) begin
@@ -1401,11 +1540,15 @@ module kolding_cal_tb;
     cfg_in_data = coef_command(OP_READ_COEF, 7 * channel + 1);
     delay_next = 3;
     cfg_in_valid = 1'b1;
-    offset_ps = random_range(0, 2 * core_half_ps - 2 * DRIVE_PS);
-    if (offset_ps != 0)
-      #(offset_ps * 1ps);
     offers = reset_edge_offers;
-    core_rst_n = 1'b0;
+    if (placement == PLACE_RANDOM) begin
+      offset_ps = random_range(0, core_period_ps - 2 * DRIVE_PS);
+      if (offset_ps != 0)
+        #(offset_ps * 1ps);
+    end else begin
+      move_to_next_edge(placement);
+    end
+    drive_core_reset(1'b0);
     reference_defaults();
     for (int k = 1; k <= half_taps; k++)
       ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
@@ -1414,24 +1557,29 @@ module kolding_cal_tb;
       fail($sformatf("%s: no command offered at the first edge of the reset", what));
     release_ready();
     back_pressure = 1'b0;
-    #(random_range(1, 999) * 1ps);
+    if (placement == PLACE_RANDOM)
+      #(core_phase_ps() * 1ps);
+    else
+      move_to_next_edge(placement);
     runs = runs_locked;
     accepted = accepted_commands;
-    core_rst_n = 1'b1;
+    drive_core_reset(1'b1);
 
-    // Take the held command in the first cycle of ready
+    // Take the held command in the first cycle of ready, one edge sooner if the release met an edge
     while (accepted_commands == accepted && edges_out_of_reset < 50)
       @(posedge core_clk);
-    if (accept_reset_edge != ready_edge())
-      fail($sformatf("%s: command held over the reset accepted at edge %0d after it, not %0d",
-                     what, accept_reset_edge, ready_edge()));
+    earliest = ready_edge() - (placement == PLACE_ON_EDGE ? 1 : 0);
+    if (accept_reset_edge < earliest || accept_reset_edge > ready_edge())
+      fail($sformatf("%s: command held over the reset accepted at edge %0d after it, not %0s%0d",
+                     what, accept_reset_edge, earliest < ready_edge() ? $sformatf("%0d or ", earliest) : "",
+                     ready_edge()));
     #(DRIVE_PS * 1ps);
     cfg_in_valid = 1'b0;
     receive(response);
     if (response !== {OP_READ_COEF, 4'h0, 24'h400000})
       fail($sformatf("%s: read of gain %0d after the reset answered %h", what, channel, response));
-    $display("%0t: %s, command offered from the first reset edge accepted at edge %0d after the release",
-             $realtime, what, accept_reset_edge);
+    $display("%0t: %s (%s), command offered from the first reset edge accepted at edge %0d after the release",
+             $realtime, what, placement_name(placement), accept_reset_edge);
 
     // Align again
     set_freeze(1'b1);
@@ -1905,10 +2053,10 @@ module kolding_cal_tb;
       set_freeze(1'b0);
       cycles(random_range(100, 1000));
       lane = random_range(0, 3);
-      #(random_range(1, 999) * 1ps);
+      #(core_phase_ps() * 1ps);
       lane_rst_n[lane] = 1'b0;
       cycles(random_range(20, 60));
-      #(random_range(1, 999) * 1ps);
+      #(core_phase_ps() * 1ps);
       lane_rst_n[lane] = 1'b1;
       freeze_at_block(blocks + 3, 20000);
       compare_accumulators(2, $sformatf("three blocks after a reset of lane %0d", lane));
@@ -2060,20 +2208,20 @@ module kolding_cal_tb;
   endtask
 
 
-  // Marker skew at the tolerance and one entry beyond, and a phase ramp after alignment
+  // Marker skew at the window's limits and at the tolerance, drift ramps inside the tolerance, and
+  // each lane's lag one picosecond inside and outside its limits
   task automatic run_skew();
-    int delta [4];
     logic [23:0] status;
     longint start_valid;
     int runs;
-    int earliest;
+    int ramp_ps;
 
     power_up();
     find_half_taps();
     set_freeze(1'b1);
     check_enabled = 1'b1;
 
-    // One entry beyond the tolerance: lane 3 two entries late, in phase with lane 0
+    // One entry beyond the tolerance, four core cycles: lane 3 two entries late, in phase with lane 0
     lane_skew[3] = 2;
     draw_lane_phases();
     shift_lane_phase(3, lane_phase_ps[0] - lane_phase_ps[3]);
@@ -2082,80 +2230,164 @@ module kolding_cal_tb;
     cycles(1500);
     read_status(status);
     if (valid_cycles != start_valid)
-      fail($sformatf("skew of 4 ns gave %0d valid output cycles", valid_cycles - start_valid));
+      fail($sformatf("skew of 4 core cycles gave %0d valid output cycles", valid_cycles - start_valid));
     if (status[STATUS_RETRY] !== 1'b1 || status[STATUS_ALIGNED] !== 1'b0)
-      fail($sformatf("skew of 4 ns: status %h shows no alignment retry", status));
+      fail($sformatf("skew of 4 core cycles: status %h shows no alignment retry", status));
     cycles(200);
     read_status(status);
     if (status[STATUS_RETRY] !== 1'b1)
-      fail($sformatf("skew of 4 ns: retry not set again after the readback (status %h)", status));
-    $display("%0t: skew of 4 ns refused with alignment retry", $realtime);
+      fail($sformatf("skew of 4 core cycles: retry not set again after the readback (status %h)", status));
+    $display("%0t: skew of 4 core cycles refused with alignment retry", $realtime);
 
-    // At the tolerance: lane 3 one entry late, in phase with lane 0
+    // At the window's limit, three core cycles: lane 3 one entry and one core cycle late
+    realign_with_skew(core_period_ps, "skew of 3 core cycles");
+
+    // At the tolerance, one entry: lane 3 one entry late, in phase with the others
     runs = runs_locked;
-    #(random_range(1, 999) * 1ps);
-    core_rst_n = 1'b0;
-    lane_skew[3] = 1;
-    earliest = lane_phase_ps[1] < lane_phase_ps[2] ? lane_phase_ps[1] : lane_phase_ps[2];
-    if (lane_phase_ps[0] < earliest)
-      earliest = lane_phase_ps[0];
-    delta = '{earliest - lane_phase_ps[0], 0, 0, earliest - lane_phase_ps[3]};
-    shift_lanes(delta);
-    cycles(4);
-    #(random_range(1, 999) * 1ps);
-    core_rst_n = 1'b1;
-    wait_command_ready();
-    set_freeze(1'b1);
-    wait_locked(runs, 600, "skew of 2 ns");
-    expect_steady_output(500, "skew of 2 ns");
-    expect_flags(1'b1, 4'h0, 1'b1, "skew of 2 ns");
+    realign_with_skew(0, "skew of one entry");
 
-    // Drift the last lane later by 2.5 ns and back, then the first lane earlier
-    for (int step = 0; step < 250; step++)
-      shift_lane_phase(3, 10);
-    for (int step = 0; step < 250; step++)
-      shift_lane_phase(3, -10);
-    for (int step = 0; step < 250; step++)
-      shift_lane_phase(0, -10);
-    for (int step = 0; step < 250; step++)
-      shift_lane_phase(0, 10);
+    // Drift the last lane later by one picosecond less than three core cycles and back, then the
+    // first lane earlier
+    ramp_ps = 3 * core_period_ps - 1;
+    ramp_lane(3, ramp_ps);
+    ramp_lane(3, -ramp_ps);
+    ramp_lane(0, -ramp_ps);
+    ramp_lane(0, ramp_ps);
     expect_flags(1'b1, 4'h0, 1'b1, "after the phase ramps");
     if (runs_locked != runs + 1)
       fail("alignment was lost during the phase ramps");
     expect_steady_output(100, "after the phase ramps");
+    $display("%0t: drift of %0d ps either way raised no flag", $realtime, ramp_ps);
 
-    // Drift the last lane later until it runs empty, and the first earlier until it is overtaken
-    provoke_flag(3, 20, 1'b1);
-    provoke_flag(0, -20, 1'b0);
+    // Take the last lane's lag to either side of two core cycles, and the first lane's to either
+    // side of twelve
+    lag_limit(3, 1'b1);
+    lag_limit(0, 1'b0);
   endtask
 
-  // Move a lane in steps until alignment is lost, check its sticky flag, move it back and realign
-  task automatic provoke_flag(input int lane, input int step_ps, input bit underflow);
+  // Realign after a core reset with lanes 0 to 2 in phase and lane 3 one entry and extra_ps later
+  task automatic realign_with_skew(input int extra_ps, input string what);
+    int delta [4];
+    int runs;
+    int earliest;
+    int skew_ps;
+
+    runs = runs_locked;
+    #(core_phase_ps() * 1ps);
+    drive_core_reset(1'b0);
+    lane_skew[3] = 1;
+    earliest = lane_phase_ps[1] < lane_phase_ps[2] ? lane_phase_ps[1] : lane_phase_ps[2];
+    if (lane_phase_ps[0] < earliest)
+      earliest = lane_phase_ps[0];
+    for (int lane = 0; lane < 4; lane++)
+      delta[lane] = earliest + (lane == 3 ? extra_ps : 0) - lane_phase_ps[lane];
+    shift_lanes(delta);
+    cycles(4);
+    #(core_phase_ps() * 1ps);
+    drive_core_reset(1'b1);
+    wait_command_ready();
+    set_freeze(1'b1);
+    wait_locked(runs, 600, what);
+    expect_steady_output(500, what);
+    expect_flags(1'b1, 4'h0, 1'b1, what);
+
+    // The last lane is read 5 to 6 core cycles after its marker entry's write edge
+    skew_ps = lane_period_ps + extra_ps;
+    if (lock_lag_ps[3] <= 5 * core_period_ps || lock_lag_ps[3] > 6 * core_period_ps)
+      fail($sformatf("%s: last lane's lag at the release %0d ps, not above 5 and at most 6 core cycles", what,
+                     lock_lag_ps[3]));
+    for (int lane = 0; lane < 3; lane++)
+      if (lock_lag_ps[lane] != lock_lag_ps[3] + skew_ps)
+        fail($sformatf("%s: lane %0d lag %0d ps, expected the last lane's %0d ps plus the skew of %0d ps", what,
+                       lane, lock_lag_ps[lane], lock_lag_ps[3], skew_ps));
+    $display("%0t: %s released, lags %0d %0d %0d %0d ps", $realtime, what, lock_lag_ps[0], lock_lag_ps[1],
+             lock_lag_ps[2], lock_lag_ps[3]);
+  endtask
+
+  // Move a lane's phase in steps of a hundredth of a core cycle
+  task automatic ramp_lane(input int lane, input int total_ps);
+    int step_ps;
+    int remaining;
+
+    remaining = total_ps;
+    while (remaining != 0) begin
+      step_ps = core_period_ps / 100;
+      if (step_ps > (remaining < 0 ? -remaining : remaining))
+        step_ps = remaining < 0 ? -remaining : remaining;
+      shift_lane_phase(lane, remaining < 0 ? -step_ps : step_ps);
+      remaining -= remaining < 0 ? -step_ps : step_ps;
+    end
+  endtask
+
+  // Lag of a lane's reads now, from its lag at the release and its drift since
+  function automatic int lane_lag_ps(input int lane);
+    return lock_lag_ps[lane] - (lane_phase_ps[lane] - lock_phase_ps[lane]);
+  endfunction
+
+  // Put a lane's lag one picosecond inside a limit, where it must read on without a flag, then one
+  // picosecond outside it, where its sticky flag must end alignment, then move it back and realign
+  // The limits are a lag above two core cycles against underflow and below twelve against overflow.
+  task automatic lag_limit(input int lane, input bit underflow);
     logic [23:0] status;
     logic [7:0] expected;
-    int moved;
+    int limit_ps;
+    int inside_ps;
+    int outside_ps;
     int runs;
+    string what;
 
-    moved = 0;
     runs = runs_locked;
-    while (out_valid === 1'b1 && moved < 400) begin
-      shift_lane_phase(lane, step_ps);
-      moved++;
-    end
-    $display("%0t: lane %0d moved %0d ps before alignment ended", $realtime, lane, moved * step_ps);
+    limit_ps = (underflow ? 2 : 12) * core_period_ps;
+    what = $sformatf("lane %0d lag against %0d ps", lane, limit_ps);
+    inside_ps = lane_lag_ps(lane) - (underflow ? limit_ps + 1 : limit_ps - 1);
+    outside_ps = underflow ? 2 : -2;
+    shift_lane_phase(lane, inside_ps);
+    cycles(100);
+    expect_steady_output(200, $sformatf("%s, 1 ps inside", what));
+    expect_flags(1'b1, 4'h0, 1'b1, $sformatf("%s, 1 ps inside", what));
+    if (runs_locked != runs)
+      fail($sformatf("%s, 1 ps inside: alignment was lost", what));
+
+    shift_lane_phase(lane, outside_ps);
+    cycles(100);
+    if (out_valid !== 1'b0)
+      fail($sformatf("%s, 1 ps outside: out_valid still 1", what));
     read_status(status);
     expected = underflow ? 8'(1 << (4 + lane)) : 8'(1 << lane);
     if (status[STATUS_OVERFLOW +: 8] !== expected)
-      fail($sformatf("lane %0d moved %0d ps: status %h, expected the %s flag of that lane alone", lane,
-                     moved * step_ps, status, underflow ? "underflow" : "overflow"));
-    for (int step = 0; step < moved; step++)
-      shift_lane_phase(lane, -step_ps);
+      fail($sformatf("%s, 1 ps outside: status %h, expected the %s flag of that lane alone", what, status,
+                     underflow ? "underflow" : "overflow"));
+    $display("%0t: %s, 1 ps inside read on, 1 ps outside raised status %h", $realtime, what, status);
+
+    shift_lane_phase(lane, -inside_ps - outside_ps);
     wait_locked(runs, 2000, $sformatf("after lane %0d returned", lane));
     expect_steady_output(200, $sformatf("after lane %0d returned", lane));
     expect_flags(1'b1, 4'h0, 1'b1, $sformatf("after lane %0d returned, the readback cleared the flag", lane));
   endtask
 
   // Main
+
+  // Take the lane period from its plusarg and hold both periods to whole picoseconds, with the lane
+  // period twice the core period
+  function automatic void check_periods();
+    string problem;
+
+    problem = "";
+    core_period_ps = int'(period_ns * 1000.0);
+    if (!$value$plusargs("lane_period_ns=%f", lane_period_ns))
+      problem = "no +lane_period_ns plusarg";
+    else begin
+      lane_period_ps = int'(lane_period_ns * 1000.0);
+      if (core_period_ps < 100 || (period_ns * 1000.0 - core_period_ps) ** 2 > 1.0e-6)
+        problem = $sformatf("core period %f ns is not a whole number of ps", period_ns);
+      else if ((lane_period_ns * 1000.0 - lane_period_ps) ** 2 > 1.0e-6)
+        problem = $sformatf("lane period %f ns is not a whole number of ps", lane_period_ns);
+      else if (lane_period_ps != 2 * core_period_ps)
+        problem = $sformatf("lane period %0d ps is not twice the core period %0d ps", lane_period_ps, core_period_ps);
+    end
+    if (problem != "")
+      fail(problem);
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2167,11 +2399,16 @@ module kolding_cal_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     core_half_ps = int'(period_ns * 500.0);
-    lane_period_ps = 4 * core_half_ps;
+    check_periods();
     random_state = seed * 7919 + 12345;
     for (int lane = 0; lane < 4; lane++)
-      lane_half_ps[lane] = 2 * core_half_ps;
-    $display("%0t: run %s, seed %0d, core_clk period %0.3f ns", $realtime, test_name, seed, period_ns);
+      lane_half_ps[lane] = lane_period_ps / 2;
+    $display("%0t: run %s, seed %0d, core_clk period %0d ps, lane_clk period %0d ps", $realtime, test_name, seed,
+             core_period_ps, lane_period_ps);
+
+    // Stop before any clock runs when the periods cannot be taken
+    if (errors != 0)
+      abandon_run("the clock periods are not usable");
 
     case (test_name)
       "workload": run_workload();
