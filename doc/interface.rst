@@ -604,6 +604,15 @@ mode the pin resets the domain directly, and ``cfg_in_ready`` rises in the
 cycle after the first such edge. A command offered in that first cycle is
 accepted.
 
+In functional mode the reset pins are asynchronous inputs. A change of
+``core_rst_n``, or a fall of ``lane_rst_nN``, that meets a rising edge of
+``core_clk`` inside that edge's setup and hold window may be taken at that
+edge or at the next one, and the edge counts of this section and of the lane
+section then start from either of the two. In a zero-delay simulation the
+window is the instant of the edge itself. In test mode the pins reach the
+registers' synchronous resets directly and are timed like any synchronous
+input, so each must change away from the edges of the clock of its domain.
+
 A lane reset alone has no effect on ``cfg_in``, ``cfg_out`` or any register of
 this document. The status word shows the lane in reset and the loss of
 alignment, and alignment starts again once the lane is out of reset.
