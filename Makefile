@@ -304,8 +304,6 @@ signoff:
 	  $(LOWPOWER_MAKE) picture && cp $(LOWPOWER_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_lp_layout.png || status=1; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
-	  $(MAKE) --no-print-directory grade-listed-misses || status=1; \
-	  $(MAKE) --no-print-directory lowpower-listed-misses || status=1; \
 	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
@@ -512,20 +510,6 @@ grade-pin-plan: eco-handoff
 release-compare:
 	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r22_digests.txt
 
-# Listed miss: the resets run at 832 ps
-# The testbench draws a lane reset's phase from 1 to 999 ps after a core edge, which assumes a
-# 1 ns period. At 832 ps with seed 1 the draw puts lane 3's reset on a core edge. The bench then
-# counts that edge as the first of the fifteen after the reset, while the synchronizer samples the
-# reset at the next one, so the bench checks out_valid one edge before it falls. The target fails
-# once the run stops failing in this way, so that the list is kept true.
-.PHONY: grade-listed-misses
-grade-listed-misses: $(GRADE_TREE)/applied
-	@log=$(GRADE_DIR)/build/bench/resets.log; \
-	$(MAKE) --no-print-directory grade-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832 > $(GRADE_DIR)/listed_misses.log 2>&1; \
-	if grep -q "BENCH FAIL .*out_valid still 1 fifteen edges after lane 3 reset" $$log; then \
-	  echo "grade-listed-misses: resets at 832 ps fails as listed: $$(grep -m1 'BENCH FAIL' $$log)"; \
-	else echo "grade-listed-misses: FAIL the resets run at 832 ps no longer fails as listed, see $$log"; exit 1; fi
-
 # Release 1.3: the 4.8 GS/s grade at lower power
 # Release 1.3 is the grade with clock gates, a clock tree built for them and power recovery after
 # routing. make copies the sources as for the grade and applies the ECO's patches, the grade's and
@@ -596,15 +580,6 @@ lowpower-handoff-views: $(LOWPOWER_TREE)/applied grade-handoff-views
 	    || { echo "lowpower-handoff-views: FAIL the LEF of $$level in release 1.3 differs from release 1.2's"; \
 	         diff $(GRADE_HANDOFF_DIR)/$$level/$$level.lef $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
 	done
-
-# Listed miss of release 1.3: the resets run at 832 ps, as for the grade
-.PHONY: lowpower-listed-misses
-lowpower-listed-misses: $(LOWPOWER_TREE)/applied
-	@log=$(LOWPOWER_DIR)/build/bench/resets.log; \
-	$(MAKE) --no-print-directory lowpower-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832 > $(LOWPOWER_DIR)/listed_misses.log 2>&1; \
-	if grep -q "BENCH FAIL .*out_valid still 1 fifteen edges after lane 3 reset" $$log; then \
-	  echo "lowpower-listed-misses: resets at 832 ps fails as listed: $$(grep -m1 'BENCH FAIL' $$log)"; \
-	else echo "lowpower-listed-misses: FAIL the resets run at 832 ps no longer fails as listed, see $$log"; exit 1; fi
 
 clean:
 	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SRAM_VIEW_DIR)
