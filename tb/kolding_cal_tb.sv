@@ -702,7 +702,7 @@ module kolding_cal_tb;
       // Ready rises in the cycle after the third edge that samples the reset high, or after the
       // first in test mode, where the pin resets the domain directly
       if (edges_out_of_reset < ready_edge() - (core_rise_on_edge ? 1 : 0) && cfg_in_ready !== 1'b0)
-        fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset%s", edges_out_of_reset,
+        fail($sformatf("cfg_in_ready is 1 at edge %0d after the core reset%0s", edges_out_of_reset,
                        core_rise_on_edge ? ", which rose on a core edge" : ""));
       if (edges_out_of_reset == ready_edge() && cfg_in_ready !== 1'b1 && !(core_rise_on_edge && ready_early))
         fail($sformatf("cfg_in_ready is not 1 at edge %0d after the core reset", ready_edge()));
