@@ -1527,6 +1527,7 @@ module kolding_cal_tb;
     int offers;
     int offset_ps;
     int earliest;
+    longint hold;
 
     // Leave a response waiting under back-pressure
     if (response_waiting) begin
@@ -1552,15 +1553,20 @@ module kolding_cal_tb;
     reference_defaults();
     for (int k = 1; k <= half_taps; k++)
       ref_taps[k - 1] = default_tap(2 * half_taps + 1, 0, k);
-    cycles(random_range(2, 20));
+
+    // Count the edges of the reset from its fall, since a wait for the next edge can meet the edge
+    // that the fall is placed on
+    hold = core_edges_by(core_rst_changed_at) + random_range(2, 20);
+    while (edge_count < hold)
+      @(posedge core_clk);
+    #(DRIVE_PS * 1ps);
     if (reset_edge_offers == offers)
       fail($sformatf("%s: no command offered at the first edge of the reset", what));
     release_ready();
     back_pressure = 1'b0;
+    move_to_next_edge(placement == PLACE_RANDOM ? PLACE_ON_EDGE : placement);
     if (placement == PLACE_RANDOM)
       #(core_phase_ps() * 1ps);
-    else
-      move_to_next_edge(placement);
     runs = runs_locked;
     accepted = accepted_commands;
     drive_core_reset(1'b1);
