@@ -25,6 +25,22 @@ channel ``i``), or the entries of a case file, looped. Before its stream
 starts, a lane sends entries without a marker. A lane can also be delayed by
 whole entries, which sets the marker skew.
 
+The bench runs at a time precision of 1 fs, so that both clocks run at their
+configured periods exactly, 833 ps and 1,666 ps at the grade. It takes the core
+period from ``+period_ns`` and the lane period from ``+lane_period_ns``. A run
+fails at time 0, before any clock runs, when ``+lane_period_ns`` is missing,
+when either period is not a whole number of picoseconds, or when the lane
+period is not twice the core period. The core clock rises on whole picoseconds,
+as the lane clocks do, so that a lane edge can be put exactly on a core edge.
+Every delay of the bench follows from the two periods. Reset instants are drawn
+strictly between two core edges, except where a run places them on an edge on
+purpose and in the release sweep of the ``restarts`` run, whose releases may
+meet an edge and are judged by the interface's rule for that case. The release
+sweep, the lane moves and the drift ramps are counted in core cycles and lane
+periods. Only the drive point, 100 ps
+after a core edge, and the lane input window of 0.2 ns to 0.9 ns, which the
+requirements give in time, are fixed.
+
 The scoreboard samples ``out_valid`` and ``out_data`` before every core edge.
 At the start of every run of valid cycles it searches the last 48 frames for
 the marker entry whose corrected samples match the first output word, which
@@ -49,19 +65,23 @@ PASS`` or ``BENCH FAIL``, and the logs are in ``build/bench``. ``tools/`` holds
 the simulator commands.
 
 The sign-off command builds the bench from ``design.json``, with these
-plusargs entries, and adds ``+period_ns=1``, which sets the core period (the
-lane clocks run at twice that period):
+plusargs entries, and adds ``+period_ns=1``, which sets the core period. Each
+entry gives the lane period of the configuration's ``clocks``, 2.0 ns here and
+1.666 ns in ``grade/design.json`` and ``lowpower/design.json``:
 
 .. code-block:: text
 
-   +test=workload
-   +test=restarts
-   +test=resets
-   +test=config
-   +test=swaps
-   +test=skew
-   +test=convergence +level=high
-   +test=convergence +level=low
+   +test=workload +lane_period_ns=2.0
+   +test=restarts +lane_period_ns=2.0
+   +test=resets +lane_period_ns=2.0
+   +test=config +lane_period_ns=2.0
+   +test=swaps +lane_period_ns=2.0
+   +test=skew +lane_period_ns=2.0
+   +test=convergence +level=high +lane_period_ns=2.0
+   +test=convergence +level=low +lane_period_ns=2.0
+
+``make bench`` passes ``+lane_period_ns`` as twice ``BENCH_PERIOD_NS`` unless
+``BENCH_LANE_PERIOD_NS`` is set.
 
 ``+seed=N`` changes the bench's own random sequence, which draws the lane
 phases, the reset instants and the coefficient sets. A watchdog ends a run
@@ -87,8 +107,11 @@ Checks in every run
      - ``cfg_in_ready`` is 0 at the first three edges that sample
        ``core_rst_n`` high and 1 at the fourth, or in test mode 0 at the
        first and 1 at the second, since the pin then resets the domain
-       directly. ``cfg_out_data`` is 0 from the second edge of the reset
-       until the first command is accepted
+       directly. A release that meets a core edge may be taken at that
+       edge, so ``cfg_in_ready`` may then rise one edge sooner and at no
+       other edge. At an edge that a falling reset meets, no port check is
+       made, since either outcome is allowed. ``cfg_out_data`` is 0 from the
+       second edge of the reset until the first command is accepted
    * - One command at a time
      - ``cfg_in_ready`` is 0 from acceptance until the response is taken, no
        response appears without a command, and every response carries the
@@ -130,29 +153,39 @@ Runs
      - Sixteen restarts of a ramp with freeze set: eight by resetting all
        lanes, with a drawn coefficient set, and eight by resetting the core,
        with the reset values. Before each release the lane phases are drawn
-       anew within one lane period. The release is placed from 14 ns before
-       to 2 ns after a marker of lane 0, one step of 1 ns and a random
-       fraction per restart. In every fourth restart the last lane's edges
+       anew within one lane period. The release is placed from 14 core cycles
+       before to 2 core cycles after a marker of lane 0, one step of a core
+       cycle and a random fraction per restart. In every fourth restart the last lane's edges
        fall exactly on core edges. Each restart must align on a marker entry
        of one frame on all lanes within 600 cycles, and stay valid for 200
        cycles. The pin-to-pin latency of the plan must be 22 or 23 cycles
        (23 or 24 at 11 taps) and vary by at most one cycle.
      - LM3, OP4, alignment and latency targets
    * - ``resets``
-     - Four core resets alone, at random phases, after 200 to 900 cycles of
-       traffic, with a command held on ``cfg_in`` and, in two of them, a
-       response held by back-pressure. The command is offered from before
+     - Four core resets alone after 200 to 900 cycles of traffic, with a
+       command held on ``cfg_in`` and, in two of them, a response held by
+       back-pressure. Both edges of the first reset come one step (1 fs)
+       before a core edge, those of the second exactly on one, those of the
+       third one step after one, and those of the fourth at random phases. The command is offered from before
        the reset falls, so it stands at the first edge that samples the
        reset low. No transfer may complete in reset, the run fails if no
        command stood at that edge, the held command must be accepted at the
-       fourth edge after the release and return the reset value, and the
+       fourth edge after the release (the third or the fourth when the
+       release meets an edge) and return the reset value, and the
        lanes must align again and stay aligned for 1,000 cycles without a
-       status flag. Then each lane reset alone: ``out_valid`` must be 0
-       after the 15th core edge, the status
-       must show the lane in reset and no alignment, and the live
-       coefficients and the state must not change. The other lanes are then
-       moved to 0.1 ns to 1.5 ns after the reset lane, and the reset is
-       released 0.3 ns before a lane edge, so that a marker entry leaves at
+       status flag. Then each lane reset alone, falling one step before a
+       core edge (lane 0), on one (lane 1), one step after one (lane 2) and
+       at a random phase (lane 3). Counted from the first core edge after
+       the fall, ``out_valid`` must be 1 up to the 15th edge and 0 at the
+       16th (17th at 11 taps): ``lane_in_reset`` rises at the second edge,
+       the state machine leaves aligned at the third, and the pipeline then
+       empties in the 13 (14) cycles from the read edge to the output. A
+       fall on an edge may be taken there, so for lane 1 the 15th edge is
+       also accepted, and no other. The status must show the lane in reset
+       and no alignment, and the live coefficients and the state must not
+       change. The other lanes are then moved to 0.05 to 0.75 of a lane
+       period after the reset lane, and the reset is released 0.15 of a
+       lane period before a lane edge, so that a marker entry leaves at
        the second lane edge after the release (lanes 0 and 1) or at the
        first (lanes 2 and 3). The sample of the second edge's entry is the
        first one kept, so the lanes must align on that frame in the first
@@ -160,7 +193,8 @@ Runs
 
        Last, ``test_mode`` rises with every reset released, and the resets
        are repeated in test mode, where each reset pin drives its domain
-       through the synchronizer's bypass. The output must stay valid as test
+       through the synchronizer's bypass. There the pins are synchronous
+       inputs, so these resets stay at random phases between the edges. The output must stay valid as test
        mode starts. Each lane reset alone, held for 164 core cycles, must
        end alignment, because the cleared write pointer empties the lane
        while ``lane_in_reset`` stays 0. The bound is the 64th core edge
@@ -199,17 +233,25 @@ Runs
        without changing the set.
      - LM4
    * - ``skew``
-     - Lane 3 two entries late and in phase with lane 0 (4 ns) must never
-       give a valid cycle and must set the alignment retry, again after the
-       readback. Lane 3 one entry late and in phase with the earliest lane
-       (2 ns) must align, and then survive a ramp of the last lane 2.5 ns
-       later and back and of lane 0 2.5 ns earlier and back, in 10 ps steps,
-       without a flag or a gap. Then lane 3 moves later in 20 ps steps until
-       alignment ends, which must show its underflow flag alone, and lane 0
-       earlier until its overflow flag alone. After each, the lane moves back,
-       the lanes must align by themselves, and the next readback must show
-       the flag cleared.
-     - LM2, OP4, overflow and underflow
+     - Lane 3 two entries late and in phase with lane 0 (four core cycles)
+       must never give a valid cycle and must set the alignment retry, again
+       after the readback. After a core reset, lanes 0 to 2 in phase and
+       lane 3 one entry and one core cycle later (three core cycles, the
+       window's limit) must align, and so must lane 3 one entry late in
+       phase with them (the tolerance). At each release the last lane's lag
+       must lie above 5 and at most 6 core cycles, and each other lane's
+       must exceed it by the skew. Then the last lane drifts one picosecond
+       less than three core cycles later and back, and lane 0 as far earlier
+       and back, in steps of a hundredth of a core cycle, without a flag or
+       a gap. Last, from its lag at the release, lane 3 is moved until its
+       lag is one picosecond above two core cycles, where it must read on
+       for 200 cycles with no flag, and then 2 ps further, where its
+       underflow flag alone must end alignment. Lane 0 is moved earlier in
+       the same way to one picosecond below a lag of twelve core cycles, and
+       then to one above it, where its overflow flag alone must end
+       alignment. After each, the lane moves back, the lanes must align by
+       themselves, and the next readback must show the flag cleared.
+     - LM2, OP4, GV7, overflow and underflow
    * - ``convergence``
      - From the reset values with the step shifts of the case, the looped
        ``converge_high`` or ``converge_low`` streams run until the block
@@ -612,14 +654,127 @@ simulation for each start. It could not build the final netlist, whose scan
 stitching gives a cell the name of an existing net, so the runs on the final
 netlist are unchecked.
 
+Periods and reset edges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.3 the bench ran at a precision of 1 ps and rounded the core
+clock's half period to whole picoseconds, so the grade's configurations ran at
+834 ps and 1,668 ps. It drew a lane reset's fall from 1 to 999 ps after a core
+edge, which assumes a 1 ns period, and counted the fifteen edges after the
+fall from the level of ``lane_rst_n`` that it saw at each edge. With seed 1 at
+832 ps the draw put lane 3's fall exactly on a core edge. The bench counted
+that edge as the first of the fifteen while the synchronizer sampled the fall
+at the next one, so ``out_valid`` was checked one edge before it fell. That
+failure was kept as a listed miss of both grade copies.
+
+The bench now runs at both configured periods exactly, and draws every reset
+instant strictly between two core edges. The cases that meet an edge are
+placed on purpose, and the edges after a reset are counted from the time of its
+change, with the two edges that the interface allows for a change on an edge.
+The ``resets`` run with seed 1 passes at 832 ps, 833 ps and 834 ps in the
+grade's copy (``make grade-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832``, and
+0.833 and 0.834). At all three periods, and at 1 ns, the lane reset falling on
+a core edge stops ``out_valid`` at the 16th edge after it, as the lane falling
+one step before does, so the design took the fall at the next edge. The core
+release on an edge was taken at that edge, and the held command was accepted
+at the third edge after it. The ``resets`` run also passed with seeds 1 to 150
+at all four periods, and the ``skew`` and ``restarts`` runs with seeds 1 to 60
+at 1 ns and 833 ps (840 runs).
+
+The sign-off command's function checks (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage``) pass on all four top configurations with these
+runs. Each applied its clocks' periods exactly, 1.0 ns and 2.0 ns, or 0.833 ns
+and 1.666 ns at the grade. The eight runs together took the simulation times
+below, well under the 40 s that the sign-off allows, and the coverage stays at
+the level of releases 1.2 and 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Eight runs
+     - Lines
+     - Branches
+   * - ``kolding_cal``
+     - 5.6 s
+     - 99.2%
+     - 98.0%
+   * - ``kolding_cal_eco``
+     - 5.4 s
+     - 99.2%
+     - 98.0%
+   * - ``kolding_cal_4800``
+     - 5.7 s
+     - 99.2%
+     - 98.0%
+   * - ``kolding_cal_4800_lp``
+     - 6.1 s
+     - 99.3%
+     - 98.3%
+
+Each new check was seen to fail once on a bad input, at 1 ns and at 833 ps.
+The design copies were built from the RTL in a scratch folder, and the bench
+edits were made to a copy of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - First failure at 1 ns
+   * - design copy with ``lane_in_reset`` registered once more before the
+       deskew, so a lane reset is taken one edge late
+     - ``resets``
+     - ``lane 1 reset on a core edge: out_valid first 0 at edge 17 after
+       it, expected 15 or 16``, and edge 17 against 16 for lanes 0, 2 and 3
+   * - design copy with a core reset synchronizer of one stage, so a core
+       release is taken one edge early
+     - ``resets``
+     - ``core reset 0: command held over the reset accepted at edge 3 after
+       it, not 4`` and ``core reset 1: command held over the reset accepted
+       at edge 2 after it, not 3 or 4``
+   * - bench placing each lag 1 ps on the wrong side of its limit
+     - ``skew``
+     - ``lane 3 lag against 2000 ps, 1 ps inside: out_valid 1 in 0 of 200
+       cycles``, and the same for lane 0 against 12,000 ps
+   * - bench placing lane 3 four core cycles late in the window's case
+     - ``skew``
+     - ``skew of 3 core cycles: output not aligned within 600 cycles``
+   * - bench taking the read edge one core cycle late
+     - ``skew``
+     - ``skew of 3 core cycles: last lane's lag at the release 6984 ps, not
+       above 5 and at most 6 core cycles``
+   * - no ``+lane_period_ns``, or ``+lane_period_ns=1.668`` with
+       ``+period_ns=0.833``, or ``+period_ns=0.83325``
+     - ``workload``
+     - ``no +lane_period_ns plusarg``, ``lane period 1668 ps is not twice
+       the core period 833 ps`` and ``core period 0.833250 ns is not a whole
+       number of ps``, each at time 0
+
+At 833 ps the same inputs gave the same failures, with the lags against
+1,666 ps and 9,996 ps.
+
+In test mode the core reset released exactly on a core edge gave the command
+port's ready one edge early, and the held read of a gain then returned the
+value written before the reset instead of the reset value, after which the
+lanes did not align within 600 cycles. One step before or after the edge
+the same reset passes. In test mode the pins are synchronous resets, which
+the interface now requires to change away from the clock edges, so the bench
+keeps its test-mode resets between the edges.
+
 What the bench does not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``capture_ref`` and the ``estimator_block`` cases are not visible at the
   ports. The reference path is covered only through the convergence runs.
-* The release sweep of the ``restarts`` run steps in 1 ns over 16 ns. It is
-  not shown to place a restart at every point of the marker spread, and an
-  alignment retry on the way is not counted.
+* The release sweep of the ``restarts`` run steps by one core cycle over 16
+  core cycles. It is not shown to place a restart at every point of the
+  marker spread, and an alignment retry on the way is not counted.
+* A lane reset's release is placed against the lane's own edges, never on a
+  core edge, and no reset in test mode meets a core edge.
+* The lag limits are met at whole picoseconds, since the lane sources move
+  their phase in whole picoseconds. The drift ramps stay one picosecond inside
+  the tolerance, and no ramp goes beyond it other than by the lag cases.
 * The skew run delays lane 3 only, with one seed.
 * After a lane reset in the convergence run the accumulators are held to
   twice the model's tolerance. This bound is the bench's choice, since the
@@ -666,6 +821,16 @@ seeds), and the ``skew`` run moved lane 3 into phase after the streams had
 started, so that frame 0 could align before the 4 ns skew was set (21 of 300
 seeds). Over bench seeds 1 to 800, the ``resets``, ``skew`` and ``restarts``
 runs then gave no failure in 2,400 runs, against 33 in 1,200 before.
+
+The race of the 832 ps listed miss (see `Periods and reset edges`_) does not
+explain this failure. That race needs a reset falling on a core edge, which the
+old draw of 1 to 999 ps could not place at 1 ns, and it showed as a check of
+``out_valid`` one edge early, not as a late frame. The kept frame depends on
+lane edges alone: the release is placed against the reset lane's own edges,
+and the expected frame follows from that lane's entry count. With lane resets
+falling one step before, on and one step after a core edge, the ``resets`` run
+passed with seeds 1 to 150 at 1 ns, 832 ps, 833 ps and 834 ps (600 runs), and
+none aligned one frame late. No case reproduces the failure, so the row stays.
 
 Cubic bound
 ~~~~~~~~~~~
