@@ -712,6 +712,14 @@ the level of releases 1.2 and 1.3:
      - 99.3%
      - 98.3%
 
+The sign-off command's mutant check on ``kolding_cal`` with these runs caught
+30 of 30 mutants and 20 of 20 control mutants in 176 s, with one proved
+equivalent (92) and one set aside (96). Mutant 99, the filtered-error memory's
+write enable, is caught by the error-memory bench alone, as before, so the
+design's own bench catches 19 of 20 control mutants. ``make restart`` (seeds 1
+to 4), ``make latency`` and ``make lowpower-lockstep`` also pass with the new
+bench.
+
 Each new check was seen to fail once on a bad input, at 1 ns and at 833 ps.
 The design copies were built from the RTL in a scratch folder, and the bench
 edits were made to a copy of the bench:
