@@ -667,9 +667,9 @@ that edge as the first of the fifteen while the synchronizer sampled the fall
 at the next one, so ``out_valid`` was checked one edge before it fell. That
 failure was kept as a listed miss of both grade copies.
 
-The bench now runs at both configured periods exactly, and draws every reset
-instant strictly between two core edges. The cases that meet an edge are
-placed on purpose, and the edges after a reset are counted from the time of its
+The bench now runs at both configured periods exactly, and draws its random
+reset instants strictly between two core edges. The cases that meet an edge
+are placed on purpose, and the edges after a reset are counted from the time of its
 change, with the two edges that the interface allows for a change on an edge.
 The ``resets`` run with seed 1 passes at 832 ps, 833 ps and 834 ps in the
 grade's copy (``make grade-bench RUN=resets GRADE_BENCH_PERIOD_NS=0.832``, and
@@ -682,8 +682,8 @@ at all four periods, and the ``skew`` and ``restarts`` runs with seeds 1 to 60
 at 1 ns and 833 ps (840 runs).
 
 The sign-off command's function checks (``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage``) pass on all four top configurations with these
-runs. Each applied its clocks' periods exactly, 1.0 ns and 2.0 ns, or 0.833 ns
+lock,design,bench,coverage``) pass on all four top configurations with the
+bench of commit 16da70d. Each applied its clocks' periods exactly, 1.0 ns and 2.0 ns, or 0.833 ns
 and 1.666 ns at the grade. The eight runs together took the simulation times
 below, well under the 40 s that the sign-off allows, and the coverage stays at
 the level of releases 1.2 and 1.3:
@@ -712,7 +712,7 @@ the level of releases 1.2 and 1.3:
      - 99.3%
      - 98.3%
 
-The sign-off command's mutant check on ``kolding_cal`` with these runs caught
+The sign-off command's mutant check on ``kolding_cal`` with the same bench caught
 30 of 30 mutants and 20 of 20 control mutants in 176 s, with one proved
 equivalent (92) and one set aside (96). Mutant 99, the filtered-error memory's
 write enable, is caught by the error-memory bench alone, as before, so the
