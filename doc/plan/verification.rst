@@ -717,8 +717,13 @@ The sign-off command's mutant check on ``kolding_cal`` with the same bench caugh
 equivalent (92) and one set aside (96). Mutant 99, the filtered-error memory's
 write enable, is caught by the error-memory bench alone, as before, so the
 design's own bench catches 19 of 20 control mutants. ``make restart`` (seeds 1
-to 4), ``make latency`` and ``make lowpower-lockstep`` also pass with the new
-bench.
+to 4), ``make latency``, ``make lowpower-lockstep`` and all eight runs in the
+four-state simulator (``make bench-sim``) also pass with the new bench. The
+four-state simulator takes the same edges as Verilator in the cases that meet
+an edge, so neither simulator shows the other edge that the interface allows.
+The sign-off command's gate-level check of ``kolding_cal_4800`` (``--only
+gatesim``) passes all eight runs at 833 ps on run r30's synthesis and final
+netlists of the grade, from three random starts and from all ones, in 323 s.
 
 Each new check was seen to fail once on a bad input, at 1 ns and at 833 ps.
 The design copies were built from the RTL in a scratch folder, and the bench
