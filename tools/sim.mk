@@ -6,7 +6,10 @@ SIM_SEED ?= 1
 SIM_THREADS ?= 4
 
 # The kit-cell and SRAM models join the RTL in every simulation
-SIM_RTL := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/models/*.sv))
+# A model in tb/models replaces the one of its name, as in the sign-off's configurations.
+SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
+SIM_RTL := $(sort $(wildcard rtl/*.sv)) \
+  $(filter-out $(addprefix rtl/models/,$(notdir $(SIM_MODELS))),$(sort $(wildcard rtl/models/*.sv))) $(SIM_MODELS)
 SIM_TB := tb/lane_source.sv tb/kolding_cal_tb.sv
 SIM_TOP := kolding_cal_tb
 # Core clock period of every bench run; a grade sets its own
