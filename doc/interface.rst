@@ -607,3 +607,29 @@ accepted.
 A lane reset alone has no effect on ``cfg_in``, ``cfg_out`` or any register of
 this document. The status word shows the lane in reset and the loss of
 alignment, and alignment starts again once the lane is out of reset.
+
+Memory ports
+------------
+
+The estimator keeps the filtered error of the block it processes in its own
+SRAM macro, ``fakeram7_256x32`` (256 words of 32 bits, four error bytes a
+word). The macro's pins are not ports of the top, but the estimator must drive
+them by the rule below, and the testbench's model of the macro checks it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass of a block
+     - Access to the filtered-error memory
+   * - first pass
+     - writes words 255 down to 0, one word every fourth cycle
+   * - second pass
+     - reads words 0 to 243, one every fourth cycle, and never writes
+   * - idle, between blocks and in reset
+     - none
+
+Every write therefore goes to word 255 or to the word below the previous
+write. A block that a change of slot, a tap write to the active zone or a core
+reset abandons leaves a shorter run of writes, and the next block starts again
+at word 255. Before the first core reset has acted, the estimator's registers
+can hold any value, so the first write after power-up may go to any word.

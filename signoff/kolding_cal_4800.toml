@@ -66,9 +66,10 @@ name = "fakeram_256x64"
 model = ["build/grade/tree/rtl/models/fakeram_256x64.sv"]
 lib = { slow = "build/grade/build/views/sram/fakeram_256x64_ss.lib", typical = "build/grade/build/views/sram/fakeram_256x64_tt.lib", fast = "build/grade/build/views/sram/fakeram_256x64_ff.lib" }
 
+# the filtered-error memory takes the bench's model, which checks the order of its writes
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/grade/tree/rtl/models/fakeram7_256x32.sv"]
+model = ["build/grade/tree/tb/models/fakeram7_256x32.sv"]
 lib = { slow = "build/grade/build/views/sram/fakeram7_256x32_ss.lib", typical = "build/grade/build/views/sram/fakeram7_256x32_tt.lib", fast = "build/grade/build/views/sram/fakeram7_256x32_ff.lib" }
 
 [[macro]]
