@@ -1546,6 +1546,94 @@ module kolding_cal_tb;
     if (case_index < case_word_count)
       fail($sformatf("only %0d of %0d case words seen", case_index, case_word_count));
     $display("%0t: %0d words of frozen_random compared, %0d differ", $realtime, case_index, case_mismatches);
+    check_active_tap_edge();
+  endtask
+
+  // Write h_1 of the active zone under traffic and find the first output word that uses it
+  // The tap register loads at edge A + 1 and taps_live at A + 2. With the taps' delay D from
+  // deskew_sample and the 10 + L edges on to out_data, the word loaded at edge A + 10 is the first
+  // with the new tap at every tap count, so the monitor sees it at edge A + 11.
+  task automatic check_active_tap_edge();
+    localparam int FIRST_NEW = 11;
+    int      zone;
+    int      old_tap;
+    int      new_tap;
+    longint  accepted;
+    logic [31:0] response;
+    int      words;
+    bit      visible [2];
+    int      values [COEFFICIENTS];
+
+    // Leave the case's full-range set, which saturates most words
+    draw_coefficients(values);
+    write_live_set(values);
+    cycles(40);
+
+    zone = active_slot % 4;
+    old_tap = ref_taps[0];
+    new_tap = (old_tap >= 0) ? old_tap - 12000 : old_tap + 12000;
+    check_from_edge = NEVER;
+    send(tap_command(OP_WRITE_TAP, zone, 1, new_tap));
+    accepted = edge_count;
+    receive(response);
+    if (response !== {OP_WRITE_TAP, 4'h0, 8'h00, 16'(new_tap)})
+      fail($sformatf("active tap write: response %h", response));
+
+    // Compare the words around the switch with both taps
+    words = 0;
+    visible = '{1'b0, 1'b0};
+    for (longint m = seen_count - HISTORY + 3; m < seen_count; m++) begin
+      int      slot;
+      longint  offset;
+      bit      old_match;
+      bit      new_match;
+      bit      differ;
+
+      slot = slot_of(m);
+      offset = seen_edge[slot] - accepted;
+      if (m < 0 || offset < FIRST_NEW - 4 || offset >= FIRST_NEW + 4)
+        continue;
+      words++;
+      if (!seen_valid[slot] || seen_stream[slot] < 0) begin
+        fail($sformatf("active tap write: no aligned output word at edge A + %0d", offset));
+        continue;
+      end
+      fill_window(m, seen_stream[slot]);
+      old_match = 1'b1;
+      new_match = 1'b1;
+      differ = 1'b0;
+      for (int channel = 0; channel < 4; channel++) begin
+        logic [15:0] with_old;
+        logic [15:0] with_new;
+
+        ref_taps[0] = old_tap;
+        with_old = 16'(corrected(8 + channel, channel));
+        ref_taps[0] = new_tap;
+        with_new = 16'(corrected(8 + channel, channel));
+        old_match &= seen_data[slot][16 * channel +: 16] === with_old;
+        new_match &= seen_data[slot][16 * channel +: 16] === with_new;
+        differ |= with_old != with_new;
+      end
+      if (offset == FIRST_NEW - 1 || offset == FIRST_NEW)
+        visible[offset - FIRST_NEW + 1] = differ;
+      if (offset < FIRST_NEW && !old_match)
+        fail($sformatf("active tap write: word seen at edge A + %0d is %h, expected it corrected with the old tap%s",
+                       offset, seen_data[slot], new_match ? ", which the new one gives" : ""));
+      if (offset >= FIRST_NEW && !new_match)
+        fail($sformatf("active tap write: word seen at edge A + %0d is %h, expected it corrected with the new tap%s",
+                       offset, seen_data[slot], old_match ? ", which the old one gives" : ""));
+    end
+    if (words != 8)
+      fail($sformatf("active tap write: %0d of 8 words around edge A + %0d in the monitor", words, FIRST_NEW));
+    if (!visible[0] || !visible[1])
+      fail("active tap write: the two taps give the same words at the switch, so its edge is not seen");
+    $display("%0t: tap 1 of zone %0d written at edge %0d, old tap up to edge A + %0d and new tap from A + %0d",
+             $realtime, zone, accepted, FIRST_NEW - 1, FIRST_NEW);
+
+    // Resume the output check with the new tap
+    ref_taps[0] = new_tap;
+    check_from_edge = edge_count + 1;
+    cycles(100);
   endtask
 
   // Zone and gain-state swaps
