@@ -632,4 +632,7 @@ Every write therefore goes to word 255 or to the word below the previous
 write. A block that a change of slot, a tap write to the active zone or a core
 reset abandons leaves a shorter run of writes, and the next block starts again
 at word 255. Before the first core reset has acted, the estimator's registers
-can hold any value, so the first write after power-up may go to any word.
+hold their power-up values, so the first two writes after power-up may go to
+any word. The write enable and address registers give one, and the block
+counter can start a run of writes in the middle of a block, which then follows
+the rule.

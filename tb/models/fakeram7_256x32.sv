@@ -10,11 +10,11 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] memory [256];
-  bit          written;
+  int          writes;
   logic [7:0]  previous;
 
   initial begin
-    written = 1'b0;
+    writes = 0;
     previous = '0;
   end
 
@@ -33,16 +33,18 @@ module fakeram7_256x32 (
   end
 
   // Check that each write starts a pass at word 255 or goes one word down
-  // The first write is taken at any word, because before the reset has acted the estimator's
-  // registers can hold any value and the macro's clock already runs.
+  // The first two writes are taken at any word. Before the reset has acted, the power-up values of
+  // the write enable and address registers give one write, and the block counter's can start a run
+  // in the middle of a block, which then follows the rule.
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1) begin
-      if (written) begin
+      if (writes >= 2) begin
         assert (addr_in === 8'd255 || addr_in === previous - 8'd1)
           else $error("filtered-error memory: word %0d written after word %0d, expected word 255 or %0d",
                       addr_in, previous, 8'(previous - 8'd1));
       end
-      written = 1'b1;
+      if (writes < 2)
+        writes++;
       previous = addr_in;
     end
   end
