@@ -1627,8 +1627,8 @@ module kolding_cal_tb;
       fail($sformatf("active tap write: %0d of 8 words around edge A + %0d in the monitor", words, FIRST_NEW));
     if (!visible[0] || !visible[1])
       fail("active tap write: the two taps give the same words at the switch, so its edge is not seen");
-    $display("%0t: tap 1 of zone %0d written at edge %0d, old tap up to edge A + %0d and new tap from A + %0d",
-             $realtime, zone, accepted, FIRST_NEW - 1, FIRST_NEW);
+    $display("%0t: tap 1 of zone %0d written at edge %0d, %0d words around edge A + %0d compared with both taps",
+             $realtime, zone, accepted, words, FIRST_NEW);
 
     // Resume the output check with the new tap
     ref_taps[0] = new_tap;
