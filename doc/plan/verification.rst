@@ -350,6 +350,135 @@ To run it alone, build ``error_memory_tb`` in Verilator from the RTL, the
 models of ``rtl/models``, ``tb/lane_source.sv``, ``tb/kolding_cal_tb.sv`` and
 the checker, and give the plusargs of a bench run and ``+period_ns=1``.
 
+Checked model of the filtered-error memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off simulates each macro with the model that its configuration names
+under ``[[macro]]``, in the bench, gate-level, coverage and mutant checks. The
+four top-level configurations name ``tb/models/fakeram7_256x32.sv`` for the
+filtered-error memory (the copies name their own copy of it), and ``make
+bench`` takes it as well. It behaves as ``rtl/models/fakeram7_256x32.sv`` and
+holds the macro's pins to the write rule of the interface document (Memory
+ports) with an immediate assertion: every write goes to word 255 or to the
+word below the previous write. The first two writes that the model sees may
+go to any word, because the macro is clocked before the first core reset has
+acted (interface document). The model counts writes and never cycles, so a
+gated macro clock does not change its verdict. Unlike the error memory bench,
+it is part of the design's own bench, so it counts at a release.
+
+The model checks less than the error memory bench, which also holds the
+writes four cycles apart, checks the pass 2 reads and their distance from the
+writes, and finds any other access. That bench therefore stays as an extra
+bench.
+
+Active tap edge
+~~~~~~~~~~~~~~~
+
+The ``config`` run ends with a write of h_1 to the active zone while the
+output is checked. The tap register loads at edge A + 1 and ``taps_live`` at
+A + 2 (configuration section). With the taps' delay D of 3 (4 at 11 taps) from
+``deskew_sample`` and the 10 + L edges from there to ``out_data`` (correction
+section), the first word with the new tap is loaded into ``out_data`` at edge
+A + 10 at every tap count, and the scoreboard sees it at edge A + 11. The run
+compares the four words before that edge with the old tap and the four from it
+with the new tap, and fails when both taps give the same words at the switch,
+where a shifted switch could not be seen. Before the write it replaces the
+case's full-range set with a drawn one, because the full-range set saturates
+most words. The response timing (18 edges, 20 at 11 taps) is checked as for
+every command.
+
+Release 1.3.1 runs
+~~~~~~~~~~~~~~~~~~
+
+Each new check was first seen to fail on a copy of the RTL with one fault,
+built in Verilator with the checked model and run from that copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Check
+     - Fault
+     - Runs and first failure
+   * - memory model
+     - release 1.0's mutant 99, ``busy && t >= 12'd12`` of ``error_write``
+       held at 1 (``rtl/estimator.sv``, line 249)
+     - ``workload`` and ``config`` from zeros, 31 ns into the run, and
+       ``config`` from all ones, 29 ns: ``filtered-error memory: word 2
+       written after word 2, expected word 255 or 1``
+   * - memory model
+     - pass 1 writes words 0 upward (``error_address`` without
+       ``8'd255 -``)
+     - ``workload``, ``swaps`` and ``config``, at the third write of the
+       first block: ``word 2 written after word 1, expected word 255 or 0``
+   * - active tap edge
+     - release 1.3's mutant 91, ``write`` inverted in ``write ||
+       !core_rst_n`` of ``taps_reload_live`` (``rtl/tap_registers.sv``,
+       line 73 of the copy)
+     - ``config`` at 0.833 ns: ``active tap write: word seen at edge A + 11
+       is 800084d314313152, expected it corrected with the new tap, which the
+       old one gives``
+
+Without a fault, all eight runs pass in Verilator on the RTL of all four
+releases (``kolding_cal``, the ECO's, the grade's and release 1.3's copies),
+so the switch is at edge A + 11 in each. Every release has 5 taps, so
+the 7, 9 and 11 tap timing of the check is derived and not run.
+
+The gate-level runs were repeated by hand on the final netlists of run r30
+(release 1.0 and release 1.3), flattened as the sign-off flattened them, with
+the checked model in place of the RTL model. All eight runs passed from the
+sign-off's three random starts and from all ones (32 of 32 on each netlist),
+and the ``config`` run passed from random starts 1 to 40 and all ones (41 of
+41 on each). A model that took only the first write at any word failed start
+20 on release 1.0's netlist (``word 206 written after word 98``), which
+showed the second write before the reset. The synthesized netlists and the
+grade's and the ECO's netlists were not run.
+
+The sign-off's function checks (``signoff run CONFIG --only
+lock,design,bench,coverage,mutants``) gave these results by the design's own
+bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines, branches
+     - All
+     - Control
+     - Survivors
+   * - ``kolding_cal``
+     - 99.2%, 98.0%
+     - 30 of 30
+     - 20 of 20
+     - none. Mutant 99 fails the ``config`` run. 92 is proved
+       equivalent and 96 set aside.
+   * - ``kolding_cal_4800_lp``
+     - 99.3%, 98.3%
+     - 29 of 30
+     - 20 of 20
+     - 13. Mutants 91 and 103 fail the ``config`` run. 9 and 99 are
+       proved equivalent and 97 set aside.
+
+For the ECO's and the grade's configurations only the design and bench
+checks were run (``--only design,bench``), which passed 14 of 14 and 15 of 15
+items each with the checked model. Their coverage and mutant checks were not
+run.
+
+Release 1.3's mutant 13 inverts ``test_enable`` at the SE pin of the clock
+gate of the coefficient store's read register (``u_coefficient_store.u_sram``).
+With ``scan_en`` at 0 the gate is then open in every cycle, and the read
+register loads the macro's output at every edge instead of only in the cycle
+after an access or during a reset. The macro changes its output only at an
+edge with ``ce_in`` at 1, so each extra load takes the word that the register
+already holds, and the register holds the same values as in release 1.3. In
+scan mode the gate follows the same enable instead of staying open, with the
+same result. The gate drives nothing else, so the mutant changes no port.
+The sign-off's proof cuts instances out, which leaves the macro's output
+free, so it cannot show this. ``bash tests/lockstep/survivors.sh 13`` passed all nine
+lockstep runs against release 1.2 with the mutant applied, comparing the
+ports and the pins of all six macros at every edge, and the listed
+``scan_hold`` run differed as listed.
+
 Lane partition testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
