@@ -15,7 +15,7 @@ SIM_TOP := kolding_cal_tb
 # Core clock period of every bench run; a grade sets its own
 BENCH_PERIOD_NS ?= 1
 # The lane period is twice the core period at every grade
-BENCH_LANE_PERIOD_NS ?= $(shell echo "2 * $(BENCH_PERIOD_NS)" | bc)
+BENCH_LANE_PERIOD_NS ?= $(shell awk "BEGIN { print 2 * $(BENCH_PERIOD_NS) }")
 
 # The sign-off bench runs, one plusargs entry each
 BENCH_RUNS := workload restarts resets config swaps skew convergence_high convergence_low
