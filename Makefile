@@ -453,7 +453,7 @@ GRADE_LEVELS := $(TOP) $(LANE)
 # Synthesis of the grade may take these thresholds
 GRADE_SYNTH_VTS ?= LVT RVT
 # Run the project's simulations at the grade's period, as the sign-off runs the bench
-# The testbench rounds its half period to whole ps, so 0.833 ns gives 834 and 1,668 ps.
+# The testbench runs 0.833 ns exactly, and the lane clocks at twice that period.
 GRADE_BENCH_PERIOD_NS ?= 0.833
 
 $(GRADE_DIR)/tree.sum: FORCE
