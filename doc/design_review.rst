@@ -417,14 +417,15 @@ at the working build) and r22 (the release build of release 1.2).
        drop of 2.3% (really about 2.76%) would pass the 2.5% share.
      - serious
      - Fixed. The sign-off adds ``+period_ns=0.833``, the period of the
-       grade's first clock, after the configuration's plusargs, and the
-       testbench rounds it to 834 and 1,668 ps, which counts activity 0.12%
-       below 833 ps. The ``resets`` run at an earlier setting of 832 ps fails
-       on a testbench race and is a listed miss.
+       grade's first clock, after the configuration's plusargs. Up to
+       release 1.3 the testbench rounded it to 834 and 1,668 ps, which
+       counted activity 0.12% below 833 ps, and its ``resets`` run failed at
+       an earlier setting of 832 ps on a testbench race, kept as a listed
+       miss. The testbench of release 1.3.1 runs 833 and 1,666 ps exactly,
+       and the ``resets`` run passes at 832, 833 and 834 ps.
      - the grade's sign-off ``power`` and ``ir`` figures with the workload's
-       period (r21, r22), and ``make grade-listed-misses``. In r21 the
-       workload ran at 834 ps, with 80.69 mW and a top drop of 1.47%
-       (estimates).
+       period (r21, r22 at 834 ps; r31 at 833 ps). In r21 the workload ran
+       at 834 ps, with 80.69 mW and a top drop of 1.47% (estimates).
    * - GR2
      - The protection of releases 1.0 and 1.1 was checked on 1.0's database
        alone. A shared script that writes the lane partition's views could
@@ -544,14 +545,14 @@ at the working build) and r22 (the release build of release 1.2).
        832 ps the ``skew`` run's 2.5 ns ramp underflows a lane whose lag lies
        within 4 ps of five core cycles.
      - minor
-     - Open. The plan states the tolerances in time at the grade. The
-       testbench is locked and the grade's patches may change the RTL alone,
-       so its nanosecond ramps cannot be set in core periods, and no run
-       drifts by 3.1 core cycles. At 834 ps the lag after the ramp stays
-       above 5 x 834 - 2,500 = 1,670 ps, against the 1,668 ps that a read
-       needs, so the ``skew`` run cannot underflow, with 2 ps to spare.
-     - the ``skew`` run at 834 ps in the grade's sign-off bench (r21:
-       passes)
+     - Fixed in the testbench of release 1.3.1. The plan states the
+       tolerances in time at the grade, and the bench derives its skews,
+       drift ramps and lags from the configured periods, with a case 1 ps
+       inside and 1 ps outside each tolerance at both grades. Until then the
+       locked bench kept nanosecond ramps, and at 834 ps the lag after the
+       ramp stayed 2 ps above the 1,668 ps that a read needs.
+     - the ``skew`` run at 1 ns and at 833 ps in every top configuration's
+       sign-off bench (r31)
    * - GV8
      - The power estimate counted the SRAMs twice. It added their view power
        (19.43 mW), the fixed figure (10.80 mW) and their leakage (0.77 mW),

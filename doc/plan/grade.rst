@@ -576,25 +576,21 @@ The grade's workload runs at the grade's periods, so that the sign-off's power
 and drop count the grade's activity. Run at release 1.1's periods, the timer
 would count logic power about 17% low. The sign-off adds
 ``+period_ns=0.833``, the period of the configuration's first clock, after
-the configuration's own plusargs. The testbench rounds the half period to
-whole picoseconds, so the bench runs at 834 ps on ``core_clk`` and 1,668 ps on
-the lane clocks, and the power counts activity 0.12% below that at 833 ps. The
-project's own simulations in the grade's copy (the bench runs, ``make
-grade-latency`` and ``make grade-restart``) take the same period from
+the configuration's own plusargs, and each run entry gives the lane period as
+``+lane_period_ns=1.666``. The testbench runs both exactly, at a precision of
+1 fs. The project's own simulations in the grade's copy (the bench runs,
+``make grade-latency`` and ``make grade-restart``) take the same periods from
 ``GRADE_BENCH_PERIOD_NS=0.833``.
 
-An earlier setting of 0.832 ns (832 ps) made the ``resets`` run fail once,
-with seed 1. The testbench draws a lane reset's phase from 1 to 999 ps after a
-core edge, which assumes a 1 ns period. At 832 ps a draw of 832 ps puts lane
-3's reset on a core edge. The testbench counts that edge as the first of its
-fifteen, while the synchronizer samples the reset at the next one, so the
-check comes one edge before ``out_valid`` falls. The design takes the same
-edges as at 1 ns, with ``lane_in_reset`` at the second edge after the reset
-as the lane section specifies. Twelve further seeds at 832 ps and every run at
-834 ps pass. The failing run is kept as a listed miss, which ``make
-grade-listed-misses`` repeats and which fails if the run stops failing. Note
-that the race is not bound to 832 ps: at 834 ps a draw of 834 ps would put a
-reset on a core edge in the same way.
+Up to release 1.3 the testbench rounded the half period to whole picoseconds
+and ran at 834 ps and 1,668 ps. It drew a lane reset's fall from 1 to 999 ps
+after a core edge, which assumes a 1 ns period, so at an earlier setting of
+832 ps a draw put lane 3's reset on a core edge and the bench counted that
+edge as the first of its fifteen while the synchronizer sampled the reset at
+the next one. The testbench of release 1.3.1 draws its reset instants between
+core edges, places the cases on an edge on purpose, and accepts the two edges
+that the interface allows (``doc/plan/verification.rst``, periods and reset
+edges).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
