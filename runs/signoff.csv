@@ -9,7 +9,7 @@ kolding_cal,exceptions,16
 kolding_cal,hold_slack_ns,0.004954
 kolding_cal,max_delays_ns,6.8
 kolding_cal,period_ns,1
-kolding_cal,power_mw,67.1179
+kolding_cal,power_mw,67.0226
 kolding_cal,setup_slack_ns,0.032064
 kolding_cal,synth_cells,71707
 kolding_cal,timed_endpoints,51986
@@ -24,7 +24,7 @@ kolding_cal_4800,exceptions,16
 kolding_cal_4800,hold_slack_ns,0.006054
 kolding_cal_4800,max_delays_ns,6.633
 kolding_cal_4800,period_ns,0.833
-kolding_cal_4800,power_mw,80.6907
+kolding_cal_4800,power_mw,80.661
 kolding_cal_4800,setup_slack_ns,0.026333
 kolding_cal_4800,synth_cells,73635
 kolding_cal_4800,timed_endpoints,51986
@@ -39,7 +39,7 @@ kolding_cal_4800_lp,exceptions,16
 kolding_cal_4800_lp,hold_slack_ns,0.005591
 kolding_cal_4800_lp,max_delays_ns,6.633
 kolding_cal_4800_lp,period_ns,0.833
-kolding_cal_4800_lp,power_mw,72.0415
+kolding_cal_4800_lp,power_mw,72.0001
 kolding_cal_4800_lp,setup_slack_ns,0.019116
 kolding_cal_4800_lp,synth_cells,73218
 kolding_cal_4800_lp,timed_endpoints,52140
@@ -54,7 +54,7 @@ kolding_cal_eco,exceptions,16
 kolding_cal_eco,hold_slack_ns,0.004991
 kolding_cal_eco,max_delays_ns,6.8
 kolding_cal_eco,period_ns,1
-kolding_cal_eco,power_mw,67.084
+kolding_cal_eco,power_mw,66.9887
 kolding_cal_eco,setup_slack_ns,0.032063
 kolding_cal_eco,synth_cells,69765
 kolding_cal_eco,timed_endpoints,51986
