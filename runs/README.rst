@@ -345,3 +345,16 @@ its output.
      - 0
      - 11,515
      - :doc:`r30_release_1_3`
+   * - r31
+     - all, release 1.3.1
+     - ``make signoff RELEASE=1`` in a fresh clone of bd8c47b with the
+       testbench of release 1.3.1: SIGNOFF PASS with the release bars at all
+       six configurations, every script passed, releases 1.0 to 1.3 equal run
+       r30
+     - 19.1
+     - 0
+     - 5.6
+     - 0
+     - 0
+     - 11,515
+     - :doc:`r31_release_1_3_1`
