@@ -425,7 +425,9 @@ at the working build) and r22 (the release build of release 1.2).
        and the ``resets`` run passes at 832, 833 and 834 ps.
      - the grade's sign-off ``power`` and ``ir`` figures with the workload's
        period (r21, r22 at 834 ps; r31 at 833 ps). In r21 the workload ran
-       at 834 ps, with 80.69 mW and a top drop of 1.47% (estimates).
+       at 834 ps, with 80.69 mW and a top drop of 1.47% (estimates); in
+       r31 at 833 ps, with 80.66 mW, the lane partitions counted by their
+       own bench (estimate).
    * - GR2
      - The protection of releases 1.0 and 1.1 was checked on 1.0's database
        alone. A shared script that writes the lane partition's views could

@@ -1,6 +1,169 @@
 Releases
 ========
 
+Release 1.3.1: the testbench at every period
+--------------------------------------------
+
+Release 1.3.1 changes the testbench, the memory model that the bench uses and
+the make targets, not the design. The RTL, the patches, the constraints, the
+flow settings and the limits of every configuration are those of release 1.3,
+and the run below rebuilt releases 1.0 to 1.3 to netlists, databases, GDS and
+hand-off views equal to run r30's.
+
+Release 1.3.1 is commit ``bd8c47b``. Run r31, ``make signoff RELEASE=1
+REPORT_RUN=r31`` in a fresh clone of that commit with 6 layout threads,
+rebuilt all four releases, gave SIGNOFF PASS with the release bars at all six
+configurations with the new bench, passed every project script on each
+release, and found all 162 outputs of ``runs/r30_digests.txt`` unchanged
+(``runs/r31_release_1_3_1.rst``). Its own digests are
+``runs/r31_digests.txt``.
+
+What the bench changed
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench takes the core period from ``+period_ns`` and the lane period
+  from ``+lane_period_ns``, which every run gives, at a time precision of
+  1 fs, so the grade runs at 833 ps and 1,666 ps exactly, where it ran at
+  834 ps and 1,668 ps. Every delay, phase draw, release sweep, restart offset,
+  skew and drift ramp comes from the two periods and from the tolerances that
+  the specification gives in entries and core cycles (GV7). Random reset
+  instants fall strictly between two core edges.
+* Directed cases place a core reset's fall and release and a lane reset's
+  fall one time step before, on and one time step after a core edge, at both
+  grades. The interface now states the rule (``doc/interface.rst``, resets at
+  the ports): in functional mode a reset pin that changes on a ``core_clk``
+  edge is taken at that edge or the next, and the bench accepts exactly those
+  two edges. In test mode the reset pins are synchronous resets and must
+  change away from the edges.
+* Cases at each lane tolerance's edge, at both grades: a marker skew of 3 core
+  cycles aligns and one of 4 does not; a drift 1 ps inside three core cycles
+  either way keeps alignment; the last lane's lag 1 ps on either side of two
+  core cycles, and the first lane's 1 ps on either side of twelve, give no
+  flag inside and the underflow or overflow flag outside.
+* The four top configurations simulate the filtered-error memory with a
+  checked model (``tb/models/fakeram7_256x32.sv``), which holds the macro's
+  pins to the write order of the interface (memory ports), and the ``config``
+  run checks that a tap written to the active zone first corrects the word
+  at edge A + 11.
+* The lane partition's bench, ``tb/lane_receiver_tb.sv``, is the design bench
+  of both partition configurations, so its port rules count at a release.
+* ``make signoff`` runs the correction pipeline's reload strobe test, and the
+  four-state gate check finds release 1.3's gates as instances of the
+  ``clock_gate`` wrapper, in the RTL by the wrapper and in the netlists by
+  instance path, so a gate mapped to another cell is still checked.
+
+Each new check was seen to fail on a bad input, and
+``doc/plan/verification.rst`` names each input and its first failure
+(periods and reset edges, release 1.3.1 runs, partition bench results).
+
+Closed and kept items
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - In release 1.3.1
+   * - ``resets`` at 832 ps, a listed miss of both grade copies
+     - Closed. The old draw placed lane 3's fall exactly on a core edge, and
+       the bench counted that edge as the first of fifteen while the
+       synchronizer sampled the fall at the next. The bench now counts from
+       the time of the change and accepts the two edges of the interface's
+       rule. Seed 1 passes at 832, 833 and 834 ps; the listed miss and its
+       make targets are gone.
+   * - The grade's bench at 834 ps
+     - Closed: 833 ps and 1,666 ps exactly. The grade's power now counts the
+       activity at 833 ps.
+   * - GV7, lane tolerances at the grade
+     - Answered by the cases at each tolerance's edge, derived from the
+       configured periods.
+   * - Mutant 99 at the tops, 91 and 103 at release 1.3
+     - Caught by the design's own bench: 99 and 103 by the checked memory
+       model, 91 by the active tap check.
+   * - Lane partition mutants 26, 94 and 101
+     - Caught by the partition's own bench, now the design bench.
+   * - Release 1.3's mutant 13
+     - Listed: it opens the gate of the coefficient store's read register in
+       every cycle, which reloads the value the register holds, so no port
+       or macro pin changes (``doc/plan/verification.rst``).
+   * - ``lane-alignment-late``
+     - Kept in ``signoff/pending``. The 832 ps race does not explain it, and
+       600 ``resets`` runs with lane resets on and about core edges did not
+       reproduce it.
+
+Mutant shares by the design's own bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run r30 (release 1.3's bench)
+     - Run r31 (release 1.3.1's bench)
+   * - ``lane_receiver``, ``lane_receiver_4800``
+     - 29 of 30, 18 of 20 (26, 94, 101 survive)
+     - 30 of 30, 20 of 20
+   * - ``kolding_cal``, ``kolding_cal_eco``, ``kolding_cal_4800``
+     - 30 of 30, 19 of 20 (99 survives)
+     - 30 of 30, 20 of 20
+   * - ``kolding_cal_4800_lp``
+     - 29 of 30, 18 of 20 (13, 91, 103 survive)
+     - 29 of 30, 20 of 20 (13 survives, listed)
+
+Coverage keeps the figures of releases 1.2 and 1.3 at one decimal: 99.2% of
+lines and 98.0% of branches at the tops of releases 1.0 to 1.2 (99.247% and
+97.973% at release 1.0's, 99.248% and 97.987% at the ECO's and the grade's),
+99.3% and 98.3% at release 1.3's (99.266%, 98.294%), and every line and
+branch of the lane partition (run r31).
+
+Power at 833 ps
+~~~~~~~~~~~~~~~
+
+The tops' totals rest on the SRAMs' scaled typical-only views and are
+estimates. The lane partitions now count with their own bench's workload run,
+which lowers each top's total by about 0.1 mW. The standard-cell figures of
+the grade count the activity at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, TT
+     - Run r30 (834 ps)
+     - Run r31 (833 ps)
+     - Change
+   * - Release 1.2, top's standard cells
+     - 47.57 mW
+     - 47.63 mW
+     - +0.06 mW, +0.12%
+   * - Release 1.3, top's standard cells
+     - 38.92 mW
+     - 38.97 mW
+     - +0.04 mW, +0.12%
+   * - Release 1.2, top total (estimate)
+     - 80.69 mW
+     - 80.66 mW
+     - -0.03 mW
+   * - Release 1.3, top total (estimate)
+     - 72.04 mW
+     - 72.00 mW
+     - -0.04 mW
+   * - Lane partition, 1.0 and grade
+     - 0.43 mW, 0.54 mW (top-level bench)
+     - 0.403 mW, 0.508 mW (partition bench)
+     - -5.3%, -5.1%
+
+Release 1.3's target stays 42.81 mW, 90% of release 1.2's figure of run r22:
+its standard cells take 38.97 mW, 3.84 mW under it and 18.2% below release
+1.2's 47.63 mW at the same period.
+
+Rebuilding
+~~~~~~~~~~
+
+As for release 1.3 (below), with commit ``bd8c47b``. The run holds the
+outputs of releases 1.0 to 1.3 to run r30's digests with
+``release-compare``; the next release is compared with run r31's.
+
 Release 1.3: the 4.8 GS/s grade at lower power
 ----------------------------------------------
 
@@ -157,7 +320,8 @@ and of a short-reset test (``make lowpower-lockstep``). The four-state run
 holds every gate's enable at 1 during the core reset on RTL and netlists. Of
 the sign-off's mutants, 9 and 99 are proved equivalent, 13 is invisible by
 construction, and 91, which delays a tap write to the live zone by one cycle,
-survives the locked bench and is caught by the lockstep run. The
+survived release 1.3's bench and was caught by the lockstep run (release
+1.3.1's bench catches it, above). The
 correction pipeline's reload strobe test, added after the release build,
 runs release 1.3's pipeline beside release 1.2's under random coefficient and
 tap changes with their strobes (``tests/correction/README.rst``). CI runs it.
@@ -165,9 +329,9 @@ tap changes with their strobes (``tests/correction/README.rst``). CI runs it.
 Listed misses and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 keeps release 1.2's listed miss, the ``resets`` run at 832 ps
-(``make lowpower-listed-misses``), and its known limits, and adds the
-README's release 1.3 items: the lockstep's ``scan_hold`` run as a listed
+Release 1.3 kept release 1.2's listed miss, the ``resets`` run at 832 ps
+(then ``make lowpower-listed-misses``, closed in release 1.3.1 above), and its
+known limits, and adds the README's release 1.3 items: the lockstep's ``scan_hold`` run as a listed
 difference, the register bits left to simulation, mutant 91, and functional
 operation that starts from a core reset after a scan shift.
 
@@ -189,7 +353,9 @@ all six configurations with the release bars, runs every project script on
 each release (for release 1.3 also the lockstep and the register proof
 against release 1.2), checks release 1.3's standard-cell power against
 42.81 mW, repeats the listed misses, and holds releases 1.0, 1.1 and 1.2 to
-run r22's digests (``runs/r22_digests.txt``) with ``release-compare``.
+run r22's digests (``runs/r22_digests.txt``) with ``release-compare``. From
+release 1.3.1 on it runs the reload strobe test in place of the listed misses
+and holds all four releases to run r30's digests.
 ``make lowpower-gds`` alone rebuilds release 1.3's top, and ``make handoff``
 the views of all four releases.
 

@@ -504,7 +504,45 @@ bench alone:
 For the ECO's and the grade's configurations only the design and bench
 checks were run (``--only design,bench``), which passed 14 of 14 and 15 of 15
 items each with the checked model. Their coverage and mutant checks were not
-run.
+run then.
+
+Release build r31 (``runs/r31_release_1_3_1.rst``, commit ``bd8c47b``) then
+ran every check of all six configurations with the sign-off's release bars,
+which count the design's own bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines, branches
+     - All
+     - Control
+     - Survivors
+   * - ``lane_receiver``, ``lane_receiver_4800``
+     - 100%, 100%
+     - 30 of 30
+     - 20 of 20
+     - none (9 proved equivalent)
+   * - ``kolding_cal``
+     - 99.247%, 97.973%
+     - 30 of 30
+     - 20 of 20
+     - none (one proved equivalent, 96 set aside)
+   * - ``kolding_cal_eco``, ``kolding_cal_4800``
+     - 99.248%, 97.987%
+     - 30 of 30
+     - 20 of 20
+     - none (one proved equivalent, 96 set aside)
+   * - ``kolding_cal_4800_lp``
+     - 99.266%, 98.294%
+     - 29 of 30
+     - 20 of 20
+     - 13, listed below (one proved equivalent in each draw, 97 set aside)
+
+Run r30, with release 1.3's bench, had counted 29 of 30 and 18 of 20 at both
+partition configurations (26, 94 and 101 surviving), 30 of 30 and 19 of 20 at
+the three tops of releases 1.0 to 1.2 (99) and 29 of 30 and 18 of 20 at
+release 1.3 (13, 91 and 103).
 
 Release 1.3's mutant 13 inverts ``test_enable`` at the SE pin of the clock
 gate of the coefficient store's read register (``u_coefficient_store.u_sram``).
@@ -1114,7 +1152,9 @@ The sign-off command's mutant check on ``kolding_cal`` with the same bench caugh
 30 of 30 mutants and 20 of 20 control mutants in 176 s, with one proved
 equivalent (92) and one set aside (96). Mutant 99, the filtered-error memory's
 write enable, is caught by the error-memory bench alone, as before, so the
-design's own bench catches 19 of 20 control mutants. ``make restart`` (seeds 1
+design's own bench catches 19 of 20 control mutants. The checked memory model
+(`Checked model of the filtered-error memory`_) later made the design's own
+bench catch it (run r31: 20 of 20). ``make restart`` (seeds 1
 to 4), ``make latency``, ``make lowpower-lockstep`` and all eight runs in the
 four-state simulator (``make bench-sim``) also pass with the new bench. The
 four-state simulator takes the same edges as Verilator in the cases that meet
