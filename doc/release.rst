@@ -12,11 +12,16 @@ hand-off views equal to run r30's.
 
 Release 1.3.1 is commit ``bd8c47b``. Run r31, ``make signoff RELEASE=1
 REPORT_RUN=r31`` in a fresh clone of that commit with 6 layout threads,
-rebuilt all four releases, gave SIGNOFF PASS with the release bars at all six
-configurations with the new bench, passed every project script on each
-release, and found all 162 outputs of ``runs/r30_digests.txt`` unchanged
-(``runs/r31_release_1_3_1.rst``). Its own digests are
+rebuilt all four releases in 98 minutes, gave SIGNOFF PASS with the release
+bars at all six configurations with the new bench, passed every project script
+on each release, and found all 162 outputs of ``runs/r30_digests.txt``
+unchanged (``runs/r31_release_1_3_1.rst``). Its own digests are
 ``runs/r31_digests.txt``.
+
+The run wrote the measurement pages again from its build of release 1.1,
+whose layout equals run r19's. Only the late-synchronizer restarts moved with
+the new bench's lane phases, between 22 and 23 cycles, and every run keeps a
+spread of 1 cycle.
 
 What the bench changed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -111,11 +116,19 @@ Mutant shares by the design's own bench
      - 29 of 30, 18 of 20 (13, 91, 103 survive)
      - 29 of 30, 20 of 20 (13 survives, listed)
 
+At the top, release 1.1 now catches 100% of all mutants and 100% of the
+control mutants (100% and 95% in run r19), and release 1.3 catches 96.7% and
+100% with mutant 13 listed (96.7% and 90% in run r26).
+
 Coverage keeps the figures of releases 1.2 and 1.3 at one decimal: 99.2% of
 lines and 98.0% of branches at the tops of releases 1.0 to 1.2 (99.247% and
 97.973% at release 1.0's, 99.248% and 97.987% at the ECO's and the grade's),
 99.3% and 98.3% at release 1.3's (99.266%, 98.294%), and every line and
 branch of the lane partition (run r31).
+
+The low-level convergence run passes at 833 ps at releases 1.2 and 1.3, so
+their square coefficients at -30 dBFS stay within 512 LSB after 16 blocks
+(run r31).
 
 Power at 833 ps
 ~~~~~~~~~~~~~~~
@@ -153,6 +166,9 @@ the grade count the activity at 833 ps.
      - 0.403 mW, 0.508 mW (partition bench)
      - -5.3%, -5.1%
 
+Release 1.1's top takes 66.99 mW on the workload at TT in run r31, with the
+lane partitions' own bench, against 67.08 mW in run r19 (estimates).
+
 Release 1.3's target stays 42.81 mW, 90% of release 1.2's figure of run r22:
 its standard cells take 38.97 mW, 3.84 mW under it and 18.2% below release
 1.2's 47.63 mW at the same period.
@@ -163,6 +179,195 @@ Rebuilding
 As for release 1.3 (below), with commit ``bd8c47b``. The run holds the
 outputs of releases 1.0 to 1.3 to run r30's digests with
 ``release-compare``; the next release is compared with run r31's.
+
+On a clean clone of ``e182c4f``, the commit of run r31's record, with an
+empty ``HOME`` on an idle machine, ``.ci/run`` passed its 21 steps in
+873 s (1,023 s at ``48785b5``).
+
+Known limits
+------------
+
+These limits hold for release 1.3.1. They were found by the model, the
+testbench, a probe or by reasoning, and stay open.
+
+Every release
+~~~~~~~~~~~~~
+
+* The skew pattern of channels 0 and 2 against 1 and 3 is not observable for
+  an input that fills a band symmetric about a quarter of the sample rate,
+  because its image then falls inside the signal band. Only the other two
+  Hadamard rows converge for such an input (``doc/plan/estimator.rst``).
+* The cubic coefficients adapt only in blocks of at least the cubic power
+  (``B = 36``, about -12 dBFS), where the converter model's cubic distortion
+  reaches the quantization noise, and keep their values below it. No
+  top-level run has a block between ``B = 31`` and 35, so only the
+  estimator's unit simulation tells this threshold from a lower one.
+* The square coefficients adapt only in blocks of at least the square power
+  (``B = 36``, about -12 dBFS) and keep their values below it, and only the
+  estimator's unit simulation tells this threshold from a lower one, as for
+  the cubic power. The square loop is slow at the convergence step shifts: in
+  16 blocks at -10 dBFS it moves the square coefficients by at most 9 LSB.
+* Release 1.1's test cases are written by make from the patched model in the
+  ECO's copy, and are not committed.
+* One mutant run of the lane partition, in an earlier build, once aligned one
+  frame late with no mutant applied. It was not reproduced in 9,119 runs and
+  is listed as ``lane-alignment-late`` in ``signoff/pending``
+  (``doc/plan/verification.rst``).
+* Part of the sign-off's equivalence to the RTL rests on random simulation of
+  the memory polynomial's products.
+* The kit gives the SRAMs a typical view only. Their slow and fast views are
+  scaled from it by the kit's own cells (``doc/plan/constraints.rst``), so
+  every figure that passes through them is an estimate. The SRAM cells of the
+  GDS are empty, as the kit's are.
+* No capture mode (``test_mode`` at 1, ``scan_en`` at 0) is timed.
+* The design's own bench checks only the order of the filtered-error memory's
+  writes, through the memory's model (``tb/models/fakeram7_256x32.sv``). The
+  model takes the first two writes after power-up at any word and always
+  takes word 255, so a run restarted in mid-block passes it. The four-cycle
+  spacing of the writes and the schedule of the reads are checked by the
+  error memory's extra bench alone, which does not count at a release.
+
+The 4.8 GS/s grade, from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lane tolerances are fixed in lane entries and core cycles, so they
+  shrink in time at the grade. The marker skew may be one entry, 1,666 ps
+  (2 ns before), and a lane may drift by less than three core cycles after
+  alignment, about 2.5 ns (3 ns before). The testbench derives its skews,
+  drift ramps and lags from the configured periods and places a case just
+  inside and just outside each tolerance at both grades
+  (``doc/plan/verification.rst``, periods and reset edges). The lane sources
+  move in whole picoseconds, so each edge case lies 1 ps from its limit.
+* The kit gives no metastability time constant for its flip-flops, so no
+  synchronizer failure rate (MTBF) is computed at either grade (GV1). The
+  grade's synchronizers keep at least 613.7 ps of settling time on
+  ``core_clk`` and 1,425.4 ps on a lane clock at SS (run r21), against 786
+  and 1,757 ps in release 1.1.
+* The pin-to-pin latency of 22 to 23 cycles holds while every write-pointer
+  bit reaches its first synchronizer stage within one core cycle, counted
+  with the clock arrivals at both ends. At 833 ps the requirement's 800 ps
+  Gray bound no longer ensures this, and no project limit holds that
+  clock-referenced delay (GV3). ``make grade-check-gray`` prints each bit's
+  arrival against its capture clock (``GRAY_BIT`` lines). In run r21 the
+  slowest write-pointer bit took 144.3 ps at SS.
+* The grade's power, 80.66 mW at TT and 833 ps (run r31; 80.69 mW at 834 ps
+  in run r21), rests on the SRAMs' scaled typical-only views and on 1.8 mW
+  for each SRAM, and is an estimate. It takes each SRAM's view power and adds
+  the 1.8 mW. With each SRAM at 1.8 mW alone the block took 60.51 mW in run
+  r21 (``doc/plan/grade.rst``, power and static drop).
+
+Release 1.3
+~~~~~~~~~~~
+
+* The lockstep's ``scan_hold`` run differs from release 1.2 and stays as a
+  listed difference. The RTL has no scan chains, so its "shift" is
+  functional operation with ``scan_en`` high, which opens every gate. Release
+  1.3's held and isolated banks then load values that release 1.2 never
+  clocked into them, and the two drift apart until a reset. In silicon a
+  shift overwrites every flip-flop of both releases. After a real scan shift,
+  release 1.3's copies behind the Reload gates keep shifted data until their
+  sources next load, where release 1.2's followed within two cycles, so
+  functional operation starts from a core reset after scan, as after
+  power-up.
+* The register proof against release 1.2 leaves 5,047 register bits to
+  simulation, each bank with its reason: the Reload and Isolate banks, whose
+  held values differ where a gate is closed, and the Hold banks without a
+  reset value, which release 1.3 loads during a core reset where release 1.2
+  held them. The lockstep run covers them at the ports and SRAM pins, in two
+  states and without delays, in the bench's runs and its own.
+* Mutant 13 of the sign-off's draw opens the saved-set memory's read-register
+  gate in every cycle, which reloads the same value, and is invisible by
+  construction (``tests/lockstep/survivors.sh``). Mutant 91, which delays a
+  tap write to the live zone by one cycle, survived release 1.3's bench and is
+  now caught by the ``config`` run's active tap check.
+* The correction's frozen-case unit bench does not drive the new reload
+  strobes, and passes because every gate is open during its reset and it
+  writes the coefficients before that reset. The reload strobe test
+  (``tests/correction/README.rst``) drives them, beside release 1.2's
+  pipeline, and fails on a gate that ignores its strobe, a gate held open and
+  a strobe one cycle late. CI and ``make signoff`` run it. It drives the
+  strobes from the plan's timing, not from the coefficient store's own strobe
+  registers, which only the lockstep run covers.
+* The four-state gate check finds the block's reset by the instance name of
+  its reset select. It finds the gates as the instances of the clock gate
+  wrapper in the RTL and by their instance paths in the netlists, so a gate
+  mapped to another cell is still checked, provided that cell has the
+  clock gate's ``CLK`` and ``ENA`` pins.
+* The plan's smaller leaf buffers were tried and not kept, and the power
+  recovery swaps thresholds only. Downsizing on the routed design was not
+  tried.
+
+The testbench of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Where a reset pin changes on a ``core_clk`` edge in functional mode, the
+  interface allows that edge or the next, and the bench accepts both. Both
+  simulators always take the same one (a core release at that edge, a lane
+  reset's fall at the next), so the other is never exercised, and no lane
+  reset is released on a core edge.
+* In test mode the reset pins are synchronous resets and must change away
+  from the clock edges (``doc/interface.rst``). A core reset released exactly
+  on an edge in test mode makes ``cfg_in_ready`` rise one edge early and a
+  gain read return the value from before the reset, so the bench keeps its
+  test-mode resets between edges.
+* The lane sources move in whole picoseconds, and the shortest marker period
+  of five entries is not run at its edge.
+* The active tap check writes one tap of the active zone at five taps, the
+  length of every release. Its edge, 11 edges after the command, comes from
+  the plan's correction timing, and is run at no other length.
+* The lane partition's bench leaves its scan outputs unchecked with
+  ``scan_en`` at 0, and runs one lane phase. The partition's power now comes
+  from that bench's workload run, 0.403 mW at 1 GHz and 0.508 mW at the grade,
+  about 5% below its share of the top's workload.
+
+Make targets
+------------
+
+These targets build and check release 1.0's two levels in the checkout. The
+later releases run them in their own copies of the sources, through the
+targets that their sections list (``make grade-TARGET``, ``make
+lowpower-TARGET`` and the ECO's copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bench``
+     - every testbench run in Verilator, or one with ``RUN=NAME``:
+       ``workload``, ``restarts``, ``resets``, ``config``, ``swaps``,
+       ``skew``, ``convergence_high``, ``convergence_low``
+   * - ``make unit``
+     - the estimator and correction unit simulations against the model
+   * - ``make latency``, ``make restart``
+     - the latency probe and the late-synchronizer restarts
+   * - ``make gds``
+     - both levels to GDS. The top reads the committed lane views in
+       ``views/``.
+   * - ``make handoff``
+     - the hand-off views of both levels and the SRAM corner views, of
+       release 1.0 in ``build/handoff/``, of release 1.1 in
+       ``build/handoff-1.1/``, of the 4.8 GS/s grade in
+       ``build/handoff-1.2/`` and of release 1.3 in ``build/handoff-1.3/``
+   * - ``make handoff-readback``
+     - reads the hand-off views back in the timer and in KLayout
+   * - ``make checks``
+     - the project's own measurements on the routed levels
+   * - ``make reports REPORT_RUN=NAME``
+     - rewrites the measurement pages in ``doc/measurements/`` for the run
+       that you name (as in ``runs/``)
+
+``make gds`` comes before ``make checks`` and ``make reports``, and ``make
+handoff`` before ``make handoff-readback``. ``make signoff`` does all of it
+from a clean build, and with ``RELEASE=1 REPORT_RUN=NAME`` it also writes the
+measurement pages and the layout picture of release 1.1 and the layout
+pictures of the grade and of release 1.3 from the run. The sign-off command
+writes its reports to ``build/signoff/<level>/`` and takes the machine's
+cores. ``THREADS`` sets the layout threads (6, and always 6 with
+``RELEASE=1``, the count with which the releases are built), and
+``SIM_THREADS``, ``UNIT_THREADS``, ``CHECK_THREADS`` and ``EQUIV_THREADS``
+those of the simulations and checks (4). The GDS merge runs ``$PYTHON_EXE``
+or else ``python3``.
 
 Release 1.3: the 4.8 GS/s grade at lower power
 ----------------------------------------------
@@ -176,18 +381,27 @@ workload from 47.57 mW to 38.92 mW, 18.2% lower, against a target of at most
 ``lowpower/patches/``, applied after the ECO's patches to a copy of the
 sources, and release 1.3's own flow settings in ``lowpower/flow/``.
 
-Release 1.3 is commit ``4ea2f4e``. Run r30, ``make signoff RELEASE=1`` in a
-fresh clone of that commit with 6 layout threads, rebuilt all four releases,
-gave SIGNOFF PASS with the release bars at all six configurations and passed
-every project script on each release (``runs/r30_release_1_3.rst``). Run r26
-signed release 1.3 off on the working build
-(``runs/r26_lowpower_signoff.rst``). Run r27, the first release build, at
+Release 1.3 is commit ``4ea2f4e``. Run r30, ``make signoff RELEASE=1
+REPORT_RUN=r30`` in a fresh clone of that commit with 6 layout threads,
+rebuilt all four releases from the RTL to GDS and hand-off views in 121
+minutes, gave SIGNOFF PASS with the release bars at all six configurations and
+passed every project script on each release, the lockstep and the register
+proof against release 1.2 among them. The power target was met, the outputs of
+releases 1.0 to 1.2 equal run r22's, and release 1.3's netlist and layout
+equal those of the earlier release build r27 (``runs/r30_release_1_3.rst``).
+Run r26 signed release 1.3 off on the working build at commit ``0625b09``
+(``runs/r26_lowpower_signoff.rst``), whose layout the later commits do not
+change. Run r27, the first release build, at
 ``a400ec2``, failed only release 1.3's ``record`` check, because the recorded
 ``power_mw`` came from run r26, which counted the lane partitions at 0 mW. Run
 r28 recorded it again from r27's build (``runs/r27_release_1_3.rst``).
 Release 1.3's synthesis and layout in runs r27 and r30 equal r26's byte for
 byte, and every figure of this section comes from run r26 unless it names
-another run.
+another run. The routed top is drawn in ``runs/kolding_cal_4800_lp_layout.png``.
+
+The commits after ``4ea2f4e`` add the correction pipeline's reload strobe
+test, which CI runs and run r30 did not, and the testbench of release 1.3.1,
+and change documents and run records.
 
 Measurement
 ~~~~~~~~~~~
@@ -326,14 +540,135 @@ correction pipeline's reload strobe test, added after the release build,
 runs release 1.3's pipeline beside release 1.2's under random coefficient and
 tap changes with their strobes (``tests/correction/README.rst``). CI runs it.
 
+Main figures
+~~~~~~~~~~~~
+
+Release 1.3 has the grade's limits and adds the standard-cell power target.
+It has no ECO and is laid out from its synthesis with its clock-gate patches.
+Every figure of the table comes from run r26 but where it names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 38 20
+
+   * - Target
+     - Limit
+     - Release 1.3 (r26)
+     - Measured by
+   * - Instances
+     - about 50,000 and six SRAMs
+     - 79,352 cells placed at the top, and six SRAMs. Synthesis gave 73,218
+       cells at the top, with 102 clock gates and 12,671 registers. The lane
+       partition is release 1.2's.
+     - sign-off
+   * - Outline
+     - the L frozen with the RTL, die area at most 42,329 um2
+     - the same L, 42,329 um2, with the top's LEF equal to release 1.2's
+     - sign-off ``goals``, ``frozen``; ``lowpower-handoff-views``
+   * - Setup at SS with 5% OCV, every mode
+     - 0 ps
+     - +19.1 ps (top). The lane partition is release 1.2's.
+     - sign-off
+   * - Hold at SS and FF, every mode
+     - 0 ps
+     - +5.6 ps (top)
+     - sign-off
+   * - Flat setup and hold across the hierarchy, both modes
+     - 0 ps
+     - setup +14.8 ps, hold +6.1 ps
+     - ``make checks``
+   * - Clock skew, SS and FF
+     - 80 ps
+     - ``core_clk`` 39.1 and 24.3 ps, each ``lane_clkN`` 9.5 and 5.1 ps
+     - ``make checks``
+   * - Clock insertion, SS and FF
+     - 350 ps
+     - ``core_clk`` 263.6 and 159.8 ps, ``lane_clk0`` to ``lane_clk3`` 125.4
+       to 129.5 ps and 68.9 to 70.9 ps
+     - ``make checks``
+   * - Registers on port paths, clock arrival from the mean, SS to FF
+     - 5% of the core period, 41.65 ps
+     - 5.9 ps
+     - sign-off ``clocks``
+   * - Gray pointer buses, bit-to-bit spread, SS and FF
+     - 250 ps
+     - 20.0 and 6.7 ps (worst of 8)
+     - ``make checks``
+   * - Gray pointer buses, delay, SS and FF
+     - 800 ps
+     - 145.7 and 67.1 ps (worst of 8)
+     - ``make checks``
+   * - Synchronizer settling time at SS, least on a core and a lane clock
+     - half the capture clock's period, 416.5 and 833 ps
+     - 630.2 and 1,425.4 ps, 25 synchronizers
+     - ``make check-sync``
+   * - Elastic-buffer read to output
+     - 16 cycles
+     - 13 cycles (earlier sample), 14 cycles (later sample)
+     - ``make latency``
+   * - Lane alignment and pin-to-pin latency over 16 restarts
+     - exact, within one cycle
+     - exact, 22 to 23 cycles, a spread of 1 cycle in every seed
+     - ``restarts`` run, ``make restart``
+   * - Throughput
+     - 4 samples a cycle
+     - 4.000, which is 4.8 GS/s at 833 ps
+     - ``workload`` run in the sign-off's bench
+   * - SLVT share, whole block
+     - 28%
+     - 8.47% (top 8.86%, 23.30% on the routed netlist before recovery; lane
+       partition 0.32%)
+     - ``make checks``
+   * - Power on the workload at TT
+     - none, but the drop analysis takes 1.8 mW for each active SRAM
+     - 72.04 mW (estimate, runs r27 and r30; run r26 counted the lane
+       partitions at 0)
+     - sign-off
+   * - Standard-cell power of the top on the workload at TT (``power_mw``
+       less macro and pad)
+     - at most 42.81 mW, 90% of release 1.2's 47.57 mW (run r22)
+     - **38.92 mW** at 834 ps, 18.2% lower, of which clock tree 5.50,
+       registers 17.23 and combinational cells 16.19 mW
+     - sign-off, ``scripts/power_target.py`` in ``make signoff``
+   * - Static drop per rail, top
+     - 2.5%, the top's share of 3%
+     - 1.46% (estimate, scaled SRAM views)
+     - sign-off
+   * - Static drop per rail, lane partition
+     - 0.5%, the partition's share of 3%
+     - 0.13% (release 1.2's partition)
+     - sign-off
+   * - Line and branch coverage, top
+     - 90% (the sign-off's)
+     - 99.3%, 98.3%
+     - sign-off
+   * - Mutants caught at the top, all and control
+     - 85% and 70% (the sign-off's)
+     - 96.7% and 90% by the design's own bench, 95% of the control mutants
+       with the error memory's bench
+     - sign-off
+   * - Scan
+     - every flip-flop on a chain
+     - the same 16 chains and ports, with the 18 strobe registers added
+       (longest 1,105 flip-flops), shifted through
+     - ``make checks``, ``make check-floorplan``
+   * - Utilization of the L
+     - 52% at the start
+     - 53.9% placed
+     - floorplan log, ``make check-floorplan``
+
+Release 1.3.1's testbench gives the power, coverage and mutant figures of run
+r31 on the same layout (release 1.3.1 above).
+
 Listed misses and known limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 kept release 1.2's listed miss, the ``resets`` run at 832 ps
 (then ``make lowpower-listed-misses``, closed in release 1.3.1 above), and its
-known limits, and adds the README's release 1.3 items: the lockstep's ``scan_hold`` run as a listed
-difference, the register bits left to simulation, mutant 91, and functional
-operation that starts from a core reset after a scan shift.
+known limits, and adds the release 1.3 items of the known limits above: the
+lockstep's ``scan_hold`` run as a listed difference, the register bits left to
+simulation, mutant 91, and functional operation that starts from a core reset
+after a scan shift.
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +692,38 @@ run r22's digests (``runs/r22_digests.txt``) with ``release-compare``. From
 release 1.3.1 on it runs the reload strobe test in place of the listed misses
 and holds all four releases to run r30's digests.
 ``make lowpower-gds`` alone rebuilds release 1.3's top, and ``make handoff``
-the views of all four releases.
+the views of all four releases. Release 1.3's RTL patches, flow settings and
+design description stand in ``lowpower/``, and these targets serve it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make lowpower-TARGET``
+     - any target of the project in release 1.3's copy of the sources,
+       ``build/lowpower/tree``, with release 1.3's patches and flow settings
+       and the grade's lane partition as built (``make lowpower-gds``,
+       ``make lowpower-checks``, ``make lowpower-bench``). ``make
+       lowpower-tree`` writes the copy.
+   * - ``make lowpower-lockstep``
+     - release 1.3's RTL against release 1.2's, side by side, in every bench
+       run and the directed short-reset runs, comparing every port and SRAM
+       pin at every edge. The ``scan_hold`` run is a listed difference.
+   * - ``make lowpower-equiv-rtl-release``
+     - release 1.3's RTL proved equal to release 1.2's register by register,
+       but for the registers listed in
+       ``tests/equiv/lowpower_left_to_simulation.txt`` with their reasons
+   * - ``make lowpower-handoff-views``
+     - release 1.3's hand-off views in ``build/handoff-1.3/``, failing unless
+       the top's LEF equals release 1.2's
+   * - ``python3 scripts/power_target.py REPORT --limit-mw 42.81``
+     - the top's standard-cell power from a sign-off report, failing above
+       the limit
+   * - ``make release-compare``
+     - holds the outputs of releases 1.0 to 1.3 in ``build/`` to run r30's
+       digests (``runs/r30_digests.txt``), and fails on a changed, missing or
+       new file
 
 Release 1.2: the 4.8 GS/s grade
 -------------------------------
@@ -373,11 +739,16 @@ the project's checks, latency, restart, unit, floorplan and read-back scripts
 passed on the same layout (``runs/r21_grade_closure.rst``). Release 1.2 is
 commit ``0b90ede``. Run r22, ``make signoff RELEASE=1`` in a fresh clone of it,
 gave SIGNOFF PASS with the release bars at release 1.0's two levels, release
-1.1's ECO and the grade's two levels, every project script passed on each
-release, and releases 1.0 and 1.1 came out as run r19 built them
-(``runs/r22_release_1_2.rst``). Every figure of this section comes from run
-r21, which run r22 repeated but for the mutant shares that the release bars
-count by the design's own bench.
+1.1's ECO and the grade's two levels, and every project script passed on each
+release. Both abstracts of the grade equal release 1.1's, and every database,
+netlist and hand-off view of releases 1.0 and 1.1 equals run r19's, GDS dates
+aside (``runs/r22_release_1_2.rst``). Every figure of this section comes from
+run r21, which run r22 repeated but for the mutant shares that the release
+bars count by the design's own bench. The grade is laid out from its own
+synthesis, without an ECO, and its routed layout is drawn in
+``runs/kolding_cal_4800_layout.png``. The commits after ``0b90ede`` add
+release 1.3 and leave release 1.2's outputs as run r22 built them (runs r27
+and r30).
 
 What changed
 ~~~~~~~~~~~~
@@ -563,7 +934,65 @@ Main figures
      - 1.47%, 0.13%
    * - Lines, branches; mutants, all and control (the design's own bench)
      - 99.2%, 98.0%; 100%, 95%
-     - 99.2%, 98.0%; 100%, 95%
+     - 99.2%, 98.0%; 100%, 95%, and 100% with the error memory's bench
+   * - Cells after synthesis, lane partition
+     - 788 (release 1.0's partition)
+     - 793
+   * - Outline
+     - 205.74 um box less a 102.87 um notch, 42,329 um2, unchanged by the ECO
+     - the same L, 42,329 um2, with both levels' LEF equal to release 1.1's
+   * - Standard-cell power of the top on the workload at TT
+     - not measured
+     - 47.57 mW at 834 ps, of which clock tree 6.71, registers 22.66 and
+       combinational cells 18.20 mW (run r22)
+   * - Clock skew, SS and FF
+     - ``core_clk`` 37.2 and 25.2 ps (FF an estimate, its latest sink being
+       an SRAM), each ``lane_clkN`` 10.2 and 5.2 ps
+     - ``core_clk`` 32.2 and 23.2 ps, each ``lane_clkN`` 9.5 and 5.1 ps
+   * - Clock insertion, SS and FF
+     - ``core_clk`` 228.5 and 138.7 ps (FF an estimate), ``lane_clk0`` to
+       ``lane_clk3`` 131.9 to 136.0 ps and 71.5 to 73.4 ps
+     - ``core_clk`` 224.3 and 136.2 ps, ``lane_clk0`` to ``lane_clk3``
+       125.8 to 129.5 ps and 69.1 to 70.9 ps
+   * - Registers on port paths, clock arrival from the mean, SS to FF
+     - within the bound of 50 ps
+     - 4.2 to 6.5 ps, against 41.65 ps
+   * - Gray pointer buses, bit-to-bit spread, SS and FF (worst of 8)
+     - 23.2 and 8.6 ps
+     - 20.0 and 6.9 ps
+   * - Gray pointer buses, delay, SS and FF (worst of 8)
+     - 153.8 and 69.8 ps
+     - 145.7 and 67.1 ps
+   * - Synchronizer settling time at SS, least on a core and a lane clock
+     - 786 and 1,757 ps (the sign-off's slack of those paths), against 500
+       and 1,000 ps
+     - 613.7 and 1,425.4 ps, 25 synchronizers, against 416.5 and 833 ps
+   * - Elastic-buffer read to output, earlier and later sample
+     - 13 and 14 cycles
+     - 13 and 14 cycles
+   * - Lane alignment and pin-to-pin latency over 16 restarts
+     - exact, 22 to 23 cycles, a spread of 1 cycle in every seed
+     - exact, 22 to 23 cycles, a spread of 1 cycle in every seed
+   * - Throughput, samples a cycle
+     - 4.000
+     - 4.000, which is 4.8 GS/s at 833 ps
+   * - SLVT share, whole block
+     - 9.67%
+     - 22.27% (top 23.30%, lane partition 0.32%)
+   * - Scan
+     - 16 chains, longest 1,104 flip-flops, shifted through
+     - the same 16 chains, lengths and inversions, shifted through
+   * - Utilization of the L
+     - 51.8% at the floorplan, 53.2% placed (release 1.0), 53.7% routed
+       without fill after the ECO
+     - 54.0% placed
+   * - Square coefficients at -30 dBFS after 16 blocks, bound 512 LSB
+     - 0 LSB (release 1.0: 5,721 LSB, run r17)
+     - within 512 LSB in run r31 (release 1.3.1 above)
+
+The release 1.1 column is run r19's, on the ECO's top with release 1.0's lane
+partition. The grade's limits are release 1.1's but for the clock periods and
+the SRAM power of the drop analysis (Budgets above).
 
 The grade's workload runs at 834 ps on ``core_clk`` and 1,668 ps on the lane
 clocks, since the testbench rounds the half period to whole picoseconds, so
@@ -602,11 +1031,11 @@ this way. At 834 ps a draw of 834 ps would meet the same race.
 Known limits
 ~~~~~~~~~~~~
 
-Release 1.2 keeps the known limits of release 1.1, and adds those of the
-README's list for the grade: the listed miss above, the lane tolerances that
-shrink in time (GV7), no synchronizer failure rate (GV1), no project limit on
-the write pointer's clock-referenced crossing delay (GV3), and power and drop
-that rest on scaled SRAM views.
+Release 1.2 keeps the known limits of release 1.1, and adds those that the
+known limits above give for the grade: the listed miss above, the lane
+tolerances that shrink in time (GV7), no synchronizer failure rate (GV1), no
+project limit on the write pointer's clock-referenced crossing delay (GV3),
+and power and drop that rest on scaled SRAM views.
 
 Rebuilding the releases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -633,6 +1062,27 @@ and fails on a changed, missing or new file. The run ends with ``signoff:
 PASS`` only when all of this passes. ``make grade-gds`` alone rebuilds the
 grade's levels, and ``make handoff`` the views of all three releases.
 
+The grade's constraints, flow settings, lane views and design descriptions
+stand in ``grade/``, and these targets serve it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make grade-TARGET``
+     - any target of the project in the grade's copy of the sources,
+       ``build/grade/tree``, with the grade's constraints, flow settings and
+       lane views (``make grade-gds``, ``make grade-checks``, ``make
+       grade-bench``). ``make grade-tree`` writes the copy.
+   * - ``make grade-handoff-views``
+     - the grade's hand-off views in ``build/handoff-1.2/``, failing unless
+       the LEF of both levels equals release 1.1's
+   * - ``make grade-pin-plan``
+     - rewrites the grade's top pin plan,
+       ``grade/flow/kolding_cal/pin_plan.tcl``, from release 1.1's hand-off
+       abstract
+
 Release 1.1
 -----------
 
@@ -643,7 +1093,16 @@ GDS, built the ECO of release 1.1 on release 1.0's routed top, and gave
 SIGNOFF PASS with the sign-off's release bars at the lane partition, at
 release 1.0's top and at the ECO, and every project script passed on release
 1.0 and again on release 1.1. Release 1.0's own sign-off therefore still
-passes, and make still rebuilds its database.
+passes, and make still rebuilds its database. Release 1.0's RTL, scripts and
+database are unchanged in release 1.1.
+
+.. image:: ../runs/kolding_cal_layout.png
+   :width: 300
+   :alt: Routed layout of the top: the L outline with the notch at the
+         northeast, the four lane partitions on the west edge, the capture
+         SRAMs on the south edge
+
+The picture shows release 1.1's routed top from run r19.
 
 What changed
 ~~~~~~~~~~~~
@@ -770,6 +1229,23 @@ release 1.1's top from them, and ``make handoff`` the views of both releases.
 To rebuild release 1.0 at its own commit, check out ``ecec2f0`` and follow the
 steps below.
 
+The patches and the design description of the patched copy stand in
+``eco/``, and these targets serve release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-tree``, ``make eco-gds``
+     - the patched copy of the sources in ``build/kolding_cal_eco/tree``,
+       then its synthesis and the ECO on release 1.0's routed top, to GDS
+   * - ``make -C build/kolding_cal_eco/tree bench WITH_ECO=``
+     - any simulation target in the copy, on release 1.1's RTL (also
+       ``unit``, ``latency``, ``restart``)
+   * - ``make eco-scripts``
+     - the project's checks, simulations and read-back on release 1.1
+
 Release 1.0
 -----------
 
@@ -778,8 +1254,14 @@ Release 1.0 of Kolding-CAL is commit ``ecec2f0``. It was signed off by run
 commit rebuilt both levels from the RTL to GDS and hand-off views, gave
 SIGNOFF PASS with the sign-off's release bars at the lane partition (28
 checks) and at the top (31 checks), and every project script passed. The
-figures of the README, of the measurement pages and of this note come from
-that run.
+figures of this section come from that run.
+
+The RTL was frozen with the outline at commit ``f5f0a85``. Release 1.0
+changed it in two places, each for a case of the review table
+(``doc/design_review.rst``): the port gating in test mode (CL3) and the cubic
+power rule (CL6). Release 1.1 changes it only by the ECO patches (SQ1 to SQ4),
+release 1.2 not at all, and release 1.3 by its clock-gate patches in
+``lowpower/patches/`` (LP1 to LP6 and PR1 to PR14).
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -810,6 +1292,16 @@ What the release holds
      - ``doc/measurements.rst``
    * - Run records
      - ``runs/``
+
+The RTL folder also holds simulation models of the kit cells and SRAMs in
+``rtl/models/``, and ``model/`` holds the bit-accurate reference model. The
+top reads the lane partition's LEF and Liberty views committed in ``views/``.
+``make views`` rebuilds them into ``build/lane_receiver/views/``, the sign-off
+of both levels compares the two, and ``make update-views`` copies the rebuilt
+ones into ``views/``. Only ``tools/`` names the tools. ``signoff/`` holds
+the sign-off configuration of both levels, later also those of the ECO, of
+both levels of the grade and of release 1.3's top, and the open items in
+``signoff/pending``.
 
 The GDS, netlists, SPEF, Liberty and LEF views and the SRAM corner views are
 built, not committed. ``make handoff`` writes them into ``build/handoff/``,
@@ -845,7 +1337,9 @@ Main figures
      - 342.3 um2
 
 Figures that pass through an SRAM rest on SRAM views scaled from a
-typical-only view, and are estimates.
+typical-only view, and are estimates. The plan puts the block at about 50,000
+instances, and ``DIFFERENTIATOR_TAPS`` is 5. No tap count from 5 to 11 brings
+the block near the plan, and 5 comes nearest (``runs/r01_tap_count.rst``).
 
 Known limits
 ~~~~~~~~~~~~
