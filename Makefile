@@ -58,7 +58,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQN
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture ci-place clean FORCE \
+.PHONY: all sram-views synth floorplan power place cts route eco gds lane views update-views handoff signoff picture cluster-picture ci-place clean FORCE \
   eco-tree eco-synth eco-route eco-gds eco-handoff eco-scripts grade-tree
 all: place
 
@@ -125,12 +125,12 @@ $(2)/3_power.odb: $(2)/2_floorplan.odb $(2)/3_power.sum
 	$$(call run_stage,$(1),$(2),$(3),power)
 
 $(2)/4_place.sum: FORCE
-	$$(call stamp,flow/common/place.tcl flow/common/scan.tcl flow/$(1)/setup.tcl $(3),)
+	$$(call stamp,flow/common/place.tcl flow/common/scan.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/spares.tcl) $(3),)
 $(2)/4_place.odb: $(2)/3_power.odb $(2)/4_place.sum
 	$$(call run_stage,$(1),$(2),$(3),place)
 
 $(2)/5_cts.sum: FORCE
-	$$(call stamp,flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(3) $(3:.func.sdc=.shift.sdc),)
+	$$(call stamp,flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/spares.tcl) $(3) $(3:.func.sdc=.shift.sdc),)
 $(2)/5_cts.odb: $(2)/4_place.odb $(2)/5_cts.sum
 	$$(call run_stage,$(1),$(2),$(3),cts)
 
@@ -216,7 +216,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views spare-handoff-views)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -271,8 +271,9 @@ signoff:
 	$(MAKE) grade-views
 	$(MAKE) grade-gds
 	$(MAKE) lowpower-gds
+	$(MAKE) spare-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS)); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS) $(SPARE_CONFIGS)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -294,6 +295,13 @@ signoff:
 	  echo "signoff: $$target of release 1.3"; \
 	  $(LOWPOWER_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.3 FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(SPARE_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of release 1.4"; \
+	  $(SPARE_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.4 FAILED"; status=1; }; \
+	done; \
+	if [ -n "$(WITH_ECO)" ]; then \
+	  $(MAKE) --no-print-directory spare-netlist || { echo "signoff: spare-netlist of release 1.4 FAILED"; status=1; }; \
+	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  echo "signoff: reload strobe test of release 1.3's correction pipeline"; \
 	  $(MAKE) --no-print-directory unit-reload || { echo "signoff: unit-reload of release 1.3 FAILED"; status=1; }; \
@@ -302,11 +310,16 @@ signoff:
 	  echo "signoff: standard-cell power of release 1.3"; \
 	  python3 scripts/power_target.py $(BUILD)/signoff/$(LOWPOWER_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) \
 	    || { echo "signoff: the standard-cell power of release 1.3 FAILED"; status=1; }; \
+	  echo "signoff: standard-cell power of release 1.4"; \
+	  python3 scripts/power_target.py $(BUILD)/signoff/$(SPARE_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) --share '^spare_[0-9]+_' \
+	    || { echo "signoff: the standard-cell power of release 1.4 FAILED"; status=1; }; \
 	fi; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
 	  $(GRADE_MAKE) picture && cp $(GRADE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_layout.png || status=1; \
 	  $(LOWPOWER_MAKE) picture && cp $(LOWPOWER_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_lp_layout.png || status=1; \
+	  $(SPARE_MAKE) picture cluster-picture && cp $(SPARE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_spare_layout.png \
+	    && cp $(SPARE_TREE)/runs/$(TOP)_spares.png runs/$(TOP)_$(GRADE)_spare_clusters.png || status=1; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
@@ -424,6 +437,17 @@ runs/$(TOP)_layout.png: $(TOP_DIR)/final.def scripts/picture.tcl
 
 picture: runs/$(TOP)_layout.png
 
+# Draw the top with its spare cells highlighted, for a release that has them
+runs/$(TOP)_spares.png: $(TOP_DIR)/final.def scripts/region_picture.tcl
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[0-9]*_[a-z0-9]*\) .*/\1/p' $(TOP_DIR)/final.def > $(TOP_DIR)/spare_cells.txt
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_FILE=$(TOP_DIR)/spares_large.png REGION_CELLS=$(TOP_DIR)/spare_cells.txt \
+	PICTURE_LEFS="$(foreach m,fakeram_256x64 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(m).lef) views/$(LANE).lef" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui scripts/region_picture.tcl > $(TOP_DIR)/spare_picture.log 2>&1 || { tail -20 $(TOP_DIR)/spare_picture.log; exit 1; }
+	@grep "^region_picture: " $(TOP_DIR)/spare_picture.log
+	convert $(TOP_DIR)/spares_large.png -resize 400x400 -colors 64 $@
+
+cluster-picture: runs/$(TOP)_spares.png
+
 # Take the top through placement from the committed lane views, for continuous integration
 ci-place: $(TOP_DIR)/4_place.odb
 
@@ -511,9 +535,9 @@ grade-pin-plan: eco-handoff
 	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
 	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
-# Hold the outputs of every release to those of run r30
+# Hold the outputs of releases 1.0 to 1.3 to those of run r31
 release-compare:
-	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r30_digests.txt
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r31_digests.txt --releases 1.0 1.1 1.2 1.3
 
 # Release 1.3: the 4.8 GS/s grade at lower power
 # Release 1.3 is the grade with clock gates, a clock tree built for them and power recovery after
@@ -586,5 +610,65 @@ lowpower-handoff-views: $(LOWPOWER_TREE)/applied grade-handoff-views
 	         diff $(GRADE_HANDOFF_DIR)/$$level/$$level.lef $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
 	done
 
+# Release 1.4: release 1.3 with spare cells
+# Release 1.4 is built in a copy made as release 1.3's, from the same patches, so its RTL and netlist
+# are release 1.3's. Its top settings come from spare/, which adds the spare-cell clusters after
+# global placement and keeps them through every later step. It reuses the grade's lane partition
+# as built, as release 1.3 does.
+SPARE_DIR := $(BUILD)/spare
+SPARE_TREE := $(SPARE_DIR)/tree
+
+$(SPARE_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(ECO_COPY_FILES),$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES))
+
+$(SPARE_TREE)/applied: $(SPARE_DIR)/tree.sum
+	@rm -rf $(SPARE_TREE) && mkdir -p $(SPARE_TREE)/runs $(SPARE_TREE)/flow $(SPARE_DIR)/build
+	@cp -r $(ECO_COPY) $(SPARE_TREE)/
+	@for item in $(LOWPOWER_LINK); do ln -s $(CURDIR)/$$item $(SPARE_TREE)/$$item; done
+	@for item in $(GRADE_OWN); do ln -s $(CURDIR)/grade/$$item $(SPARE_TREE)/$$item; done
+	@ln -s $(CURDIR)/flow/common $(SPARE_TREE)/flow/common
+	@ln -s $(CURDIR)/spare/flow/$(TOP) $(SPARE_TREE)/flow/$(TOP)
+	@ln -s $(CURDIR)/grade/flow/$(LANE) $(SPARE_TREE)/flow/$(LANE)
+	@ln -s ../build $(SPARE_TREE)/build
+	@find $(SPARE_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES); do \
+	  patch -p1 -s -d $(SPARE_TREE) < $$patch || { echo "spare: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(SPARE_TREE) && python3 tests/cases/generate.py > build/cases.log 2>&1 || { tail -20 build/cases.log; exit 1; }
+	@echo "$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)" > $@
+	@echo "spare: release 1.3's $(words $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)) patches applied to the copy in $(SPARE_TREE)"
+
+spare-tree: $(SPARE_TREE)/applied
+
+# Run any target of the project in release 1.4's copy, with release 1.3's settings and the spare checks
+SPARE_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.4
+SPARE_MAKE = $(MAKE) -C $(SPARE_TREE) --no-print-directory WITH_ECO= THREADS=$(THREADS) \
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) \
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED=scan_hold SPARE_CHECKS=1 \
+  EQUIV_RELEASE_GOLDEN_RTL=$(CURDIR)/$(GRADE_TREE)/rtl
+spare-%: $(SPARE_TREE)/applied FORCE
+	$(SPARE_MAKE) $*
+
+SPARE_CONFIGS := $(TOP)_$(GRADE)_spare
+SPARE_SIGNOFF_SCRIPTS := $(LOWPOWER_SIGNOFF_SCRIPTS)
+
+# Hold release 1.4's netlist to release 1.3's, and its abstracts to release 1.3's
+.PHONY: spare-tree spare-handoff-views spare-netlist
+spare-netlist: $(SPARE_TREE)/applied
+	$(LOWPOWER_MAKE) synth
+	$(SPARE_MAKE) synth
+	@cmp -s $(LOWPOWER_DIR)/build/$(TOP)/synth.v $(SPARE_DIR)/build/$(TOP)/synth.v \
+	  && echo "spare-netlist: the synthesized netlist of release 1.4 equals release 1.3's" \
+	  || { echo "spare-netlist: FAIL the synthesized netlist of release 1.4 differs from release 1.3's"; exit 1; }
+
+spare-handoff-views: $(SPARE_TREE)/applied lowpower-handoff-views
+	$(SPARE_MAKE) handoff
+	@for level in $(TOP) $(LANE); do \
+	  cmp -s $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef $(SPARE_HANDOFF_DIR)/$$level/$$level.lef \
+	    && echo "spare-handoff-views: the LEF of $$level in release 1.4 equals release 1.3's" \
+	    || { echo "spare-handoff-views: FAIL the LEF of $$level in release 1.4 differs from release 1.3's"; \
+	         diff $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef $(SPARE_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
+	done
+
 clean:
-	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(SPARE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(SRAM_VIEW_DIR)

@@ -509,6 +509,12 @@ if {!$stitched} {
   }
   set loose [dict size [dict filter $flops value ""]]
   report chain_cover [expr {$loose == 0}] "$loose scan flops on no chain; core chains hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops at this level"
+
+  # Hold the core chains within two flops of each other
+  if {[llength $lengths] > 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    report chain_balance [expr {$spread <= 2}] "the core chains differ by $spread flops at this level, at most 2 allowed"
+  }
 }
 
 # Hold the flow's routing layers to the plan

@@ -19,6 +19,7 @@ RELEASES = {
     "1.2": (("grade/build/lane_receiver", "grade/build/kolding_cal"), ("grade/build/lane_receiver/views",),
             ("handoff-1.2",)),
     "1.3": (("lowpower/build/kolding_cal",), (), ("handoff-1.3",)),
+    "1.4": (("spare/build/kolding_cal",), (), ("handoff-1.4",)),
 }
 
 GDS_HEADER = 0x00

@@ -8,8 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place for timing against ideal clocks
 global_placement -timing_driven -density $place_density
 
+# Add the level's own cells to the placed design, such as spare cells, so that the chains take them
+level_step after_global_placement
+
 # Stitch the scan chains by location
 stitch_scan_chains $scan_domains $scan_passes
+level_step after_scan_stitch
 
 # Put a buffer at every port that switches
 buffer_ports

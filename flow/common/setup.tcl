@@ -25,6 +25,13 @@ proc cell_libs_of {corner} {
   return $libs
 }
 
+# Run a level's own step at a named point of a stage, where the level's settings define one
+proc level_step {name} {
+  if {[llength [info procs ::level_$name]] > 0} {
+    ::level_$name
+  }
+}
+
 # Take the level's own settings
 set macro_lefs {}
 source $::env(PROJECT_DIR)/flow/$design/setup.tcl

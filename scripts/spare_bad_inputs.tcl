@@ -1,0 +1,99 @@
+# Bad spare-cell databases
+
+# Take the source, the case and the output folder
+set cases {flop_threshold gate_input cluster_removed}
+foreach name {LEVEL_DB BAD_DIR BAD_CASE} {
+  if {![info exists ::env($name)]} {
+    puts "spare_bad_inputs: FAIL give $name"
+    exit 1
+  }
+}
+set case $::env(BAD_CASE)
+if {$case ni $cases} {
+  puts "spare_bad_inputs: FAIL unknown case $case, not one of $cases"
+  exit 1
+}
+read_db $::env(LEVEL_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc spare_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_[0-9]+_flop0$} [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
+}
+
+switch $case {
+  flop_threshold {
+    # Raise one spare flop's threshold
+    set target ""
+    foreach flop [spare_flops] {
+      if {[[$flop getMaster] getName] eq "SDFHx1_ASAP7_75t_L"} {
+        set target $flop
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "spare_bad_inputs: FAIL no spare flop at SDFHx1_ASAP7_75t_L to swap"
+      exit 1
+    }
+    set mark [$target isDoNotTouch]
+    $target setDoNotTouch 0
+    $target swapMaster [$db findMaster SDFHx1_ASAP7_75t_R]
+    $target setDoNotTouch $mark
+    puts "spare_bad_inputs: [$target getName] swapped to SDFHx1_ASAP7_75t_R"
+  }
+  gate_input {
+    # Move one NAND2 input from the tie-high to the tie-low
+    # The database refuses to reconnect a dont_touch cell or net, so the marks are lifted and put back.
+    set gate [$block findInst spare_00_nand0]
+    set low [$block findNet spare_00_lo]
+    if {$gate eq "NULL" || $low eq "NULL"} {
+      puts "spare_bad_inputs: FAIL no spare_00_nand0 or spare_00_lo"
+      exit 1
+    }
+    set pin [$gate findITerm A]
+    set high [$pin getNet]
+    foreach object [list $gate $low $high] {
+      $object setDoNotTouch 0
+    }
+    $pin disconnect
+    $pin connect $low
+    foreach object [list $gate $low $high] {
+      $object setDoNotTouch 1
+    }
+    puts "spare_bad_inputs: spare_00_nand0/A moved from [$high getName] to [$low getName]"
+  }
+  cluster_removed {
+    # Remove the cells of the first cluster that stands in a pin channel
+    set property [odb::dbStringProperty_find $block spare_clusters]
+    if {$property eq "NULL" || ![regexp -line {^(spare_[0-9]+) \S+ \S+ \S+ \{channel of} [$property getValue] -> cluster]} {
+      puts "spare_bad_inputs: FAIL no pin-channel cluster listed"
+      exit 1
+    }
+    foreach net [list [$block findNet ${cluster}_hi] [$block findNet ${cluster}_lo]] {
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match ${cluster}_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "spare_bad_inputs: $removed cells of $cluster removed"
+  }
+}
+
+# Write the copy
+file mkdir $::env(BAD_DIR)
+set output [file join $::env(BAD_DIR) spare_$case.odb]
+write_db $output
+puts "spare_bad_inputs: wrote $output"

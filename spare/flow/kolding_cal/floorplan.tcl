@@ -1,0 +1,1 @@
+../../../lowpower/flow/kolding_cal/floorplan.tcl

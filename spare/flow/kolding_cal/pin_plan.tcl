@@ -1,0 +1,1 @@
+../../../lowpower/flow/kolding_cal/pin_plan.tcl
