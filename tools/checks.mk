@@ -174,8 +174,10 @@ check-xprop: $(CHECK_DIR)/cells/cells.f $(if $(filter layout,$(XPROP_RUNS)),chec
 	done; exit $$status
 
 # Every check, each run even when one before it fails
+# A release with spare cells also checks their inventory and reach (tools/spares.mk).
+SPARE_CHECKS ?=
 checks:
-	@status=0; for target in check-clocks check-gray check-sync check-flat check-vt check-scan check-xprop; do \
+	@status=0; for target in check-clocks check-gray check-sync check-flat check-vt check-scan check-xprop $(if $(SPARE_CHECKS),check-spares); do \
 	  $(MAKE) --no-print-directory $$target || { echo "checks: $$target FAILED"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "checks: PASS"; else echo "checks: FAIL"; fi; exit $$status
