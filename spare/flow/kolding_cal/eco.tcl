@@ -262,6 +262,17 @@ for {set round 1} {$round <= 3 && [llength $markers] > 0} {incr round} {
 }
 puts "eco: [llength $route_markers] nets with router markers after routing, [llength $markers] left"
 
+# Lift the pin channels' half-density blockages, so that fill reaches every row
+# Fill stays out of them, and a cluster held in a channel's middle was then a well with no tap.
+set lifted 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "eco: $lifted half-density blockages lifted before the fill"
+
 # Fill the rows and join the supplies
 set fillers {}
 foreach vt {R L SL} {
