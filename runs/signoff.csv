@@ -44,6 +44,21 @@ kolding_cal_4800_lp,setup_slack_ns,0.019116
 kolding_cal_4800_lp,synth_cells,73218
 kolding_cal_4800_lp,timed_endpoints,52140
 kolding_cal_4800_lp,wire_length_um,485316
+kolding_cal_4800_spare,bench_latency_spread,1
+kolding_cal_4800_spare,bench_samples_per_cycle,4
+kolding_cal_4800_spare,cell_area_um2,11842.8
+kolding_cal_4800_spare,core_area_um2,41444.8
+kolding_cal_4800_spare,die_area_um2,42328.9
+kolding_cal_4800_spare,excepted_endpoints,2474
+kolding_cal_4800_spare,exceptions,16
+kolding_cal_4800_spare,hold_slack_ns,0.005942
+kolding_cal_4800_spare,max_delays_ns,6.633
+kolding_cal_4800_spare,period_ns,0.833
+kolding_cal_4800_spare,power_mw,72.5578
+kolding_cal_4800_spare,setup_slack_ns,0.012689
+kolding_cal_4800_spare,synth_cells,73218
+kolding_cal_4800_spare,timed_endpoints,52468
+kolding_cal_4800_spare,wire_length_um,495098
 kolding_cal_eco,bench_latency_spread,1
 kolding_cal_eco,bench_samples_per_cycle,4
 kolding_cal_eco,cell_area_um2,11570.6
