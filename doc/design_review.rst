@@ -7,7 +7,7 @@ that the plan and this specification now carry, and the test or run that
 covers it. The test names are the testbench runs (``make bench RUN=NAME``), the
 project simulations (``make latency``, ``make restart``) and the checks of
 ``scripts/`` and the sign-off configuration. Where a row says that a check is
-open, the miss is listed in ``signoff/pending`` or in the README.
+open, the miss is listed in the release note's known limits.
 
 Ordinary operation
 ------------------
@@ -299,7 +299,8 @@ otherwise.
      - Not reproduced in 9,119 runs. The bench prints the cause of a late
        alignment, and two seed-dependent bench faults that the search found
        are fixed.
-     - listed as ``lane-alignment-late`` in ``signoff/pending``
+     - listed as ``lane-alignment-late`` among the release note's known
+       limits
    * - CL6
      - At -30 dBFS the offset tone and then quantization noise drove the
        cubic coefficients to 32,713 LSB, against a bound of 1,024 LSB.
@@ -755,3 +756,71 @@ release 1.3).
      - The lockstep run compares every port and SRAM pin in every bench run,
        and the release reports the sign-off's annotated share of nets.
      - the lockstep run in ``make signoff``, the annotation figure in r26
+
+Release 1.4: spare cells
+------------------------
+
+The architecture's review cases for the spare cells are SP1 to SP5. Each row
+gives the answer that the specification carries (``doc/plan/spares.rst``) and
+the test or run that covers it. Run r32 is the layout of release 1.4 on the
+working build, and run r33 its release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - SP1
+     - Flow steps change the spare flops: recovery raises a spare flop's
+       threshold, hold repair adds buffers on the chains, and the tree and
+       ``scan_en`` buffering move their pins onto leaf nets, so an inventory
+       that compares net names fails.
+     - serious
+     - Spare gates are dont_touch from insertion and spare flops from the end
+       of the stitching, except while the tree is built; recovery and the ECO
+       stage skip the spares by name. The inventory traces each flop's clock,
+       scan enable and scan input and output through buffers and inverters.
+     - ``scripts/spare_inventory.tcl`` on release 1.4's final database in
+       r32 and r33, seen to fail on a copy with one spare flop in RVT. The
+       first layout of r32 had 118 spare flops in RVT, which the check found
+       and the dont_touch mark after stitching removed.
+   * - SP2
+     - The registers of a shared SRAM pin channel are more than 25 um from
+       any cluster outside it.
+     - serious
+     - Each shared pin channel holds one cluster at its closed end.
+     - ``scripts/spare_reach.tcl`` on the final database, with the worst
+       cell of each channel, in r32 and r33
+   * - SP3
+     - An LVT spare 25 um away cannot join a cone of the correction pipeline
+       with less than about 60 ps of slack.
+     - serious
+     - Clusters in the correction pipeline hold an SLVT inverter, NAND2 and
+       NOR2 of drive 2, on an 11 um grid, and every correction cell is within
+       15 um of a cluster. The SLVT share is counted with them.
+     - the correction figure of ``scripts/spare_reach.tcl``, and
+       ``check-vt`` on release 1.4, in r32 and r33
+   * - SP4
+     - A dont_touch spare cannot be reconnected, and with the mark cleared
+       the ECO round's repair, legalization and refill can move, resize or
+       add cells.
+     - minor
+     - The specification defines the metal-only round: dont_touch cleared on
+       the spares used only, reconnection, routing of the changed nets only,
+       and no repair, legalization or refill.
+     - open: the next metal-only fix, with the sign-off's frozen base-layer
+       check. The round's script is not written in this release.
+   * - SP5
+     - The cluster count rests on the plan's first estimate of the outline,
+       not on the frozen floorplan.
+     - minor
+     - The insertion script derives the count from the free rows of the
+       frozen floorplan and the placed cells, and the specification gives the
+       derivation, the count, the chain split and the power.
+     - the derivation in ``doc/plan/spares.rst`` (137 clusters in r32,
+       against the plan's estimate of 60 to 90) and the inventory in r32
+       and r33

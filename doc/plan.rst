@@ -177,3 +177,5 @@ The sign-off's placement figures count the core as its bounding box, so its
 .. include:: plan/grade.rst
 
 .. include:: plan/power.rst
+
+.. include:: plan/spares.rst

@@ -1260,8 +1260,10 @@ the first, within the window of three.
 The sign-off compiled that bench from the working checkout while other files
 were being edited, so the failing run most likely read a changed source. This
 is not proved, because the sign-off keeps its commands but not its sources.
-The failure stays listed under ``lane-alignment-late`` in
-``signoff/pending``. A kept-lane miss now prints the status word and each
+The failure stays listed as ``lane-alignment-late`` among the release
+note's known limits. It stood in ``signoff/pending`` up to release 1.3.1;
+release 1.4's locked testbench brings its own list, ``tb/pending``, and the
+sign-off takes one list only. A kept-lane miss now prints the status word and each
 lane's marker launch time after the release, so a repeat shows whether the
 window retried or the flush dropped a marker.
 
