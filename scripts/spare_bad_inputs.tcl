@@ -1,7 +1,7 @@
 # Bad spare-cell databases
 
 # Take the source, the case and the output folder
-set cases {flop_threshold gate_input cluster_removed}
+set cases {flop_threshold gate_input cluster_removed chain_short}
 foreach name {LEVEL_DB BAD_DIR BAD_CASE} {
   if {![info exists ::env($name)]} {
     puts "spare_bad_inputs: FAIL give $name"
@@ -89,6 +89,57 @@ switch $case {
       }
     }
     puts "spare_bad_inputs: $removed cells of $cluster removed"
+  }
+  chain_short {
+    # Take three flops in a row off one chain
+    # Each flop's scan output loads move to its scan input's net, and its scan input is left open,
+    # which leaves that chain three flops shorter than the others. The first flop is the first by name whose scan input comes straight
+    # from another flop.
+    set net ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      set input [$inst findITerm SI]
+      if {$input eq "NULL" || [$inst isDoNotTouch] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$input getNet] getITerms] {
+        if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN"} {
+          set net [$input getNet]
+        }
+      }
+      if {$net ne ""} {
+        break
+      }
+    }
+    set removed {}
+    while {$net ne "" && [llength $removed] < 3} {
+      set flop ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && ![[$iterm getInst] isDoNotTouch]} {
+          set flop [$iterm getInst]
+        }
+      }
+      if {$flop eq ""} {
+        break
+      }
+      set output [[$flop findITerm QN] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      foreach port [$output getBTerms] {
+        $port disconnect
+        $port connect $net
+      }
+      [$flop findITerm SI] disconnect
+      lappend removed [$flop getName]
+    }
+    if {[llength $removed] < 3} {
+      puts "spare_bad_inputs: FAIL found [llength $removed] flops in a row to take off a chain, not 3"
+      exit 1
+    }
+    puts "spare_bad_inputs: [join $removed {, }] taken off their chain"
   }
 }
 
