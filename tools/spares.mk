@@ -25,7 +25,7 @@ check-spares:
 # Run the checks on bad copies of the top's database, each of which its check must fail
 # Each case names the check that must fail on it.
 SPARE_BAD_DIR := $(SPARE_CHECK_DIR)/bad
-SPARE_BAD_CASES := flop_threshold:inventory gate_input:inventory cluster_removed:reach
+SPARE_BAD_CASES := flop_threshold:inventory gate_input:inventory cluster_removed:reach chain_short:inventory
 .PHONY: check-spares-bad
 check-spares-bad:
 	@test -n "$(CHECK_TOP_DB)" || { echo "check-spares-bad: FAIL no database of $(TOP) among $(CHECK_STAGES)"; exit 1; }
