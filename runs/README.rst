@@ -7,7 +7,9 @@ A run that decided something has a record of its own. The picture
 ``kolding_cal_layout.png`` shows the routed top of release 1.1 from the
 release run r19, drawn by ``make picture`` in that run, and
 ``kolding_cal_eco_region.png`` the region that its ECO changed, with the added
-cells and their nets highlighted. From r09 on, every
+cells and their nets highlighted. ``kolding_cal_4800_spare_layout.png`` shows
+release 1.4's routed top and ``kolding_cal_4800_spare_clusters.png`` its spare
+clusters highlighted, both from run r33. From r09 on, every
 level passes through an ECO stage after routing, and the figures are those of
 its output.
 
@@ -358,3 +360,27 @@ its output.
      - 0
      - 11,515
      - :doc:`r31_release_1_3_1`
+   * - r32
+     - top, release 1.4
+     - four layouts of release 1.3 with spare-cell clusters in release 1.4's
+       copy, the last signed off (``--record``): 164 clusters, inventory and
+       reach passed
+     - 12.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r32_spare_closure`
+   * - r33
+     - all, release 1.4
+     - ``make signoff RELEASE=1`` in a fresh clone of f7bdcb0: SIGNOFF PASS with
+       the release bars at all seven configurations, every script passed,
+       releases 1.0 to 1.3 equal run r31, release 1.4 equal run r32
+     - 12.7
+     - 0
+     - 5.9
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r33_release_1_4`
