@@ -9,6 +9,75 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.4: release 1.3 with spare cells
+-----------------------------------------
+
+Release 1.4 is release 1.3 laid out again with 164 clusters of spare cells,
+so that a later fix of the top's logic can be made in the metal and via
+layers alone (:doc:`plan`, spare cells). Its function, RTL and synthesized
+netlist are release 1.3's, and so are the ports, pins and their order, the
+LEF, the outline, the supply pins, the macros and their places, the lane
+partitions, the clocks, the external budgets, the scan ports and the latency
+in core cycles. ``make handoff`` writes its views into ``build/handoff-1.4/``
+and fails unless the top's LEF equals release 1.3's. Every figure of this
+section comes from run r32 (``runs/r32_spare_closure.rst``), whose layout the
+release build r33 of commit ``f7bdcb0`` repeated byte for byte, or from r33
+where it says so. The rest of this page, with release 1.3's and
+release 1.2's sections, holds for release 1.4 but where this section says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - Cells
+     - 2,567 more standard cells at the top (81,966 placed), 289.9 um2 of
+       them, in the same rows. Every spare is named ``spare_NN_<cell>``.
+   * - Power
+     - The top's standard cells take 39.53 mW on the workload at TT, 0.56 mW
+       more than release 1.3's 38.97 mW, of which 0.26 mW are the spares'
+       own. The total is 72.56 mW (estimate). Budget the supply as for
+       release 1.3.
+   * - Clocks and port budgets
+     - The ``core_clk`` tree drives the 164 spare flops as well. Its mean
+       arrival is 234.9 ps at SS, 173.3 ps at TT and 139.4 ps at FF, 6.7 ps,
+       7.2 ps and 7.2 ps earlier than in release 1.3, and every register on
+       a port path is within 5.8 ps of the mean. Balance your ``core_clk``
+       tree so that the block's port registers are clocked about 235 ps after
+       the edge at the block's pin at SS and 139 ps at FF.
+   * - Timing views
+     - Take the GDS, the netlist, the three SPEF files, the Liberty views and
+       the SDC of both modes again. The LEF is release 1.3's. In the read-back
+       wrapper the worst port setup slack is 12.1 ps at SS (28.7 ps in
+       release 1.3), hold 12.6 ps at FF (10.5 ps), and the slowest
+       clock-to-output 341.3 ps at SS (339.5 ps), from run r33.
+   * - Scan
+     - The spare flops are on the chains, which keep their ports, clocks and
+       inversions. The twelve core chains hold 1,069 or 1,070 flip-flops of
+       the top each, so make release 1.4's scan patterns from its own
+       netlist. A spare flop holds its tied value in functional mode.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix of the top's logic after release 1.4 is made in the metal and via
+layers, on release 1.4's routed database, and leaves every base layer, fill
+included, as released. It uses the spares of the clusters nearest the changed
+logic: each cluster holds two inverters, a buffer, two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2 and a scan flip-flop in LVT, and in the correction
+pipeline an SLVT inverter, NAND2 and NOR2 as well. Every cell of the top has a
+cluster within 25 um, and every cell of the correction pipeline one within
+15 um. The fix clears dont_touch only on the spares it uses, reconnects them
+from their ties to the changed nets, and routes only those nets. It runs no
+repair, legalization or refill, because each can move, resize or add a cell,
+and the sign-off's frozen check holds the base layers, the pins and the
+outline. A used spare flop keeps its place on its chain and its clock, so
+the scan patterns change only in what that flop captures. The views of such a
+fix change like those of an ECO (release 1.1's section), and the LEF does not
+change.
+
 Release 1.3: the 4.8 GS/s grade at lower power
 ----------------------------------------------
 

@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is release 1.3 laid out again with 164 clusters of spare cells, so
+that the next fix of the top's logic can be made in the metal and via layers
+alone. Its RTL, synthesized netlist, ports, pins, LEF, outline, macros and
+their places, lane partitions, clocks, scan ports and latency are release
+1.3's, so it drops into the receiver in release 1.3's place. It is built in
+its own copy of the sources from release 1.3's patches, with its flow
+settings in ``spare/flow/kolding_cal/``, and signed off as
+``kolding_cal_4800_spare`` with release 1.3's limits. The specification is
+``doc/plan/spares.rst``.
+
+Release 1.4 is commit ``f7bdcb0``. Run r33, ``make signoff RELEASE=1
+REPORT_RUN=r33`` in a fresh clone of that commit with 6 layout threads,
+rebuilt all five releases in 109 minutes, gave SIGNOFF PASS with the
+release bars at all seven configurations, passed every project script on each
+release, the spare inventory and reach on release 1.4 among them, met the
+power target on releases 1.3 and 1.4, and found all 162 outputs of releases
+1.0 to 1.3 equal to run r31's digests (``runs/r33_release_1_4.rst``). Its
+digests of all five releases are ``runs/r33_digests.txt``, against which the
+next fix is compared. Run r32 made release 1.4's layout on the working build
+(``runs/r32_spare_closure.rst``), and run r33's netlist, databases and views
+of release 1.4 equal it. The routed top is drawn in
+``runs/kolding_cal_4800_spare_layout.png``, and its clusters in
+``runs/kolding_cal_4800_spare_clusters.png``.
+
+What changed
+~~~~~~~~~~~~
+
+* 164 clusters of 13 LVT cells (two inverters, a buffer, two NAND2, two
+  NOR2, an AOI22, an OAI22, an XOR2, a scan flop and two ties), 145 of them
+  with an SLVT inverter, NAND2 and NOR2 as well: 2,567 cells and
+  289.9 um2, 3.1% of the top's cells. The count comes from the free rows of
+  the frozen floorplan and the placed cells, on staggered grids of 11 um for
+  the correction pipeline and 20 um elsewhere, with one cluster at the closed
+  end of each of the three SRAM pin channels.
+* The clusters are inserted after global placement onto free sites, held
+  there, and dont_touch. The spare flops are scan flops on the chains, marked
+  dont_touch once stitched and freed only while the clock tree is built. The
+  power recovery and the ECO stage skip the spares by name as well.
+* The ECO stage lifts the pin channels' half-density blockages before the
+  fill, so that a cluster in a channel is not a well without a tap.
+* Two project scripts, run by ``make checks`` in release 1.4's copy: the spare
+  inventory (``scripts/spare_inventory.tcl``) and the reach
+  (``scripts/spare_reach.tcl``). ``make spare-check-spares-bad`` runs each on
+  bad copies of the database that it must fail. ``check-floorplan`` holds the
+  core chains within two flip-flops of each other, on every release.
+* ``scripts/power_target.py --share`` gives the spares' own power from the
+  sign-off's instance table.
+* The sign-off takes one list of open items. Release 1.4's locked testbench
+  brings ``tb/pending``, so ``signoff/pending`` is gone, and its one item,
+  ``lane-alignment-late``, stands among the known limits below.
+* ``lane_receiver_4800_lp.limits.toml``, which no configuration used, is gone.
+* The README is short, and the history and every release's figures are in
+  this note.
+
+Main figures
+~~~~~~~~~~~~
+
+Release 1.4's figures come from run r32's layout, which run r33 repeated byte
+for byte, as measured by run r33. Release 1.3's come from its layout of run
+r26, which runs r30, r31 and r33 repeated, as measured by run r31 unless they
+name run r26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4
+     - Release 1.3
+   * - Synthesized netlist, top LEF
+     - release 1.3's
+     - equal byte for byte
+     - \-
+   * - Setup at SS with 5% OCV, hold at FF, both modes (sign-off)
+     - 0 ps
+     - +12.7 ps, +5.9 ps
+     - +19.1 ps, +5.6 ps
+   * - Flat setup at SS, hold at FF (functional), shift hold
+     - 0 ps
+     - +10.5 ps, +6.3 ps
+     - +14.8 ps, +6.1 ps (r26)
+   * - ``core_clk`` skew at SS and FF, lane clocks
+     - 80 ps
+     - 36.7 ps, 23.5 ps, 9.5 ps
+     - 39.1 ps, 24.3 ps, 9.5 ps (r26)
+   * - ``core_clk`` insertion at SS and FF, lane clocks
+     - 350 ps
+     - 252.0 ps, 148.7 ps, up to 130.8 ps
+     - 263.6 ps, 159.8 ps, up to 129.5 ps (r26)
+   * - Port registers' clock from the mean
+     - 41.65 ps
+     - 5.8 ps
+     - 5.9 ps
+   * - Gray bus spread and delay at SS
+     - 250 ps, 800 ps
+     - 20.0 ps, 145.7 ps
+     - 20.0 ps, 145.7 ps (r26)
+   * - Synchronizer settling at SS, core and lane
+     - 416.5 ps, 833 ps
+     - 631.3 ps, 1,425.4 ps
+     - 630.2 ps, 1,425.4 ps (r26)
+   * - Elastic-buffer read to output, restarts
+     - 16 cycles, exact
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+   * - Throughput, samples a cycle
+     - 4
+     - 4.000
+     - 4.000
+   * - SLVT share of the top's cells, spares counted
+     - 28%
+     - 8.52%
+     - 8.86%
+   * - Static drop at the top (estimate)
+     - 2.5%
+     - 1.46%
+     - 1.46%
+   * - Standard-cell power on the workload at TT, 833 ps
+     - 42.81 mW
+     - 39.53 mW, of which the spares' own 0.26 mW
+     - 38.97 mW
+   * - Total power (estimate)
+     - none
+     - 72.56 mW
+     - 72.00 mW
+   * - Spare reach, every cell and correction cells
+     - 25 um, 15 um
+     - 20.79 um, 11.39 um
+     - \-
+   * - Scan chains, core chains at the top, longest chain
+     - within 2 flops
+     - 1,069 to 1,070 flip-flops, 1,119
+     - 1,055 to 1,056 flip-flops, 1,105
+
+Closed and kept items
+~~~~~~~~~~~~~~~~~~~~~
+
+* SP1 to SP5 (``doc/design_review.rst``): the inventory and the reach cover
+  SP1 to SP3 and SP5. SP4, the metal-only round, is specified and stays open
+  until the next fix, whose script is not yet written.
+* The lane partitions hold no spares. A fault there is fixed in a rebuilt
+  partition.
+* The cluster count, 164, is above the plan's first estimate of 60 to 90,
+  because the correction pipeline holds half of the top's cells and reaches
+  every region of the L, and its 15 um reach is kept through repair.
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff RELEASE=1 REPORT_RUN=NAME`` in a fresh clone of ``f7bdcb0``
+beside the locked limits, with 6 layout threads, rebuilds releases 1.0 to 1.4
+and holds the outputs of releases 1.0 to 1.3 to run r31's digests with
+``release-compare``. ``make spare-TARGET`` runs any target in release 1.4's
+copy (``spare-gds``, ``spare-checks``, ``spare-check-spares``,
+``spare-handoff``), ``make spare-netlist`` holds the copy's netlist to release
+1.3's and ``make spare-handoff-views`` its LEF.
+
 Release 1.3.1: the testbench at every period
 --------------------------------------------
 
@@ -187,7 +347,7 @@ empty ``HOME`` on an idle machine, ``.ci/run`` passed its 21 steps in
 Known limits
 ------------
 
-These limits hold for release 1.3.1. They were found by the model, the
+These limits hold for release 1.4. They were found by the model, the
 testbench, a probe or by reasoning, and stay open.
 
 Every release
@@ -211,8 +371,10 @@ Every release
   ECO's copy, and are not committed.
 * One mutant run of the lane partition, in an earlier build, once aligned one
   frame late with no mutant applied. It was not reproduced in 9,119 runs and
-  is listed as ``lane-alignment-late`` in ``signoff/pending``
-  (``doc/plan/verification.rst``).
+  stays open as ``lane-alignment-late`` (``doc/plan/verification.rst``). It
+  stood in ``signoff/pending`` up to release 1.3.1. The sign-off takes one
+  list of open items, and release 1.4's locked testbench brings its own,
+  ``tb/pending``, so the item is kept here.
 * Part of the sign-off's equivalence to the RTL rests on random simulation of
   the memory polynomial's products.
 * The kit gives the SRAMs a typical view only. Their slow and fast views are
@@ -296,6 +458,27 @@ Release 1.3
 * The plan's smaller leaf buffers were tried and not kept, and the power
   recovery swaps thresholds only. Downsizing on the routed design was not
   tried.
+
+Release 1.4
+~~~~~~~~~~~
+
+* The lane partitions hold no spare cells. A fault in their logic is fixed
+  in a rebuilt partition, with new base layers there.
+* The metal-only round is specified (``doc/plan/spares.rst``) but its script
+  is not written, so no fix has yet been made with the spares, and whether a
+  given fix closes timing with them is not known (SP4).
+* 164 clusters and 2,567 cells, 3.1% of the top's cells, where the plan
+  estimated 60 to 90 clusters and 1,000 cells. The correction pipeline holds
+  half of the top's cells and reaches every region of the L.
+* The reach is measured from each cell's centre to the centre of a cluster's
+  cells, not to the spare that a fix would use, and the SLVT gates' benefit
+  on a tight cone (SP3) rests on the plan's estimate, not on a trial fix.
+* The sign-off's equivalence compares with ``scan_en`` at 0, where the spare
+  flops hold their tie and are unobservable. The scan shift simulation is
+  what runs through them.
+* The inventory takes the list of clusters from the record that the
+  insertion writes into the database, and flags every spare-named cell that
+  the list does not hold. It does not derive the grid again.
 
 The testbench of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

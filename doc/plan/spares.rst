@@ -217,8 +217,10 @@ The placement stage runs two steps of the release's own settings:
 The clock tree stage frees the spare flops for the tree builder, which stops
 on a dont_touch flop, and marks them dont_touch again once the tree is built.
 Repair, hold fixing and the power recovery cannot use, resize, swap or remove
-a dont_touch cell, and the recovery and the ECO stage also skip the spares by
-name. The tree, the ``scan_en`` buffering and hold repair on the chains still
+a dont_touch cell. The project's own steps, the power recovery and the ECO
+stage's move of cells at routing markers, also skip the spares by name. The
+layout tool's repair commands take no list of cells to skip, so there the
+dont_touch mark alone holds them, and the inventory shows that it did. The tree, the ``scan_en`` buffering and hold repair on the chains still
 add cells on the spare flops' nets, which the inventory allows. Before the
 final fill, the ECO stage lifts the pin channels' half-density blockages,
 because fill stays out of them and a cluster in a channel's middle is
@@ -236,10 +238,27 @@ Power
 
 The spare flops hold their tied value and the spare gates do not switch, so
 the spares' power is the internal power of the flops' clock pins and the
-leakage, with the clock tree's share for the 164 added sinks on top. The
-release note gives release 1.4's standard-cell figure and the spares' own
-share from the sign-off's instance table, with the run that measured them.
-Both stay within release 1.3's target of 42.81 mW.
+leakage, with the clock tree's share for the 164 added sinks on top. On the
+sign-off's workload at TT (run r32, estimates where the SRAM views count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power
+     - Release 1.3 (r31)
+     - Release 1.4 (r32)
+   * - Top, in all
+     - 38.97 mW
+     - 39.53 mW
+   * - Clock tree
+     - 5.50 mW
+     - 5.73 mW
+   * - Spare cells' own, from the sign-off's instance table
+     - \-
+     - 0.258 mW (internal 0.248, leakage 0.010)
+
+The spares cost 0.56 mW in all, against the plan's 0.2 mW for about 60 to 90
+clusters, and release 1.3's target of 42.81 mW keeps 3.28 mW of margin.
 
 Checks
 ~~~~~~
