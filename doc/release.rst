@@ -479,6 +479,12 @@ Release 1.4
 * The inventory takes the list of clusters from the record that the
   insertion writes into the database, and flags every spare-named cell that
   the list does not hold. It does not derive the grid again.
+* The layout tool's repair, hold fixing and tree commands take no list of
+  cells to skip, so they leave the spares alone by the dont_touch mark only.
+  The project's own steps, the power recovery and the ECO stage's moves at
+  routing markers, skip them by name as well. On each build the inventory
+  shows that no spare was resized or swapped, and the reach that no cluster
+  moved from where it was inserted.
 
 The testbench of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
