@@ -161,6 +161,12 @@ copy (``spare-gds``, ``spare-checks``, ``spare-check-spares``,
 ``spare-handoff``), ``make spare-netlist`` holds the copy's netlist to release
 1.3's and ``make spare-handoff-views`` its LEF.
 
+On a clean clone of ``ddbb7e4``, the commit of run r33's record, with an
+empty ``HOME`` on an idle machine, ``.ci/run`` passed its 27 steps in 821 s
+(21 steps in 873 s at ``e182c4f``). The six new steps lay release 1.4's top
+out through placement and run its floorplan check, the netlist comparison,
+the spare checks at placement, the sign-off's early check and equivalence.
+
 Release 1.3.1: the testbench at every period
 --------------------------------------------
 
