@@ -15,7 +15,10 @@ LOCKSTEP_ALL_RUNS := bench_workload bench_restarts bench_resets bench_config ben
 # scan_en falls, so the two drift apart and stay apart until a reset. In silicon a shift overwrites
 # every flip-flop of both releases, and functional operation starts from a core reset.
 LOCKSTEP_LISTED ?=
-LOCKSTEP_RUNS ?= $(filter-out $(LOCKSTEP_LISTED),$(LOCKSTEP_ALL_RUNS))
+# A release may add runs of its own testbench, and plusargs that every run takes
+LOCKSTEP_EXTRA_RUNS ?=
+LOCKSTEP_PLUSARGS ?=
+LOCKSTEP_RUNS ?= $(filter-out $(LOCKSTEP_LISTED),$(LOCKSTEP_ALL_RUNS) $(LOCKSTEP_EXTRA_RUNS))
 LOCKSTEP_SEED ?= 1
 # The short-reset run starts both releases from their own random register values. The scan-hold run
 # starts both from zeros, since after a shift without a reset they would differ by that start alone.
@@ -59,13 +62,13 @@ lockstep: $(if $(LOCKSTEP_NO_BUILD),,lockstep-build)
 	  log=$(LOCKSTEP_DIR)/$$run.log; start=$$(date +%s.%N); ran=$$((ran + 1)); \
 	  case $$run in \
 	    bench_*) run=$${run#bench_}; $(bench_args); \
-	      $(LOCKSTEP_DIR)/bench/kolding_cal_tb $$args +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
+	      $(LOCKSTEP_DIR)/bench/kolding_cal_tb $$args $(LOCKSTEP_PLUSARGS) +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
 	      result=$$?; own="BENCH PASS"; run=bench_$$run;; \
 	    scan_hold) $(LOCKSTEP_DIR)/directed/short_reset_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	      +lockstep_shift_hold +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
+	      +lockstep_shift_hold $(LOCKSTEP_PLUSARGS) +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
 	      result=$$?; own="DIRECTED PASS";; \
 	    *) $(LOCKSTEP_DIR)/directed/short_reset_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	      $(LOCKSTEP_RANDOM_RESET) +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
+	      $(LOCKSTEP_RANDOM_RESET) $(LOCKSTEP_PLUSARGS) +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
 	      result=$$?; own="DIRECTED PASS";; \
 	  esac; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
@@ -81,7 +84,7 @@ lockstep: $(if $(LOCKSTEP_NO_BUILD),,lockstep-build)
 	for run in $(LOCKSTEP_LISTED); do \
 	  log=$(LOCKSTEP_DIR)/$$run.log; \
 	  $(LOCKSTEP_DIR)/directed/short_reset_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
-	    +lockstep_shift_hold +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
+	    +lockstep_shift_hold $(LOCKSTEP_PLUSARGS) +verilator+seed+$(LOCKSTEP_SEED) +verilator+error+limit+1000 > $$log 2>&1; \
 	  if grep -q "^LOCKSTEP FAIL" $$log && grep -qx "DIRECTED PASS" $$log; then \
 	    echo "lockstep: $$run differs as listed, $$(grep -m1 '^LOCKSTEP FAIL' $$log)"; \
 	  else echo "lockstep: FAIL the listed run $$run no longer differs as listed, log $$log"; failed="$$failed $$run"; status=1; fi; \
