@@ -216,7 +216,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views spare-handoff-views)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views spare-handoff-views clip-handoff-views)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -272,8 +272,10 @@ signoff:
 	$(MAKE) grade-gds
 	$(MAKE) lowpower-gds
 	$(MAKE) spare-gds
+	$(MAKE) clip-synth
+	$(MAKE) clip-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS) $(SPARE_CONFIGS)); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS) $(SPARE_CONFIGS) $(CLIP_CONFIGS)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -299,8 +301,13 @@ signoff:
 	  echo "signoff: $$target of release 1.4"; \
 	  $(SPARE_MAKE) $$target CHECK_STAGES="final 6_route" || { echo "signoff: $$target of release 1.4 FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(CLIP_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of release 1.4.1"; \
+	  $(CLIP_MAKE) $$target || { echo "signoff: $$target of release 1.4.1 FAILED"; status=1; }; \
+	done; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory spare-netlist || { echo "signoff: spare-netlist of release 1.4 FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory clip-used-spares-check || { echo "signoff: the used spares of release 1.4.1 FAILED"; status=1; }; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  echo "signoff: reload strobe test of release 1.3's correction pipeline"; \
@@ -313,6 +320,9 @@ signoff:
 	  echo "signoff: standard-cell power of release 1.4"; \
 	  python3 scripts/power_target.py $(BUILD)/signoff/$(SPARE_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) --share '^spare_[0-9]+_' \
 	    || { echo "signoff: the standard-cell power of release 1.4 FAILED"; status=1; }; \
+	  echo "signoff: standard-cell power of release 1.4.1"; \
+	  python3 scripts/power_target.py $(BUILD)/signoff/$(CLIP_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) --share '^spare_[0-9]+_' \
+	    || { echo "signoff: the standard-cell power of release 1.4.1 FAILED"; status=1; }; \
 	fi; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
@@ -320,6 +330,7 @@ signoff:
 	  $(LOWPOWER_MAKE) picture && cp $(LOWPOWER_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_lp_layout.png || status=1; \
 	  $(SPARE_MAKE) picture cluster-picture && cp $(SPARE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_spare_layout.png \
 	    && cp $(SPARE_TREE)/runs/$(TOP)_spares.png runs/$(TOP)_$(GRADE)_spare_clusters.png || status=1; \
+	  $(MAKE) --no-print-directory clip-picture || status=1; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
@@ -535,9 +546,9 @@ grade-pin-plan: eco-handoff
 	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
 	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
-# Hold the outputs of releases 1.0 to 1.3 to those of run r31
+# Hold the outputs of releases 1.0 to 1.4 to those of run r33
 release-compare:
-	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r31_digests.txt --releases 1.0 1.1 1.2 1.3
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r33_digests.txt --releases 1.0 1.1 1.2 1.3 1.4
 
 # Release 1.3: the 4.8 GS/s grade at lower power
 # Release 1.3 is the grade with clock gates, a clock tree built for them and power recovery after
@@ -670,5 +681,144 @@ spare-handoff-views: $(SPARE_TREE)/applied lowpower-handoff-views
 	         diff $(LOWPOWER_HANDOFF_DIR)/$$level/$$level.lef $(SPARE_HANDOFF_DIR)/$$level/$$level.lef | head -20; exit 1; }; \
 	done
 
+# Release 1.4.1: the output clipped flag, a metal-only fix on release 1.4's routed top
+# make copies release 1.4's sources with the project's documents, applies release 1.3's patches and
+# then the fix's one patch, which may change the RTL, the model, the testbench and the interface
+# specification. The copy takes release 1.4's settings, and its build folder links its top to the
+# fix's own folder, so that synthesis of the copy writes the netlist there and the project's
+# scripts read the fix's layout. The round itself runs on release 1.4's routed top, with the copy
+# as its project, and never lays the top out again.
+CLIP_DIR := $(BUILD)/clip
+CLIP_TREE := $(CLIP_DIR)/tree
+CLIP_PATCH := eco/release_1_4_1/output_clipped.patch
+CLIP_COPY := $(ECO_COPY) doc
+CLIP_START := $(SPARE_DIR)/build/$(TOP)
+
+$(CLIP_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(CLIP_PATCH) $(ECO_COPY_FILES) $(shell find doc -type f | sort),$(CLIP_PATCH))
+
+$(CLIP_TREE)/applied: $(CLIP_DIR)/tree.sum
+	@rm -rf $(CLIP_TREE) && mkdir -p $(CLIP_TREE)/runs $(CLIP_TREE)/flow $(CLIP_TREE)/build
+	@cp -r $(CLIP_COPY) $(CLIP_TREE)/
+	@for item in $(LOWPOWER_LINK); do ln -s $(CURDIR)/$$item $(CLIP_TREE)/$$item; done
+	@for item in $(GRADE_OWN); do ln -s $(CURDIR)/grade/$$item $(CLIP_TREE)/$$item; done
+	@ln -s $(CURDIR)/flow/common $(CLIP_TREE)/flow/common
+	@ln -s $(CURDIR)/spare/flow/$(TOP) $(CLIP_TREE)/flow/$(TOP)
+	@ln -s $(CURDIR)/grade/flow/$(LANE) $(CLIP_TREE)/flow/$(LANE)
+	@find $(CLIP_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES); do \
+	  patch -p1 -s -d $(CLIP_TREE) < $$patch || { echo "clip: $$patch does not apply"; exit 1; }; \
+	done
+	@for folder in $$(sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(CLIP_PATCH) | sort -u); do \
+	  case " $(CLIP_COPY) " in *" $$folder "*) ;; *) echo "clip: FAIL $(CLIP_PATCH) changes $$folder, which the copy links"; exit 1;; esac; \
+	done
+	@for file in $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(CLIP_PATCH) | sort -u); do \
+	  case " $(LOWPOWER_LANE_RTL) " in *" $$file "*) echo "clip: FAIL $(CLIP_PATCH) changes $$file, a source of the reused lane partition"; exit 1;; esac; \
+	done
+	@patch -p1 -s -d $(CLIP_TREE) < $(CLIP_PATCH) || { echo "clip: $(CLIP_PATCH) does not apply"; exit 1; }
+	@cd $(CLIP_TREE) && python3 tests/cases/generate.py > $(abspath $(CLIP_DIR))/cases.log 2>&1 || { tail -20 $(CLIP_DIR)/cases.log; exit 1; }
+	@ln -s ../.. $(CLIP_TREE)/build/$(TOP)
+	@ln -s $(abspath $(SPARE_DIR))/build/views $(CLIP_TREE)/build/views
+	@echo "$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(CLIP_PATCH)" > $@
+	@echo "clip: release 1.3's $(words $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)) patches and $(CLIP_PATCH) applied to the copy in $(CLIP_TREE)"
+
+.PHONY: clip-tree clip-taps clip-synth clip-round clip-gds
+clip-tree: $(CLIP_TREE)/applied
+
+# Run any target of the project in release 1.4.1's copy, with release 1.4's settings, on the fix's layout
+# The copy's top layout files are the round's, so the copy never remakes them.
+CLIP_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.4.1
+CLIP_KEEP := $(foreach stage,2_floorplan 3_power 4_place 5_cts 6_route,-o build/$(TOP)/$(stage).odb) \
+  $(foreach file,final.odb final.def final.v,-o build/$(TOP)/$(file))
+CLIP_MAKE = $(MAKE) -C $(CLIP_TREE) --no-print-directory $(CLIP_KEEP) WITH_ECO= THREADS=$(THREADS) \
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(CLIP_HANDOFF_DIR) \
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED=scan_hold SPARE_CHECKS=1 \
+  CHECK_STAGES=final CHECK_DB=build/$(TOP)/final.odb \
+  LOCKSTEP_REFERENCE=$(abspath $(SPARE_TREE))/rtl LOCKSTEP_EXTRA_RUNS=bench_clip LOCKSTEP_PLUSARGS=+lockstep_response_transfers \
+  SPARE_USED=$(CURDIR)/clip/used_spares.txt
+clip-%: $(CLIP_TREE)/applied FORCE
+	$(CLIP_MAKE) $*
+
+# Synthesize the patched copy as release 1.4 was synthesized
+$(CLIP_DIR)/synth.v: $(CLIP_TREE)/applied FORCE
+	$(CLIP_MAKE) synth
+clip-synth: $(CLIP_DIR)/synth.v
+
+# Map the changed cones onto the spare cells' types
+$(CLIP_DIR)/cones.sum: FORCE
+	$(call stamp,clip/cones.v clip/cones.sdc tools/synth_cones.tcl,$(CLIP_CONE_CELLS))
+
+$(CLIP_DIR)/cones_mapped.v: $(CLIP_DIR)/cones.sum
+	CONE_RTL=clip/cones.v CONE_SDC=clip/cones.sdc CONE_OUT=$@ CONE_CELLS="$(CLIP_CONE_CELLS)" \
+	  CONE_LIBS="$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib.gz))" \
+	  $(SYNTHESIZE_CONES) > $(CLIP_DIR)/cones.log 2>&1 || { tail -20 $(CLIP_DIR)/cones.log; exit 1; }
+	@grep "^cones: " $(CLIP_DIR)/cones.log
+
+# Prove the taps that the round names on release 1.4's final netlist
+# The table is written by the script's search mode on that netlist, and the round reads it.
+$(CLIP_DIR)/taps.sum: FORCE
+	$(call stamp,clip/taps.txt scripts/clip_taps.py $(CLIP_START)/final.v,)
+
+$(CLIP_DIR)/taps_proved.txt: $(CLIP_DIR)/taps.sum
+	rm -rf $(CLIP_DIR)/tap_proofs
+	python3 scripts/clip_taps.py --netlist $(CLIP_START)/final.v --def $(CLIP_START)/final.def --prove clip/taps.txt \
+	  --out $@ --work $(CLIP_DIR)/tap_proofs --jobs 4 > $(CLIP_DIR)/taps.log 2>&1 || { tail -20 $(CLIP_DIR)/taps.log; exit 1; }
+	@tail -1 $(CLIP_DIR)/taps.log
+
+clip-taps: $(CLIP_DIR)/taps_proved.txt
+
+# Make the fix in the metal and via layers of release 1.4's routed top
+$(CLIP_DIR)/round.sum: FORCE
+	$(call stamp,clip/round.tcl clip/settings.tcl clip/taps.txt flow/common/setup.tcl flow/common/eco_cells.tcl spare/flow/$(TOP)/setup.tcl grade/constraints/$(TOP).func.sdc grade/constraints/$(TOP).shift.sdc,)
+
+$(CLIP_DIR)/final.odb: $(CLIP_START)/final.odb $(CLIP_DIR)/cones_mapped.v $(CLIP_DIR)/round.sum $(CLIP_DIR)/taps_proved.txt
+	START_DB=$(abspath $(CLIP_START)/final.odb) CONES=$(abspath $(CLIP_DIR)/cones_mapped.v) \
+	PROJECT_DIR=$(abspath $(CLIP_TREE)) SRAM_VIEW_DIR=$(abspath $(SPARE_DIR))/build/views/sram \
+	$(call run_stage,$(TOP),$(CLIP_DIR),$(abspath $(CLIP_TREE))/constraints/$(TOP).func.sdc,round,clip/round.tcl)
+	@grep "^round: " $(CLIP_DIR)/round.log
+
+$(CLIP_DIR)/final.def $(CLIP_DIR)/final.v: $(CLIP_DIR)/final.odb
+	@test -s $@ || { echo "$@ is missing, though the round writes it"; exit 1; }
+
+$(CLIP_DIR)/final.gds: $(CLIP_DIR)/final.def flow/common/merge_gds.py $(LOWPOWER_LANE)/final.gds
+	MERGE_LEFS="$(KIT_LEFS) $(SRAM_LEFS) grade/views/$(LANE).lef" MERGE_GDS="$(KIT_GDS) $(LOWPOWER_LANE)/final.gds" \
+	$(PYTHON) flow/common/merge_gds.py $(CLIP_DIR)/final.def $@ > $(CLIP_DIR)/merge.log 2>&1 || { tail -20 $(CLIP_DIR)/merge.log; exit 1; }
+
+# Hold the committed list of used spares, which the spare inventory reads, to the round's
+# make clip-used-spares copies the round's list over it, ready for a commit.
+.PHONY: clip-used-spares clip-used-spares-check
+clip-used-spares: $(CLIP_DIR)/final.odb
+	cp $(CLIP_DIR)/reports/used_spares.txt clip/used_spares.txt
+clip-used-spares-check: $(CLIP_DIR)/final.odb
+	@cmp -s $(CLIP_DIR)/reports/used_spares.txt clip/used_spares.txt \
+	  && echo "clip-used-spares: clip/used_spares.txt equals the round's list, $$(grep -vc '^#' clip/used_spares.txt) spares" \
+	  || { echo "clip-used-spares: FAIL clip/used_spares.txt differs from the round's list"; diff clip/used_spares.txt $(CLIP_DIR)/reports/used_spares.txt | head; exit 1; }
+
+clip-round: $(CLIP_DIR)/final.odb
+clip-gds: $(CLIP_DIR)/final.gds
+
+# Draw the region that the fix changed, with the used spares and their nets highlighted
+.PHONY: clip-picture
+runs/$(TOP)_$(GRADE)_eco_region.png: $(CLIP_DIR)/final.def scripts/region_picture.tcl clip/used_spares.txt
+	PICTURE_DEF=$(CLIP_DIR)/final.def PICTURE_FILE=$(CLIP_DIR)/region_large.png REGION_CELLS=clip/used_spares.txt \
+	PICTURE_LEFS="$(SRAM_LEFS) grade/views/$(LANE).lef" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui scripts/region_picture.tcl > $(CLIP_DIR)/picture.log 2>&1 || { tail -20 $(CLIP_DIR)/picture.log; exit 1; }
+	@grep "^region_picture: " $(CLIP_DIR)/picture.log
+	convert $(CLIP_DIR)/region_large.png -resize 600x600 -colors 64 $@
+
+clip-picture: runs/$(TOP)_$(GRADE)_eco_region.png
+
+CLIP_CONFIGS := $(TOP)_$(GRADE)_eco
+CLIP_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) lockstep
+
+# Write release 1.4.1's hand-off views, and hold its top's abstract to release 1.4's
+.PHONY: clip-handoff-views
+clip-handoff-views: $(CLIP_DIR)/final.gds spare-handoff-views
+	$(CLIP_MAKE) handoff
+	@cmp -s $(SPARE_HANDOFF_DIR)/$(TOP)/$(TOP).lef $(CLIP_HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+	  && echo "clip-handoff-views: the LEF of $(TOP) in release 1.4.1 equals release 1.4's" \
+	  || { echo "clip-handoff-views: FAIL the LEF of $(TOP) in release 1.4.1 differs from release 1.4's"; \
+	       diff $(SPARE_HANDOFF_DIR)/$(TOP)/$(TOP).lef $(CLIP_HANDOFF_DIR)/$(TOP)/$(TOP).lef | head -20; exit 1; }
+
 clean:
-	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(SPARE_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(SPARE_DIR) $(CLIP_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(CLIP_HANDOFF_DIR) $(SRAM_VIEW_DIR)

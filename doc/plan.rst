@@ -179,3 +179,5 @@ The sign-off's placement figures count the core as its bounding box, so its
 .. include:: plan/power.rst
 
 .. include:: plan/spares.rst
+
+.. include:: plan/clip.rst

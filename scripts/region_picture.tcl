@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set names {}
 set in [open $::env(REGION_CELLS)]
 foreach line [split [read $in] \n] {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
     lappend names [lindex $line 0]
   }
 }

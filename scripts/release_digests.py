@@ -20,6 +20,7 @@ RELEASES = {
             ("handoff-1.2",)),
     "1.3": (("lowpower/build/kolding_cal",), (), ("handoff-1.3",)),
     "1.4": (("spare/build/kolding_cal",), (), ("handoff-1.4",)),
+    "1.4.1": (("clip",), (), ("handoff-1.4.1",)),
 }
 
 GDS_HEADER = 0x00

@@ -1,7 +1,7 @@
 # Bad spare-cell databases
 
 # Take the source, the case and the output folder
-set cases {flop_threshold gate_input cluster_removed chain_short}
+set cases {flop_threshold gate_input cluster_removed chain_short used_unlisted unused_input}
 foreach name {LEVEL_DB BAD_DIR BAD_CASE} {
   if {![info exists ::env($name)]} {
     puts "spare_bad_inputs: FAIL give $name"
@@ -12,6 +12,15 @@ set case $::env(BAD_CASE)
 if {$case ni $cases} {
   puts "spare_bad_inputs: FAIL unknown case $case, not one of $cases"
   exit 1
+}
+if {$case in {used_unlisted unused_input}} {
+  if {![info exists ::env(SPARE_USED)] || ![file readable $::env(SPARE_USED)]} {
+    puts "spare_bad_inputs: FAIL $case needs the list of used spares as SPARE_USED"
+    exit 1
+  }
+  set channel [open $::env(SPARE_USED)]
+  set used_lines [split [string trimright [read $channel] \n] \n]
+  close $channel
 }
 read_db $::env(LEVEL_DB)
 set db [ord::get_db]
@@ -140,6 +149,75 @@ switch $case {
       exit 1
     }
     puts "spare_bad_inputs: [join $removed {, }] taken off their chain"
+  }
+  used_unlisted {
+    # Leave the first used flop out of a copy of the list
+    # The flop keeps its clock and chain, so only its data and its extra loads show that it is in use.
+    set index [lsearch -regexp [lrange $used_lines 1 end] {^spare_[0-9]+_flop0 }]
+    if {$index < 0} {
+      puts "spare_bad_inputs: FAIL the list of used spares names no flop"
+      exit 1
+    }
+    set dropped [lindex $used_lines [expr {$index + 1}]]
+    set used_lines [lreplace $used_lines [expr {$index + 1}] [expr {$index + 1}]]
+    file mkdir $::env(BAD_DIR)
+    set list_file [file join $::env(BAD_DIR) spare_$case.txt]
+    set channel [open $list_file w]
+    puts $channel [join $used_lines \n]
+    close $channel
+    puts "spare_bad_inputs: [lindex [regexp -all -inline {\S+} $dropped] 0] left out of $list_file"
+    exit 0
+  }
+  unused_input {
+    # Move an input of an unused spare onto a net of the fix
+    # The spare is taken from the cluster of the first used gate, and its input goes to that gate's output
+    # net, as a fix that wired one spare more than it listed would leave it.
+    set listed {}
+    set target ""
+    foreach line [lrange $used_lines 1 end] {
+      set fields [regexp -all -inline {\S+} $line]
+      lappend listed [lindex $fields 0]
+      if {$target eq "" && ![string match *_flop0 [lindex $fields 0]]} {
+        foreach pair [lrange $fields 4 end] {
+          if {[regexp {^Y=(\S+)$} $pair -> net]} {
+            set cluster [lindex $fields 1]
+            set target [$block findNet $net]
+          }
+        }
+      }
+    }
+    if {$target eq "" || $target eq "NULL"} {
+      puts "spare_bad_inputs: FAIL no used gate with an output net in the list"
+      exit 1
+    }
+    set gate ""
+    foreach function {nand0 nand1 nor0 nor1 inv0 inv1 buf0 xor0} {
+      set inst [$block findInst ${cluster}_$function]
+      if {$inst ne "NULL" && "${cluster}_$function" ni $listed} {
+        set gate $inst
+        break
+      }
+    }
+    if {$gate eq ""} {
+      puts "spare_bad_inputs: FAIL no unused gate left in $cluster"
+      exit 1
+    }
+    set pin [$gate findITerm A]
+    set tie [$pin getNet]
+    if {$tie eq "NULL"} {
+      puts "spare_bad_inputs: FAIL [$gate getName]/A is on no net"
+      exit 1
+    }
+    set marks [lmap object [list $gate $tie $target] {$object isDoNotTouch}]
+    foreach object [list $gate $tie $target] {
+      $object setDoNotTouch 0
+    }
+    $pin disconnect
+    $pin connect $target
+    foreach object [list $gate $tie $target] mark $marks {
+      $object setDoNotTouch $mark
+    }
+    puts "spare_bad_inputs: [$gate getName]/A moved from [$tie getName] to [$target getName]"
   }
 }
 

@@ -134,6 +134,102 @@ foreach inst [$block getInsts] {
   dict set clusters $cluster cells $function $inst
 }
 
+# Read the list of used spares, when one is given
+# After a header line, each line gives a spare, its cluster, master and role, then pin=net pairs.
+set used [dict create]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    puts "spare_inventory: FAIL no list of used spares at $used_file"
+    puts "spare_inventory: FAIL"
+    exit 1
+  }
+  set channel [open $used_file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  puts "spare_inventory: list of used spares from $used_file"
+  if {![string match #* [lindex $lines 0]]} {
+    fault used_list "the list has no header line"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 5 || [string match #* $line]} {
+      fault used_list "unparsed line \"$line\""
+      continue
+    }
+    lassign $fields name cluster master role
+    set pins [dict create]
+    foreach pair [lrange $fields 4 end] {
+      if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $pair -> pin net] || [dict exists $pins $pin]} {
+        fault used_list "$name: unparsed or repeated pin \"$pair\""
+        continue
+      }
+      dict set pins $pin $net
+    }
+    if {[dict exists $used $name]} {
+      fault used_list "$name is listed twice"
+      continue
+    }
+    if {![regexp {^(spare_[0-9]{2,})_([a-z0-9]+)$} $name -> prefix function]
+        || ![dict exists $clusters $prefix cells $function]} {
+      fault used_list "$name is no spare of a listed cluster in the database"
+      continue
+    }
+    if {$cluster ne $prefix} {
+      fault used_list "$name is listed in $cluster, not $prefix"
+    }
+    if {[lindex [dict get $functions $function] 1] eq "tie"} {
+      fault used_list "$name is a tie, which holds its cluster's spares and is not one to use"
+      continue
+    }
+    set inst [dict get $clusters $prefix cells $function]
+    if {[[$inst getMaster] getName] ne $master} {
+      fault used_list "$name is listed as $master but is [[$inst getMaster] getName]"
+    }
+    dict for {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        fault used_list "$name has no signal pin $pin"
+      }
+    }
+    dict set used $name [dict create cluster $prefix function $function role $role pins $pins inst $inst]
+  }
+  verdict used_list "[dict size $used] spares listed as used"
+}
+
+# Check each listed spare on its listed nets and no other
+# A listed gate must drive a net and a listed flop's D must be off its tie-low, or the spare is not in use.
+dict for {name entry} $used {
+  set inst [dict get $entry inst]
+  set pins [dict get $entry pins]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $pins $pin]} {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [dict get $pins $pin]} {
+        fault used_pins "$name/$pin is on [net_name $iterm], not the listed [dict get $pins $pin]"
+      }
+    } elseif {[$iterm getNet] ne "NULL"} {
+      fault used_pins "$name/$pin is on [net_name $iterm], which the list does not give"
+    }
+  }
+  if {[dict get $entry function] eq "flop0"} {
+    set data [$inst findITerm D]
+    set cells [dict get $clusters [dict get $entry cluster] cells]
+    set low [expr {[dict exists $cells tielo] && [[dict get $cells tielo] findITerm L] ne "NULL" ? [[[dict get $cells tielo] findITerm L] getNet] : "NULL"}]
+    if {$data ne "NULL" && ([$data getNet] eq "NULL" || [$data getNet] eq $low)} {
+      fault used_pins "$name is listed but its D is on [net_name $data]"
+    }
+  } elseif {![llength [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]]} {
+    fault used_pins "$name is listed but its output drives no net"
+  }
+}
+if {$used_file ne ""} {
+  verdict used_pins "every listed spare on exactly its listed nets"
+}
+
 # Check every cluster complete, and count its cells
 set kinds {plain 0 fast 0}
 set complete 0
@@ -160,7 +256,7 @@ foreach {cluster entry} $clusters {
     incr complete
   }
 }
-verdict clusters "$complete of [dict size $clusters] clusters complete ([dict get $kinds plain] plain of 13 cells, [dict get $kinds fast] fast of 16)"
+verdict clusters "$complete of [dict size $clusters] clusters complete ([dict get $kinds plain] plain of 13 cells, [dict get $kinds fast] fast of 16)[expr {$used_file ne "" ? ", [llength [lsort -unique [lmap entry [dict values $used] {dict get $entry cluster}]]] of them with a used spare" : ""}]"
 
 # Check every spare's master, mark and placement
 set by_function [dict create]
@@ -168,6 +264,7 @@ set function_counts [dict create]
 set by_threshold [dict create R 0 L 0 SL 0]
 set spare_count 0
 set spare_area 0.0
+set used_free 0
 foreach {cluster entry} $clusters {
   dict for {function inst} [dict get $entry cells] {
     set master [[$inst getMaster] getName]
@@ -179,7 +276,11 @@ foreach {cluster entry} $clusters {
     if {$master ne $wanted} {
       fault masters "[$inst getName] is $master, not $wanted"
     }
-    if {![$inst isDoNotTouch] && ($function ne "flop0" || $stage eq "full")} {
+    if {[dict exists $used [$inst getName]]} {
+      if {![$inst isDoNotTouch]} {
+        incr used_free
+      }
+    } elseif {![$inst isDoNotTouch] && ($function ne "flop0" || $stage eq "full")} {
       fault dont_touch "[$inst getName] is not dont_touch"
     }
     if {![$inst isPlaced]} {
@@ -195,7 +296,10 @@ foreach key [lsort -dictionary [dict keys $by_function]] {
   dict incr function_counts $function [dict get $by_function $key]
 }
 verdict masters "$spare_count spares checked against their masters"
-verdict dont_touch "every spare gate and tie[expr {$stage eq "full" ? " and flop" : ""}] dont_touch"
+if {$used_file ne ""} {
+  puts "spare_inventory: NOTE $used_free of the [dict size $used] listed spares are not dont_touch, which a listed spare need not be"
+}
+verdict dont_touch "every [expr {$used_file ne "" ? "unused " : ""}]spare gate and tie[expr {$stage eq "full" ? " and flop" : ""}] dont_touch"
 verdict placement "every spare placed[expr {$stage eq "full" ? " and held in place (FIRM)" : ""}]"
 
 # Find the net on each cluster's ties
@@ -205,6 +309,15 @@ proc tie_net {cells function} {
   }
   set iterm [[dict get $cells $function] findITerm [expr {$function eq "tiehi" ? "H" : "L"}]]
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# Note a spare in use that the list does not name
+set unlisted_use [dict create]
+proc unlisted {inst text} {
+  global used_file unlisted_use
+  if {$used_file ne "" && ![dict exists $unlisted_use [$inst getName]]} {
+    dict set unlisted_use [$inst getName] $text
+  }
 }
 
 # Check each gate's inputs on its own tie, its output on no net, and each tie's net holding only them
@@ -219,7 +332,15 @@ foreach {cluster entry} $clusters {
   }
   dict for {function inst} $cells {
     set tie [lindex [dict get $functions $function] 1]
-    if {$tie in {hi lo}} {
+    if {[dict exists $used [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        foreach polarity {hi lo} {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] eq [dict get $ties $polarity]} {
+            dict lappend expected $polarity [$inst getName]/[[$iterm getMTerm] getName]
+          }
+        }
+      }
+    } elseif {$tie in {hi lo}} {
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
           continue
@@ -229,9 +350,11 @@ foreach {cluster entry} $clusters {
           dict lappend expected $tie $pin
           if {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [dict get $ties $tie]} {
             fault gate_inputs "$pin is on [net_name $iterm], not the net of ${cluster}_tie$tie"
+            unlisted $inst "$pin is on [net_name $iterm]"
           }
         } elseif {[$iterm getNet] ne "NULL"} {
           fault gate_outputs "$pin drives [net_name $iterm]"
+          unlisted $inst "$pin drives [net_name $iterm]"
         }
       }
     } elseif {$function eq "flop0"} {
@@ -254,8 +377,9 @@ foreach {cluster entry} $clusters {
     }
   }
 }
-verdict gate_inputs "every spare gate input on its own cluster's tie of its polarity"
-verdict gate_outputs "every spare gate output on no net"
+set unused [expr {$used_file ne "" ? "unused " : ""}]
+verdict gate_inputs "every ${unused}spare gate input on its own cluster's tie of its polarity"
+verdict gate_outputs "every ${unused}spare gate output on no net"
 verdict ties "every tie net holds only its own cluster's spare inputs"
 
 # Trace a pin back through cells of a kind to its source
@@ -370,6 +494,18 @@ proc scan_mux_flop {iterm pattern} {
 set clock_pattern {^(BUF|INV|CKINV)}
 set scan_pattern {^(BUF|HB|INV|CKINV)}
 
+# Tell a leaf that is an input pin of a listed spare on its listed net
+proc listed_load {leaf} {
+  global used
+  lassign $leaf kind object
+  if {$kind ne "other" || [string match *dbBTerm* $object]} {
+    return 0
+  }
+  set name [[$object getInst] getName]
+  set pin [[$object getMTerm] getName]
+  return [expr {[dict exists $used $name pins $pin] && [net_name $object] eq [dict get $used $name pins $pin]}]
+}
+
 # Check each spare flop's data, clock, scan enable and scan neighbours
 set clock_cells {}
 foreach {cluster entry} $clusters {
@@ -396,10 +532,17 @@ foreach {cluster entry} $clusters {
     continue
   }
 
-  # Data on the cluster's tie-low
+  # Data on the cluster's tie-low, or on the listed net of a used flop
   set low [tie_net $cells tielo]
-  if {$low eq "NULL" || [[$flop findITerm D] getNet] ne $low} {
+  set listed [dict exists $used $name]
+  if {$listed} {
+    set data [expr {[dict exists $used $name pins D] ? [dict get $used $name pins D] : "no listed net"}]
+    if {[net_name [$flop findITerm D]] ne $data} {
+      fault flop_data "$name/D is on [net_name [$flop findITerm D]], not the listed $data"
+    }
+  } elseif {$low eq "NULL" || [[$flop findITerm D] getNet] ne $low} {
     fault flop_data "$name/D is on [net_name [$flop findITerm D]], not the net of ${cluster}_tielo"
+    unlisted $flop "D is on [net_name [$flop findITerm D]]"
   }
 
   # Clock through the tree, with no gate, to core_clk
@@ -445,7 +588,7 @@ foreach {cluster entry} $clusters {
     }
   }
 
-  # Scan output to exactly one chain neighbour and nothing else
+  # Scan output to exactly one chain neighbour, and to nothing else but the listed loads of a used flop
   set output [$flop findITerm QN]
   if {[$output getNet] eq "NULL"} {
     fault flop_scan_out "$name/QN drives no net"
@@ -453,8 +596,15 @@ foreach {cluster entry} $clusters {
   }
   set leaves [trace_forward [$output getNet] $scan_pattern]
   set targets [lmap leaf $leaves {expr {[lindex $leaf 0] in {flop mux port pass} ? $leaf : [continue]}}]
-  if {[llength $leaves] != 1 || [llength $targets] != 1} {
-    fault flop_scan_out "$name/QN reaches [llength $leaves] pins, [llength $targets] of them scan inputs: [lrange [lmap leaf $leaves {leaf_name $leaf}] 0 5]"
+  set loads [lmap leaf $leaves {expr {[listed_load $leaf] ? $leaf : [continue]}}]
+  if {[llength $loads] && !$listed} {
+    unlisted $flop "QN reaches [leaf_name [lindex $loads 0]]"
+  }
+  if {!$listed} {
+    set loads {}
+  }
+  if {[llength $leaves] - [llength $loads] != 1 || [llength $targets] != 1} {
+    fault flop_scan_out "$name/QN reaches [llength $leaves] pins, [llength $targets] of them scan inputs[expr {$listed ? " and [llength $loads] listed loads" : ""}]: [lrange [lmap leaf $leaves {leaf_name $leaf}] 0 5]"
   } elseif {[lindex $targets 0 0] eq "mux" && ![scan_mux_selected [lindex $targets 0 1]]} {
     fault flop_scan_out "$name/QN reaches [leaf_name [lindex $targets 0]], a scan mux not selected by scan_en"
   } elseif {[lindex $targets 0 0] eq "flop" && [[lindex $targets 0 1] getInst] eq $flop} {
@@ -463,11 +613,19 @@ foreach {cluster entry} $clusters {
 }
 set clock_depths [expr {[llength $clock_cells] ? "[tcl::mathfunc::min {*}$clock_cells] to [tcl::mathfunc::max {*}$clock_cells] tree cells" : "no traced clock"}]
 verdict flop_pins "every spare flop has D, CLK, SE, SI and QN alone"
-verdict flop_data "every spare flop's D on its own cluster's tie-low"
+verdict flop_data "every [expr {$used_file ne "" ? "unused spare flop's D on its own cluster's tie-low, every used one's on its listed net" : "spare flop's D on its own cluster's tie-low"}]"
 verdict flop_clock "every spare flop clocked from core_clk without a gate, through $clock_depths"
 verdict flop_scan_enable "every spare flop's SE from scan_en through buffers"
 verdict flop_scan_in "every spare flop's SI from a chain neighbour"
-verdict flop_scan_out "every spare flop's QN to exactly one chain neighbour"
+verdict flop_scan_out "every spare flop's QN to exactly one chain neighbour[expr {$used_file ne "" ? ", and a used one's to its listed loads" : ""}]"
+
+# Fail a spare in use that the list does not name
+dict for {name text} $unlisted_use {
+  fault used_unlisted "$name is in use but not listed: $text"
+}
+if {$used_file ne ""} {
+  verdict used_unlisted "every spare in use listed"
+}
 
 # Trace the chains from scan_in to scan_out
 set spare_flops [dict create]
@@ -585,6 +743,26 @@ foreach inst [$block getInsts] {
   }
 }
 verdict chain_cover "[dict size $spare_flops] spare flops and $scan_flops other scan flops, [dict size $on_chain] of them on chains"
+
+# List the used spares by cluster
+if {$used_file ne ""} {
+  set by_cluster [dict create]
+  dict for {name entry} $used {
+    dict lappend by_cluster [dict get $entry cluster] "[dict get $entry function] ([dict get $entry role])"
+  }
+  foreach cluster [lsort -dictionary [dict keys $by_cluster]] {
+    puts "spare_inventory: NOTE used in $cluster: [join [dict get $by_cluster $cluster] {, }]"
+  }
+  set used_functions [dict create]
+  dict for {name entry} $used {
+    dict incr used_functions [dict get $entry function]
+  }
+  puts "spare_inventory: NOTE [dict size $used] spares used in [dict size $by_cluster] clusters\
+    ([join [lmap function [lsort [dict keys $used_functions]] {format "%s %d" $function [dict get $used_functions $function]}] {, }]),\
+    [expr {[dict size $clusters] - [dict size $by_cluster]}] clusters hold no used spare"
+  puts "FIGURE spare_used_cells [dict size $used]"
+  puts "FIGURE spare_used_clusters [dict size $by_cluster]"
+}
 
 # Count the spares against the top's standard cells
 # Fill, decaps and taps are left out of the top's count, since they hold no logic.

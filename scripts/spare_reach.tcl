@@ -28,6 +28,16 @@ proc result {name ok text} {
   }
 }
 
+# Hold a reach to its limit, or only report it once a fix has used spares
+proc reach_result {name ok text} {
+  global used_file
+  if {$used_file eq ""} {
+    result $name $ok $text
+  } else {
+    puts "spare_reach: NOTE $name [expr {$ok ? "within" : "beyond"}] release 1.4's limit, $text"
+  }
+}
+
 proc um {dbu} {
   return [format %.3f [expr {$dbu / 1000.0}]]
 }
@@ -64,9 +74,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Read the list of used spares, when one is given
+# After a header line, each line names a spare and its cluster first. A cluster with a used spare
+# is no longer complete, and its cells stay out of the reach below.
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used_clusters [dict create]
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    puts "spare_reach: FAIL no list of used spares at $used_file"
+    puts "spare_reach: FAIL"
+    exit 1
+  }
+  set channel [open $used_file]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set listed 0
+  set unknown {}
+  foreach line [lrange $lines 1 end] {
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields name cluster
+    if {[llength $fields] < 5 || ![regexp {^(spare_[0-9]{2,})_([a-z0-9]+)$} $name -> prefix function]
+        || $prefix ne $cluster || ![dict exists $clusters $cluster cells $function]} {
+      lappend unknown $line
+      continue
+    }
+    dict lappend used_clusters $cluster $function
+    incr listed
+  }
+  if {![string match #* [lindex $lines 0]]} {
+    lappend unknown "no header line"
+  }
+  result used_list [expr {[llength $unknown] == 0}] \
+    "$listed spares listed as used in [dict size $used_clusters] clusters from $used_file[expr {[llength $unknown] ? ", unparsed or unknown: [join [lrange $unknown 0 4] {; }]" : ""}]"
+  foreach cluster [lsort -dictionary [dict keys $used_clusters]] {
+    puts "spare_reach: NOTE $cluster is no longer complete, it uses [lsort [dict get $used_clusters $cluster]]"
+  }
+  puts "FIGURE spare_used_clusters [dict size $used_clusters]"
+}
+
 # Keep the complete clusters, centred on the box of their cells
 # A cluster counts only with every cell of its kind placed, since a fix may need any of them.
 set centres {}
+set used_centres {}
 set incomplete {}
 set largest_move 0
 set largest_move_name ""
@@ -92,6 +141,11 @@ dict for {cluster entry} $clusters {
   }
   set cx [expr {($x1 + $x2) / 2.0}]
   set cy [expr {($y1 + $y2) / 2.0}]
+  if {[dict exists $used_clusters $cluster]} {
+    set taken [dict get $used_clusters $cluster]
+    lappend used_centres [list $cluster $cx $cy [lmap function $wanted {expr {$function in $taken ? [continue] : $function}}]]
+    continue
+  }
   lappend centres [list $cluster $cx $cy [dict get $entry kind]]
   set radius 0
   set far ""
@@ -111,7 +165,7 @@ dict for {cluster entry} $clusters {
   }
 }
 result clusters [expr {[llength $incomplete] == 0}] \
-  "[llength $centres] of [dict size $clusters] clusters complete[expr {[llength $incomplete] ? ", incomplete: [join [lrange $incomplete 0 9] {; }]" : ""}]"
+  "[llength $centres] of [dict size $clusters] clusters complete[expr {[dict size $used_clusters] ? ", [dict size $used_clusters] with a used spare" : ""}][expr {[llength $incomplete] ? ", incomplete: [join [lrange $incomplete 0 9] {; }]" : ""}]"
 puts [format "spare_reach: the largest move of a cluster from its planned centre is %s um (%s)" [um $largest_move] $largest_move_name]
 puts "FIGURE spare_complete_clusters [llength $centres]"
 puts "FIGURE spare_cluster_move_max_um [um $largest_move]"
@@ -193,6 +247,29 @@ proc nearest {x y {kinds {plain fast}}} {
   }
   return [list $best $best_name]
 }
+
+# Find the nearest cluster with a used spare that still holds a function unused
+proc nearest_free {x y function} {
+  global used_centres
+  set best 1e30
+  set best_name ""
+  foreach centre $used_centres {
+    lassign $centre name cx cy free
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best && $function in $free} {
+      set best $distance
+      set best_name $name
+    }
+  }
+  return [list $best $best_name]
+}
+set used_functions [lsort -unique [concat {*}[dict values $used_clusters]]]
+set slvt_used [llength [lmap function $used_functions {expr {$function in $plain_functions ? [continue] : 1}}]]
+set free_worst [dict create]
+foreach function $used_functions {
+  dict set free_worst $function [dict create all {-1 "" ""} correction {-1 "" ""}]
+}
+
 set cells {}
 set unplaced {}
 set counted 0
@@ -241,6 +318,26 @@ foreach inst [$block getInsts] {
       incr fast_beyond
     }
   }
+
+  # Measure to the nearest unused spare of each function that the fix took
+  # A complete cluster holds every function of its kind, so only the clusters with a used spare are searched
+  # beyond the nearest complete one. The SLVT gates stand in fast clusters alone.
+  if {$slvt_used && !$is_correction} {
+    lassign [nearest $x $y fast] fast_distance fast_cluster
+  }
+  foreach function $used_functions {
+    lassign [nearest_free $x $y $function] free_distance free_cluster
+    lassign [expr {$function in $plain_functions ? [list $distance $cluster] : [list $fast_distance $fast_cluster]}] bound bound_cluster
+    if {$bound <= $free_distance} {
+      set free_distance $bound
+      set free_cluster $bound_cluster
+    }
+    foreach group [expr {$is_correction ? {all correction} : {all}}] {
+      if {$free_distance > [lindex [dict get $free_worst $function $group] 0]} {
+        dict set free_worst $function $group [list $free_distance [$inst getName] $free_cluster]
+      }
+    }
+  }
 }
 result placement [expr {[llength $unplaced] == 0}] "[llength $unplaced] standard cells unplaced[expr {[llength $unplaced] ? ", such as [lrange $unplaced 0 4]" : ""}]"
 
@@ -248,14 +345,14 @@ result placement [expr {[llength $unplaced] == 0}] "[llength $unplaced] standard
 foreach {group list limit} [list cells $beyond $reach_um correction_cells $correction_beyond $correction_reach_um] {
   foreach item [lrange [lsort -real -decreasing -index 1 $list] 0 9] {
     lassign $item name distance cluster
-    puts "spare_reach: FAIL $group $name is [um $distance] um from $cluster, over $limit um"
+    puts "spare_reach: [expr {$used_file eq "" ? "FAIL" : "NOTE"}] $group $name is [um $distance] um from $cluster, over $limit um"
   }
 }
 lassign $worst distance name cluster
-result reach [expr {[llength $beyond] == 0}] \
+reach_result reach [expr {[llength $beyond] == 0}] \
   "[llength $beyond] of $counted standard cells beyond $reach_um um, worst $name at [um $distance] um from $cluster"
 lassign $correction_worst distance name cluster
-result correction_reach [expr {$correction_counted > 0 && [llength $correction_beyond] == 0}] \
+reach_result correction_reach [expr {$correction_counted > 0 && [llength $correction_beyond] == 0}] \
   "[llength $correction_beyond] of $correction_counted correction cells beyond $correction_reach_um um, worst $name at [um $distance] um from $cluster"
 lassign $fast_worst distance name cluster
 puts "spare_reach: NOTE counting fast clusters alone, $fast_beyond correction cells are beyond $correction_reach_um um, worst $name at [um $distance] um from $cluster"
@@ -264,6 +361,46 @@ puts "FIGURE spare_reach_correction_fast_worst_um [um [lindex $fast_worst 0]]"
 puts "FIGURE spare_reach_correction_worst_um [um [lindex $correction_worst 0]]"
 puts "FIGURE spare_reach_beyond_cells [llength $beyond]"
 puts "FIGURE spare_reach_correction_beyond_cells [llength $correction_beyond]"
+
+# Give the reach of each function that the fix took, counting every unused spare of it
+# The SLVT gates serve the correction pipeline alone, so their reach is given for its cells only.
+set free_all {-1 "" ""}
+set free_correction {-1 "" ""}
+foreach function $used_functions {
+  lassign [dict get $free_worst $function all] distance name cluster
+  lassign [dict get $free_worst $function correction] correction_distance correction_name correction_cluster
+  set text "the worst correction cell $correction_name is [um $correction_distance] um from one in $correction_cluster"
+  if {$function in $plain_functions} {
+    set text "the worst cell $name is [um $distance] um from one in $cluster, $text"
+    puts "FIGURE spare_reach_free_${function}_worst_um [um $distance]"
+    if {$distance > [lindex $free_all 0]} {
+      set free_all [list $distance $function $name]
+    }
+  }
+  puts "spare_reach: NOTE counting every unused $function, $text"
+  puts "FIGURE spare_reach_free_${function}_correction_worst_um [um $correction_distance]"
+  if {$correction_distance > [lindex $free_correction 0]} {
+    set free_correction [list $correction_distance $function $correction_name]
+  }
+}
+
+# Weigh the reach left for the next fix against release 1.4's limits
+# A metal-only fix adds no cluster, so no later round can win back the reach that one fix takes. The
+# limits are therefore only reported once spares are used, and the reach is also given per function.
+if {$used_file ne ""} {
+  puts "spare_reach: NOTE with spares used, release 1.4's limits of $reach_um um and $correction_reach_um um are reported, not held,\
+    since no metal-only fix can restore them"
+  if {[llength $used_functions]} {
+    lassign $free_all distance function name
+    puts [format "spare_reach: NOTE counting every unused spare of each function that the fix took, every cell is within %s um of one (worst %s at %s), %s release 1.4's %s um" \
+      [um $distance] $function $name [expr {$distance <= $reach_um * 1000 ? "within" : "beyond"}] $reach_um]
+    lassign $free_correction distance function name
+    puts [format "spare_reach: NOTE and every correction cell within %s um (worst %s at %s), %s release 1.4's %s um" \
+      [um $distance] $function $name [expr {$distance <= $correction_reach_um * 1000 ? "within" : "beyond"}] $correction_reach_um]
+    puts "FIGURE spare_reach_free_worst_um [um [lindex $free_all 0]]"
+    puts "FIGURE spare_reach_free_correction_worst_um [um [lindex $free_correction 0]]"
+  }
+}
 
 # Give the spread of distances
 foreach {label subset} {all 0 correction 1} {
@@ -311,6 +448,7 @@ foreach west $macros {
 result channels [expr {[llength $channels] > 0}] "[llength $channels] pin channels between macros"
 
 # Report each channel's cells and its worst cell
+set channel_worst_all 0
 foreach channel $channels {
   lassign $channel pair box
   lassign $box x1 y1 x2 y2
@@ -344,7 +482,11 @@ foreach channel $channels {
   } else {
     append text ", no correction cells"
   }
-  result channel $ok $text
+  reach_result channel $ok $text
+  set channel_worst_all [expr {max($channel_worst_all, [lindex $channel_worst 0])}]
+}
+if {$used_file ne ""} {
+  puts "FIGURE spare_reach_channel_worst_um [um $channel_worst_all]"
 }
 
 # Give the verdict

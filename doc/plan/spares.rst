@@ -305,4 +305,5 @@ each of them can move, resize or add a cell, which the frozen check fails. It
 closes setup and hold with the spares alone: an unused spare inverter or
 buffer serves as a delay cell on a hold path, and an SLVT gate of the
 correction pipeline's clusters on a tight cone. A spare flop that a fix uses
-keeps its place on its chain. The round's script is not yet written.
+keeps its place on its chain. Release 1.4.1 is the first such round (Output
+clipped flag).

@@ -127,6 +127,7 @@ module kolding_cal #(
   bit      comparing;
   bit      shifted;
   bit      shift_hold;
+  bit      transfers_only;
   longint  port_edges;
   longint  macro_edges;
   longint  differences;
@@ -137,6 +138,7 @@ module kolding_cal #(
     comparing = 1'b0;
     shifted = 1'b0;
     shift_hold = $test$plusargs("lockstep_shift_hold");
+    transfers_only = $test$plusargs("lockstep_response_transfers");
     port_edges = 0;
     macro_edges = 0;
     differences = 0;
@@ -178,9 +180,18 @@ module kolding_cal #(
              reference, candidate);
   endfunction
 
+  // Leave out bit 14 of a read-status response, where a release with the output clipped flag
+  // differs from one without it
+  function automatic logic [31:0] response_mask(input logic [31:0] data);
+    return data[31:28] == 4'h6 ? ~(32'h1 << 14) : '1;
+  endfunction
+
   // Compare every output port
   // out_data counts only with out_valid, because the output register has no
   // reset and drains the pipeline's power-up values behind a low out_valid.
+  // With +lockstep_response_transfers, cfg_out_data counts only on its transfers,
+  // because between two transfers the response register still holds the last
+  // response, whose bit 14 may differ.
   task automatic compare_ports(input string clock);
     port_edges++;
     if (reference_scan_out !== scan_out)
@@ -191,7 +202,10 @@ module kolding_cal #(
       report(clock, "cfg_in_ready", 64'(reference_cfg_in_ready), 64'(cfg_in_ready));
     if (reference_cfg_out_valid !== cfg_out_valid)
       report(clock, "cfg_out_valid", 64'(reference_cfg_out_valid), 64'(cfg_out_valid));
-    if (reference_cfg_out_data !== cfg_out_data)
+    if (!transfers_only && reference_cfg_out_data !== cfg_out_data)
+      report(clock, "cfg_out_data", 64'(reference_cfg_out_data), 64'(cfg_out_data));
+    if (transfers_only && clock == "core_clk rise" && cfg_out_valid === 1'b1 && cfg_out_ready === 1'b1
+        && (reference_cfg_out_data & response_mask(cfg_out_data)) !== (cfg_out_data & response_mask(cfg_out_data)))
       report(clock, "cfg_out_data", 64'(reference_cfg_out_data), 64'(cfg_out_data));
     if ((reference_out_valid !== 1'b0 || out_valid !== 1'b0) && reference_out_data !== out_data)
       report(clock, "out_data", reference_out_data, out_data);
