@@ -808,6 +808,16 @@ runs/$(TOP)_$(GRADE)_eco_region.png: $(CLIP_DIR)/final.def scripts/region_pictur
 
 clip-picture: runs/$(TOP)_$(GRADE)_eco_region.png
 
+# Hold the testbench's clip run to release 1.4's RTL, case by case, and to mutants of the fix
+# Each variant builds the bench in Verilator, so the target takes about half an hour of four cores
+# and is run by hand, not by make signoff.
+.PHONY: clip-bench-mutants
+clip-bench-mutants: $(CLIP_TREE)/applied $(SPARE_TREE)/applied
+	$(CLIP_MAKE) build/bench/bench.f
+	python3 tests/clip/mutants.py --tree $(CLIP_TREE) --rtl $(CLIP_TREE)/rtl --base-rtl $(SPARE_TREE)/rtl \
+	  --bench-list $(CLIP_TREE)/build/bench/bench.f --work $(CLIP_DIR)/bench_mutants --jobs $(CLIP_MUTANT_JOBS) --build-jobs 2
+CLIP_MUTANT_JOBS ?= 2
+
 CLIP_CONFIGS := $(TOP)_$(GRADE)_eco
 CLIP_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) lockstep
 

@@ -76,7 +76,8 @@
       "+test=swaps +cases=build/clip/tree/tests/cases +lane_period_ns=1.666",
       "+test=skew +cases=build/clip/tree/tests/cases +lane_period_ns=1.666",
       "+test=convergence +level=high +cases=build/clip/tree/tests/cases +lane_period_ns=1.666",
-      "+test=convergence +level=low +cases=build/clip/tree/tests/cases +lane_period_ns=1.666"
+      "+test=convergence +level=low +cases=build/clip/tree/tests/cases +lane_period_ns=1.666",
+      "+test=clip +cases=build/clip/tree/tests/cases +lane_period_ns=1.666"
     ]
   },
   "spec": "doc/plan.rst",

@@ -824,3 +824,83 @@ working build, and run r33 its release build.
      - the derivation in ``doc/plan/spares.rst`` (137 clusters in r32,
        against the plan's estimate of 60 to 90) and the inventory in r32
        and r33
+
+Release 1.4.1: output clipped flag, a metal-only fix
+----------------------------------------------------
+
+The architecture's review cases for the output clipped flag are M1 to M5.
+Each row gives the answer that the specification carries
+(``doc/plan/clip.rst`` and the patched interface specification) and the test
+or run that covers it. Run r34 is the round and its sign-off on the working
+build, and run r35 the release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - No named net of release 1.4's netlist carries the final saturation,
+       and a detect cut at the shared registers rebuilds four 25-bit
+       subtractions.
+     - serious
+     - ``scripts/clip_taps.py`` finds nets of release 1.4's final netlist
+       equal to each channel's valid-and-saturation conditions and proves
+       each by SAT on its cone. The table (``clip/taps.txt``) names them, and
+       each channel's detect is one AOI22 on its two taps. The specification
+       gives the gate count (20 gates and 6 flops), the clusters (17), the
+       repeater pitch and the bound on rerouted nets before the round, and
+       the round reports the final-sum stage's slack with the taps' load.
+     - ``make clip-taps`` before every round, seen to fail on a wrong net, an
+       altered gate and a time-out; the round's spare list and the
+       sign-off's slack and frozen checks on release 1.4.1 in r34 and r35
+   * - M2
+     - A lane restart fills the differentiator window with zeros, so the
+       skew term alone drives the first valid cycle past the limit.
+     - serious
+     - Only a valid cycle whose differentiator window and polynomial lag hold
+       no invalid cycle sets the bit: ``valid_delay[7:6]`` for channels 0
+       and 1, ``valid_delay[7:5]`` for channels 2 and 3 at 5 taps.
+     - the clip run's case d: restarts of every lane and of lane 0 with a
+       slow signal near 30,400 and skew coefficients of -8,000 and +8,000,
+       which clip beside the invalid cycles and leave the bit clear, beside a
+       steady-state clip that sets it; and a restart with opposite square
+       terms on the sample and its lag, where channels 2 and 3 pass the limit
+       only through the lag's invalid cycle. ``make clip-bench-mutants``
+       shows a detect without the window, one without the newest cycle and
+       one without the lag's cycle failing the run (r34).
+   * - M3
+     - With the new term ORed after the response register's reset gating, a
+       core reset in a read status leaves ``cfg_out_data`` at 0x00004000.
+     - serious
+     - The new term of ``response_data[14]`` is ``reset and STATUS and
+       output_clipped``, gated by the synchronous reset.
+     - the clip run's case e: a core reset between the edges before the
+       sampling edge of a read status with the bit set, at a random phase and
+       one step before the edge, with ``cfg_out_data`` checked at 0 from the
+       first reset edge; the four-state run checks bits 14 and 15 known on
+       each response, seen to fail on a copy without the sticky bit's reset
+   * - M4
+     - A detect register without reset passes a clip taken at the first reset
+       edge to the sticky bit after the reset.
+     - minor
+     - Every register between the detect and the bit takes the core reset
+       through a gate on its data input, in the RTL and in the round's cones.
+     - the clip run's case f: a clip that reaches each register at the edge
+       before and the first three edges of a one-edge-wide core reset, in
+       functional and test mode, with a read status in the first cycle of
+       ready; the mutants without each register's reset fail it (r34)
+   * - M5
+     - After a read status with bit 14 set, the response register holds the
+       word into the next command's cycle, so a cycle-by-cycle lockstep sees
+       a difference that is not a transfer.
+     - minor
+     - The lockstep compares ``cfg_out_data`` on its transfers only, with bit
+       14 of the read-status response words left out, and every other output
+       and SRAM pin in every cycle.
+     - ``make clip-lockstep`` against release 1.4, on the bench's runs and
+       the clip run, in r34 and in ``make signoff`` (r35)

@@ -126,6 +126,8 @@ module xprop_tb;
             end
             if (cfg_out_valid === 1'b1) begin
                 responses++;
+                check_known("cfg_out_data[14]", cfg_out_data[14]);
+                check_known("cfg_out_data[15]", cfg_out_data[15]);
             end
         end
     end
