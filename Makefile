@@ -732,7 +732,7 @@ CLIP_KEEP := $(foreach stage,2_floorplan 3_power 4_place 5_cts 6_route,-o build/
   $(foreach file,final.odb final.def final.v,-o build/$(TOP)/$(file))
 CLIP_MAKE = $(MAKE) -C $(CLIP_TREE) --no-print-directory $(CLIP_KEEP) WITH_ECO= THREADS=$(THREADS) \
   SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(CLIP_HANDOFF_DIR) \
-  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED=scan_hold SPARE_CHECKS=1 \
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED= SPARE_CHECKS=1 \
   CHECK_STAGES=final CHECK_DB=build/$(TOP)/final.odb \
   LOCKSTEP_REFERENCE=$(abspath $(SPARE_TREE))/rtl LOCKSTEP_EXTRA_RUNS=bench_clip LOCKSTEP_PLUSARGS=+lockstep_response_transfers \
   SPARE_USED=$(CURDIR)/clip/used_spares.txt

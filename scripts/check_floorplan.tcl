@@ -318,17 +318,20 @@ foreach inst $lanes {
 }
 
 # Collect the nets of the scan enable's buffer tree
-proc enable_nets {net depth} {
-  set found [list [$net getName]]
+# Repair on the routed database buffers the enable with inverter pairs as well, so the tree is
+# followed through inverters, and only the nets of the enable's own polarity are collected.
+proc enable_nets {net depth {inverted 0}} {
+  set found [expr {$inverted ? {} : [list [$net getName]]}]
   if {$depth == 0} {
     return $found
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      set next [expr {[string match INV* $master] ? !$inverted : $inverted}]
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[enable_nets [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[enable_nets [$output getNet] [expr {$depth - 1}] $next]
         }
       }
     }
@@ -336,7 +339,7 @@ proc enable_nets {net depth} {
   return $found
 }
 set scan_enable_bterm [$block findBTerm scan_en]
-set scan_enable_nets [expr {$scan_enable_bterm eq "NULL" ? {} : [enable_nets [$scan_enable_bterm getNet] 12]}]
+set scan_enable_nets [expr {$scan_enable_bterm eq "NULL" ? {} : [enable_nets [$scan_enable_bterm getNet] 24]}]
 
 # Tell whether a mux input is its scan side, the one paired with the scan enable
 proc scan_data_pin {inst pin} {
