@@ -29,6 +29,21 @@ kolding_cal_4800,setup_slack_ns,0.026333
 kolding_cal_4800,synth_cells,73635
 kolding_cal_4800,timed_endpoints,51986
 kolding_cal_4800,wire_length_um,482952
+kolding_cal_4800_eco,bench_latency_spread,1
+kolding_cal_4800_eco,bench_samples_per_cycle,4
+kolding_cal_4800_eco,cell_area_um2,11842.8
+kolding_cal_4800_eco,core_area_um2,41444.8
+kolding_cal_4800_eco,die_area_um2,42328.9
+kolding_cal_4800_eco,excepted_endpoints,2486
+kolding_cal_4800_eco,exceptions,16
+kolding_cal_4800_eco,hold_slack_ns,0.004829
+kolding_cal_4800_eco,max_delays_ns,6.633
+kolding_cal_4800_eco,period_ns,0.833
+kolding_cal_4800_eco,power_mw,72.5595
+kolding_cal_4800_eco,setup_slack_ns,0.013014
+kolding_cal_4800_eco,synth_cells,73575
+kolding_cal_4800_eco,timed_endpoints,52480
+kolding_cal_4800_eco,wire_length_um,496386
 kolding_cal_4800_lp,bench_latency_spread,1
 kolding_cal_4800_lp,bench_samples_per_cycle,4
 kolding_cal_4800_lp,cell_area_um2,11515.3

@@ -196,6 +196,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--only", default="", help="comma-separated mutant names, every mutant by default")
     args = parser.parse_args()
+    # The runs start in the copy, so every path is made absolute first
+    for name in ("tree", "rtl", "base_rtl", "bench_list", "work"):
+        setattr(args, name, os.path.abspath(getattr(args, name)))
 
     for path in (args.tree, args.rtl, args.base_rtl, args.bench_list):
         if not os.path.exists(path):
