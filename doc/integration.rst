@@ -9,6 +9,58 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.4.1: the output clipped flag
+--------------------------------------
+
+Release 1.4.1 is release 1.4 with bit 14 of the status word as *output
+clipped*, made on release 1.4's routed top in the metal and via layers alone.
+Its base layers, cells and their places, ports, pins and their order, LEF,
+outline, macros, lane partitions, clocks, scan ports and latency are release
+1.4's, so it drops into the receiver in release 1.4's place, and the base
+masks are release 1.4's. ``make clip-handoff-views`` writes its views into
+``build/handoff-1.4.1/`` and fails unless the top's LEF equals release 1.4's.
+The figures of this section come from run r34, the round and its sign-off. The rest of this page holds for release 1.4.1 but where this section
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4.1 against release 1.4
+   * - Status bit 14
+     - Set when the final saturation of any channel limits a sample, in either
+       direction, in a valid output cycle whose differentiator window and
+       polynomial lag hold no sample of an invalid cycle, so a lane restart
+       does not set it. A clipped sample that appears on ``out_data`` after
+       core edge N sets the bit at edge N + 1. A read status clears it at the
+       edge that samples the status, as it clears the other sticky bits, and
+       a clip at that edge sets it again for the next read. A core reset
+       clears it; a lane reset does not. Bit 15 stays 0. The patched
+       interface specification gives the full rules.
+   * - Software
+     - Read the status periodically and back the analog gain off while bit 14
+       reads 1. Software that masked bits 15:14 of the status word as
+       reserved reads bit 14 as before.
+   * - Masks
+     - The fix changes M1 to M7 and the vias V1 to V6. M8, M9, V7, V8 and
+       every base layer are release 1.4's.
+   * - Cells
+     - No cell is added, removed, moved or resized. 34 spare cells of 17
+       clusters now carry the fix (``clip/used_spares.txt``): 6 flops, 20
+       gates and 8 buffers as repeaters. 147 clusters stay complete for the
+       next fix.
+   * - Timing views and power
+     - Take the GDS, the netlist, the three SPEF files, the Liberty views and
+       the SDC of both modes again; the LEF is release 1.4's. The top's
+       standard cells take 39.53 mW on the workload at TT and 833 ps, as in
+       release 1.4, and the total is 72.56 mW (estimate, run r34). Budget the
+       supply as for release 1.4.
+   * - Scan
+     - The six used spare flops keep their places on the chains, their clocks
+       and their scan connections. Make release 1.4.1's scan patterns from
+       its own netlist, since those flops now capture the fix's registers.
+
 Release 1.4: release 1.3 with spare cells
 -----------------------------------------
 

@@ -9,7 +9,8 @@ release run r19, drawn by ``make picture`` in that run, and
 ``kolding_cal_eco_region.png`` the region that its ECO changed, with the added
 cells and their nets highlighted. ``kolding_cal_4800_spare_layout.png`` shows
 release 1.4's routed top and ``kolding_cal_4800_spare_clusters.png`` its spare
-clusters highlighted, both from run r33. From r09 on, every
+clusters highlighted, both from run r33, and ``kolding_cal_4800_eco_region.png``
+the region of release 1.4.1's fix with its used spares and their nets. From r09 on, every
 level passes through an ECO stage after routing, and the figures are those of
 its output.
 
@@ -384,3 +385,15 @@ its output.
      - 0
      - 11,843
      - :doc:`r33_release_1_4`
+   * - r34
+     - top, release 1.4.1
+     - the metal-only round of the output clipped flag on release 1.4's routed
+       top, signed off (``--record``): 34 spares, 73 nets rerouted, no cell
+       changed; the project scripts and the clip run's mutants on it
+     - 13.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r34_clip_round`

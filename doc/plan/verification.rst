@@ -559,6 +559,11 @@ lockstep runs against release 1.2 with the mutant applied, comparing the
 ports and the pins of all six macros at every edge, and the listed
 ``scan_hold`` run differed as listed.
 
+Release 1.4.1's draw numbers the same mutant 14, on the same gate
+(``clock_gate.sv`` line 10 at ``u_coefficient_store.u_sram.u_gate.u_icg``),
+and it is the one survivor there, 96.7% of the draw caught (run r34). The fix
+changes neither the gate nor the coefficient store, so the reason above holds.
+
 Lane partition testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
