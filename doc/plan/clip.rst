@@ -202,3 +202,54 @@ wires and times the paths through the fix and the final-sum stage with the
 taps' load, and fails on any cell change, router violation or negative slack
 through the fix. The list of used spares (``clip/used_spares.txt``, written by
 the round and committed) is what the spare inventory reads.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench's reference marks each output cycle that it checks as clipped
+when the final sum of a channel passes a limit and the channel's window is
+valid, and as unknown when it cannot predict the cycle (before alignment or a
+reference lock). A read status sampled at edge S must return bit 14 set if a
+clipped cycle was seen after the last clear and before S, and clear if none
+was and no unknown one was; a core reset moves the clear to its first edge.
+Every run compares the bit in each read status that it can decide, and bit
+15 at 0.
+
+The clip run (``+test=clip``) builds its own streams and coefficients and
+places each read status at a planned edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - What it checks
+   * - a
+     - a final sum of 32,768 and of -32,769 on each channel, read one edge
+       before and at the edge at which it sets the bit, and the next read
+   * - b
+     - samples at exactly 32,767 and -32,768 on every channel, and a gain
+       stage saturated over a whole stream period, leave the bit clear
+   * - c
+     - a clip at the clearing edge of a read status with the bit set keeps it
+       set for the next read
+   * - d
+     - restarts of every lane and of lane 0 with a slow signal near 30,400 and
+       skew coefficients of -8,000 and +8,000, and a restart with opposite
+       square terms on a sample and its lag: the first valid cycles pass the
+       limit and the bit stays clear; a steady-state clip sets it
+   * - e
+     - a core reset in the cycle before a read status samples, with the bit
+       set, at a random phase and one step before the edge: ``cfg_out_data``
+       is 0 from the first reset edge
+   * - f
+     - a clip that reaches the sticky bit at the edge before a one-edge core
+       reset and at its first three edges, in functional and test mode, with
+       a read status taken in the first cycle of ready: the bit reads 0
+   * - g
+     - lane resets after a clip, read in the reset and after it: the bit stays
+       set
+
+``tests/clip/mutants.py`` (``make clip-bench-mutants``) holds the clip run to
+release 1.4's RTL, which must fail the run and each case alone, and to 16
+mutants of the fix, each of which must fail it.
