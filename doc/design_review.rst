@@ -812,8 +812,10 @@ working build, and run r33 its release build.
      - The specification defines the metal-only round: dont_touch cleared on
        the spares used only, reconnection, routing of the changed nets only,
        and no repair, legalization or refill.
-     - open: the next metal-only fix, with the sign-off's frozen base-layer
-       check. The round's script is not written in this release.
+     - release 1.4.1's round (``clip/round.tcl``), with the sign-off's frozen
+       check from release 1.4's final DEF: no cell added, removed, moved or
+       resized, 73 nets rerouted, in r34 and r35. Open in release 1.4 itself,
+       whose round was not yet written.
    * - SP5
      - The cluster count rests on the plan's first estimate of the outline,
        not on the frozen floorplan.

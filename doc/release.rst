@@ -1,6 +1,231 @@
 Releases
 ========
 
+Release 1.4.1: the output clipped flag, a metal-only fix
+--------------------------------------------------------
+
+Release 1.4.1 is release 1.4 with bit 14 of the status word as *output
+clipped*, a sticky bit that the receiver's gain control reads when the
+corrected output saturates. It is made on release 1.4's routed top with 34 of
+its spare cells, in the metal and via layers alone: no cell is added,
+removed, moved or resized, and every base layer, port, pin, the LEF, the
+outline, the macros, the lane partitions, the clock tree, the scan ports and
+the latency are release 1.4's. The fix's RTL, model, testbench and interface
+specification are one patch, ``eco/release_1_4_1/output_clipped.patch``,
+applied to a copy of release 1.4's sources. The round is
+``clip/round.tcl``, with its settings in ``clip/``, and the top is signed off
+as ``kolding_cal_4800_eco`` with release 1.4's locked limits and its own
+frozen table and goals. The specification is ``doc/plan/clip.rst``.
+
+Release 1.4.1 is commit ``d3593bd``. Run r35, ``make signoff RELEASE=1
+REPORT_RUN=r35`` in a fresh clone of that commit with 6 layout threads,
+rebuilt all six releases in 141 minutes, gave SIGNOFF PASS with the release
+bars at all eight configurations, passed every project script on each
+release, met the power target on releases 1.3, 1.4 and 1.4.1, and found all
+198 outputs of releases 1.0 to 1.4 equal to run r33's digests
+(``runs/r35_release_1_4_1.rst``). Its digests of all six releases are
+``runs/r35_digests.txt``. Run r34 made the round and its ``--record``
+sign-off on the working build (``runs/r34_clip_round.rst``), and run r35's
+outputs of release 1.4.1 equal it. The region of the fix is drawn in
+``runs/kolding_cal_4800_eco_region.png``.
+
+What changed
+~~~~~~~~~~~~
+
+* Status bit 14, *output clipped*, in the patched interface specification:
+  set when the final saturation of any channel limits a sample, in either
+  direction, in a valid output cycle whose differentiator window and
+  polynomial lag hold no sample of an invalid cycle; set at core edge N + 1
+  for a clipped sample that appears on ``out_data`` after edge N; cleared by a
+  read status at its sampling edge, where a clip at that edge wins; cleared by
+  a core reset; kept through a lane reset. Bit 15 stays 0. The model follows
+  (``model/test_model.py``, 185 checks).
+* The testbench's clip run (``+test=clip``, cases a to g), now among the
+  sign-off's bench runs: a clip one LSB beyond each limit on each channel,
+  read one edge early and at its edge; samples at exactly 32,767 and -32,768
+  and a saturated gain stage that must leave the bit clear; a clip at the
+  clearing edge of a read status; restarts with a slow signal near 30,400 and
+  skew coefficients of -8,000 and +8,000, and with opposite square terms on a
+  sample and its lag, which pass the limit beside the invalid cycles and must
+  leave the bit clear (M2); a core reset before the sampling edge of a read
+  status with the bit set (M3); a clip reaching each register at the edge
+  before and the first three edges of a one-edge core reset, in functional
+  and test mode (M4); lane resets that keep the bit. Every other run checks
+  bit 14 of every read status that its own output decides, and bit 15 at 0.
+* ``tests/clip/mutants.py`` (``make clip-bench-mutants``): release 1.4's RTL
+  fails the clip run and each of its seven cases alone, and 16 mutants of the
+  fix fail it.
+* The tap points: ``scripts/clip_taps.py`` finds and proves by SAT the nets of
+  release 1.4's netlist that equal each channel's valid-and-saturation
+  conditions (``clip/taps.txt``), and ``make clip-taps`` proves the table
+  again before each round (M1).
+* The cones (``clip/cones.v``), mapped onto the spares' LVT types: 20 gates
+  and 6 flops, with one AOI22 detect a channel.
+* The round (``make clip-round``): 34 spares of 17 clusters (6 flops, 20
+  gates, 8 buffers as repeaters), 73 nets whose pins changed, rerouted alone,
+  no router violation, with no repair, legalization, placement or refill.
+* The changed masks: M1 to M7 and V1 to V6. M8, M9, V7 and V8 and every base
+  layer are release 1.4's, which the sign-off's frozen check holds.
+* The spare inventory takes the list of used spares (``clip/used_spares.txt``,
+  written by the round, committed, and held to the round's by
+  ``clip-used-spares-check``) and checks each used spare on its nets and every
+  other spare on its ties. ``make clip-check-spares-bad-used`` shows it failing
+  on a used spare left out of the list and on an unused spare taken off its
+  tie.
+* The lockstep against release 1.4 compares ``cfg_out_data`` on its transfers,
+  with bit 14 of the read-status words left out, and every other output and
+  SRAM pin on every edge, in the bench's runs and the clip run (M5).
+* The four-state check holds bits 14 and 15 of every response known after
+  reset.
+* The testbench is the project's again, so ``tb/pending`` is gone, and
+  ``signoff/pending`` holds ``lane-alignment-late`` with its figure.
+* The floorplan check follows the scan enable's tree through inverter pairs,
+  so that it traces the chains on a routed top, where repair buffers the
+  enable with inverters. Release 1.4.1 has no placed database of its own, and
+  its check runs on the final one.
+
+Main figures
+~~~~~~~~~~~~
+
+Release 1.4.1's figures come from run r34, the round on the working build and
+its sign-off, as measured there; run r35 repeated that layout byte for byte
+and its sign-off figures. Release 1.4's come from run r33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4.1
+     - Release 1.4
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0; 150
+     - 0, 0, 0, 0; 73
+     - \-
+   * - Used spares, clusters left complete
+     - none
+     - 34 of 17 clusters; 147 of 164
+     - 164 of 164
+   * - Changed masks
+     - metal and vias only
+     - M1 to M7, V1 to V6
+     - \-
+   * - Top LEF, ports, pins, outline, base layers, clock tree
+     - release 1.4's
+     - equal (frozen check, LEF byte for byte)
+     - \-
+   * - Setup at SS with 5% OCV, hold at FF, both modes (sign-off)
+     - 0 ps
+     - +13.0 ps, +4.8 ps
+     - +12.7 ps, +5.9 ps
+   * - Setup through the fix at SS, final-sum stage with the taps' load
+     - 0 ps
+     - +26.5 ps, +13.5 ps (the round's timing)
+     - \-
+   * - Flat setup at SS, hold at FF (functional), shift setup at SS
+     - 0 ps
+     - +11.6 ps, +6.3 ps, +355.5 ps
+     - +10.5 ps, +6.3 ps
+   * - ``core_clk`` skew at SS and FF, lane clocks
+     - 80 ps
+     - 36.8 ps, 23.6 ps, 9.5 ps
+     - 36.7 ps, 23.5 ps, 9.5 ps
+   * - ``core_clk`` insertion at SS and FF, lane clocks
+     - 350 ps
+     - 252.1 ps, 148.8 ps, up to 130.8 ps
+     - 252.0 ps, 148.7 ps, up to 130.8 ps
+   * - Port registers' clock from the mean
+     - 41.65 ps
+     - 5.9 ps
+     - 5.8 ps
+   * - Gray bus spread and delay at SS
+     - 250 ps, 800 ps
+     - 20.0 ps, 145.7 ps
+     - 20.0 ps, 145.7 ps
+   * - Synchronizer settling at SS, core and lane
+     - 416.5 ps, 833 ps
+     - 631.3 ps, 1,425.4 ps
+     - 631.3 ps, 1,425.4 ps
+   * - Elastic-buffer read to output, restarts
+     - 16 cycles, exact
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+   * - Throughput, samples a cycle
+     - 4
+     - 4.000
+     - 4.000
+   * - SLVT share of the top's cells, spares counted
+     - 28%
+     - 8.52%
+     - 8.52%
+   * - Static drop at the top (estimate)
+     - 2.5%
+     - 1.46%
+     - 1.46%
+   * - Standard-cell power on the workload at TT, 833 ps
+     - 42.81 mW
+     - 39.53 mW, of which the spares' own 0.26 mW
+     - 39.53 mW, of which the spares' own 0.26 mW
+   * - Total power (estimate)
+     - none
+     - 72.56 mW
+     - 72.56 mW
+   * - Lines and branches by the design's own bench
+     - 90%
+     - 99.28%, 98.33%
+     - 99.266%, 98.294%
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 96.7%, 100%, survivor 14 listed
+     - 96.7%, 100%, survivor 13 listed
+   * - Clip run: release 1.4's RTL, each case, bench mutants
+     - fail, fail, fail
+     - fail, 7 of 7 cases fail, 16 of 16 caught (r34)
+     - \-
+   * - Lockstep against release 1.4
+     - equal
+     - 11 runs equal, bit 14 of status words left out
+     - \-
+   * - Spare reach to complete clusters, every cell and correction cells
+     - 25 um, 15 um (release 1.4)
+     - 29.16 um, 29.16 um (open)
+     - 20.79 um, 11.39 um
+   * - Scan chains, core chains at the top, longest chain
+     - within 2 flops
+     - 1,069 to 1,070 flip-flops, 1,119
+     - 1,069 to 1,070 flip-flops, 1,119
+
+Closed and kept items
+~~~~~~~~~~~~~~~~~~~~~
+
+* M1 to M5 (``doc/design_review.rst``) are answered by the tap proof, the
+  clip run's cases, the mutants and the lockstep.
+* SP4 of release 1.4, the metal-only round, is closed by this release: the
+  round cleared dont_touch on the used spares alone, and the sign-off's frozen
+  check found no cell added, removed, moved or resized.
+* The fix closed with spares alone. The first mapping, a two-level cone on
+  the saturation taps, missed setup by 112.7 ps at SS and was replaced by one
+  AOI22 detect a channel with its window enable formed off the path
+  (``runs/r34_clip_round.rst``).
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff RELEASE=1 REPORT_RUN=NAME`` in a fresh clone beside the locked
+limits, with 6 layout threads, rebuilds releases 1.0 to 1.4.1 and holds the
+outputs of releases 1.0 to 1.4 to run r33's digests with ``release-compare``.
+``make clip-TARGET`` runs any target in release 1.4.1's copy on the round's
+layout (``clip-bench``, ``clip-checks``, ``clip-lockstep``,
+``clip-check-spares-bad-used``). ``make clip-round`` and ``make clip-gds``
+make the fix on release 1.4's routed top, and ``make clip-handoff-views``
+writes its views and holds its LEF to release 1.4's. ``make
+clip-bench-mutants`` runs the clip run's mutants, by hand.
+
+On a clean clone of ``d3593bd`` with an empty ``HOME``, beside the release
+build, ``.ci/run`` passed its 28 steps in 1,398 s. The new step runs the
+sign-off's function checks on release 1.4.1's patched copy, the clip run
+among the bench runs.
+
 Release 1.4: spare cells
 ------------------------
 
@@ -353,7 +578,7 @@ empty ``HOME`` on an idle machine, ``.ci/run`` passed its 21 steps in
 Known limits
 ------------
 
-These limits hold for release 1.4. They were found by the model, the
+These limits hold for release 1.4.1. They were found by the model, the
 testbench, a probe or by reasoning, and stay open.
 
 Every release
@@ -470,9 +695,9 @@ Release 1.4
 
 * The lane partitions hold no spare cells. A fault in their logic is fixed
   in a rebuilt partition, with new base layers there.
-* The metal-only round is specified (``doc/plan/spares.rst``) but its script
-  is not written, so no fix has yet been made with the spares, and whether a
-  given fix closes timing with them is not known (SP4).
+* Release 1.4.1 is the first fix made with the spares. Whether a later fix
+  closes timing with the clusters that remain is known only for its own
+  cones.
 * 164 clusters and 2,567 cells, 3.1% of the top's cells, where the plan
   estimated 60 to 90 clusters and 1,000 cells. The correction pipeline holds
   half of the top's cells and reaches every region of the L.
@@ -491,6 +716,34 @@ Release 1.4
   routing markers, skip them by name as well. On each build the inventory
   shows that no spare was resized or swapped, and the reach that no cluster
   moved from where it was inserted.
+
+Release 1.4.1
+~~~~~~~~~~~~~
+
+* The fix used 17 clusters, and 147 stay complete. Measured to the complete
+  clusters alone, the reach that they leave for the next fix is 29.16 um
+  for every cell and for the correction cells alike: 267 of 86,201 cells lie
+  beyond 25 um and 2,942 of 39,558 correction cells beyond 15 um, the limits
+  of release 1.4, which counted every cluster (run r34). The
+  nearest unused spare of each type is at most 22.0 um from any cell. The reach is reported, not held to a limit.
+* A clip in a cycle whose differentiator window or polynomial lag holds an
+  invalid cycle never sets the bit, by the specification, so a real overload
+  in the first valid cycles after a restart is not reported. Such a clip
+  appears on ``out_data``.
+* The detect's taps (``clip/taps.txt``) are nets of release 1.4's netlist at 5
+  taps, the length of every release, and the window enables are formed for 5
+  taps. The patched RTL computes the window for any tap count, but another
+  length would need new taps and a new round.
+* The clip run's mutants (``make clip-bench-mutants``) build the bench once
+  for each of 18 variants and take about half an hour of four cores, so they
+  were run by hand in run r34 and ``make signoff`` does not run them. The
+  sign-off's own mutants draw from the whole design and run every bench run.
+* The lockstep leaves bit 14 of the read-status words out, and compares
+  ``cfg_out_data`` only on its transfers, so a difference in the cycle after
+  a transfer is not seen there. The clip run checks the bit itself.
+* The fix's registers are spare scan flops without a reset pin. They take the
+  core reset through gates on their data inputs, so they clear at the first
+  core edge of a reset, as the RTL's synchronously reset registers do.
 
 The testbench of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -397,3 +397,15 @@ its output.
      - 0
      - 11,843
      - :doc:`r34_clip_round`
+   * - r35
+     - all, release 1.4.1
+     - ``make signoff RELEASE=1`` in a fresh clone of d3593bd: SIGNOFF PASS with
+       the release bars at all eight configurations, every script passed,
+       releases 1.0 to 1.4 equal run r33, release 1.4.1 equal run r34
+     - 13.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r35_release_1_4_1`
