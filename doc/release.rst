@@ -222,7 +222,9 @@ writes its views and holds its LEF to release 1.4's. ``make
 clip-bench-mutants`` runs the clip run's mutants, by hand.
 
 On a clean clone of ``d3593bd`` with an empty ``HOME``, beside the release
-build, ``.ci/run`` passed its 28 steps in 1,398 s. The new step runs the
+build, ``.ci/run`` passed its 28 steps in 1,398 s, and on a clean clone of
+``ecedc75``, the commit of run r35's record, on an idle machine in 912 s. The
+new step runs the
 sign-off's function checks on release 1.4.1's patched copy, the clip run
 among the bench runs.
 
