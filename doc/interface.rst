@@ -113,6 +113,8 @@ The block handles one command at a time. It accepts a command word, executes
 it, and places exactly one response word on ``cfg_out``. The response stays on
 ``cfg_out_data`` with ``cfg_out_valid`` at 1 until you take it with
 ``cfg_out_ready``. Responses therefore leave in the order of the commands.
+While ``cfg_out_valid`` is 0, ``cfg_out_data`` is free, except after a core
+reset (see `Resets at the ports`_).
 
 ``cfg_in_ready`` is 0 in these cases:
 
@@ -289,8 +291,8 @@ Step shifts
 ~~~~~~~~~~~
 
 The four step shifts set the base step size of the estimator's updates, one
-for each kind of coefficient. Their use is specified with the estimator in the
-plan.
+for each kind of coefficient. Their use, and the values at which each loop is
+stable, are specified with the estimator in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +549,10 @@ outcome in each case is:
    * - live coefficient read and an estimator update in the same cycle
      - The read returns the value before the update.
    * - live coefficient write during a capture or an update pass
-     - The capture and the pass continue, so a block can hold samples from
-       before and after the write. Set freeze first if that matters.
+     - The capture is abandoned, and the next starts after 32 qualifying
+       cycles. The pass continues, so a block captured before the write
+       still adds its step to the written value. Set freeze first if that
+       matters.
    * - zone or gain state change against a capture or an update pass
      - The change abandons both. The next capture starts once the output is
        corrected entirely by the new set.
@@ -587,15 +591,17 @@ lost inside the block.
 The three ports are gated by an asynchronously asserted core reset. In
 functional mode it is the output of the core reset synchronizer. In test mode
 (``test_mode`` = 1) the synchronizer's clear is held off so that scan controls
-the domain, and the gates take ``core_rst_n`` itself.
+the domain, and the gates take ``core_rst_n`` itself. ``out_data`` is not
+gated. It may carry samples in flight up to the second edge of the reset, and
+is 0 after it.
 
 A core reset alone returns every register of this document to its reset value,
 invalidates every saved set, returns the accumulators and taps to their reset
 values and drops a response that has not been taken. A command that was being
 executed is lost without a response, including a change of slot.
-``cfg_out_data`` is 0 from the first edge of the reset until the first
-response. Alignment
-starts again by itself after the reset. The lanes keep writing their buffers.
+``cfg_out_data`` is 0 from the first edge of the reset until a command is
+accepted. Alignment starts again by itself after the reset. The lanes keep
+writing their buffers.
 
 After ``core_rst_n`` rises, ``cfg_in_ready`` rises in the cycle in which every
 unit behind the command port is out of reset, which is the cycle after the
@@ -616,6 +622,11 @@ input, so each must change away from the edges of the clock of its domain.
 A lane reset alone has no effect on ``cfg_in``, ``cfg_out`` or any register of
 this document. The status word shows the lane in reset and the loss of
 alignment, and alignment starts again once the lane is out of reset.
+
+In test mode the core does not see a lane reset, so neither the status word
+nor the alignment follows it. The lane still stops its writes and restarts its
+write pointer, so it can underflow or deliver entries of another frame. Reset
+the lanes in functional mode.
 
 Memory ports
 ------------

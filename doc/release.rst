@@ -590,6 +590,11 @@ Every release
   an input that fills a band symmetric about a quarter of the sample rate,
   because its image then falls inside the signal band. Only the other two
   Hadamard rows converge for such an input (``doc/plan/estimator.rst``).
+* A signal at a quarter of the sample rate, or so near it that a channel's 256
+  samples of a block hold less than one cycle of it, is constant in each
+  channel. The offset and gain loops take it for mismatch, remove it from the
+  output and can drive the cubic coefficients past 10,000 LSB. Set freeze
+  while such a signal can be present.
 * The cubic coefficients adapt only in blocks of at least the cubic power
   (``B = 36``, about -12 dBFS), where the converter model's cubic distortion
   reaches the quantization noise, and keep their values below it. No
@@ -1796,6 +1801,11 @@ Known limits
 
 * The skew pattern of channels 0 and 2 against 1 and 3 is not observable for
   an input that fills a band symmetric about a quarter of the sample rate.
+* A signal at a quarter of the sample rate, or so near it that a channel's 256
+  samples of a block hold less than one cycle of it, is constant in each
+  channel. The offset and gain loops take it for mismatch, remove it from the
+  output and can drive the cubic coefficients past 10,000 LSB. Set freeze
+  while such a signal can be present.
 * The cubic coefficients adapt only in blocks of at least the cubic power
   (``B = 36``, about -12 dBFS) and keep their values below it. No top-level
   run has a block between ``B = 31`` and 35, so only the estimator's unit

@@ -23,7 +23,10 @@ cycle. Every sample and coefficient is two's complement.
 When ``deskew_valid`` is 0, the deskew drives zero samples, and the pipeline
 also forces y to 0 for that cycle. The differentiator and the lag-1 polynomial
 term therefore see exactly 0 for every sample of an invalid cycle, whatever
-the offset and gain. The output of an invalid cycle is 0.
+the offset and gain. The output of an invalid cycle is 0. Only the valid bits
+are reset, so at the first two edges of a core reset ``out_data`` still takes
+the samples in flight while ``out_valid_raw`` is already 0, and it is 0 after
+them.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -96,7 +99,7 @@ Differentiator length
 ~~~~~~~~~~~~~~~~~~~~~
 
 The parameter ``DIFFERENTIATOR_TAPS`` sets the length of the antisymmetric
-differentiator. It is odd, from 5 to 11, and 7 by default. The filter has
+differentiator. It is odd, from 5 to 11, and 5 by default. The filter has
 K = (``DIFFERENTIATOR_TAPS`` - 1) / 2 coefficients h_1 to h_K. The centre tap
 is 0 and ``h_-k = -h_k``, so each coefficient multiplies the difference of one
 pair of samples.
@@ -328,6 +331,7 @@ Ports
      - out
      - 64
      - corrected samples, channel i in bits 16i + 15 to 16i, 0 when invalid
+       except at the first two edges of a core reset
    * - ``out_valid_raw``
      - out
      - 1

@@ -314,8 +314,10 @@ not scaled by the block's power. Skew and polynomial steps are normalized by it:
 
 The clamp at 0 caps the normalization, so a weak block never amplifies its
 correlation. The constants give a loop gain of about ``2^-k`` for band-limited
-noise in the signal band. For a tone the loop gain of the skew term is far
-lower, because few of its images fall in the filter's passband.
+noise in the signal band. A tone near a quarter of the sample rate puts the
+skew images of rows 2 and 3 near π, at the filter's full gain, so its loop
+gain is far higher, and the skew loop is unstable for it at ``k_t`` of 5 or
+less. Use ``k_t`` of 6 or more where such a tone can occur.
 
 The skew pattern of row 1 of ``H`` (channels 0 and 2 against 1 and 3) moves
 the signal at ``ω`` to ``π - ω``, which stays inside a signal band that is
@@ -355,8 +357,9 @@ and ``k_g`` large enough to average that over many blocks.
      - ``sat24(rhaz(h3'_i, s_3))``
 
 The offset step is the channel mean in accumulator units, since the
-accumulator's LSB is 1/256 of an output LSB and ``S_i`` sums 256 samples. At
-``k_o = 0`` one block would remove the whole measured offset.
+accumulator's LSB is 1/256 of an output LSB and ``S_i`` sums 256 samples.
+With the loop's delay of one block, ``k_o = 0`` and ``k_g = 0`` make the offset
+and the gain oscillate without settling, so use 1 or more.
 
 The gain step uses the power ratio against the four-channel mean. ``Q_i`` is
 the quotient, truncated toward zero, of

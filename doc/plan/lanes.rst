@@ -246,11 +246,15 @@ during the reset are dropped. The buffer contents and the read pointer's
 synchronizer are kept. ``lane_in_reset`` rises in the core at the second
 ``core_clk`` edge after ``lane_rst_n`` falls, since the reset synchronizer's
 asynchronously asserted output feeds its synchronizer, and the state machine
-stays in flush while it is 1. The first sample kept after the reset is the one
-captured at the third rising edge of ``lane_clk`` after ``lane_rst_n`` rises
-(the fourth if it rises within the setup window of the first edge). It is
-written at the next edge and is the first entry the core can see. The other
-lanes keep their writes, and all four lanes align again on the next marker.
+stays in flush while it is 1. ``lane_in_reset`` falls at the second
+``core_clk`` edge after the second ``lane_clk`` edge that samples
+``lane_rst_n`` high, and the status bit one cycle later. In test mode the
+reset synchronizer's clear is held off, so ``lane_in_reset`` stays 0. The
+first sample kept after the reset is the one captured at the third rising edge
+of ``lane_clk`` after ``lane_rst_n`` rises (the fourth if it rises within the
+setup window of the first edge). It is written at the next edge and is the
+first entry the core can see. The other lanes keep their writes, and all four
+lanes align again on the next marker.
 
 A core reset alone returns the state machine to flush, with ``aligned`` and
 ``deskew_valid`` at 0 and every sticky bit cleared, and resets the core side of

@@ -1235,9 +1235,6 @@ What the bench does not check
 * After a lane reset in the convergence run the accumulators are held to
   twice the model's tolerance. This bound is the bench's choice, since the
   model does not give the trajectory after a lane reset.
-* ``cfg_out_data`` may show the opcode of an accepted command before its
-  response is valid. The bench reads the rule on the reset value of
-  ``cfg_out_data`` as holding until the first command is accepted.
 * The bench finds K from the read tap command, which refuses tap numbers
   above K, and uses the case files of that tap count.
 * No run sends a block whose samples are all 0, so the estimator's rules for
