@@ -216,7 +216,7 @@ $(HANDOFF_DIR)/sram/%.lib: $(SRAM_VIEW_DIR)/%.lib
 	cp $< $@
 HANDOFF_FILES += $(patsubst $(SRAM_VIEW_DIR)/%,$(HANDOFF_DIR)/sram/%,$(SRAM_VIEWS))
 
-handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views spare-handoff-views clip-handoff-views)
+handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpower-handoff-views spare-handoff-views clip-handoff-views repair-handoff-views)
 	@for level in $(LANE) $(TOP); do for file in $$level.gds $$level.lef $$level.v $$level.func.sdc $$level.shift.sdc \
 	  $$level\_ss.lib $$level\_tt.lib $$level\_ff.lib $$level\_ss.spef $$level\_tt.spef $$level\_ff.spef; do \
 	  test -s $(HANDOFF_DIR)/$$level/$$file || { echo "handoff: missing $(HANDOFF_DIR)/$$level/$$file"; exit 1; }; \
@@ -274,8 +274,10 @@ signoff:
 	$(MAKE) spare-gds
 	$(MAKE) clip-synth
 	$(MAKE) clip-gds
+	$(MAKE) repair-synth
+	$(MAKE) repair-gds
 	$(MAKE) handoff
-	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS) $(SPARE_CONFIGS) $(CLIP_CONFIGS)); do \
+	@status=0; for level in $(LANE) $(TOP) $(if $(WITH_ECO),$(ECO) $(GRADE_CONFIGS) $(LOWPOWER_CONFIGS) $(SPARE_CONFIGS) $(CLIP_CONFIGS) $(REPAIR_CONFIGS)); do \
 	  log=$(BUILD)/signoff/$$level.log; mkdir -p $(BUILD)/signoff; \
 	  echo "signoff: running signoff/$$level.toml, log $$log"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $$log 2>&1; \
@@ -305,9 +307,15 @@ signoff:
 	  echo "signoff: $$target of release 1.4.1"; \
 	  $(CLIP_MAKE) $$target || { echo "signoff: $$target of release 1.4.1 FAILED"; status=1; }; \
 	done; \
+	for target in $(if $(WITH_ECO),$(REPAIR_SIGNOFF_SCRIPTS)); do \
+	  echo "signoff: $$target of release 1.4.2"; \
+	  $(REPAIR_MAKE) $$target || { echo "signoff: $$target of release 1.4.2 FAILED"; status=1; }; \
+	done; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory spare-netlist || { echo "signoff: spare-netlist of release 1.4 FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory clip-used-spares-check || { echo "signoff: the used spares of release 1.4.1 FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory repair-used-spares-check || { echo "signoff: the used spares of release 1.4.2 FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory repair-bench-variants || { echo "signoff: the repair runs of release 1.4.2 FAILED"; status=1; }; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  echo "signoff: reload strobe test of release 1.3's correction pipeline"; \
@@ -323,6 +331,9 @@ signoff:
 	  echo "signoff: standard-cell power of release 1.4.1"; \
 	  python3 scripts/power_target.py $(BUILD)/signoff/$(CLIP_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) --share '^spare_[0-9]+_' \
 	    || { echo "signoff: the standard-cell power of release 1.4.1 FAILED"; status=1; }; \
+	  echo "signoff: standard-cell power of release 1.4.2"; \
+	  python3 scripts/power_target.py $(BUILD)/signoff/$(REPAIR_CONFIGS)/report.json --limit-mw $(LOWPOWER_POWER_LIMIT_MW) --share '^spare_[0-9]+_' \
+	    || { echo "signoff: the standard-cell power of release 1.4.2 FAILED"; status=1; }; \
 	fi; \
 	if [ -n "$(REPORT_RUN)" ] && [ -n "$(WITH_ECO)" ]; then \
 	  cp $(ECO_TREE)/runs/$(TOP)_layout.png runs/ && $(MAKE) --no-print-directory eco-picture || status=1; \
@@ -330,7 +341,7 @@ signoff:
 	  $(LOWPOWER_MAKE) picture && cp $(LOWPOWER_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_lp_layout.png || status=1; \
 	  $(SPARE_MAKE) picture cluster-picture && cp $(SPARE_TREE)/runs/$(TOP)_layout.png runs/$(TOP)_$(GRADE)_spare_layout.png \
 	    && cp $(SPARE_TREE)/runs/$(TOP)_spares.png runs/$(TOP)_$(GRADE)_spare_clusters.png || status=1; \
-	  $(MAKE) --no-print-directory clip-picture || status=1; \
+	  $(MAKE) --no-print-directory clip-picture repair-picture || status=1; \
 	fi; \
 	if [ -n "$(WITH_ECO)" ]; then \
 	  $(MAKE) --no-print-directory release-compare || { echo "signoff: release-compare FAILED"; status=1; }; \
@@ -546,9 +557,9 @@ grade-pin-plan: eco-handoff
 	python3 scripts/pin_plan.py $(ECO_HANDOFF_DIR)/$(TOP)/$(TOP).lef --macro $(TOP) \
 	  --source "release 1.1's hand-off abstract (make grade-pin-plan)" > grade/flow/$(TOP)/pin_plan.tcl
 
-# Hold the outputs of releases 1.0 to 1.4 to those of run r33
+# Hold the outputs of releases 1.0 to 1.4.1 to those of run r35
 release-compare:
-	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r33_digests.txt --releases 1.0 1.1 1.2 1.3 1.4
+	python3 scripts/release_digests.py compare --build $(BUILD) --against runs/r35_digests.txt --releases 1.0 1.1 1.2 1.3 1.4 1.4.1
 
 # Release 1.3: the 4.8 GS/s grade at lower power
 # Release 1.3 is the grade with clock gates, a clock tree built for them and power recovery after
@@ -830,5 +841,152 @@ clip-handoff-views: $(CLIP_DIR)/final.gds spare-handoff-views
 	  || { echo "clip-handoff-views: FAIL the LEF of $(TOP) in release 1.4.1 differs from release 1.4's"; \
 	       diff $(SPARE_HANDOFF_DIR)/$(TOP)/$(TOP).lef $(CLIP_HANDOFF_DIR)/$(TOP)/$(TOP).lef | head -20; exit 1; }
 
+# Release 1.4.2: the busy bit and the lanes' core reset, a second metal-only round on release 1.4.1
+# make copies the sources as for release 1.4.1, applies release 1.3's patches, release 1.4.1's and
+# then this release's one patch, under the same rules. The round runs on release 1.4.1's routed top,
+# with the copy as its project, and takes spares only from the clusters that release 1.4.1 uses.
+REPAIR_DIR := $(BUILD)/repair
+REPAIR_TREE := $(REPAIR_DIR)/tree
+REPAIR_PATCH := eco/release_1_4_2/repairs.patch
+REPAIR_PATCHES := $(CLIP_PATCH) $(REPAIR_PATCH)
+
+$(REPAIR_DIR)/tree.sum: FORCE
+	$(call stamp,$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(REPAIR_PATCHES) $(ECO_COPY_FILES) $(shell find doc -type f | sort),$(REPAIR_PATCHES))
+
+$(REPAIR_TREE)/applied: $(REPAIR_DIR)/tree.sum
+	@rm -rf $(REPAIR_TREE) && mkdir -p $(REPAIR_TREE)/runs $(REPAIR_TREE)/flow $(REPAIR_TREE)/build
+	@cp -r $(CLIP_COPY) $(REPAIR_TREE)/
+	@for item in $(LOWPOWER_LINK); do ln -s $(CURDIR)/$$item $(REPAIR_TREE)/$$item; done
+	@for item in $(GRADE_OWN); do ln -s $(CURDIR)/grade/$$item $(REPAIR_TREE)/$$item; done
+	@ln -s $(CURDIR)/flow/common $(REPAIR_TREE)/flow/common
+	@ln -s $(CURDIR)/spare/flow/$(TOP) $(REPAIR_TREE)/flow/$(TOP)
+	@ln -s $(CURDIR)/grade/flow/$(LANE) $(REPAIR_TREE)/flow/$(LANE)
+	@find $(REPAIR_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES); do \
+	  patch -p1 -s -d $(REPAIR_TREE) < $$patch || { echo "repair: $$patch does not apply"; exit 1; }; \
+	done
+	@for patch in $(REPAIR_PATCHES); do \
+	  for folder in $$(sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $$patch | sort -u); do \
+	    case " $(CLIP_COPY) " in *" $$folder "*) ;; *) echo "repair: FAIL $$patch changes $$folder, which the copy links"; exit 1;; esac; \
+	  done; \
+	  for file in $$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch | sort -u); do \
+	    case " $(LOWPOWER_LANE_RTL) " in *" $$file "*) echo "repair: FAIL $$patch changes $$file, a source of the reused lane partition"; exit 1;; esac; \
+	  done; \
+	  patch -p1 -s -d $(REPAIR_TREE) < $$patch || { echo "repair: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(REPAIR_TREE) && python3 tests/cases/generate.py > $(abspath $(REPAIR_DIR))/cases.log 2>&1 || { tail -20 $(REPAIR_DIR)/cases.log; exit 1; }
+	@ln -s ../.. $(REPAIR_TREE)/build/$(TOP)
+	@ln -s $(abspath $(SPARE_DIR))/build/views $(REPAIR_TREE)/build/views
+	@echo "$(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES) $(REPAIR_PATCHES)" > $@
+	@echo "repair: release 1.3's $(words $(ECO_PATCHES) $(GRADE_PATCHES) $(LOWPOWER_PATCHES)) patches, $(CLIP_PATCH) and $(REPAIR_PATCH) applied to the copy in $(REPAIR_TREE)"
+
+.PHONY: repair-tree repair-synth repair-round repair-gds
+repair-tree: $(REPAIR_TREE)/applied
+
+# Run any target of the project in release 1.4.2's copy, with release 1.4's settings, on the round's layout
+REPAIR_HANDOFF_DIR := $(abspath $(BUILD))/handoff-1.4.2
+REPAIR_MAKE = $(MAKE) -C $(REPAIR_TREE) --no-print-directory $(CLIP_KEEP) WITH_ECO= THREADS=$(THREADS) \
+  SYNTH_VTS="$(GRADE_SYNTH_VTS)" BENCH_PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) HANDOFF_DIR=$(REPAIR_HANDOFF_DIR) \
+  LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED="$(REPAIR_LOCKSTEP_LISTED)" SPARE_CHECKS=1 \
+  CHECK_STAGES=final CHECK_DB=build/$(TOP)/final.odb \
+  LOCKSTEP_REFERENCE=$(abspath $(CLIP_TREE))/rtl LOCKSTEP_EXTRA_RUNS="$(REPAIR_LOCKSTEP_RUNS)" LOCKSTEP_PLUSARGS=+lockstep_response_transfers \
+  SPARE_USED=$(CURDIR)/repair/used_spares.txt
+REPAIR_LOCKSTEP_RUNS := bench_clip
+REPAIR_LOCKSTEP_LISTED :=
+repair-%: $(REPAIR_TREE)/applied FORCE
+	$(REPAIR_MAKE) $*
+
+# Synthesize the patched copy as release 1.4 was synthesized
+$(REPAIR_DIR)/synth.v: $(REPAIR_TREE)/applied FORCE
+	$(REPAIR_MAKE) synth
+repair-synth: $(REPAIR_DIR)/synth.v
+
+# Make the repairs in the metal and via layers of release 1.4.1's routed top
+$(REPAIR_DIR)/round.sum: FORCE
+	$(call stamp,repair/round.tcl repair/settings.tcl clip/used_spares.txt flow/common/setup.tcl flow/common/eco_cells.tcl spare/flow/$(TOP)/setup.tcl grade/constraints/$(TOP).func.sdc grade/constraints/$(TOP).shift.sdc,)
+
+$(REPAIR_DIR)/final.odb: $(CLIP_DIR)/final.odb $(REPAIR_DIR)/round.sum $(REPAIR_TREE)/applied
+	START_DB=$(abspath $(CLIP_DIR)/final.odb) PROJECT_DIR=$(abspath $(REPAIR_TREE)) SRAM_VIEW_DIR=$(abspath $(SPARE_DIR))/build/views/sram \
+	$(call run_stage,$(TOP),$(REPAIR_DIR),$(abspath $(REPAIR_TREE))/constraints/$(TOP).func.sdc,round,repair/round.tcl)
+	@grep "^round: " $(REPAIR_DIR)/round.log
+
+$(REPAIR_DIR)/final.def $(REPAIR_DIR)/final.v: $(REPAIR_DIR)/final.odb
+	@test -s $@ || { echo "$@ is missing, though the round writes it"; exit 1; }
+
+$(REPAIR_DIR)/final.gds: $(REPAIR_DIR)/final.def flow/common/merge_gds.py $(LOWPOWER_LANE)/final.gds
+	MERGE_LEFS="$(KIT_LEFS) $(SRAM_LEFS) grade/views/$(LANE).lef" MERGE_GDS="$(KIT_GDS) $(LOWPOWER_LANE)/final.gds" \
+	$(PYTHON) flow/common/merge_gds.py $(REPAIR_DIR)/final.def $@ > $(REPAIR_DIR)/merge.log 2>&1 || { tail -20 $(REPAIR_DIR)/merge.log; exit 1; }
+
+repair-round: $(REPAIR_DIR)/final.odb
+repair-gds: $(REPAIR_DIR)/final.gds
+
+# Hold the committed list of used spares, which the spare inventory reads, to the round's
+# make repair-used-spares copies the round's list over it, ready for a commit.
+.PHONY: repair-used-spares repair-used-spares-check
+repair-used-spares: $(REPAIR_DIR)/final.odb
+	cp $(REPAIR_DIR)/reports/used_spares.txt repair/used_spares.txt
+repair-used-spares-check: $(REPAIR_DIR)/final.odb
+	@cmp -s $(REPAIR_DIR)/reports/used_spares.txt repair/used_spares.txt \
+	  && echo "repair-used-spares: repair/used_spares.txt equals the round's list, $$(grep -vc '^#' repair/used_spares.txt) spares" \
+	  || { echo "repair-used-spares: FAIL repair/used_spares.txt differs from the round's list"; diff repair/used_spares.txt $(REPAIR_DIR)/reports/used_spares.txt | head; exit 1; }
+
+# Draw the region that the round changed, with the spares it took highlighted
+.PHONY: repair-picture
+runs/$(TOP)_$(GRADE)_repair_region.png: $(REPAIR_DIR)/final.def scripts/region_picture.tcl repair/used_spares.txt
+	grep -v -F -f <(grep -v '^#' clip/used_spares.txt | cut -d' ' -f1 | sed 's/$$/ /') repair/used_spares.txt > $(REPAIR_DIR)/region_cells.txt
+	PICTURE_DEF=$(REPAIR_DIR)/final.def PICTURE_FILE=$(REPAIR_DIR)/region_large.png REGION_CELLS=$(REPAIR_DIR)/region_cells.txt \
+	PICTURE_LEFS="$(SRAM_LEFS) grade/views/$(LANE).lef" \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -gui scripts/region_picture.tcl > $(REPAIR_DIR)/picture.log 2>&1 || { tail -20 $(REPAIR_DIR)/picture.log; exit 1; }
+	@grep "^region_picture: " $(REPAIR_DIR)/picture.log
+	convert $(REPAIR_DIR)/region_large.png -resize 600x600 -colors 64 $@
+
+repair-picture: runs/$(TOP)_$(GRADE)_repair_region.png
+
+REPAIR_CONFIGS := $(TOP)_$(GRADE)_repair
+REPAIR_SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS) lockstep
+
+# Run the repairs' two bench runs on release 1.4.2's RTL, which must pass both, and on release
+# 1.4.1's, which must fail both, at the grade's period and at 1 ns
+# The short_resets run takes tests/short_resets/short_resets_tb.sv as its top, which delays aligned
+# inside the lane partitions, so it builds its own bench for each RTL.
+.PHONY: repair-bench-variants
+REPAIR_VARIANT_DIR := $(REPAIR_DIR)/variants
+repair-bench-variants: $(REPAIR_TREE)/applied $(CLIP_TREE)/applied
+	@rm -rf $(REPAIR_VARIANT_DIR) && mkdir -p $(REPAIR_VARIANT_DIR)
+	@for variant in repaired:$(REPAIR_TREE) released:$(CLIP_TREE); do \
+	  name=$${variant%%:*}; tree=$${variant#*:}; work=$(REPAIR_VARIANT_DIR)/$$name; mkdir -p $$work; \
+	  models=$$(ls $(REPAIR_TREE)/tb/models/*.sv | xargs -n1 basename); \
+	  { ls $$tree/rtl/*.sv; for model in $$tree/rtl/models/*.sv; do \
+	      case " $$models " in *" $$(basename $$model) "*) ;; *) echo $$model;; esac; done; \
+	    ls $(REPAIR_TREE)/tb/models/*.sv; \
+	    echo $(REPAIR_TREE)/tb/lane_source.sv $(REPAIR_TREE)/tb/kolding_cal_tb.sv $(REPAIR_TREE)/tests/short_resets/short_resets_tb.sv | tr ' ' '\n'; \
+	  } > $$work/bench.f; \
+	  echo "repair-bench-variants: building the bench on $$name RTL from $$tree/rtl"; \
+	  ( verilator $(VERILATOR_FLAGS) --top-module short_resets_tb -f $$work/bench.f --Mdir $$work/obj -o short_resets_tb \
+	      > $$work/build.log 2>&1 || { echo "repair-bench-variants: FAIL the bench does not build on $$name RTL"; tail -20 $$work/build.log; exit 1; } ) & \
+	done; wait
+	@status=0; for name in repaired released; do for run in busy_edge short_resets; do for period in $(GRADE_BENCH_PERIOD_NS) 1; do \
+	  log=$(REPAIR_VARIANT_DIR)/$$name/$$run.$$period.log; lane=$$(awk "BEGIN { print 2 * $$period }"); \
+	  test -x $(REPAIR_VARIANT_DIR)/$$name/obj/short_resets_tb || { echo "repair-bench-variants: FAIL no bench on $$name RTL"; status=1; continue; }; \
+	  $(REPAIR_VARIANT_DIR)/$$name/obj/short_resets_tb +test=$$run +cases=$(REPAIR_TREE)/tests/cases +period_ns=$$period \
+	    +lane_period_ns=$$lane +verilator+seed+1 > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then verdict=pass; elif grep -q 'BENCH FAIL' $$log; then verdict=fail; else verdict=broken; fi; \
+	  misses=$$(grep -c 'BENCH FAIL' $$log); \
+	  case $$name:$$verdict in \
+	    repaired:pass|released:fail) echo "repair-bench-variants: $$run at $$period ns on $$name RTL: $$verdict as it must, $$misses failure lines";; \
+	    *) echo "repair-bench-variants: FAIL $$run at $$period ns on $$name RTL: $$verdict, log $$log"; grep -m3 'BENCH FAIL\|Error' $$log; status=1;; \
+	  esac; \
+	done; done; done; \
+	if [ $$status -eq 0 ]; then echo "repair-bench-variants: PASS"; else echo "repair-bench-variants: FAIL"; fi; exit $$status
+
+# Write release 1.4.2's hand-off views, and hold its top's abstract to release 1.4.1's
+.PHONY: repair-handoff-views
+repair-handoff-views: $(REPAIR_DIR)/final.gds clip-handoff-views
+	$(REPAIR_MAKE) handoff
+	@cmp -s $(CLIP_HANDOFF_DIR)/$(TOP)/$(TOP).lef $(REPAIR_HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+	  && echo "repair-handoff-views: the LEF of $(TOP) in release 1.4.2 equals release 1.4.1's" \
+	  || { echo "repair-handoff-views: FAIL the LEF of $(TOP) in release 1.4.2 differs from release 1.4.1's"; \
+	       diff $(CLIP_HANDOFF_DIR)/$(TOP)/$(TOP).lef $(REPAIR_HANDOFF_DIR)/$(TOP)/$(TOP).lef | head -20; exit 1; }
+
 clean:
-	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(SPARE_DIR) $(CLIP_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(CLIP_HANDOFF_DIR) $(SRAM_VIEW_DIR)
+	rm -rf $(TOP_DIR) $(if $(LANE_FROZEN),,$(LANE_DIR)) $(ECO_DIR) $(GRADE_DIR) $(LOWPOWER_DIR) $(SPARE_DIR) $(CLIP_DIR) $(BUILD)/flow $(HANDOFF_DIR) $(ECO_HANDOFF_DIR) $(GRADE_HANDOFF_DIR) $(LOWPOWER_HANDOFF_DIR) $(SPARE_HANDOFF_DIR) $(CLIP_HANDOFF_DIR) $(REPAIR_DIR) $(REPAIR_HANDOFF_DIR) $(SRAM_VIEW_DIR)

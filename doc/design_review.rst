@@ -906,3 +906,52 @@ build, and run r35 the release build.
        and SRAM pin in every cycle.
      - ``make clip-lockstep`` against release 1.4, on the bench's runs and
        the clip run, in r34 and in ``make signoff`` (r35)
+
+Release 1.4.2: busy bit and lane core reset
+-------------------------------------------
+
+The review cases of the two repairs are R1 to R4. Each row gives the answer
+that the specification carries (``doc/plan/repair.rst`` and the patched
+specification) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 10 25 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With the lanes' core sides out of the core reset, their read pointers,
+       hold and read flags are unknown at power-up until the deskew's flush
+       loads them.
+     - minor
+     - The deskew enters flush at the first reset edge, and the flush loads
+       and clears every lane's core side at the next edge, so no unknown
+       state leaves the lanes once the reset has reached the deskew.
+     - the four-state run of ``make repair-checks``: no control output
+       unknown after reset
+   * - R2
+     - A core reset of one edge holds the deskew in flush for one cycle only.
+     - minor
+     - One flush cycle loads every read pointer and clears every hold and
+       read, as after a loss of alignment, and ``aligned`` has been 0 at the
+       lanes since the reset edge.
+     - the ``short_resets`` run: resets from 300 ps, with one and two edges
+   * - R3
+     - ``write_enable``'s data also holds the qualifying cycles of a running
+       capture, so the OR could widen the busy bit.
+     - minor
+     - A running capture is already in ``capturing``, so the OR equals
+       ``capturing || capture_start || busy`` behind the reset.
+     - the sign-off's equivalence of the round's netlist with the patched
+       RTL; the ``busy_edge`` run
+   * - R4
+     - The constant net runs about 100 um from its spare inverter to the four
+       lane partitions on the west edge.
+     - minor
+     - The net carries a constant, so only its slew and capacitance limits
+       apply, and the inverter is an INVx2.
+     - the sign-off's electrical check on release 1.4.2

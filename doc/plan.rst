@@ -181,3 +181,5 @@ The sign-off's placement figures count the core as its bounding box, so its
 .. include:: plan/spares.rst
 
 .. include:: plan/clip.rst
+
+.. include:: plan/repair.rst

@@ -21,6 +21,7 @@ RELEASES = {
     "1.3": (("lowpower/build/kolding_cal",), (), ("handoff-1.3",)),
     "1.4": (("spare/build/kolding_cal",), (), ("handoff-1.4",)),
     "1.4.1": (("clip",), (), ("handoff-1.4.1",)),
+    "1.4.2": (("repair",), (), ("handoff-1.4.2",)),
 }
 
 GDS_HEADER = 0x00
