@@ -59,6 +59,21 @@ kolding_cal_4800_lp,setup_slack_ns,0.019116
 kolding_cal_4800_lp,synth_cells,73218
 kolding_cal_4800_lp,timed_endpoints,52140
 kolding_cal_4800_lp,wire_length_um,485316
+kolding_cal_4800_repair,bench_latency_spread,1
+kolding_cal_4800_repair,bench_samples_per_cycle,4
+kolding_cal_4800_repair,cell_area_um2,11842.8
+kolding_cal_4800_repair,core_area_um2,41444.8
+kolding_cal_4800_repair,die_area_um2,42328.9
+kolding_cal_4800_repair,excepted_endpoints,2478
+kolding_cal_4800_repair,exceptions,16
+kolding_cal_4800_repair,hold_slack_ns,0.004829
+kolding_cal_4800_repair,max_delays_ns,6.633
+kolding_cal_4800_repair,period_ns,0.833
+kolding_cal_4800_repair,power_mw,72.56
+kolding_cal_4800_repair,setup_slack_ns,0.012022
+kolding_cal_4800_repair,synth_cells,73520
+kolding_cal_4800_repair,timed_endpoints,52472
+kolding_cal_4800_repair,wire_length_um,496563
 kolding_cal_4800_spare,bench_latency_spread,1
 kolding_cal_4800_spare,bench_samples_per_cycle,4
 kolding_cal_4800_spare,cell_area_um2,11842.8
