@@ -10,7 +10,8 @@ release run r19, drawn by ``make picture`` in that run, and
 cells and their nets highlighted. ``kolding_cal_4800_spare_layout.png`` shows
 release 1.4's routed top and ``kolding_cal_4800_spare_clusters.png`` its spare
 clusters highlighted, both from run r33, and ``kolding_cal_4800_eco_region.png``
-the region of release 1.4.1's fix with its used spares and their nets. From r09 on, every
+the region of release 1.4.1's fix with its used spares and their nets, and
+``kolding_cal_4800_repair_region.png`` the region of release 1.4.2's repairs. From r09 on, every
 level passes through an ECO stage after routing, and the figures are those of
 its output.
 
@@ -409,3 +410,15 @@ its output.
      - 0
      - 11,843
      - :doc:`r35_release_1_4_1`
+   * - r36
+     - top, release 1.4.2
+     - the metal-only round of the busy bit and the lanes' core reset on release 1.4.1's routed
+       top, signed off (``--record``): 3 spares, 9 nets rerouted, no cell changed; the project
+       scripts and the repair runs on both releases' RTL
+     - 12.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r36_repair_round`
