@@ -232,6 +232,9 @@ handoff: $(HANDOFF_FILES) $(if $(WITH_ECO),eco-handoff grade-handoff-views lowpo
 READBACK_DIR ?= $(HANDOFF_DIR)/readback
 READBACK_LEVELS ?= $(LANE) $(TOP)
 READBACK_CORNERS ?= SS TT FF
+# Partition pins that the level ties to a constant (glob patterns), which the read-back lists as
+# notes. Release 1.4.2 ties the lanes' core-side resets high.
+READBACK_TIED_PINS ?=
 .PHONY: handoff-readback
 handoff-readback:
 	@mkdir -p $(READBACK_DIR)
@@ -240,6 +243,7 @@ handoff-readback:
 	    view=$${run%:*}; mode=$${run#*:}; log=$(READBACK_DIR)/$${level}_$${view}_$${mode}_$$corner.log; \
 	    echo "handoff-readback: $$view views of $$level, $$mode at $$corner"; \
 	    LEVEL=$$level VIEW=$$view MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) OUT_DIR=$(READBACK_DIR) \
+	      READBACK_TIED_PINS="$(READBACK_TIED_PINS)" \
 	      $(LAYOUT) scripts/handoff_readback.tcl > $$log 2>&1; result=$$?; \
 	    grep -E '^(FIGURE|handoff_readback: (PASS|FAIL|MISS|NOTE))' $$log | grep -v 'typical view stands in'; \
 	    [ $$result -eq 0 ] && grep -q '^handoff_readback: PASS' $$log || status=1; \
@@ -890,7 +894,7 @@ REPAIR_MAKE = $(MAKE) -C $(REPAIR_TREE) --no-print-directory $(CLIP_KEEP) WITH_E
   LANE_FROZEN=$(LOWPOWER_LANE) XPROP_GATE_CHECK=1 LOCKSTEP_LISTED="$(REPAIR_LOCKSTEP_LISTED)" SPARE_CHECKS=1 \
   CHECK_STAGES=final CHECK_DB=build/$(TOP)/final.odb \
   LOCKSTEP_REFERENCE=$(abspath $(CLIP_TREE))/rtl LOCKSTEP_EXTRA_RUNS="$(REPAIR_LOCKSTEP_RUNS)" LOCKSTEP_PLUSARGS=+lockstep_response_transfers \
-  SPARE_USED=$(CURDIR)/repair/used_spares.txt
+  SPARE_USED=$(CURDIR)/repair/used_spares.txt READBACK_TIED_PINS="u_lane*/core_rst_n"
 REPAIR_LOCKSTEP_RUNS := bench_clip
 REPAIR_LOCKSTEP_LISTED :=
 repair-%: $(REPAIR_TREE)/applied FORCE

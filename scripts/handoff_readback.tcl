@@ -151,6 +151,12 @@ proc constant_outputs {} {
   return $names
 }
 
+# Partition pins that the level ties to a constant, as glob patterns
+# A tied pin takes no timing arc, and the timer warns that the model cannot show what the constant
+# does inside the partition. The partition's own sign-off times the pin as a live input.
+set tied_pins [expr {[info exists ::env(READBACK_TIED_PINS)] ? $::env(READBACK_TIED_PINS) : {}}]
+set tied_seen {}
+
 # List the endpoints that no constraint reaches, apart from unread inputs
 proc unconstrained_endpoints {allowed judged} {
   sta::redirect_string_begin
@@ -161,6 +167,25 @@ proc unconstrained_endpoints {allowed judged} {
   foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Warning* $name]} {
+      continue
+    }
+    # A partition pin that the level ties is no endpoint. The timer names such pins in one
+    # warning; each must match a pattern of READBACK_TIED_PINS, and any other is a miss.
+    if {[regexp {^\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: (.*)\.$} $name -> listed]} {
+      foreach pin [split $listed ,] {
+        set pin [string trim $pin]
+        set known 0
+        foreach pattern $::tied_pins {
+          if {[string match $pattern $pin]} {
+            set known 1
+          }
+        }
+        if {$known} {
+          lappend ::tied_seen $pin
+        } else {
+          lappend names "$pin (tied, not in READBACK_TIED_PINS)"
+        }
+      }
       continue
     }
     if {$name in $allowed} {
@@ -179,6 +204,10 @@ proc unconstrained_endpoints {allowed judged} {
   }
   if {[llength $allowed_seen] > 0} {
     puts "handoff_readback: NOTE [llength $allowed_seen] unread inputs are not timed: $allowed_seen"
+  }
+  if {[llength $::tied_seen] > 0} {
+    puts "handoff_readback: NOTE [llength $::tied_seen] partition pins are tied by the level, as READBACK_TIED_PINS lists: $::tied_seen"
+    set ::tied_seen {}
   }
   puts [format "FIGURE handoff_%s_unconstrained_%s %d" $::view $::tag [llength $names]]
   if {[llength $names] > 0 && $judged} {
