@@ -422,3 +422,16 @@ its output.
      - 0
      - 11,843
      - :doc:`r36_repair_round`
+   * - r37
+     - all, release 1.4.2
+     - ``make signoff RELEASE=1`` in a fresh clone of afed098: SIGNOFF PASS with the release
+       bars at all nine configurations, releases 1.0 to 1.4.1 equal run r35; FAIL at the
+       hand-off read-back of release 1.4.2's top (a tied-pin warning read as an endpoint),
+       which commit 2b93df8's read-back passes on the same views
+     - 12.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r37_release_1_4_2`
