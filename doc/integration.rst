@@ -9,6 +9,50 @@ gives what you need to place, connect, time, power and test the block. The
 ports and registers are specified in :doc:`interface`, and the design in
 :doc:`plan`.
 
+Release 1.4.2: the busy bit and the lanes' core reset
+-----------------------------------------------------
+
+Release 1.4.2 is release 1.4.1 with two repairs, made on release 1.4.1's
+routed top in the metal and via layers alone. Its base layers, cells and
+their places, ports, pins and their order, LEF, outline, macros, lane
+partitions, clocks, scan ports and latency are release 1.4.1's, so it drops
+into the receiver in release 1.4.1's place. ``make repair-handoff-views``
+writes its views into ``build/handoff-1.4.2/`` and fails unless the top's
+LEF equals release 1.4.1's. The figures of this section come from run r36,
+the round and its sign-off. The rest of this page holds for release 1.4.2
+but where this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4.2 against release 1.4.1
+   * - Estimator word bit 13
+     - Reads 1 in every cycle of a capture or a pass, including the cycle
+       after a frozen block ends while the next capture runs. Software that
+       polls the bit to find an idle estimator sees no false idle cycle.
+   * - Core reset
+     - A core reset of any length, in traffic, sets no lane overflow bit and
+       ends no alignment that follows it. The lanes' core sides are cleared by
+       the deskew's flush, one edge after ``aligned`` falls.
+   * - Masks
+     - The repairs change M1 to M7 and the vias V1 to V6. M8, M9, V7, V8 and
+       every base layer are release 1.4.1's.
+   * - Cells
+     - No cell is added, removed, moved or resized. 3 more spare cells of
+       the 17 clusters that release 1.4.1 uses carry the repairs
+       (``repair/used_spares.txt``): a NOR2 and an inverter in cluster 57
+       and an inverter in cluster 131. 147 clusters stay complete.
+   * - Timing views and power
+     - Take the GDS, the netlist, the three SPEF files, the Liberty views and
+       the SDC of both modes again; the LEF is release 1.4.1's. The total is
+       72.56 mW on the workload at TT (estimate), as in release 1.4.1.
+   * - Scan
+     - The chains are release 1.4.1's. Make release 1.4.2's scan patterns
+       from its own netlist, since ``status_busy`` now takes a wider data
+       term and the lanes' core-side reset pins are tied high.
+
 Release 1.4.1: the output clipped flag
 --------------------------------------
 

@@ -1,6 +1,168 @@
 Releases
 ========
 
+Release 1.4.2: the busy bit and the lanes' core reset
+-----------------------------------------------------
+
+Release 1.4.2 is release 1.4.1 with two repairs. Bit 13 of the estimator
+word reads 1 in every cycle of a capture or a pass, including the cycle after
+a frozen block ends while the next capture runs, and a core reset of any
+length raises no false lane overflow. Both are made on release 1.4.1's routed
+top with 3 of its spare cells, in the metal and via layers alone: no cell is
+added, removed, moved or resized, and every base layer, port, pin, the LEF,
+the outline, the macros, the lane partitions, the clock tree, the scan ports
+and the latency are release 1.4.1's. The RTL, testbench and specification
+changes are one patch, ``eco/release_1_4_2/repairs.patch``, applied after
+release 1.4.1's. The round is ``repair/round.tcl``, with its settings in
+``repair/``, and the top is signed off as ``kolding_cal_4800_repair`` with
+release 1.4's locked limits and its own frozen table and goals. The
+specification is ``doc/plan/repair.rst``.
+
+Release 1.4.2 is commit ``afed098``. Run r37, ``make signoff RELEASE=1`` in a fresh clone of that commit
+(``runs/r37_release_1_4_2.rst``), rebuilt all seven releases in 325 minutes
+and gave SIGNOFF PASS with the release bars at all nine configurations, and
+the outputs of releases 1.0 to 1.4.1 equal run r35's digests. It ended in
+FAIL at one project script, the hand-off read-back of release 1.4.2's top,
+which took the timer's warning on the four tied ``core_rst_n`` pins for an
+endpoint without a constraint. Commit ``2b93df8`` lists tied partition pins
+as notes, and its read-back passes on run r37's views; no release build has
+been run at a commit with that fix. Run r36 made the
+round and its ``--record`` sign-off on the working build
+(``runs/r36_repair_round.rst``). The region of the repairs is drawn in
+``runs/kolding_cal_4800_repair_region.png``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``status_busy`` is registered as ``capturing || capture_start || busy``,
+  where ``capture_start`` is the capture control's ``begin_capture``. The
+  patched interface gives the bit's delay: a read accepted at edge A shows a
+  pass as it was in the cycle before A and a capture, counted at the
+  estimator's ports, one cycle earlier. The settling cycles and a finished
+  capture that waits for its pass do not count.
+* The top ties ``core_rst_n`` of every lane partition high. A core reset
+  clears the lanes' core sides through the deskew's flush, one edge after
+  ``aligned`` falls, as every other loss of alignment does, so ``aligned`` at 0
+  reaches each lane before its new read pointer. The lane partition, its
+  views and its sign-off are unchanged.
+* The testbench's ``busy_edge`` run reads the estimator word at every edge
+  from T - 3 to T + 4 of frozen blocks, and is among the sign-off's bench
+  runs. The ``short_resets`` run delays ``aligned`` by 300 ps inside each
+  lane and gives 16 core resets of 300 ps to 2.5 ns in traffic. Its top,
+  ``tests/short_resets/short_resets_tb.sv``, reaches into the lane partitions,
+  which the sign-off's bench may not, so ``make repair-bench-variants`` runs
+  it. That target holds both runs to release 1.4.2's RTL, which passes them,
+  and to release 1.4.1's, which fails them, at 833 ps and 1 ns, and ``make
+  signoff`` runs it.
+* The round (``make repair-round``) takes its spares only from the 17
+  clusters that release 1.4.1 uses (``spare_57_nor0``, ``spare_57_inv1``,
+  ``spare_131_inv0``), changes the pins of 9 nets and reroutes them alone,
+  with no router violation and no repair, legalization, placement or refill.
+* The changed masks: M1 to M7 and V1 to V6. M8, M9, V7, V8 and every base
+  layer are release 1.4.1's, which the sign-off's frozen check holds.
+* The list of used spares holds both rounds' 37 spares
+  (``repair/used_spares.txt``, held to the round's by
+  ``repair-used-spares-check``), and the spare inventory and reach read it.
+* The lockstep of release 1.4.2 runs against release 1.4.1 on the bench's
+  runs and the clip run.
+
+Main figures
+~~~~~~~~~~~~
+
+Release 1.4.2's figures come from run r36, the round on the working build
+and its sign-off, and release 1.4.1's from run r34.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4.2
+     - Release 1.4.1
+   * - Cells added, removed, moved, resized; nets rerouted
+     - 0; 18 (derived)
+     - 0, 0, 0, 0; 9
+     - 0, 0, 0, 0; 73 of 150
+   * - Used spares, clusters left complete
+     - none
+     - 37 of 17 clusters; 147 of 164
+     - 34 of 17 clusters; 147 of 164
+   * - Setup at SS with 5% OCV, hold at FF, both modes (sign-off)
+     - 0 ps
+     - +12.0 ps, +4.8 ps
+     - +13.0 ps, +4.8 ps
+   * - Setup and hold through the used spares (the round's timing)
+     - 0 ps
+     - +188.5 ps, +85.9 ps
+     - \-
+   * - Flat setup at SS, hold at FF (functional), shift setup at SS
+     - 0 ps
+     - +10.9 ps, +6.3 ps, +355.5 ps
+     - +11.6 ps, +6.3 ps, +355.5 ps
+   * - ``core_clk`` skew and insertion at SS and FF
+     - 80 ps, 350 ps
+     - 36.8 ps, 23.6 ps; 252.1 ps, 148.8 ps
+     - 36.8 ps, 23.6 ps; 252.1 ps, 148.8 ps
+   * - Gray bus spread and delay at SS
+     - 250 ps, 800 ps
+     - 20.0 ps, 145.7 ps
+     - 20.0 ps, 145.7 ps
+   * - Synchronizer settling at SS, core and lane
+     - 416.5 ps, 833 ps
+     - 631.3 ps, 1,425.4 ps
+     - 631.3 ps, 1,425.4 ps
+   * - Elastic-buffer read to output, restarts
+     - 16 cycles, exact
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+     - 13 and 14 cycles, exact, pin to pin 22 to 23 cycles
+   * - SLVT share of the top's cells, spares counted
+     - 28%
+     - 8.52%
+     - 8.52%
+   * - Total power (estimate)
+     - none
+     - 72.56 mW
+     - 72.56 mW
+   * - Lines and branches by the design's own bench
+     - 90%
+     - 99.3%, 98.3%
+     - 99.28%, 98.33%
+   * - Mutants caught, all
+     - 85%
+     - 96.7%, survivor 14 listed
+     - 96.7%, survivor 14 listed
+   * - ``busy_edge`` and ``short_resets`` on release 1.4.1's RTL
+     - fail
+     - both fail, at 833 ps and 1 ns
+     - \-
+   * - Lockstep against release 1.4.1
+     - equal
+     - 11 runs equal
+     - \-
+   * - Spare reach to complete clusters, every cell and correction cells
+     - 25 um, 15 um (release 1.4)
+     - 29.16 um, 29.16 um (open)
+     - 29.16 um, 29.16 um (open)
+
+The setup slack at SS falls by 1.0 ps on the same path as in release 1.4.1,
+``cfg_in_valid`` to ``u_packet_handler.slot[0]``, whose data arrival and
+capture clock are unchanged to 0.1 ps. Port budgets count from the register
+whose clock arrival lies nearest the mean, and the round's wires move the mean
+by a fraction of a picosecond, enough to pick a register 1.0 ps later
+(``runs/r36_repair_round.rst``).
+
+Rebuilding
+~~~~~~~~~~
+
+``make signoff RELEASE=1 REPORT_RUN=NAME`` in a fresh clone beside the locked
+limits rebuilds releases 1.0 to 1.4.2 and holds the outputs of releases 1.0
+to 1.4.1 to run r35's digests with ``release-compare``. ``make repair-TARGET``
+runs any target in release 1.4.2's copy on the round's layout, ``make
+repair-round`` and ``make repair-gds`` make the repairs on release 1.4.1's
+routed top, ``make repair-handoff-views`` writes its views and holds its LEF
+to release 1.4.1's, and ``make repair-bench-variants`` runs the two repair
+runs on both releases' RTL.
+
 Release 1.4.1: the output clipped flag, a metal-only fix
 --------------------------------------------------------
 
@@ -751,6 +913,29 @@ Release 1.4.1
 * The fix's registers are spare scan flops without a reset pin. They take the
   core reset through gates on their data inputs, so they clear at the first
   core edge of a reset, as the RTL's synchronously reset registers do.
+
+Release 1.4.2
+~~~~~~~~~~~~~
+
+* The ``short_resets`` run is not among the sign-off's bench runs, because
+  its delay of ``aligned`` reaches into the lane partitions. It runs in
+  Verilator alone, through ``make repair-bench-variants``, and not on the
+  netlists or in the four-state simulator.
+* ``short_resets`` places lane edges 40 to 260 ps after the first reset edge
+  and no lane edge within 20 ps of a core edge. ``busy_edge`` covers the
+  steady frozen case at 5 taps, and does not check that the settling cycles
+  read 0 or a capture that starts in another cycle.
+* With the lanes' core-side reset tied high, the top's bench no longer
+  reaches the lanes' core-reset branches. The lane partition's own bench
+  covers them.
+* The sign-off's setup slack at SS is 1.0 ps lower than release 1.4.1's and
+  the flat functional setup 0.7 ps lower. The sign-off's worst path is an
+  input path with release 1.4.1's arrivals, whose port budget counts from a
+  register 1.0 ps later (run r36). In the flat run, only the input paths
+  lost slack, and the register paths are unchanged (run r37).
+* ``make signoff`` at ``afed098`` fails at the hand-off read-back of release
+  1.4.2's top; the fix of commit ``2b93df8`` was run on run r37's views, not
+  in a release build.
 
 The testbench of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
