@@ -435,3 +435,15 @@ its output.
      - 0
      - 11,843
      - :doc:`r37_release_1_4_2`
+   * - r38
+     - all, release 1.4.2
+     - ``make signoff RELEASE=1`` in a fresh clone of ce1cf51: SIGNOFF PASS with the release
+       bars at all nine configurations, every script passed (``signoff: PASS``), releases 1.0 to
+       1.4.1 equal run r35, release 1.4.2 equal run r37
+     - 12.0
+     - 0
+     - 4.8
+     - 0
+     - 0
+     - 11,843
+     - :doc:`r38_release_1_4_2`
