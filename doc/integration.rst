@@ -18,8 +18,8 @@ their places, ports, pins and their order, LEF, outline, macros, lane
 partitions, clocks, scan ports and latency are release 1.4.1's, so it drops
 into the receiver in release 1.4.1's place. ``make repair-handoff-views``
 writes its views into ``build/handoff-1.4.2/`` and fails unless the top's
-LEF equals release 1.4.1's. The figures of this section come from run r36,
-the round and its sign-off. The rest of this page holds for release 1.4.2
+LEF equals release 1.4.1's. The figures of this section come from run r38,
+the release build of commit ``ce1cf51``. The rest of this page holds for release 1.4.2
 but where this section says otherwise.
 
 .. list-table::

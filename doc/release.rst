@@ -18,16 +18,12 @@ release 1.4.1's. The round is ``repair/round.tcl``, with its settings in
 release 1.4's locked limits and its own frozen table and goals. The
 specification is ``doc/plan/repair.rst``.
 
-Release 1.4.2 is commit ``afed098``. Run r37, ``make signoff RELEASE=1`` in a fresh clone of that commit
-(``runs/r37_release_1_4_2.rst``), rebuilt all seven releases in 325 minutes
-and gave SIGNOFF PASS with the release bars at all nine configurations, and
-the outputs of releases 1.0 to 1.4.1 equal run r35's digests. It ended in
-FAIL at one project script, the hand-off read-back of release 1.4.2's top,
-which took the timer's warning on the four tied ``core_rst_n`` pins for an
-endpoint without a constraint. Commit ``2b93df8`` lists tied partition pins
-as notes, and its read-back passes on run r37's views; no release build has
-been run at a commit with that fix. Run r36 made the
-round and its ``--record`` sign-off on the working build
+Release 1.4.2 is commit ``ce1cf51``. Run r38, ``make signoff RELEASE=1`` in a
+fresh clone of that commit (``runs/r38_release_1_4_2.rst``), rebuilt all
+seven releases, gave SIGNOFF PASS with the release bars at all nine
+configurations, passed every project script and ended in ``signoff: PASS``;
+the outputs of releases 1.0 to 1.4.1 equal run r35's digests. Run r36 made
+the round and its ``--record`` sign-off on the working build
 (``runs/r36_repair_round.rst``). The region of the repairs is drawn in
 ``runs/kolding_cal_4800_repair_region.png``.
 
@@ -69,8 +65,8 @@ What changed
 Main figures
 ~~~~~~~~~~~~
 
-Release 1.4.2's figures come from run r36, the round on the working build
-and its sign-off, and release 1.4.1's from run r34.
+Release 1.4.2's figures come from run r38, its release build, and release
+1.4.1's from run r34.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +121,7 @@ and its sign-off, and release 1.4.1's from run r34.
      - 72.56 mW
    * - Lines and branches by the design's own bench
      - 90%
-     - 99.3%, 98.3%
+     - 99.28%, 98.32%
      - 99.28%, 98.33%
    * - Mutants caught, all
      - 85%
@@ -932,10 +928,7 @@ Release 1.4.2
   the flat functional setup 0.7 ps lower. The sign-off's worst path is an
   input path with release 1.4.1's arrivals, whose port budget counts from a
   register 1.0 ps later (run r36). In the flat run, only the input paths
-  lost slack, and the register paths are unchanged (run r37).
-* ``make signoff`` at ``afed098`` fails at the hand-off read-back of release
-  1.4.2's top; the fix of commit ``2b93df8`` was run on run r37's views, not
-  in a release build.
+  lost slack, and the register paths are unchanged (runs r37 and r38).
 
 The testbench of release 1.3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
