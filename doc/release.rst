@@ -32,10 +32,8 @@ What changed
 
 * ``status_busy`` is registered as ``capturing || capture_start || busy``,
   where ``capture_start`` is the capture control's ``begin_capture``. The
-  patched interface gives the bit's delay: a read accepted at edge A shows a
-  pass as it was in the cycle before A and a capture, counted at the
-  estimator's ports, one cycle earlier. The settling cycles and a finished
-  capture that waits for its pass do not count.
+  patched interface's row of bit 13 in the estimator word gives the bit's
+  delay and the cycles that it counts.
 * The top ties ``core_rst_n`` of every lane partition high. A core reset
   clears the lanes' core sides through the deskew's flush, one edge after
   ``aligned`` falls, as every other loss of alignment does, so ``aligned`` at 0

@@ -2,15 +2,16 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index c741df7..8ef0906 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -483,7 +483,10 @@ Estimator word
+@@ -483,7 +483,11 @@ Estimator word
     * - ``[12]``
       - the last finished block was below the minimum power
     * - ``[13]``
 -     - a capture or an estimator pass is in progress
 +     - a capture or an estimator pass is in progress. A read accepted at
 +       edge A shows a pass as it was in the cycle before A and a capture,
-+       counted at the estimator's ports, one cycle earlier. The settling
-+       cycles and a finished capture that waits for its pass do not count.
++       counted at the estimator's ports, one cycle earlier, up to and
++       including the cycle that abandons it. The settling cycles and a
++       finished capture that waits for its pass do not count.
     * - ``[23:14]``
       - 0
  
@@ -33,13 +34,14 @@ diff --git a/doc/plan/estimator.rst b/doc/plan/estimator.rst
 index 59bdcde..be420db 100644
 --- a/doc/plan/estimator.rst
 +++ b/doc/plan/estimator.rst
-@@ -130,7 +130,8 @@ Ports
+@@ -130,7 +130,9 @@ Ports
     * - ``status_busy``
       - out
       - 1
 -     - a capture or a pass is in progress
 +     - a capture or a pass is in progress, one register after the cycle of
-+       the capture's word 0 or of any later word, or of the pass
++       the capture's word 0, of any later word or of the cycle that abandons
++       it, or of the pass
  
  Accumulator ``k = 7*i + j`` belongs to channel ``i``, with ``j`` = 0 offset,
  1 gain, 2 skew, 3 ``c2``, 4 ``c3``, 5 ``c2'`` and 6 ``c3'``. Every accumulator is
